@@ -1,0 +1,558 @@
+Hondara-MTX interface
+=====================
+
+Hondara-MTX drives the fabric's validation port with racing tagged accesses
+and checks every completion that the fabric returns against a shadow copy of
+the memory tags. This document gives everything that can be seen at the
+ports: signals, record formats, registers, and the outcome wherever two
+requests meet on one address or resource. ``LANES`` is 4 unless stated.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``clk_trace``
+     - in
+     - 1
+     -
+     - trace clock, 600 MHz, asynchronous to ``clk_core``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``trace_rst_n``
+     - in
+     - 1
+     - async
+     - trace reset, active low
+   * - ``stim_valid``
+     - out
+     - 1
+     - core
+     - stimulus beat valid
+   * - ``stim_data``
+     - out
+     - 128
+     - core
+     - four stimulus requests
+   * - ``stim_ready``
+     - in
+     - 1
+     - core
+     - fabric accepts the beat
+   * - ``obs_valid``
+     - in
+     - 1
+     - trace
+     - observation beat valid
+   * - ``obs_data``
+     - in
+     - 128
+     - trace
+     - four observation records
+   * - ``obs_ready``
+     - out
+     - 1
+     - trace
+     - block accepts the beat
+   * - ``log_valid``
+     - out
+     - 1
+     - core
+     - log beat valid
+   * - ``log_data``
+     - out
+     - 64
+     - core
+     - mismatch or configuration answer
+   * - ``log_ready``
+     - in
+     - 1
+     - core
+     - receiver accepts the beat
+   * - ``scan_en``
+     - in
+     - 1
+     - scan
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan
+     - scan chain outputs, tied low in the RTL
+
+All three streams use valid/ready. A beat is transferred on a rising edge of
+its clock at which both valid and ready are high. Once ``stim_valid`` or
+``log_valid`` is high, it stays high and the data stays unchanged until the
+beat is transferred. The block never waits for ``stim_ready`` or
+``log_ready`` before asserting valid. ``obs_ready`` may fall while
+``obs_valid`` is high; the source then holds its beat.
+
+Record formats
+--------------
+
+A beat of ``stim_data`` or ``obs_data`` holds four 32-bit records. Record 0
+is in bits 31:0 and is the oldest of the beat; record 3 is in bits 127:96.
+
+Observation record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:30
+     - kind
+     - 0 empty, 1 completion, 2 configuration, 3 reserved (read as empty)
+   * - 29:27
+     - agent
+     - issuing agent, 0 to 7
+   * - 26:25
+     - op
+     - 0 load, 1 store, 2 tag-store write, 3 retag
+   * - 24
+     - fault
+     - 1 when the fabric reported a tag-check fault
+   * - 23:20
+     - tag
+     - pointer tag; for a tag update, the new tag
+   * - 19:7
+     - granule
+     - 16-byte granule address
+   * - 6:0
+     - seq
+     - the request's sequence number
+
+A stimulus request has the same layout. Its kind is 1 for a request and 0 for
+an empty slot, and its fault bit is 0. The fabric returns each request once,
+as a completion with the same agent, op, tag, granule and seq, and sets the
+fault bit to the outcome of the tag check.
+
+A configuration record has kind 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 29
+     - write
+     - 1 write, 0 read
+   * - 28:24
+     - (none)
+     - ignored
+   * - 23:16
+     - address
+     - register address
+   * - 15:0
+     - data
+     - write data; ignored by a read
+
+Log beats
+---------
+
+Every ``log_data`` beat is either a mismatch or a configuration answer. Bits
+63:32 hold the record that caused it, so bits 63:62 tell the two apart.
+
+Mismatch (bits 63:62 = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:32
+     - the completion record as received
+   * - 31:28
+     - shadow current tag C
+   * - 27:24
+     - shadow prior tag R
+   * - 23
+     - shadow flag F
+   * - 22:16
+     - shadow stamp S (tick)
+   * - 15
+     - 0
+   * - 14:8
+     - tick at the verdict
+   * - 7:0
+     - bits 7:0 of the core cycle count at the verdict
+
+The record's fault bit tells the class: 0 is a missed fault, 1 a false
+fault. For a tag update's completion the shadow fields hold the entry that
+the lane read, which may already include later updates.
+
+Configuration answer (bits 63:62 = 2): bits 63:32 repeat the configuration
+record, and bits 31:0 hold the register's value after the access, zero
+extended. Every configuration record, read or write, gets exactly one
+answer, in stream order.
+
+Registers
+---------
+
+Registers are reached only through configuration records in the
+observation stream. An address that is not listed reads 0 and ignores
+writes. Counters are 16 bits and wrap to 0. A write to a counter sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x00
+     - CONTROL
+     - rw
+     - 0x0000
+     - bit 0 ``run``: the generator issues while 1
+   * - 0x01
+     - WINDOW
+     - rw
+     - 0x0010
+     - retag window in ticks, bits 6:0; a write of 0 stores 1, above 48 stores 48
+   * - 0x02
+     - PRESCALE
+     - rw
+     - 0x0010
+     - core cycles per tick, bits 7:0; a write below 8 stores 8
+   * - 0x03
+     - MIX
+     - rw
+     - 0x0082
+     - bits 3:0 update weight, bits 7:4 store weight (see Generator)
+   * - 0x04
+     - GRANULES
+     - rw
+     - 0x1fff
+     - bits 12:0 mask on the granule of a new pointer
+   * - 0x05
+     - AGENTS
+     - rw
+     - 0x03ff
+     - bits 7:0 agent enable, bits 9:8 requests per beat minus 1
+   * - 0x06
+     - SEED
+     - rw
+     - 0x0001
+     - LFSR seed; a write reloads every agent's LFSR and pointer pool
+   * - 0x07
+     - STATUS
+     - ro
+     -
+     - bit 0 initialization done, bit 1 generator busy, bit 2 scrub running,
+       bit 3 armed
+   * - 0x08
+     - DROPPED
+     - rw
+     - 0
+     - mismatches dropped because the mismatch queue was full
+   * - 0x09
+     - LOGGED
+     - rw
+     - 0
+     - mismatches accepted into the mismatch queue
+   * - 0x0a
+     - DISCARDED
+     - rw
+     - 0
+     - completions discarded while not armed
+   * - 0x0b
+     - PEAK_CHECKS
+     - rw
+     - 0
+     - records taken by dispatch in full groups
+   * - 0x0c
+     - PEAK_CYCLES
+     - rw
+     - 0
+     - cycles in which the lanes held a full group
+   * - 0x40 + 8a + c
+     - COUNT
+     - rw
+     - 0
+     - verdicts of agent ``a`` (0 to 7) in class ``c`` (0 to 4)
+
+The write that sets ``run`` also arms the block (STATUS bit 3), and the
+block stays armed until the next core reset. The register reset values apply
+at every core reset.
+
+Verdict classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - name
+     - meaning
+   * - 0
+     - no fault as required
+     - the completion had no fault and none was required
+   * - 1
+     - fault as required
+     - the completion faulted and a fault was required
+   * - 2
+     - race
+     - either outcome was legal
+   * - 3
+     - missed fault
+     - a fault was required and none was reported (mismatch)
+   * - 4
+     - false fault
+     - a fault was reported and none was legal (mismatch)
+
+Shadow and verdict
+------------------
+
+The shadow holds one 16-bit entry for each of the 8,192 granules: current tag
+C (bits 15:12), prior tag R (bits 11:8), flag F (bit 7) and stamp S (bits
+6:0, the tick at which the last update was issued). After a core reset every
+entry is 0, which means that every granule has tag 0 and no window is open.
+
+The block keeps a 7-bit tick, which advances once every PRESCALE core cycles.
+It stands still in any cycle in which records wait in the FIFO while dispatch
+takes none, and in any cycle in which ``stim_valid`` is high and
+``stim_ready`` is low. The age of an entry is the tick minus S, modulo 128.
+With W the WINDOW register, define::
+
+    inwin = age < W
+    multi = F and R != C
+    open  = inwin and (R != C or F)
+
+``multi`` marks an entry whose tag is uncertain, because a second update to
+it was issued while its window was open and the fabric may apply the two in
+either order.
+
+A completion of a load or store with pointer tag P is judged as follows. If
+``multi``, or ``open`` and F, or ``open`` and P equals C or R, either outcome
+is legal and the class is 2. Otherwise a fault is required exactly when P
+differs from C. A completion of a tag-store write or retag does not read the
+shadow: it must report no fault (class 0), and a fault is a false fault
+(class 4).
+
+The generator writes every tag update into the shadow when it issues it, with
+new tag N, at tick T:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - C
+     - R
+     - F
+     - S
+   * - ``multi`` and ``inwin``
+     - N
+     - C if N differs from C, else R
+     - 1
+     - T
+   * - ``multi``, window closed
+     - N
+     - N
+     - 1
+     - T
+   * - ``open``, not ``multi``
+     - N
+     - C
+     - 1
+     - T
+   * - otherwise
+     - N
+     - C
+     - 0
+     - T
+
+The scrub visits every entry. Where ``inwin`` is false and ``multi`` is
+false, it writes R = C and F = 0. It leaves ``multi`` entries alone, so an
+uncertain tag stays uncertain until the next update issued after its window
+has closed. That update opens a window with F set and R equal to C, in which
+any outcome is legal, and the scrub clears F after it. The scrub reaches every
+entry within 66 ticks of an update, often sooner, so a window never reopens
+through the wrap of the age.
+
+Rules for the window
+~~~~~~~~~~~~~~~~~~~~
+
+The window must cover a load that is issued just before a retag reaches
+memory and whose completion comes back a whole round trip later. W times
+PRESCALE must therefore be at least twice the fabric's longest round trip,
+from ``stim_valid`` to the completion's ``obs_valid``, plus 16 core cycles for
+the block's own latency. A completion that returns after its window has
+closed is judged without the window. W is at most 48, because the scrub must
+close a window before its age can wrap.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+The fabric keeps its tags and its pending completions through a core reset,
+while the shadow is cleared to tag 0. Until the block is armed, every
+completion is discarded and counted in DISCARDED, while configuration records
+are served. Before it writes ``run``, the host must drain the fabric and set
+all 8,192 tags to 0.
+
+Dispatch and check order
+------------------------
+
+Dispatch takes records from the oldest two beats of the FIFO, in stream
+order, and forms a group of up to ``LANES`` records each cycle. Empty and
+reserved records are dropped there. A configuration record ends its group.
+Dispatch takes no record until the initialization sweep after a core reset
+has finished (256 core cycles), and no configuration record while another is
+in flight or while the answer buffer is full.
+
+A group stays in the lanes until each of its records has been granted a slot
+at its shadow bank (bits 4:2 of the granule). Records that need no bank, tag
+updates' completions and configuration records, are granted in the cycle in
+which every older record of the group has been granted. The next group is
+taken in the cycle in which the last record of the current one is granted,
+so a group without bank conflicts takes one cycle.
+
+Checks are in stream order from one group to the next. Within a group, a
+record that loses a bank conflict is checked after younger records of its
+group that won theirs.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two records of one group on one bank
+     - the older is granted first; the younger waits one cycle per older
+       request to that bank
+   * - a lane record and the generator's update on one word or bank
+     - the update is granted first; the record sees the updated entry
+   * - update then load or update on one word, 1 to 4 cycles apart
+     - the later request sees the earlier update (same-word forwarding);
+       two updates apply in issue order
+   * - scrub against a lane record
+     - the scrub takes a bank slot only when no record or update wants it,
+       unless it has fallen behind; it then goes first for that cycle. A
+       record reads the entry before or after the scrub's write; both give
+       the same verdict, because the scrub changes only closed windows
+   * - configuration write between records
+     - applies to every record behind it in the stream and to none ahead
+   * - counter read while counting
+     - returns the count of every record ahead of the read in the stream and
+       of none behind it
+   * - several mismatches in one cycle
+     - enter the mismatch queue in lane order; beyond its 16 free places
+       they are dropped, youngest first, and counted in DROPPED
+   * - mismatch write against drain read of the log memory
+     - the ring takes two mismatches a cycle, or one while it drains; writes
+       go ahead of drain reads
+   * - configuration answer against a log beat
+     - the answer waits for the beat on ``log_data`` to be taken and then goes
+       ahead of every queued mismatch
+   * - configuration record with the answer buffer full
+     - dispatch holds it and every record behind it until there is room
+   * - two updates in one stimulus beat
+     - cannot happen: a beat carries at most one tag update
+   * - stimulus beat with an update against a full ``stim`` output
+     - the update is written into the shadow only in the cycle in which its
+       beat moves to ``stim_data``
+
+Latency
+-------
+
+A record that leaves the FIFO in cycle 1, in a group without bank conflicts,
+is judged in cycle 6. With the mismatch queue and ring empty, the k-th
+mismatch of the group is on ``log_data`` in cycle 6+k while ``log_ready`` is
+high. For ``LANES`` of 4 this keeps every record within the 10-cycle bound.
+
+Throughput
+----------
+
+With groups free of bank conflicts, the lanes check ``LANES`` records each
+cycle. The trace stream brings at most three records per core cycle, so the
+sustained rate is set by the stream, and the full rate shows only while a
+backlog in the FIFO drains. PEAK_CHECKS and PEAK_CYCLES measure it.
+
+Generator
+---------
+
+Each agent holds a 16-bit LFSR and a pool of eight pointers, each a granule
+and a tag. At reset and at every write of SEED, agent ``a`` loads its LFSR
+with SEED XOR ``(a+1) * 0x1357`` (a zero result loads 1), its pointers with
+tag 0 and granules drawn from the LFSR under the GRANULES mask, and its
+sequence number with 0. While ``run`` is 1, each agent proposes one request at
+a time: a pointer from its pool, and an op drawn from the LFSR. With update
+weight U and store weight V, a draw below U of 16 is a tag update (retag or
+tag-store write with equal chance) and otherwise a store when a second draw is
+below V of 16, else a load. A retag gives the pointer a new random tag and, in
+one case of two, a new granule; a tag-store write changes only the tag in
+memory, so that agent's later accesses through that pointer fault. Loads and
+stores use the pointer's tag. An agent's sequence number counts its requests.
+
+Each beat packs the proposals of up to AGENTS bits 9:8 plus 1 enabled agents,
+taken in rotating order, with at most one tag update. An agent whose update
+did not fit keeps its proposal for a later beat.
+
+Pausing the generator (``run`` to 0) stops new beats. A beat that has been
+built is still sent, and its update still written into the shadow.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and act inside the block after two
+flip-flops in their own clock domain. Both clocks must run while either reset
+is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 16 core cycles and 16 trace cycles
+     - every core register to its reset value, every record in the FIFO and
+       lanes discarded, shadow initialized, not armed
+   * - ``trace_rst_n``
+     - 16 trace cycles and 16 core cycles
+     - the FIFO's trace side; core state, counters and the shadow are kept
+   * - both
+     - 16 cycles of each clock
+     - as a core reset
+
+A core reset first has the trace side drop ``obs_ready`` and stop writing.
+The core side then stops reading, both FIFO pointers and their synchronizers
+are cleared, and the core logic enters reset. Beats accepted before
+``obs_ready`` fell are discarded with the rest of the pipeline; no beat is
+accepted after that until the core has left reset. ``stim_valid`` and
+``log_valid`` are low from the first core edge after the reset is seen until
+the initialization sweep has finished.
+
+A trace reset alone drops ``obs_ready`` and stops writing. The core side
+reads every beat already written into the FIFO before it acknowledges, so
+no accepted beat is lost and none is read twice. The pointers are then
+cleared. ``obs_ready`` rises again once the pin is released and the
+acknowledge has gone back, within 8 trace cycles and 8 core cycles if
+dispatch is not held. Records in the core domain are checked as usual
+throughout.
+
+A port accepts a transfer in its first cycle after the reset ends, if it is
+ready.

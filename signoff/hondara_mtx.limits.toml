@@ -1,0 +1,76 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 4.0
+
+[timing]
+max_delay_ns = 1.25
+
+[[timing.clock]]
+name = "clk_trace"
+modes = ["func"]
+period_ns = 1.666
+uncertainty_ns = [0.010, 0.050]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.038]
+
+# scan shift: both clock ports carry the 100 MHz scan clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.050]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "stim_*"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "obs_*"
+modes = ["func"]
+input_ns = [0.0, 0.830]
+output_ns = [0.0, 0.830]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "log_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[goal]]
+figure = "bench_peak_checks_per_kcycle"
+min = 4000
