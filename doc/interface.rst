@@ -478,6 +478,10 @@ Where requests meet
 Latency
 -------
 
+The FIFO adds at most two trace cycles and three core cycles. A beat
+accepted at a trace edge is written into the FIFO at the next trace edge, and
+dispatch can take it at the third core edge after that write.
+
 A record that leaves the FIFO in cycle 1, in a group without bank conflicts,
 is judged in cycle 6. With the mismatch queue and ring empty, the k-th
 mismatch of the group is on ``log_data`` in cycle 6+k while ``log_ready`` is

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, each looking for one kind of failure: ordinary
+operation, limits with errors and mode changes, and budgets. A second read of
+the plan and requirements followed. Every finding below was worked through
+the plan step by step and holds for it. The fix is in the specification
+(Hondara-MTX interface, Hondara-MTX specification). The last column names the
+test or run that shows the fix; the bench runs are described in the
+verification plan (Hondara-MTX verification).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A retag to word X at t and a load to X at t+2: the load samples the
+       SRAM before the retag's write at t+3 and merges after the retag has
+       left the pipeline, so it sees the old tag. A second retag at t+2
+       writes back the stale word and loses the first.
+     - serious
+     - Post-write register at t+4; the merge forwards from the write stage
+       and then the post-write register.
+     - bank pipeline model; bench run ``forwarding``; reference model test of
+       distances 1 to 4
+   * - 2
+     - A window write acts at dispatch while older records are still in
+       flight, so they are judged with the new window and a counter read
+       misses them.
+     - serious
+     - A configuration record travels down a lane as an empty slot and acts
+       when it leaves the verdict stage; reads sample two cycles later.
+     - bench run ``config``; reference model test of a window write in flight
+   * - 3
+     - The shadow is updated when a retag's completion is checked, so a load
+       that ran after the retag but completed first is logged as a missed
+       fault.
+     - serious
+     - The generator writes each update into the shadow at issue, through
+       the crossbar's update port ahead of the lanes; a flag marks a second
+       update inside an open window.
+     - message model; bench run ``races`` with reordering and no injected
+       error
+   * - 4
+     - Four lanes make up to four mismatches a cycle, while two single-port
+       log SRAMs take at most one write a cycle while draining.
+     - serious
+     - Mismatch queue of 16 places, drops counted; ring entries alternate
+       between the SRAMs, writes ahead of drain reads.
+     - bench run ``logfull``: logged plus dropped equals mismatches
+   * - 5
+     - Four mismatches of one group reach ``log_data`` at cycles 9 to 12 on
+       a nine-stage chain.
+     - serious
+     - Pop folded into dispatch, log select into the verdict stage, ring
+       bypass while empty; the k-th mismatch is out in cycle 6+k.
+     - latency assertion in the bench, runs ``logfull`` and ``races``
+   * - 6
+     - 8-bit stamps wrap, so a load with the prior tag 257 ticks after a
+       retag is judged inside the window and a missed fault is hidden.
+     - serious
+     - Scrub in free slots, urgent when behind; 7-bit tick plus flag; W at
+       most 48.
+     - bench run ``wrap``; bank pipeline model with the scrub
+   * - 7
+     - Root gate enables that follow only the run bit and work in flight
+       freeze a held beat, skip a reset and stop the sweep.
+     - serious
+     - Every enable includes the domain's reset and its own pending work.
+     - bench run ``pause``; four-state reset simulation
+   * - 8
+     - Core reset alone accepts beats while the core is in reset; trace
+       reset alone lets the core pop a slot twice.
+     - serious
+     - FIFO reset by request and acknowledge; a trace reset drains written
+       beats before the pointers clear.
+     - bench runs ``reset_core``, ``reset_trace``, ``reset_both``
+   * - 9
+     - ``log_ready`` low for 1,000 cycles with a configuration read waiting
+       holds dispatch, records age and a race is logged as a missed fault.
+     - serious
+     - The tick stops while dispatch is held with records waiting.
+     - bench run ``stall``
+   * - 10
+     - Fed only at the north and south strap ends, 20% of M7 drops about 4%
+       across the bank rows.
+     - serious
+     - Supply pins at the M7 strap ends only; heavier M5 straps over the banks
+       and band.
+     - sign-off ``ir``; the track-share script
+   * - 11
+     - The peak figure cannot pass 3,032 checks per 1,000 cycles over a
+       window, because the trace stream brings three records a core cycle.
+     - minor
+     - Peak counts only cycles in which the lanes hold a full group
+       (PEAK_CHECKS, PEAK_CYCLES); the sustained figure is recorded against
+       the trace limit of 3,000.
+     - bench run ``workload``
+   * - 12
+     - Four banks in 104 um leave 18.6 um per channel, less than the kit's
+       10 um halo on both sides.
+     - minor
+     - Halos of at most 2 um on pin sides.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - Two retags of one granule (3 to 5, then to 9) that the fabric applies
+       in the other order leave memory at 5 while the shadow holds 9; after
+       the scrub closes the window every access is misjudged.
+     - serious
+     - An entry whose tag is uncertain (F set and R differing from C) stays
+       uncertain past its window and the scrub leaves it alone; the next
+       update issued after the window opens a window with F set and R equal
+       to C, which the scrub then closes.
+     - reference model test; message model; bench run ``races``
+   * - 14
+     - A window of one round trip closes before a load that raced a retag
+       returns; a beat held by ``stim_ready`` ages its update.
+     - serious
+     - W times PRESCALE must be at least two round trips plus 16 cycles; the
+       tick stops while ``stim_valid`` waits for ``stim_ready``.
+     - reference model test; bench run ``backpressure``
+   * - 15
+     - Pausing the generator while its update waits for a bank grant stops
+       its clock with the request high; the bank repeats the update and
+       dispatch stalls for good.
+     - serious
+     - The generator's gate enable includes every held proposal, beat and
+       update request.
+     - bench run ``pause``
+   * - 16
+     - After a core reset alone the shadow is cleared while the fabric keeps
+       its tags and pending completions, so old completions are misjudged.
+     - serious
+     - Completions are discarded and counted until the block is armed by the
+       write that sets ``run``; the host drains the fabric and sets its tags
+       to 0 first.
+     - reference model test; bench run ``reset_core``
+   * - 17
+     - The scrub stops after a clean pass although an update arrived behind
+       its pointer during that pass, so the window reopens every 128 ticks.
+     - serious
+     - An update during a pass forces another full pass.
+     - reference model test; bank pipeline model; bench run ``wrap``
+   * - 18
+     - A second update with the same tag inside an open window makes R equal
+       to C, so the window reads as closed and a legal race is logged as a
+       false fault.
+     - serious
+     - A window is open while its age is below W and either R differs from C
+       or F is set.
+     - reference model test; verdict vectors
