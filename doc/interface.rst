@@ -391,6 +391,12 @@ any outcome is legal, and the scrub clears F after it. The scrub reaches every
 entry within 66 ticks of an update, often sooner, so a window never reopens
 through the wrap of the age.
 
+An uncertain entry keeps its stamp, and its age wraps every 128 ticks. An
+update that finds it while the wrapped age is below W keeps it uncertain, as
+if the window were still open, so the granule stays unchecked until a later
+update finds the age at W or above. Checking is relaxed there, but no legal
+outcome is ever logged as a mismatch.
+
 Rules for the window
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -542,7 +548,9 @@ is asserted.
      - 16 cycles of each clock
      - as a core reset
 
-A core reset first has the trace side drop ``obs_ready`` and stop writing.
+A core reset first has the trace side drop ``obs_ready`` and stop writing;
+the core reset pin has its own synchronizer in the trace domain, so
+``obs_ready`` falls within three trace cycles of either reset pin.
 The core side then stops reading, both FIFO pointers and their synchronizers
 are cleared, and the core logic enters reset. Beats accepted before
 ``obs_ready`` fell are discarded with the rest of the pipeline; no beat is

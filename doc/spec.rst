@@ -158,9 +158,13 @@ takes one off (not below 0). A visit reads one word and writes it back when an
 entry in it closes (see the interface document). The scrub asks for a slot in
 every cycle in which it runs. Its request is urgent while the due count is 4
 or more, and an urgent request goes ahead of the update port and of the
-lanes. A visit that leaves an entry open sets the found flag. After word 255
-the scrub starts another pass when either flag is set, clearing both, and
-stops otherwise.
+lanes. A visit that leaves an entry open sets the found flag. An uncertain
+entry (``multi``) does not count as open here, because the scrub never
+closes it; counting it would keep the scrub, and the check-path clock,
+running for as long as such an entry exists. The pass ends when word 255 is
+granted; the scrub then starts another pass when either flag is set,
+clearing both, and stops otherwise. Found flags of visits still in the
+pipeline count toward the next pass.
 
 At 4 words a tick a pass takes 64 ticks, and the due count lets it fall at
 most 2 ticks behind, so successive visits of a word lie at most 66 ticks
@@ -211,9 +215,12 @@ Generator
 
 The generator has three stages: agent proposals, the issue register with one
 built beat, and the ``stim`` output register. A beat with a tag update asks
-the crossbar's update port for its bank only when the output register is
-empty or being taken, and moves to the output register in the cycle of the
-grant. A beat without an update moves as soon as the output register is free.
+the crossbar's update port for its bank and moves to the output register in
+the cycle of the grant. The update port is asked only while the output register is empty,
+not while it is being taken, to keep ``stim_ready`` out of the crossbar's
+path; a beat with an update therefore follows the previous beat after one
+empty cycle. A beat without an update moves as soon as the output register
+is free.
 
 Clocks
 ------
