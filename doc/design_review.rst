@@ -138,8 +138,8 @@ Second review
      - A window of one round trip closes before a load that raced a retag
        returns; a beat held by ``stim_ready`` ages its update.
      - serious
-     - W times PRESCALE must be at least two round trips plus 16 cycles; the
-       tick stops while ``stim_valid`` waits for ``stim_ready``.
+     - (W - 1) times PRESCALE must be at least two round trips plus 16
+       cycles; the tick stops while ``stim_valid`` waits for ``stim_ready``.
      - reference model test; bench run ``backpressure``
    * - 15
      - Pausing the generator while its update waits for a bank grant stops
@@ -171,3 +171,45 @@ Second review
      - A window is open while its age is below W and either R differs from C
        or F is set.
      - reference model test; verdict vectors
+
+Protocol models
+---------------
+
+The two protocol models (see Hondara-MTX protocol models) found three more
+faults in the specification as first written. Each changed the
+specification, and each counterexample is a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - An update to the tag that the entry already holds (0 to 0) opens no
+       window, so a second update (to 1) in the same tick is not marked
+       uncertain; the fabric applies 1 and then 0, and a later load with tag
+       0 is logged as a missed fault.
+     - serious
+     - Such an update sets F, so its window is open and a second update
+       inside it marks the entry uncertain.
+     - message model; reference model test ``test_same_tag_update_reordered``;
+       verdict vectors
+   * - 20
+     - A scrub visit granted just before the end of a pass merges after the
+       pass has been judged clean; the scrub stops with that entry's window
+       open, and the window reopens when the age wraps.
+     - serious
+     - A visit that finds an open entry starts the scrub again; the due count
+       starts at 0.
+     - bank pipeline model (one row of two entries, two rows of one entry)
+   * - 21
+     - With stamps in whole ticks, a retag issued in the last cycle of a tick
+       and a load that raced it are judged at an age of W, one tick short.
+     - minor
+     - The window rule counts W - 1 ticks.
+     - reference model test of a window that closes before a raced load
+       returns

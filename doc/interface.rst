@@ -380,8 +380,12 @@ new tag N, at tick T:
    * - otherwise
      - N
      - C
-     - 0
+     - 1 if N equals C, else 0
      - T
+
+An update that writes the tag the entry already holds still opens a window,
+through F, so that a second update issued inside it is seen as racing the
+first.
 
 The scrub visits every entry. Where ``inwin`` is false and ``multi`` is
 false, it writes R = C and F = 0. It leaves ``multi`` entries alone, so an
@@ -401,10 +405,11 @@ Rules for the window
 ~~~~~~~~~~~~~~~~~~~~
 
 The window must cover a load that is issued just before a retag reaches
-memory and whose completion comes back a whole round trip later. W times
-PRESCALE must therefore be at least twice the fabric's longest round trip,
-from ``stim_valid`` to the completion's ``obs_valid``, plus 16 core cycles for
-the block's own latency. A completion that returns after its window has
+memory and whose completion comes back a whole round trip later. Stamps and
+ages are whole ticks, so an update issued in the last cycle of a tick loses
+almost one tick of its window. (W - 1) times PRESCALE must therefore be at
+least twice the fabric's longest round trip, from ``stim_valid`` to the
+completion's ``obs_valid``, plus 16 core cycles for the block's own latency. A completion that returns after its window has
 closed is judged without the window. W is at most 48, because the scrub must
 close a window before its age can wrap.
 

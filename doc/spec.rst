@@ -158,7 +158,10 @@ takes one off (not below 0). A visit reads one word and writes it back when an
 entry in it closes (see the interface document). The scrub asks for a slot in
 every cycle in which it runs. Its request is urgent while the due count is 4
 or more, and an urgent request goes ahead of the update port and of the
-lanes. A visit that leaves an entry open sets the found flag. An uncertain
+lanes. A visit that leaves an entry open sets the found flag, and starts the
+scrub again if it has stopped in the meantime, because a visit granted just
+before the end of a pass merges after the pass has been judged. The due count
+is 0 whenever the scrub starts. An uncertain
 entry (``multi``) does not count as open here, because the scrub never
 closes it; counting it would keep the scrub, and the check-path clock,
 running for as long as such an entry exists. The pass ends when word 255 is

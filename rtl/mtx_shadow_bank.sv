@@ -243,7 +243,7 @@ module mtx_shadow_bank
       new_entry[ENTRY_F_BIT] = 1'b1;
       new_entry[ENTRY_R_HI:ENTRY_R_LO] = read_tag;
     end else begin
-      new_entry[ENTRY_F_BIT] = old_open;
+      new_entry[ENTRY_F_BIT] = old_open | (read_tag == old_current);
       new_entry[ENTRY_R_HI:ENTRY_R_LO] = old_current;
     end
   end
@@ -301,9 +301,10 @@ module mtx_shadow_bank
   end
 
   // scrub pass, decided when the last word is granted. visits still in the
-  // pipe then set the found flag for the pass after. a multi entry does not
-  // set it, because no visit can close it and its age wraps back into the
-  // window, which would keep the scrub running for good
+  // pipe then set the found flag for the pass after, and start the scrub
+  // again if it has stopped. a multi entry does not set it, because no visit
+  // can close it and its age wraps back into the window, which would keep the
+  // scrub running for good
   logic found_now;
   logic pass_end;
   logic restart;
@@ -314,7 +315,7 @@ module mtx_shadow_bank
   assign restart = pass_end & (found_flag | update_flag | found_now);
 
   always_comb begin
-    if (update_granted) begin
+    if (update_granted || found_now) begin
       running_next = 1'b1;
     end else if (pass_end && !restart) begin
       running_next = 1'b0;
@@ -359,6 +360,8 @@ module mtx_shadow_bank
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      scrub_due <= '0;
+    end else if (!scrub_running) begin
       scrub_due <= '0;
     end else begin
       scrub_due <= (due_added > 5'd8) ? 4'd8 : due_added[3:0];

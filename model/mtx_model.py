@@ -1,0 +1,561 @@
+"""Record-level reference model of Hondara-MTX."""
+
+from collections import deque
+from typing import NamedTuple
+
+LANES = 4
+BANKS = 8
+WORDS = 256
+GRANULES = 8192
+TICKS = 128
+AGENTS = 8
+CLASSES = 5
+WINDOW_MAX = 48
+PRESCALE_MIN = 8
+QUEUE_PLACES = 16
+RING_PLACES = 512
+SCRUB_WORDS_PER_TICK = 4
+
+KIND_EMPTY = 0
+KIND_COMPLETION = 1
+KIND_CONFIG = 2
+KIND_RESERVED = 3
+
+OP_LOAD = 0
+OP_STORE = 1
+OP_TAG_WRITE = 2
+OP_RETAG = 3
+
+CLASS_NO_FAULT = 0
+CLASS_FAULT = 1
+CLASS_RACE = 2
+CLASS_MISSED = 3
+CLASS_FALSE = 4
+
+REG_CONTROL = 0x00
+REG_WINDOW = 0x01
+REG_PRESCALE = 0x02
+REG_MIX = 0x03
+REG_GRANULES = 0x04
+REG_AGENTS = 0x05
+REG_SEED = 0x06
+REG_STATUS = 0x07
+REG_DROPPED = 0x08
+REG_LOGGED = 0x09
+REG_DISCARDED = 0x0A
+REG_PEAK_CHECKS = 0x0B
+REG_PEAK_CYCLES = 0x0C
+REG_COUNT_BASE = 0x40
+
+RESET_VALUES = {
+    REG_CONTROL: 0x0000,
+    REG_WINDOW: 0x0010,
+    REG_PRESCALE: 0x0010,
+    REG_MIX: 0x0082,
+    REG_GRANULES: 0x1FFF,
+    REG_AGENTS: 0x03FF,
+    REG_SEED: 0x0001,
+}
+
+
+def count_address(agent, cls):
+    return REG_COUNT_BASE + 8 * agent + cls
+
+
+# shadow entry and the three rules
+
+class Entry(NamedTuple):
+    c: int = 0
+    r: int = 0
+    f: int = 0
+    s: int = 0
+
+    def pack(self):
+        return self.c << 12 | self.r << 8 | self.f << 7 | self.s
+
+    @classmethod
+    def unpack(cls, word):
+        return cls(word >> 12 & 0xF, word >> 8 & 0xF, word >> 7 & 1, word & 0x7F)
+
+
+def window_flags(entry, tick, window):
+    age = (tick - entry.s) % TICKS
+    inwin = age < window
+    multi = bool(entry.f) and entry.r != entry.c
+    is_open = inwin and (entry.r != entry.c or bool(entry.f))
+    return inwin, multi, is_open
+
+
+def verdict(entry, tick, window, op, tag, fault):
+    if op in (OP_TAG_WRITE, OP_RETAG):
+        return CLASS_FALSE if fault else CLASS_NO_FAULT
+    _, multi, is_open = window_flags(entry, tick, window)
+    if multi or (is_open and entry.f) or (is_open and tag in (entry.c, entry.r)):
+        return CLASS_RACE
+    if tag != entry.c:
+        return CLASS_FAULT if fault else CLASS_MISSED
+    return CLASS_FALSE if fault else CLASS_NO_FAULT
+
+
+def update_rule(entry, tick, window, tag):
+    inwin, multi, is_open = window_flags(entry, tick, window)
+    stamp = tick % TICKS
+    if multi and inwin:
+        return Entry(tag, entry.c if tag != entry.c else entry.r, 1, stamp)
+    if multi:
+        return Entry(tag, tag, 1, stamp)
+    if is_open:
+        return Entry(tag, entry.c, 1, stamp)
+    return Entry(tag, entry.c, int(tag == entry.c), stamp)
+
+
+def scrub_rule(entry, tick, window):
+    inwin, multi, _ = window_flags(entry, tick, window)
+    if inwin or multi:
+        return entry
+    return entry._replace(r=entry.c, f=0)
+
+
+def is_mismatch(cls):
+    return cls in (CLASS_MISSED, CLASS_FALSE)
+
+
+# record formats
+
+def field(word, high, low):
+    return word >> low & ((1 << (high - low + 1)) - 1)
+
+
+def completion(agent, op, tag, granule, seq=0, fault=0):
+    return (KIND_COMPLETION << 30 | (agent & 7) << 27 | (op & 3) << 25 | (fault & 1) << 24
+            | (tag & 0xF) << 20 | (granule & 0x1FFF) << 7 | (seq & 0x7F))
+
+
+def config_write(address, data):
+    return KIND_CONFIG << 30 | 1 << 29 | (address & 0xFF) << 16 | (data & 0xFFFF)
+
+
+def config_read(address):
+    return KIND_CONFIG << 30 | (address & 0xFF) << 16
+
+
+def pack_beat(records):
+    records = list(records) + [0] * (4 - len(records))
+    if len(records) != 4:
+        raise ValueError("a beat holds four records")
+    data = 0
+    for index, record in enumerate(records):
+        data |= (record & 0xFFFFFFFF) << (32 * index)
+    return data
+
+
+def split_beat(data):
+    return [data >> (32 * index) & 0xFFFFFFFF for index in range(4)]
+
+
+def kind_of(record):
+    return field(record, 31, 30)
+
+
+def bank_of(granule):
+    return granule >> 2 & 7
+
+
+def granule_at(row, bank, index):
+    return row << 5 | bank << 2 | index
+
+
+def mismatch_beat(record, entry, tick, cycle):
+    return (record << 32 | entry.c << 28 | entry.r << 24 | entry.f << 23 | entry.s << 16
+            | (tick % TICKS) << 8 | (cycle & 0xFF))
+
+
+def answer_beat(record, value):
+    return record << 32 | (value & 0xFFFFFFFF)
+
+
+def needs_bank(record):
+    return kind_of(record) == KIND_COMPLETION and field(record, 26, 25) in (OP_LOAD, OP_STORE)
+
+
+# the block
+
+class Scrub:
+    def __init__(self):
+        self.running = False
+        self.pointer = 0
+        self.update_flag = False
+        self.found_flag = False
+
+
+class MtxModel:
+    """Takes updates, observation beats and resets in stream order.
+
+    Ticks are absolute and never decrease between resets. The cycle count in a
+    mismatch beat is an estimate, so compare log beats with bits 7:0 masked.
+    """
+
+    def __init__(self, lanes=LANES, scrub_rate=SCRUB_WORDS_PER_TICK):
+        if not 1 <= lanes <= 8:
+            raise ValueError("lanes out of range")
+        self.lanes = lanes
+        self.scrub_rate = scrub_rate
+        self.log_ready = True
+        self.generator_busy = False
+        self.log = []
+        self.core_reset()
+
+    def core_reset(self):
+        self.registers = dict(RESET_VALUES)
+        self.counts = [[0] * CLASSES for _ in range(AGENTS)]
+        self.dropped = 0
+        self.logged = 0
+        self.discarded = 0
+        self.peak_checks = 0
+        self.peak_cycles = 0
+        self.armed = False
+        self.shadow = [Entry()] * GRANULES
+        self.scrubs = [Scrub() for _ in range(BANKS)]
+        self.tick = 0
+        self.tick_cycle = 0
+        self.cycle = 0
+        self.beats = deque()
+        self.arrivals = deque()
+        self.answers = deque()
+        self.queue = deque()
+        self.ring = deque()
+        self.output = None
+        self.log_cycle = 0
+        self.mismatches = 0
+        self.verdicts = []
+
+    @property
+    def window(self):
+        return self.registers[REG_WINDOW]
+
+    @property
+    def prescale(self):
+        return self.registers[REG_PRESCALE]
+
+    # events
+
+    def issue_update(self, tick, granule, tag):
+        self.advance(tick)
+        self.flush()
+        granule &= 0x1FFF
+        self.shadow[granule] = update_rule(self.shadow[granule], self.tick, self.window, tag & 0xF)
+        scrub = self.scrubs[bank_of(granule)]
+        scrub.running = True
+        scrub.update_flag = True
+
+    def dispatch(self, tick, beat):
+        self.advance(tick)
+        records = split_beat(beat) if isinstance(beat, int) else list(beat)
+        if len(records) != 4:
+            raise ValueError("a beat holds four records")
+        self.beats.append(records)
+        self._form_groups(final=False)
+
+    def configure(self, tick, record):
+        self.dispatch(tick, [record, 0, 0, 0])
+
+    def set_log_ready(self, ready):
+        self.flush()
+        self._run_log(self.cycle)
+        self.log_ready = ready
+
+    def idle(self, cycles):
+        self.flush()
+        self.cycle += cycles
+        self._run_log(self.cycle)
+
+    def settle(self):
+        """Runs the log until every mismatch judged so far has reached the queue."""
+        self.flush()
+        pending = [cycle + 1 for cycle, _ in self.arrivals] + [cycle + 1 for cycle, _ in self.answers]
+        self.cycle = max([self.cycle] + pending)
+        self._run_log(self.cycle)
+
+    def drain(self, limit=100000):
+        self.settle()
+        for _ in range(limit):
+            if not self.log_ready or not self._log_busy():
+                break
+            self.cycle += 1
+            self._run_log(self.cycle)
+        return self.log
+
+    def run(self, events):
+        for event in events:
+            name, *arguments = event
+            if name == "update":
+                self.issue_update(*arguments)
+            elif name == "beat":
+                self.dispatch(*arguments)
+            elif name == "config":
+                self.configure(*arguments)
+            elif name == "reset":
+                self.core_reset()
+            elif name == "log_ready":
+                self.set_log_ready(*arguments)
+            elif name == "idle":
+                self.idle(*arguments)
+            else:
+                raise ValueError(f"unknown event {name}")
+        self.flush()
+        return self
+
+    def flush(self):
+        self._form_groups(final=True)
+
+    # results
+
+    def count(self, agent, cls):
+        self.flush()
+        return self.counts[agent][cls]
+
+    def read_register(self, address):
+        self.settle()
+        return self._read(address)
+
+    def class_totals(self):
+        self.flush()
+        return [sum(self.counts[agent][cls] for agent in range(AGENTS)) for cls in range(CLASSES)]
+
+    def mismatch_beats(self):
+        return [beat for beat in self.log if beat >> 62 == KIND_COMPLETION]
+
+    def answer_beats(self):
+        return [beat for beat in self.log if beat >> 62 == KIND_CONFIG]
+
+    # time and scrub
+
+    def advance(self, tick):
+        if tick < self.tick:
+            raise ValueError(f"tick {tick} is behind {self.tick}")
+        if tick == self.tick:
+            return
+        self.flush()
+        while self.tick < tick:
+            self.tick += 1
+            self.tick_cycle += self.prescale
+            self.cycle = max(self.cycle, self.tick_cycle)
+            self._scrub_tick()
+        self._run_log(self.cycle)
+
+    def _scrub_tick(self):
+        tick = self.tick % TICKS
+        for bank, scrub in enumerate(self.scrubs):
+            for _ in range(self.scrub_rate):
+                if not scrub.running:
+                    break
+                self._visit(bank, scrub, tick)
+
+    def _visit(self, bank, scrub, tick):
+        for index in range(4):
+            granule = granule_at(scrub.pointer, bank, index)
+            entry = scrub_rule(self.shadow[granule], tick, self.window)
+            self.shadow[granule] = entry
+            if window_flags(entry, tick, self.window)[2]:
+                scrub.found_flag = True
+        scrub.pointer += 1
+        if scrub.pointer == WORDS:
+            scrub.pointer = 0
+            if scrub.update_flag or scrub.found_flag:
+                scrub.update_flag = False
+                scrub.found_flag = False
+            else:
+                scrub.running = False
+
+    # dispatch and lanes
+
+    def _form_groups(self, final):
+        while self.beats:
+            group, used = self._take_group()
+            complete = len(group) == self.lanes or self._ends_group(group)
+            # a short group waits for the next beat of the same tick
+            if not complete and not final and len(self.beats) <= 2:
+                return
+            self._commit(used)
+            if group:
+                self._judge_group(group)
+
+    def _ends_group(self, group):
+        return bool(group) and kind_of(group[-1]) == KIND_CONFIG
+
+    def _takes(self, record):
+        kind = kind_of(record)
+        return kind == KIND_CONFIG or (kind == KIND_COMPLETION and self.armed)
+
+    def _take_group(self):
+        group = []
+        used = [0, 0]
+        for slot in range(min(2, len(self.beats))):
+            records = self.beats[slot]
+            while used[slot] < len(records) and len(group) < self.lanes and not self._ends_group(group):
+                record = records[used[slot]]
+                used[slot] += 1
+                if self._takes(record):
+                    group.append(record)
+            if used[slot] < len(records):
+                break
+        return group, used
+
+    def _commit(self, used):
+        for slot in (1, 0):
+            if slot >= len(self.beats) or not used[slot]:
+                continue
+            records = self.beats[slot]
+            for record in records[:used[slot]]:
+                if kind_of(record) == KIND_COMPLETION and not self.armed:
+                    self.discarded = (self.discarded + 1) & 0xFFFF
+            self.beats[slot] = records[used[slot]:]
+        while self.beats and not self.beats[0]:
+            self.beats.popleft()
+
+    def _judge_group(self, group):
+        slots = []
+        waits = [0] * BANKS
+        for record in group:
+            if needs_bank(record):
+                bank = bank_of(field(record, 19, 7))
+                slots.append(waits[bank])
+                waits[bank] += 1
+            else:
+                slots.append(max(slots, default=0))
+        span = max(slots) + 1
+        start = self.cycle
+        if len(group) == self.lanes:
+            self.peak_checks = (self.peak_checks + len(group)) & 0xFFFF
+            self.peak_cycles = (self.peak_cycles + span) & 0xFFFF
+        order = sorted(range(len(group)), key=lambda lane: (slots[lane], lane))
+        for lane in order:
+            record = group[lane]
+            judged = start + slots[lane] + 5
+            if kind_of(record) == KIND_CONFIG:
+                self._serve_config(record, judged)
+            else:
+                self._judge(record, judged)
+        self.cycle = start + span
+
+    def _judge(self, record, judged):
+        granule = field(record, 19, 7)
+        op = field(record, 26, 25)
+        agent = field(record, 29, 27)
+        entry = self.shadow[granule]
+        cls = verdict(entry, self.tick, self.window, op, field(record, 23, 20), field(record, 24, 24))
+        self.counts[agent][cls] = (self.counts[agent][cls] + 1) & 0xFFFF
+        self.verdicts.append((record, cls))
+        if is_mismatch(cls):
+            self.mismatches += 1
+            self.arrivals.append((judged + 1, mismatch_beat(record, entry, self.tick, judged)))
+
+    def _serve_config(self, record, judged):
+        self._run_log(judged + 2)
+        address = field(record, 23, 16)
+        if field(record, 29, 29):
+            self._write(address, field(record, 15, 0))
+        self.answers.append((judged + 3, answer_beat(record, self._read(address))))
+
+    # registers
+
+    def _status(self):
+        running = any(scrub.running for scrub in self.scrubs)
+        return 1 | int(self.generator_busy) << 1 | int(running) << 2 | int(self.armed) << 3
+
+    def _read(self, address):
+        if address in self.registers:
+            return self.registers[address]
+        if address == REG_STATUS:
+            return self._status()
+        if address == REG_DROPPED:
+            return self.dropped
+        if address == REG_LOGGED:
+            return self.logged
+        if address == REG_DISCARDED:
+            return self.discarded
+        if address == REG_PEAK_CHECKS:
+            return self.peak_checks
+        if address == REG_PEAK_CYCLES:
+            return self.peak_cycles
+        offset = address - REG_COUNT_BASE
+        if 0 <= offset < 8 * AGENTS and offset % 8 < CLASSES:
+            return self.counts[offset // 8][offset % 8]
+        return 0
+
+    def _write(self, address, data):
+        if address == REG_CONTROL:
+            self.registers[address] = data & 1
+            if data & 1:
+                self.armed = True
+        elif address == REG_WINDOW:
+            window = data & 0x7F
+            self.registers[address] = min(max(window, 1), WINDOW_MAX)
+        elif address == REG_PRESCALE:
+            self.registers[address] = max(data & 0xFF, PRESCALE_MIN)
+        elif address == REG_MIX:
+            self.registers[address] = data & 0xFF
+        elif address == REG_GRANULES:
+            self.registers[address] = data & 0x1FFF
+        elif address == REG_AGENTS:
+            self.registers[address] = data & 0x3FF
+        elif address == REG_SEED:
+            self.registers[address] = data & 0xFFFF
+        elif address == REG_DROPPED:
+            self.dropped = data
+        elif address == REG_LOGGED:
+            self.logged = data
+        elif address == REG_DISCARDED:
+            self.discarded = data
+        elif address == REG_PEAK_CHECKS:
+            self.peak_checks = data
+        elif address == REG_PEAK_CYCLES:
+            self.peak_cycles = data
+        else:
+            offset = address - REG_COUNT_BASE
+            if 0 <= offset < 8 * AGENTS and offset % 8 < CLASSES:
+                self.counts[offset // 8][offset % 8] = data
+
+    # log path
+
+    def _log_busy(self):
+        return bool(self.arrivals or self.answers or self.queue or self.ring or self.output is not None)
+
+    def _run_log(self, until):
+        while self.log_cycle < until:
+            self._log_step(self.log_cycle)
+            self.log_cycle += 1
+
+    def _log_step(self, cycle):
+        if self.output is not None and self.log_ready:
+            self.log.append(self.output)
+            self.output = None
+
+        drained = False
+        if self.output is None:
+            if self.answers and self.answers[0][0] <= cycle:
+                self.output = self.answers.popleft()[1]
+            elif self.ring:
+                self.output = self.ring.popleft()
+                drained = True
+            elif self.queue:
+                self.output = self.queue.popleft()
+
+        # mismatches of one verdict cycle enter in lane order, youngest dropped first
+        arriving = []
+        while self.arrivals and self.arrivals[0][0] <= cycle:
+            arriving.append(self.arrivals.popleft()[1])
+        if arriving and self.output is None and not self.ring and not self.queue:
+            self.output = arriving.pop(0)
+            self.logged = (self.logged + 1) & 0xFFFF
+        free = QUEUE_PLACES - len(self.queue)
+        for beat in arriving[:free]:
+            self.queue.append(beat)
+            self.logged = (self.logged + 1) & 0xFFFF
+        self.dropped = (self.dropped + max(0, len(arriving) - free)) & 0xFFFF
+
+        # queue to ring, two writes a cycle or one while the ring drains
+        moves = 1 if drained else 2
+        while moves and self.queue and len(self.ring) < RING_PLACES:
+            self.ring.append(self.queue.popleft())
+            moves -= 1

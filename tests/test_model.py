@@ -1,0 +1,475 @@
+import pathlib
+import random
+import subprocess
+import sys
+
+import pytest
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(REPOSITORY / "model"))
+
+import mtx_model as mtx  # noqa: E402
+from mtx_model import (  # noqa: E402
+    CLASS_FALSE,
+    CLASS_FAULT,
+    CLASS_MISSED,
+    CLASS_NO_FAULT,
+    CLASS_RACE,
+    Entry,
+    MtxModel,
+    config_read,
+    config_write,
+    granule_at,
+)
+
+
+def armed(**options):
+    model = MtxModel(**options)
+    model.configure(0, config_write(mtx.REG_CONTROL, 1))
+    model.drain()
+    model.log.clear()
+    return model
+
+
+def load(granule, tag, fault=0, agent=0, seq=0):
+    return mtx.completion(agent, mtx.OP_LOAD, tag, granule, seq, fault)
+
+
+def classes(model):
+    model.flush()
+    return [cls for _, cls in model.verdicts]
+
+
+def take_classes(model):
+    result = classes(model)
+    model.verdicts.clear()
+    return result
+
+
+def mismatch_count(model):
+    totals = model.class_totals()
+    return totals[CLASS_MISSED] + totals[CLASS_FALSE]
+
+
+def settle(model, granule, tag, tick):
+    """Retags a granule and lets its window close and the scrub run."""
+    model.issue_update(tick, granule, tag)
+    model.advance(tick + 100)
+
+
+# rules on single entries
+
+@pytest.mark.parametrize("entry, tag, fault, expected", [
+    (Entry(5, 5, 0, 0), 5, 0, CLASS_NO_FAULT),
+    (Entry(5, 5, 0, 0), 3, 1, CLASS_FAULT),
+    (Entry(5, 5, 0, 0), 3, 0, CLASS_MISSED),
+    (Entry(5, 5, 0, 0), 5, 1, CLASS_FALSE),
+    (Entry(5, 3, 0, 0), 3, 0, CLASS_RACE),
+    (Entry(5, 3, 0, 0), 5, 1, CLASS_RACE),
+    (Entry(5, 3, 0, 0), 9, 0, CLASS_MISSED),
+    (Entry(5, 5, 1, 0), 9, 0, CLASS_RACE),
+    (Entry(5, 3, 1, 100), 9, 0, CLASS_RACE),
+    (Entry(5, 3, 0, 100), 3, 0, CLASS_MISSED),
+])
+def test_verdict_rule(entry, tag, fault, expected):
+    assert mtx.verdict(entry, 10, 16, mtx.OP_LOAD, tag, fault) == expected
+
+
+def test_tag_update_completion_never_reads_the_shadow():
+    for op in (mtx.OP_TAG_WRITE, mtx.OP_RETAG):
+        assert mtx.verdict(Entry(5, 3, 1, 10), 10, 16, op, 7, 0) == CLASS_NO_FAULT
+        assert mtx.verdict(Entry(5, 3, 1, 10), 10, 16, op, 7, 1) == CLASS_FALSE
+
+
+@pytest.mark.parametrize("entry, tick, tag, expected", [
+    (Entry(5, 3, 1, 0), 4, 9, Entry(9, 5, 1, 4)),
+    (Entry(5, 3, 1, 0), 4, 5, Entry(5, 3, 1, 4)),
+    (Entry(5, 3, 1, 0), 40, 9, Entry(9, 9, 1, 40)),
+    (Entry(5, 3, 0, 0), 4, 9, Entry(9, 5, 1, 4)),
+    (Entry(5, 5, 1, 0), 4, 5, Entry(5, 5, 1, 4)),
+    (Entry(5, 3, 0, 0), 40, 9, Entry(9, 5, 0, 40)),
+    (Entry(5, 5, 0, 0), 4, 9, Entry(9, 5, 0, 4)),
+])
+def test_update_rule(entry, tick, tag, expected):
+    assert mtx.update_rule(entry, tick, 16, tag) == expected
+
+
+def test_scrub_rule_closes_only_windows_that_ended():
+    assert mtx.scrub_rule(Entry(5, 3, 0, 0), 10, 16) == Entry(5, 3, 0, 0)
+    assert mtx.scrub_rule(Entry(5, 3, 0, 0), 20, 16) == Entry(5, 5, 0, 0)
+    assert mtx.scrub_rule(Entry(5, 5, 1, 0), 20, 16) == Entry(5, 5, 0, 0)
+    assert mtx.scrub_rule(Entry(5, 3, 1, 0), 20, 16) == Entry(5, 3, 1, 0)
+
+
+# (a) an update is seen by a load on its word at any distance
+
+@pytest.mark.parametrize("distance", [1, 2, 3, 4])
+def test_load_sees_retag_at_distance(distance):
+    model = armed()
+    word = granule_at(3, 2, 1)
+    model.issue_update(10, word, 5)
+    for step in range(distance - 1):
+        filler = [load(granule_at(step, 5, index), 0, seq=index) for index in range(4)]
+        model.dispatch(10, filler)
+    model.dispatch(10, [load(word, 5, fault=0, seq=1), load(word, 0, fault=1, seq=2), 0, 0])
+    assert classes(model)[-2:] == [CLASS_RACE, CLASS_RACE]
+    assert mismatch_count(model) == 0
+
+
+# (b) a window write lands between the records around it
+
+def test_window_write_between_records():
+    model = armed()
+    word = granule_at(0, 1, 0)
+    model.issue_update(0, word, 5)
+    first = load(word, 0, fault=0, seq=1)
+    write = config_write(mtx.REG_WINDOW, 32)
+    model.dispatch(20, [first, write, load(word, 0, fault=0, seq=2), 0])
+    assert classes(model) == [CLASS_MISSED, CLASS_RACE]
+
+    model.drain()
+    assert len(model.log) == 2
+    assert model.log[0] >> 8 == mtx.mismatch_beat(first, Entry(5, 0, 0, 0), 20, 0) >> 8
+    assert model.log[1] == mtx.answer_beat(write, 32)
+
+
+# (c) updates reordered by the fabric log nothing when the fabric is right
+
+class Fabric:
+    """Applies every request within its round trip, in any order, and reports the true outcome."""
+
+    def __init__(self, rng, round_trip):
+        self.rng = rng
+        self.round_trip = round_trip
+        self.memory = {}
+        self.requests = []
+
+    def issue(self, tick, op, granule, tag, seq):
+        applied = tick + self.rng.randint(0, self.round_trip)
+        returned = self.rng.randint(applied, tick + self.round_trip)
+        self.requests.append({"op": op, "granule": granule, "tag": tag, "seq": seq,
+                              "applied": applied, "returned": returned, "fault": None})
+
+    def step(self, tick):
+        due = [request for request in self.requests if request["applied"] == tick]
+        self.rng.shuffle(due)
+        for request in due:
+            if request["op"] in (mtx.OP_TAG_WRITE, mtx.OP_RETAG):
+                self.memory[request["granule"]] = request["tag"]
+                request["fault"] = 0
+            else:
+                request["fault"] = int(request["tag"] != self.memory.get(request["granule"], 0))
+        done = [request for request in self.requests if request["returned"] == tick]
+        self.requests = [request for request in self.requests if request["returned"] != tick]
+        self.rng.shuffle(done)
+        return [mtx.completion(request["seq"] % 8, request["op"], request["tag"], request["granule"],
+                               request["seq"], request["fault"]) for request in done]
+
+
+def run_racing_workload(model, seed, ticks, same_tag_updates):
+    rng = random.Random(seed)
+    fabric = Fabric(rng, round_trip=7)
+    granules = [granule_at(1, 0, 0), granule_at(40, 3, 2), granule_at(200, 6, 3)]
+    seq = 0
+    for tick in range(1, ticks):
+        for _ in range(rng.randint(0, 3)):
+            granule = rng.choice(granules)
+            seq += 1
+            if rng.random() < 0.06:
+                choices = range(4) if same_tag_updates else \
+                    [tag for tag in range(4) if tag != model.shadow[granule].c]
+                tag = rng.choice(choices)
+                model.issue_update(tick, granule, tag)
+                fabric.issue(tick, rng.choice((mtx.OP_TAG_WRITE, mtx.OP_RETAG)), granule, tag, seq)
+            else:
+                op = rng.choice((mtx.OP_LOAD, mtx.OP_STORE))
+                fabric.issue(tick, op, granule, rng.randrange(4), seq)
+        completions = fabric.step(tick)
+        for start in range(0, len(completions), 4):
+            model.dispatch(tick, completions[start:start + 4] + [0] * (4 - len(completions[start:start + 4])))
+    model.flush()
+
+
+def test_reordered_updates_two_retags():
+    model = armed()
+    word = granule_at(5, 4, 0)
+    settle(model, word, 3, 0)
+    model.issue_update(200, word, 5)
+    model.issue_update(201, word, 9)
+    # the fabric applies 9 before 5, a load with 9 faults and one with 3 does not
+    model.dispatch(203, [mtx.completion(1, mtx.OP_RETAG, 9, word, 2), load(word, 9, 1, 2, 3),
+                         mtx.completion(0, mtx.OP_RETAG, 5, word, 1), load(word, 3, 0, 3, 4)])
+    assert mismatch_count(model) == 0
+
+
+def test_reordered_updates_random_workload():
+    # updates to the tag that the shadow already holds are left to test_same_tag_update_reordered
+    model = armed()
+    run_racing_workload(model, seed=11, ticks=420, same_tag_updates=False)
+    totals = model.class_totals()
+    assert mismatch_count(model) == 0
+    assert totals[CLASS_RACE] > 50 and totals[CLASS_FAULT] > 50 and totals[CLASS_NO_FAULT] > 50
+    assert model.read_register(mtx.REG_LOGGED) == 0
+    assert model.read_register(mtx.REG_DROPPED) == 0
+
+
+def test_same_tag_update_reordered():
+    model = armed()
+    word = granule_at(6, 5, 1)
+    settle(model, word, 3, 0)
+    model.issue_update(200, word, 3)
+    model.issue_update(201, word, 7)
+    # the fabric applies 7 first, so memory ends at 3
+    model.dispatch(240, [load(word, 3, fault=0), load(word, 7, fault=1), 0, 0])
+    assert mismatch_count(model) == 0
+
+
+# (d) a burst beyond the queue
+
+def test_mismatch_burst_beyond_queue():
+    model = armed()
+    beats = 40
+    for index in range(beats):
+        model.dispatch(5, [load(granule_at(0, lane, 0), 0, fault=1, seq=(4 * index + lane) % 128)
+                           for lane in range(4)])
+    model.flush()
+    logged = model.read_register(mtx.REG_LOGGED)
+    dropped = model.read_register(mtx.REG_DROPPED)
+    assert model.mismatches == 4 * beats
+    assert dropped > 0
+    assert logged + dropped == model.mismatches
+    assert len(model.drain()) == logged
+
+
+def test_mismatches_held_by_log_ready():
+    model = armed()
+    model.set_log_ready(False)
+    word = granule_at(0, 0, 0)
+    total = 600
+    for index in range(total // 4):
+        model.dispatch(5 + index, [load(word, 0, fault=1, seq=(4 * index + lane) % 128) for lane in range(4)])
+    capacity = 1 + mtx.RING_PLACES + mtx.QUEUE_PLACES
+    assert model.read_register(mtx.REG_LOGGED) == capacity
+    assert model.read_register(mtx.REG_DROPPED) == total - capacity
+    model.set_log_ready(True)
+    beats = model.drain()
+    seqs = [beat >> 32 & 0x7F for beat in beats]
+    assert len(beats) == capacity
+    assert seqs[:128] == list(range(128))
+
+
+# (e) the prior tag is judged outside the window after each wrap
+
+def test_prior_tag_after_wraps():
+    model = armed()
+    word = granule_at(9, 3, 2)
+    model.issue_update(0, word, 5)
+    for wraps in (1, 2, 3):
+        model.dispatch(128 * wraps + 2, [load(word, 0, fault=1), load(word, 0, fault=0), load(word, 5), 0])
+        assert take_classes(model) == [CLASS_FAULT, CLASS_MISSED, CLASS_NO_FAULT]
+
+
+# (f) two racing retags reordered by the fabric
+
+def test_two_racing_retags():
+    model = armed()
+    word = granule_at(4, 6, 3)
+    settle(model, word, 3, 0)
+    model.issue_update(128, word, 5)
+    model.issue_update(129, word, 9)
+    # memory ends at 5: loads with 5 pass and loads with 9 fault, for ever after
+    for tick in (131, 150, 240, 300, 420, 520):
+        model.dispatch(tick, [load(word, 5, fault=0), load(word, 9, fault=1), 0, 0])
+        assert take_classes(model) == [CLASS_RACE, CLASS_RACE]
+
+    model.issue_update(600, word, 7)
+    model.dispatch(602, [load(word, 7, fault=1), load(word, 5, fault=0), 0, 0])
+    assert take_classes(model) == [CLASS_RACE, CLASS_RACE]
+    model.dispatch(700, [load(word, 7), load(word, 5, fault=1), load(word, 9, fault=1), load(word, 5)])
+    assert take_classes(model) == [CLASS_NO_FAULT, CLASS_FAULT, CLASS_FAULT, CLASS_MISSED]
+
+
+# (g) a load that raced a retag and returns late
+
+BLOCK_LATENCY = 16
+
+
+def window_for(prescale, round_trip):
+    # the stamp and the verdict tick are whole ticks, which costs up to one tick more
+    span = 2 * round_trip + BLOCK_LATENCY
+    return -(-span // prescale) + 1
+
+
+def judged_late_load(prescale, round_trip, window, phase):
+    """A retag written in cycle `phase` of tick 0; a load with the new tag, issued just
+    before the retag reaches memory, faults and is judged a round trip later."""
+    model = armed()
+    model.configure(0, config_write(mtx.REG_PRESCALE, prescale))
+    model.configure(0, config_write(mtx.REG_WINDOW, window))
+    word = granule_at(0, 2, 0)
+    model.issue_update(0, word, 5)
+    judged = phase + 2 * round_trip + BLOCK_LATENCY
+    model.dispatch(judged // prescale, [load(word, 5, fault=1), 0, 0, 0])
+    return classes(model)[-1]
+
+
+@pytest.mark.parametrize("prescale, round_trip", [(8, 20), (16, 100), (16, 104), (40, 300)])
+def test_window_covers_late_race(prescale, round_trip):
+    window = window_for(prescale, round_trip)
+    for phase in range(prescale):
+        assert judged_late_load(prescale, round_trip, window, phase) == CLASS_RACE
+    late = [judged_late_load(prescale, round_trip, window - 2, phase) for phase in range(prescale)]
+    assert CLASS_FALSE in late
+
+
+def test_window_rule_needs_a_tick_of_margin():
+    # W * PRESCALE >= 2 * RT + 16 alone: 14 * 16 >= 216, yet the load is judged at age 14
+    prescale, round_trip = 16, 100
+    window = -(-(2 * round_trip + BLOCK_LATENCY) // prescale)
+    assert window == 14
+    assert judged_late_load(prescale, round_trip, window, prescale - 1) == CLASS_FALSE
+
+
+# (h) completions after a core reset are discarded until armed
+
+def test_discard_until_armed():
+    model = armed()
+    word = granule_at(7, 1, 1)
+    model.issue_update(1, word, 6)
+    model.dispatch(2, [load(word, 6), 0, 0, 0])
+    assert classes(model) == [CLASS_RACE]
+
+    model.core_reset()
+    status = config_read(mtx.REG_STATUS)
+    model.dispatch(0, [load(word, 6, fault=1), status, load(word, 0), load(word, 6)])
+    model.dispatch(0, [config_read(mtx.REG_DISCARDED), 0, 0, 0])
+    model.drain()
+    assert model.class_totals() == [0] * 5
+    assert model.answer_beats()[-2:] == [mtx.answer_beat(status, 0x1),
+                                         mtx.answer_beat(config_read(mtx.REG_DISCARDED), 3)]
+
+    model.configure(1, config_write(mtx.REG_CONTROL, 1))
+    model.dispatch(2, [load(word, 0), load(word, 6, fault=1), 0, 0])
+    assert model.class_totals() == [1, 1, 0, 0, 0]
+    assert model.read_register(mtx.REG_DISCARDED) == 3
+    assert model.read_register(mtx.REG_STATUS) & 8
+
+
+# (i) an update behind the scrub pointer forces another pass
+
+def test_update_during_scrub_pass():
+    model = armed()
+    first = granule_at(0, 2, 0)
+    second = granule_at(8, 2, 1)
+    model.issue_update(0, first, 4)
+    # the second pass has visited row 8 by tick 70
+    model.advance(70)
+    assert model.scrubs[2].running and model.scrubs[2].pointer > 8
+    model.issue_update(70, second, 6)
+    model.dispatch(200, [load(second, 0, fault=1), load(second, 0, fault=0), load(second, 6), 0])
+    assert classes(model) == [CLASS_FAULT, CLASS_MISSED, CLASS_NO_FAULT]
+    assert not model.read_register(mtx.REG_STATUS) & 4
+
+
+# (j) a second update with the same tag keeps the window open
+
+def test_same_tag_update_keeps_window_open():
+    model = armed()
+    word = granule_at(2, 7, 1)
+    settle(model, word, 3, 0)
+    model.issue_update(100, word, 5)
+    model.issue_update(101, word, 5)
+    # neither update has reached memory, so loads with the new tag fault
+    model.dispatch(103, [load(word, 5, fault=1), 0, 0, 0])
+    model.dispatch(112, [load(word, 5, fault=1), load(word, 3, fault=0), 0, 0])
+    assert classes(model) == [CLASS_RACE, CLASS_RACE, CLASS_RACE]
+
+
+# registers, dispatch and log
+
+def test_register_writes_and_answers():
+    model = armed()
+    writes = [(mtx.REG_WINDOW, 0, 1), (mtx.REG_WINDOW, 100, 48), (mtx.REG_WINDOW, 0x85, 5),
+              (mtx.REG_PRESCALE, 3, 8), (mtx.REG_PRESCALE, 0x1ff, 0xff), (mtx.REG_STATUS, 0, 0x9),
+              (0x20, 0x1234, 0), (mtx.count_address(3, 2), 0xFFFF, 0xFFFF), (mtx.count_address(3, 5), 7, 0)]
+    for address, data, value in writes:
+        model.configure(1, config_write(address, data))
+        model.drain()
+        assert model.log[-1] == mtx.answer_beat(config_write(address, data), value)
+    word = granule_at(1, 1, 1)
+    model.dispatch(2, [mtx.completion(3, mtx.OP_RETAG, 0, word), 0, 0, 0])
+    assert model.read_register(mtx.count_address(3, 0)) == 1
+    model.configure(3, config_write(mtx.count_address(3, 0), 0xFFFF))
+    model.dispatch(3, [mtx.completion(3, mtx.OP_RETAG, 0, word), config_read(mtx.count_address(3, 0)), 0, 0])
+    model.drain()
+    assert model.log[-1] & 0xFFFFFFFF == 0
+
+
+def test_counter_read_sees_only_records_ahead():
+    model = armed()
+    word = granule_at(1, 2, 3)
+    read = config_read(mtx.count_address(1, CLASS_NO_FAULT))
+    model.dispatch(1, [load(word, 0, agent=1), load(word, 0, agent=1), read, load(word, 0, agent=1)])
+    model.drain()
+    assert model.answer_beats() == [mtx.answer_beat(read, 2)]
+    assert model.count(1, CLASS_NO_FAULT) == 3
+
+
+def test_groups_and_peak_counters():
+    model = armed()
+    full = [load(granule_at(0, bank, 0), 0) for bank in range(4)]
+    model.dispatch(1, full)
+    model.dispatch(1, [load(granule_at(0, 0, 1), 0), 0, config_read(0), load(granule_at(0, 1, 0), 0)])
+    model.dispatch(1, [load(granule_at(0, 2, 0), 0), 0, 0, 0])
+    model.flush()
+    assert model.read_register(mtx.REG_PEAK_CHECKS) == 4
+    assert model.read_register(mtx.REG_PEAK_CYCLES) == 1
+
+    # one bank for the whole group takes four cycles, and a group across two beats two
+    model.dispatch(2, [load(granule_at(row, 5, 0), 0) for row in range(4)])
+    model.dispatch(2, [load(granule_at(0, 6, 0), 0), load(granule_at(0, 7, 0), 0), 0, 0])
+    model.dispatch(2, [load(granule_at(1, 6, 0), 0), load(granule_at(1, 7, 0), 0), 0, 0])
+    assert model.read_register(mtx.REG_PEAK_CHECKS) == 12
+    assert model.read_register(mtx.REG_PEAK_CYCLES) == 7
+
+
+def test_bank_conflict_changes_log_order():
+    model = armed()
+    records = [load(granule_at(0, 1, 0), 3, seq=0), load(granule_at(1, 1, 0), 3, seq=1),
+               load(granule_at(0, 2, 0), 3, seq=2), load(granule_at(0, 3, 0), 3, seq=3)]
+    model.dispatch(1, records)
+    model.drain()
+    assert [beat >> 32 & 0x7F for beat in model.log] == [0, 2, 3, 1]
+
+
+def test_empty_and_reserved_records_are_dropped():
+    model = armed()
+    reserved = 3 << 30 | load(granule_at(0, 0, 0), 9)
+    model.dispatch(1, [0, reserved, load(granule_at(0, 0, 0), 0), 0])
+    assert model.class_totals() == [1, 0, 0, 0, 0]
+
+
+def test_event_stream():
+    word = granule_at(3, 4, 0)
+    model = MtxModel().run([
+        ("config", 0, config_write(mtx.REG_CONTROL, 1)),
+        ("update", 1, word, 5),
+        ("beat", 2, mtx.pack_beat([load(word, 5), load(word, 0, fault=1), load(word, 9)])),
+        ("log_ready", False),
+        ("idle", 40),
+        ("reset",),
+        ("beat", 0, [load(word, 5), 0, 0, config_read(mtx.REG_DISCARDED)]),
+    ])
+    model.drain()
+    assert model.class_totals() == [0] * 5
+    assert model.log == [mtx.answer_beat(config_write(mtx.REG_CONTROL, 1), 1)]
+    model.set_log_ready(True)
+    model.drain()
+    assert model.answer_beats()[-1] == mtx.answer_beat(config_read(mtx.REG_DISCARDED), 1)
+
+
+def test_vector_file_is_current(tmp_path):
+    output = tmp_path / "vectors.hex"
+    subprocess.run([sys.executable, str(REPOSITORY / "model" / "make_verdict_vectors.py"),
+                    "--output", str(output)], check=True, capture_output=True)
+    assert output.read_text() == (REPOSITORY / "tests" / "cases" / "verdict_vectors.hex").read_text()
