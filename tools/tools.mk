@@ -1,0 +1,23 @@
+GATESYN ?= /usr/local/bin/gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= /usr/local/bin/eqcheck
+POPPY ?= /usr/local/bin/poppy
+
+# synthesis
+SYNTH_SCRIPT_FILE = tools/synth.tcl
+SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT_FILE)
+SYNTH_LEAK_PRICE ?= 0.5
+SYNTH_CLOCK_GATE ?= ICGx2_ASAP7_75t_L
+# no scan twin: DFFHQx4, DFFLQx4 and the flops with asynchronous set and reset
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICGx1_* ICGx2p67DC* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# place and route: the flow's OpenROAD steps
+PNR_EXE = $(LAYPNR)
+PNR_BATCH = $(LAYPNR) -no_init -no_splash -exit
+
+# equivalence of the placed netlist with the RTL
+EQUIV_SCRIPT = tools/equiv.sh
+EQUIV_WALL_S ?= 1800
+
+# simulation
+SIM_CMD = $(POPPY) sim
