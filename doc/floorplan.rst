@@ -1,0 +1,343 @@
+Hondara-MTX floorplan
+=====================
+
+The block is hardened flat as ``hondara_mtx`` on a seven-layer ASAP7 stack
+(M1 to M7). Ten 256x64 SRAMs stand along the north and south edges: the
+eight shadow banks in two rows of four in the eastern half, and the two log
+SRAMs on the north edge west of them. The logic fills the band between the
+bank rows and the western part of the core. Stimulus and observation pins are
+on the west edge, log pins on the north edge, and the core clock, resets and
+scan ports on the south edge. This document derives the sizes and records
+what the layout flow (``make place``) builds from them.
+
+Outline
+-------
+
+The core is sized from the synthesized area at a starting utilization of 53%
+and an aspect ratio of 1.6 to 1 (width to height), by
+``flow/scripts/outline.py``. The height is rounded up to a multiple of
+2.16 um, which is eight rows and also a multiple of the M4 pitch, so that an
+SRAM flush with either core edge has its pins on M4 tracks. The width is
+rounded up to a multiple of 0.432 um, a multiple of both the site width and
+the M5 pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard-cell area after synthesis (``LANES`` = 4, before scan)
+     - 5,178.9 um2 in 33,523 cells
+   * - SRAM area, 10 x 16.72 x 42.0 um
+     - 7,022.4 um2
+   * - core area at 53%
+     - (5,178.9 + 7,022.4) / 0.53 = 23,021 um2
+   * - width and height at 1.6 to 1
+     - 191.9 x 120.0 um
+   * - core, rounded up
+     - 192.240 x 120.960 um = 23,253.4 um2 (52.5%)
+   * - core margin on every side
+     - 2.16 um
+   * - die
+     - 196.560 x 125.280 um
+
+The outline follows the synthesized area until the RTL is frozen. It is then
+written into ``flow/config.mk`` as ``OUTLINE_FROZEN`` (core width and
+height), and ``outline.py`` takes it from there.
+
+Scan flip-flops and tap cells raise the utilization to 55.3% at the
+floorplan. After placement and timing repair the standard cells take
+5,980.9 um2 in 36,656 cells, with 3,288 tap and end cells (95.9 um2), which
+is 56.3% of the core together with the SRAMs.
+
+SRAMs
+-----
+
+Each SRAM has its signal pins on M4 along one side edge, which faces west in
+R0 and east when mirrored (MY). The SRAMs are placed in mirrored pairs, MY to
+the west of R0, so that the two pin edges of a pair face one channel of
+18 um. The non-pin edges of neighbouring pairs abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - x of the west edges (um)
+     - y of the south edge (um)
+     - orientation, west to east
+   * - north banks
+     - ``g_bank[0]`` to ``g_bank[3]``
+     - 91.52, 126.24, 142.96, 177.68
+     - 81.12
+     - MY, R0, MY, R0
+   * - south banks
+     - ``g_bank[4]`` to ``g_bank[7]``
+     - 91.52, 126.24, 142.96, 177.68
+     - 2.16
+     - MY, R0, MY, R0
+   * - log
+     - ``u_log.g_ram[0]``, ``u_log.g_ram[1]``
+     - 40.08, 74.80
+     - 81.12
+     - MY, R0
+
+A bank row is 4 x 16.72 + 2 x 18 = 102.88 um long and ends at the east core
+edge (194.40 um). Since half the core width is 96.12 um, each row starts
+6.76 um west of the middle. The log pair is 2 x 16.72 + 18 = 51.44 um long and
+ends where the north bank row starts. The band between the bank rows is
+120.96 - 2 x 42 = 36.96 um tall (y 44.16 to 81.12 um).
+
+Rows are cut 1.95 um from each SRAM (``MACRO_ROWS_HALO_X``), so that with
+rows on the 0.054 um site grid the keep-out on a pin side lies between 1.95
+and 2.0 um. The kit's default of 10 um would not fit the channels. A channel
+keeps 14.0 to 14.1 um of rows, in which the bank's own pipeline is placed. Rows
+are cut 2 um above and below the SRAMs.
+
+Units
+-----
+
+No region or fence is set. The pins and SRAMs pull the units into the planned
+arrangement, and the floorplan check holds the placed centroids to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned place
+     - centroid after placement (um)
+   * - ``mtx_obs_fifo``
+     - north-west, beside the observation pins
+     - (20.2, 77.0)
+   * - ``mtx_generator``
+     - south-west, beside the stimulus pins
+     - (36.1, 24.5)
+   * - ``mtx_config``, ``mtx_timebase``
+     - between the FIFO and the lanes
+     - (71.6, 39.9), (79.2, 69.9)
+   * - lanes (``g_lane``)
+     - in the band between the bank rows
+     - (82.3, 60.0)
+   * - bank pipelines
+     - in their pair's channel
+     - within 7.4 um of the centre line of their channel
+   * - ``mtx_log``
+     - below the log SRAMs
+     - (81.6, 76.2)
+
+Pins
+----
+
+Signal pins lie on M4 on the west edge and on M5 on the north and south
+edges, on every other track (0.096 um apart), and 2 um or more from the
+corners. Each bus is kept in order (``flow/scripts/place_pins.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - position (um)
+   * - ``obs_*``
+     - west
+     - y 73.0 to 85.4, within the region 0.56 to 0.96 of the die height
+   * - ``clk_trace``
+     - west
+     - y 62.7, just below the observation pins
+   * - ``stim_*``
+     - west
+     - y 17.8 to 30.2, within the region 0.04 to 0.44 of the height
+   * - ``log_*``
+     - north
+     - x 62.5 to 68.7, over the log SRAM channel (x 56.8 to 74.8)
+   * - ``clk_core``
+     - south
+     - x 84.6, 6 um west of the south bank row
+   * - ``core_rst_n``, ``trace_rst_n``, ``scan_*``
+     - south
+     - x 39.7 to 41.4, in the region from 0.2 of the width to 3 um west of
+       ``clk_core``
+   * - ``VDD``, ``VSS``
+     - north and south
+     - the ends of the M7 straps
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - root gates
+     - gate positions (um)
+   * - ``clk_core``
+     - 1250 ps
+     - ``u_gate_generator``, ``u_gate_check``, ``u_gate_log``
+     - (82.6, 3.0), (84.6, 3.0), (86.6, 3.0), above the pin
+   * - ``clk_trace``
+     - 1666 ps
+     - ``u_gate_storage``
+     - (3.0, 66.2), beside the pin
+
+The root gates (``ICGx2_ASAP7_75t_L``) are placed by
+``flow/scripts/place_clock_gates.tcl`` on the free site nearest to a point
+3 um inside their clock pin, and are fixed before placement. Synthesis infers
+605 more gates of the same cell below them. Every gate's test enable is
+``scan_en``. Up to placement the clocks are ideal. The flow reads the
+constraints again once the clock tree exists (``flow/scripts/after_clock_tree.tcl``),
+so that the port budgets follow the registers' mean clock arrival.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - extent
+   * - M1, M2
+     - horizontal
+     - 0.018
+     -
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.408
+     - 0.072
+     - 5.4
+     - the whole core
+   * - M5
+     - vertical
+     - 0.504
+     - 0.072
+     - 5.4, half a pitch from the first set
+     - from the log SRAMs (x 40.08) to the east edge
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 10.8
+     - the whole core
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 7.56
+     - to the north and south die edges
+
+The SRAMs' M4 rails connect to the M5 straps above them. M6 to M7 vias are
+set 0.08 um apart, because the default array puts V6 cuts 34 nm apart where
+45 nm are needed. Each net has 52 pins, one 1 um long at each end of each of
+its 26 M7 straps, and no others.
+
+A strap blocks every track whose minimum-width wire would come within the
+wide-wire spacing of 0.072 um. On M7 that is 11 to 12 tracks of 0.064 um for
+each 0.544 um strap, so a VDD and VSS pair every 7.56 um takes about 19% of
+the tracks. On M6 a 0.288 um strap blocks 7 to 8 tracks, and a pair every
+10.8 um about 8.5%. The floorplan check measures the shares on the placed
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limit
+     - measured share of tracks
+   * - M7
+     - 20%
+     - 18.8%
+   * - M6
+     - 10%
+     - 8.1%
+   * - M5
+     -
+     - 33.1%
+
+Since current enters only at the north and south edges, the static drop in
+the middle of the core grows with the square of the half height (60 um) and
+falls with the north-south conductance of M5 and M7 together. With M7 bounded
+by its track share, the rest comes from M5. The second, wider M5 set covers
+the SRAMs, which draw 4 mW each, and the band. The drop was estimated on the
+placed layout by ``flow/scripts/ir_estimate.tcl`` at the typical corner, with
+the logic at a toggle rate of 0.1 on the inputs (14.7 mW) and 40 mW in the
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+   * - M7 at 10.8 um, M5 0.12 um at 5.4 um with a second set over the banks
+     - 5.08%
+     - 5.03%
+   * - as built
+     - 2.21%
+     - 2.32%
+
+The worst point of the estimate is the storage clock gate on the west edge,
+halfway between the north and south edges, which carries the switching of
+its whole unbuilt tree. Without it the worst point is the eastern log SRAM
+(``u_log.g_ram[1]``), at 2.10% on VDD and 2.14% on VSS. The figures of the
+first row were taken on an earlier layout.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin (``SDFHx1`` to ``SDFHx3``, same
+drive) after the floorplan, and ``scan_en`` is connected to every SE pin and
+every clock gate's test enable (``flow/scripts/scan_swap.tcl``). The chains
+are stitched by location after a first global placement
+(``flow/scripts/scan_stitch.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - order
+   * - 0 to 6
+     - ``clk_core``
+     - 1,068 or 1,069
+     - seven vertical stripes of equal count, up the west half of the stripe
+       and down the east half
+   * - 7
+     - ``clk_trace``
+     - 1,180
+     - the same over the trace flip-flops
+
+A synchronizer's first stage is always followed in its chain by its second
+stage, so no chain ends on a first stage and no first stage feeds anything
+but its second stage. The kit's scan flip-flop has only an inverted output,
+so each chain inverts at every stage. ``scan_en`` gets its buffer tree from
+the flow's fan-out limit of 24.
+
+Layer stack
+-----------
+
+``flow/platform/make_platform.py`` writes the platform into
+``build/flow/platform/asap7_m7`` at build time. It copies the kit's ORFS
+platform and removes the layers above M7 (V7, M8, V8, M9, and the pad cut and
+pad layer that land on M9), the vias and via rules that name them, their RC
+values in ``setRC.tcl`` and ``rcx_patterns.rules``, and their routing tracks.
+Liberty and GDS are linked to the kit. Routing runs on M2 to M7 and clock nets
+on M4 to M7.
+
+Checks
+------
+
+``make check-floorplan`` runs ``flow/check_floorplan.py`` on the placed DEF
+and the floorplan DEF. It holds them to every rule above: the utilization at
+the floorplan within 5 points of 53%, the SRAM rows, pairs, orientations,
+channels and keep-outs, the unit centroids, the pin edges and the supply
+pins, the strap track shares, the eight chains with their clocks and
+synchronizer order, and the routing layers. ``make ci-flow`` adds the legality
+of the placement, the macros and the supply connections, and fails on an
+unconstrained endpoint or a constraint that matches nothing in either mode.

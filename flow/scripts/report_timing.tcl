@@ -1,0 +1,45 @@
+set database $::env(FLOW_DB)
+set sdc $::env(FLOW_SDC)
+set report $::env(FLOW_REPORT)
+set platform $::env(PLATFORM_DIR)
+set mode $::env(FLOW_MODE)
+
+read_db $database
+define_corners slow fast
+foreach {corner kit} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${kit}_nldm_2*.lib*] { read_liberty -corner $corner $lib }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+read_sdc $sdc
+if {$mode eq "shift"} {
+  # A clock gate whose SE is held at 1 passes no rising edge in this timer,
+  # which would leave every gated register untimed. The shift mode is
+  # therefore applied at the flip-flops' SE pins and the gates stay free.
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+}
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set out [open $report w]
+puts $out "# written by flow/scripts/report_timing.tcl: $mode mode, placement parasitics"
+close $out
+
+check_setup -verbose > $report.check
+report_check_types -max_slew -max_capacitance -violators > $report.electrical
+set figures [list \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+set summary [format "setup wns %.1f tns %.1f hold wns %.1f slow %.1f fast" {*}$figures]
+set out [open $report a]
+puts $out $summary
+close $out
+report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $report
+report_checks -path_delay min -corner fast -group_path_count 3 -format end >> $report
+foreach clock {clk_core clk_trace} {
+  report_checks -path_delay max -corner slow -path_group $clock -fields {slew cap fanout} -digits 1 >> $report
+}
+puts $summary

@@ -1,0 +1,10 @@
+run,rtl,stage reached,setup wns func ps,setup wns shift ps,tns ps,hold wns ps,placement overflow,global route overflow,drc,std cell area um2,std cells,note
+r1,stand-in generator,place,+5.3,+347.7,0,+12.0 slow,not recorded,not run,not routed,5164.1 (synth),33522 (synth),"Flow shake-down on the units that had landed, with a stand-in generator."
+r2,all units,place,+350.9,+438.3,0,+17.3 slow,not recorded,not run,not routed,6868.7,39134,Flow constraints missed by 840.9 ps from scan_en to every SE pin. 7142 flip-flops were upsized to x4 and 12.7% of the cells were SLVT.
+r3,all units,place,+332.5,+431.6,0,+12.0 slow,not recorded,not run,not routed,not measured,not measured,"A fan-out limit of 24 gave scan_en a tree, which still missed by 862.1 ps from one clock to the other domain."
+r4,all units,place,+291.0,+385.1,0,+14.6 slow,not recorded,not run,not routed,5969.6,36577,scan_en timed in its own domain only. Repair found no setup miss. 0.4% SLVT.
+r5,all units,place,+260.6,+310.0,0,+14.3 slow,0.0999,not run,not routed,5984.9,36554,Constraints by mode with the idle ports bounded. Supply pins at the strap ends. Drop estimate 5.08% VDD and 5.03% VSS.
+r6,all units,place,+267.0,+351.6,0,+14.7 slow,not recorded,2 tracks on 2 edges,not routed,not measured,not measured,"M7 at 7.56 um, M5 0.312 um with 0.504 um over the SRAMs and band. Drop estimate 2.80% VDD and 2.86% VSS."
+r7,all units,place,+263.8,+368.2,0,+14.6 slow,not recorded,not run,not routed,not measured,not measured,M5 base set widened to 0.408 um. Drop estimate 2.52% VDD and 2.63% VSS.
+r8,all units,place,+270.8,+381.6,0,+14.1 slow,0.0998,3 tracks on 3 edges,not routed,5968.9,36556,Pins at the placer's default spacing. Drop estimate 2.51% VDD and 2.62% VSS.
+r9,"all units, shadow bank updated",place,+311.9,+387.5,0,+14.7 slow +0.9 fast,0.0988,1 track on 1 edge,not routed,5980.9,36656,Current layout. Synthesis gave 33533 cells (33523 standard cells) in 5178.9 um2. Drop estimate 2.21% VDD and 2.32% VSS. Proved equivalent to the RTL.
