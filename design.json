@@ -26,12 +26,14 @@
   "more_resets": [{"port": "trace_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "hondara_mtx_tb",
-    "files": ["tb/hondara_mtx_tb.sv"],
+    "files": ["tb/mtx_tb_pkg.sv", "tb/hondara_mtx_tb.sv"],
     "inc": [],
     "data": ["tests/cases/verdict_vectors.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=races", "+test=forwarding", "+test=config",
+                 "+test=logfull", "+test=backpressure", "+test=reset_trace", "+test=reset_core",
+                 "+test=reset_both", "+test=wrap", "+test=pause", "+test=stall"]
   },
   "spec": "doc/spec.rst",
   "model": "model/mtx_model.py",

@@ -1,0 +1,495 @@
+Hondara-MTX verification
+========================
+
+The testbench ``hondara_mtx_tb`` (``tb/hondara_mtx_tb.sv`` with the rule
+functions in ``tb/mtx_tb_pkg.sv``) plays the fabric and the host around one
+instance of ``hondara_mtx``, named ``dut``. It is written from Hondara-MTX
+interface alone and sees the block only at its ports. The fabric model answers
+every stimulus request, the host sends configuration records in the
+observation stream, and a scoreboard predicts every verdict, every log beat
+and every configuration answer from the rules of the interface document.
+Each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the number of
+errors.
+
+Bench
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` takes its period from ``+period_ns`` (1.25 ns by default) and
+``clk_trace`` runs at 1.3328 times that period, 1.666 ns, with its first edge
+0.311 ns later so that the two clocks never share an edge. Both resets are
+held for 20 trace cycles at power on. The bench changes every stream input a
+quarter period after the edge of its own clock, clear of any clock that a gate
+delays, and samples every output at the edge, so a value is judged in the
+cycle in which the block presents it.
+
+Fabric model
+~~~~~~~~~~~~
+
+The fabric keeps its own tag memory of 8,192 granules of 4 bits. A request
+accepted on ``stim`` is applied at a random cycle 1 to A cycles later and its
+completion is ready 1 to D cycles after that, so completions return out of
+order. At the moment of application a load or store faults exactly when its
+pointer tag differs from the memory tag, and a tag-store write or retag writes
+its new tag and never faults. A run may invert the outcome of a share of the
+completions (injected errors). ``stim_ready`` is high in a set share of
+cycles and low while the fabric holds its limit of outstanding requests.
+
+Every completion goes to the observation queue in the order in which it became
+ready. The observation driver builds a beat of one to four records with empty
+and reserved slots between them, leaves random gaps in ``obs_valid`` and holds
+its beat while ``obs_ready`` is low. Configuration records enter the same
+queue, so their place in the stream is fixed by the test. For the peak phase
+the driver instead packs four completions of four different banks into every
+beat.
+
+After a core reset the fabric keeps its pending completions and returns them,
+and the block discards them. The host then waits for the fabric to drain, sets
+all 8,192 tags to 0, reads STATUS and DISCARDED, and only then writes ``run``.
+
+Beacons
+~~~~~~~
+
+Every 16 cycles while the generator runs (24 in ``workload``), the driver
+places a beacon in a free slot. A beacon is the completion of a tag update
+from agent 7 with its fault bit set, so it needs no bank and always produces a
+mismatch beat. The tick and cycle count in that beat pin the bench's tick
+model to the block's tick. The first beacon after a core reset that the
+dispatch estimate sees pass without waiting fixes the offset between the
+bench's cycle count and the block's. Beacons are counted under agent 7 like
+any other record.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard follows the stream in the order in which the block received it.
+
+* Shadow. Every granule holds the set of entries it may have. An update is
+  written into the set in the cycle before its beat first appears on
+  ``stim_data``, which is the cycle of its grant, with the tick of that cycle
+  and the update rule of the interface document. Where the window test of the
+  update rule falls inside the tolerance, both results are kept. An entry that
+  is not uncertain is taken as scrubbed (R = C, F = 0) once it is 100 ticks
+  old, which the scrub guarantees by 114.
+* Dispatch. A beat is visible to dispatch at the third core edge after the
+  trace edge that follows its acceptance. Groups of up to four records are
+  formed from the two oldest beats, and a configuration record ends its
+  group. Grants follow the crossbar order of the specification. The update
+  granted in a cycle goes first, nothing is granted in an update's write
+  cycle, the oldest lane record comes next, and a record that needs no bank is
+  granted once every older record of its group is. The estimate gives each record's read cycle and verdict
+  cycle and the cycles in which records wait while dispatch takes none.
+* Tick. The tick model steps once every PRESCALE cycles that are not stopped,
+  and stops in every cycle with ``stim_valid`` high and ``stim_ready`` low and
+  in every estimated held cycle. Each mismatch beat resynchronizes the model's
+  tick and prescaler phase. A resynchronization larger than two ticks plus one
+  tick per PRESCALE cycles since the last one is an error.
+* Verdict. A record's class is taken over every entry it may have read in its
+  read cycle window and over every age within the tick band, so the result is
+  a set of classes. Most records have exactly one class. The run prints how
+  many records had more than one because of the tick band and because of the
+  read order.
+* Counters. Each COUNT register is followed as a range, its lower end counting
+  records with that class alone and its upper end every record that may have
+  it. A read must return a value inside the range (modulo 2^16), and a write
+  sets both ends. DISCARDED is exact.
+* Log. A mismatch beat must belong to a record whose class set holds class 3 or
+  4. Its shadow fields must be an entry that the record could have read, with
+  the same C, R and F (R and F also as after the scrub) and an age within the
+  tick band. The entry together with the beat's own tick must give a mismatch
+  class. From the beat's cycle count the bench also finds the read cycle and
+  keeps, over the run, the read timings that every entry so far allows,
+  excluding the grant and write cycles of updates to the same bank. An entry
+  that no common timing explains is a forwarding error.
+* Answers. Configuration answers must come back one for each configuration
+  record, in stream order, repeating the record. A register model with the
+  reset values, clamps and field widths of the interface document predicts
+  every value. Of STATUS, bits 0 and 3 and the zero bits 15:4 are checked.
+* LOGGED and DROPPED. Once the log has drained, LOGGED must equal the mismatch
+  beats received since it was last written, and DROPPED must lie between the
+  records that surely mismatched but never came out and that number plus those
+  that only may have mismatched.
+
+Tolerances
+~~~~~~~~~~
+
+The bench cannot see the scrub's bank slots, the depth of the answer buffer
+or the reset synchronizers, so its dispatch estimate drifts from the block by
+a few cycles. The tolerances below cover the drift seen over six seeds of
+every run, with and without injected errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - tolerance
+     - reason
+   * - tick at a read or verdict
+     - 2 ticks either way
+     - each end of an age may be off by one tick at a step of the prescaler
+   * - read cycle of a record
+     - 6 cycles early to 6 cycles late
+     - bank slots taken by the scrub, and dispatch after a reset
+   * - read timing of a mismatch beat
+     - 8 cycles either way of the first calibration
+     - the calibration beacon is itself estimated
+   * - answer buffer
+     - two answers outstanding
+     - guess, used only to estimate held cycles
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - verdicts
+     - every COUNT read lies in the predicted range, every mismatch beat
+       belongs to a record that may mismatch, and every record that must
+       mismatch comes out or is counted in DROPPED
+   * - correct fabric
+     - in the clean phases of ``workload`` and ``races`` no load or store is
+       logged, because every outcome of the fabric is legal
+   * - log beats
+     - shadow fields, tick and class as above, and bit 15 is 0
+   * - forwarding
+     - one read timing explains every entry read, and no read lands in an
+       update's grant or write cycle on its bank
+   * - answers
+     - one per configuration record, in stream order, with the predicted value
+   * - stream handshakes
+     - ``stim_valid`` and ``log_valid`` stay high with their data unchanged
+       until taken
+   * - stimulus
+     - kind 1 or empty, fault bit 0, at most one tag update and at most
+       AGENTS bits 9:8 plus 1 requests a beat, enabled agents only, sequence
+       numbers counting up by one per agent, granules inside GRANULES where a
+       run sets ``mask_check``
+   * - latency
+     - with the pipeline idle and ``log_ready`` high, the k-th mismatch of a
+       beat is taken on ``log_data`` no later than two trace cycles plus
+       (8 + k) core cycles after the beat was accepted
+   * - core reset
+     - from the fifth core edge after the pin falls until 256 cycles after it
+       rises, ``stim_valid`` and ``log_valid`` are low
+   * - either reset
+     - ``obs_ready`` is low from the third trace cycle after the pin falls
+       while the pin is low, and no beat is accepted then
+   * - trace reset
+     - ``obs_ready`` is high again within 8 trace and 8 core cycles of the
+       release when no record waits, and no accepted beat is lost or read
+       twice (answers and counters)
+   * - discard
+     - DISCARDED counts exactly the completions accepted after a core reset
+       and ahead of the write that sets ``run``
+   * - tick
+     - idle, the tick steps once every PRESCALE cycles within one step, and
+       it stands still while a beat waits on ``stim_ready`` and while dispatch is
+       held behind an answer that cannot leave
+   * - window rule
+     - (W - 1) times PRESCALE is at least twice the longest round trip seen
+       plus 16 cycles
+   * - reference
+     - the rule functions agree with all 2,048 verdict vectors on ``inwin``,
+       ``multi``, ``open``, the class, the updated entry and the scrubbed entry
+   * - watchdog
+     - a run ends with an error after 400 us of simulated time
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - review cases
+   * - ``workload``
+     - Peak phase of loads and stores only, every beat four records on four
+       banks, with a backlog made by six answers that cannot leave. Then a
+       clean racing phase on 256 granules with random latency and order,
+       then 2,000 idle cycles with the generator paused. Prints the figures
+       below.
+     - 3, 11
+   * - ``races``
+     - Eight agents on 64 granules with reordering, first with a correct
+       fabric, then with 4% of outcomes inverted and a narrower tick, then on
+       512 granules with more stores and fewer agents a beat. COUNT reads
+       among the records, and four latency probes.
+     - 3, 5, 13
+   * - ``forwarding``
+     - Short bursts of tag updates on two entries of one word with loads whose
+       tag is neither C nor R. Then twelve bursts on one word, one granule and
+       two words of one bank, with crafted loads on the same granules every
+       third cycle and rests in which the windows close.
+     - 1, 19
+   * - ``config``
+     - Checks the rule functions against the verdict vectors. Reads every
+       register after reset and ten unmapped addresses before and after
+       writes, writes the clamped and masked fields, presets every COUNT near
+       the wrap, then runs traffic with COUNT and STATUS reads among the
+       records and narrows WINDOW from 40 to 8 while records are in flight.
+     - 2, 18
+   * - ``logfull``
+     - Sixteen latency probes of four certain mismatches into an idle
+       pipeline. Then 100 beats of four certain mismatches with ``log_ready``
+       high, low and random, checking LOGGED and DROPPED after each, and
+       answers read while mismatches are queued. Ends with the generator
+       running and 6% of outcomes inverted.
+     - 4, 5
+   * - ``backpressure``
+     - Racing traffic with ``stim_ready`` high 20 to 80% of cycles,
+       ``obs_valid`` gaps of 15 to 60% and ``log_ready`` high 15 to 90%.
+     - 14
+   * - ``reset_trace``
+     - Twelve trace resets of minimum length in racing traffic, asserted
+       0.05 ns plus a twelfth of a trace period more each time after a beat's
+       acceptance, with a beat waiting at every release.
+     - 8
+   * - ``reset_core``
+     - Eight core resets swept over a trace period in the same way, each
+       followed by the host's drain, zeroing and restart.
+     - 8, 16
+   * - ``reset_both``
+     - As ``reset_core`` with both pins together.
+     - 8, 16
+   * - ``wrap``
+     - A short burst of tag updates on eight granules, then loads with the
+       prior tag and stores with the current tag one, two and three wrap
+       periods (128 ticks) later, which must be judged outside the window.
+       COUNT of agent 7 class 3 is preset to 65,533 and wraps.
+     - 6, 17
+   * - ``pause``
+     - Tick rate at PRESCALE 8, 24 and 40 and a tick held by ``stim_ready``.
+       Pause while a beat waits on ``stim_ready``, eight pauses of update
+       traffic on one bank, an answer waiting through 400 idle cycles, a core
+       reset while paused and a restart.
+     - 7, 14, 15
+   * - ``stall``
+     - The tick across 800 cycles of dispatch held behind answers. Then a
+       1,000-cycle ``log_ready`` stall with configuration reads waiting and
+       loads that race a fresh retag behind them. Every such load must still
+       be a race.
+     - 9
+
+Window rule
+~~~~~~~~~~~
+
+Each run sets WINDOW and PRESCALE so that (W - 1) times PRESCALE covers twice
+the longest round trip, from ``stim_valid`` to ``obs_valid``, plus 16 cycles,
+and checks it against the longest round trip it measured. The values below
+are from the runs on the RTL, built with Verilator as the sign-off bench check
+builds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - W
+     - PRESCALE
+     - (W - 1) x PRESCALE
+     - longest round trip (cycles)
+     - twice that plus 16
+   * - ``workload``
+     - 10
+     - 16
+     - 144
+     - 49.4
+     - 114.8
+   * - ``races``, first phase
+     - 10
+     - 18
+     - 162
+     - 45.9
+     - 107.8
+   * - ``races``, later phases
+     - 12
+     - 12
+     - 132
+     - 49.4
+     - 114.8
+   * - ``forwarding``
+     - 6
+     - 24
+     - 120
+     - 19.1
+     - 54.2
+   * - ``config``, after the write
+     - 8
+     - 16
+     - 112
+     - 41.0
+     - 98.0
+   * - ``logfull``
+     - 16
+     - 16
+     - 240
+     - 39.0
+     - 94.0
+   * - ``backpressure``
+     - 16
+     - 16
+     - 240
+     - 91.4
+     - 198.8
+   * - ``reset_trace``
+     - 12
+     - 16
+     - 176
+     - 56.8
+     - 129.6
+   * - ``reset_core``, ``reset_both``
+     - 12
+     - 16
+     - 176
+     - 35.4
+     - 86.8
+   * - ``pause``
+     - 16
+     - 16
+     - 240
+     - 93.4
+     - 202.8
+
+Results
+-------
+
+All twelve runs pass on the RTL, both in Verilator and in the team's
+four-state simulator, and the sign-off bench check passes with all twelve.
+Each run also passes with seeds 1 to 6 and with a quarter of all outcomes
+inverted. A run takes 0.06 to 0.36 s of wall time in Verilator, about 2 s for
+the twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - records judged
+     - more than one class (tick, order)
+     - mismatch beats checked
+   * - ``workload``
+     - 11,320
+     - 16,380
+     - 575, 48
+     - 240
+   * - ``races``
+     - 14,504
+     - 20,295
+     - 548, 75
+     - 922
+   * - ``forwarding``
+     - 9,668
+     - 2,599
+     - 0, 9
+     - 261
+   * - ``config``
+     - 7,874
+     - 10,269
+     - 282, 25
+     - 375
+   * - ``logfull``
+     - 7,015
+     - 6,940
+     - 0, 0
+     - 1,109
+   * - ``backpressure``
+     - 12,914
+     - 13,412
+     - 166, 14
+     - 789
+   * - ``reset_trace``
+     - 4,744
+     - 6,152
+     - 173, 26
+     - 201
+   * - ``reset_core``
+     - 7,494
+     - 5,685
+     - 87, 82
+     - 203
+   * - ``reset_both``
+     - 7,478
+     - 5,690
+     - 71, 106
+     - 203
+   * - ``wrap``
+     - 5,832
+     - 20
+     - 0, 0
+     - 12
+   * - ``pause``
+     - 6,172
+     - 1,595
+     - 1, 14
+     - 144
+   * - ``stall``
+     - 2,980
+     - 83
+     - 0, 0
+     - 22
+
+Figures of the ``workload`` run: ``peak_checks_per_kcycle`` 4,000 (5,568
+records in full groups over 1,392 cycles), ``sustained_checks_per_kcycle``
+1,691 over 6,000 racing cycles including the beacons, load window 487 to
+11,163 ns, idle window 11,163 to 13,663 ns. The latency probes of ``logfull``
+saw the fourth mismatch of a beat at most 14 core cycles after its
+acceptance, 0.455 ns inside the bound at the closest.
+
+In ``forwarding`` 335, 308 and 192 reads were granted one, two and four
+cycles after an update of their word. No read lands three cycles after an
+update of its bank, because that is the update's write cycle.
+
+The line and branch coverage of the twelve runs, as the sign-off coverage
+check measures it, is 99.6% of lines (741 of 744) and 98.7% of branches (312
+of 316).
+
+Not covered
+~~~~~~~~~~~
+
+The bench does not see the scrub, so it checks the scrub only through its
+effect at the ports (windows that close, no window that reopens at the wrap).
+A record whose read falls near an update, or whose age falls near the window
+edge, is accepted with either class, and the counts above show how often. The
+answer buffer's depth and the block's cycle count offset are not given by the
+interface document and are estimated. STATUS bits 1 and 2 are not checked.
+Scan inputs are held at 0.
+
+Running
+-------
+
+``tb/sim.f`` lists the RTL in the order of ``design.json``, the two kit models
+of the local runs (``tb/models/icgx2.sv`` for the clock gate cell and
+``tb/models/fakeram_256x64.sv`` for the SRAM macro, whose write replaces the
+word) and the bench. The sign-off bench check brings its own models. A local
+build with the options of that check::
+
+    verilator --binary --timing --top-module hondara_mtx_tb --timescale 1ns/1ps \
+      -Wno-fatal --x-initial unique --x-assign unique -f tb/sim.f
+    obj_dir/Vhondara_mtx_tb +test=races +period_ns=1.25
+
+The same file list runs in the team's four-state simulator (see
+``tools/README.rst``). Besides ``+test=NAME`` a run takes these plusargs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - effect
+   * - ``+seed=N``
+     - seed of the bench's random numbers and of the SEED values written
+   * - ``+inject=N``
+     - inverts N per mille of all outcomes, overriding the run's own share
+   * - ``+debug``
+     - prints every answer, mismatch beat, tick resynchronization and COUNT
+       range
+   * - ``+watch=G``
+     - prints every update, application, beat and verdict of granule G
+   * - ``+tick_band=N``, ``+order_early=N``, ``+order_late=N``
+     - change the tolerances
+   * - ``+watchdog_us=T``
+     - watchdog time in microseconds
