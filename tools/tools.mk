@@ -15,6 +15,10 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL
 PNR_EXE = $(LAYPNR)
 PNR_BATCH = $(LAYPNR) -no_init -no_splash -exit
 
+# clock tree: the builder spends skew on timing unless it is bounded; 40 ps
+# keeps the registers at the ports well within 5% of the core period
+CTS_SKEW_ARGS = -max_skew 40
+
 # equivalence of the placed netlist with the RTL
 EQUIV_SCRIPT = tools/equiv.sh
 EQUIV_WALL_S ?= 1800
