@@ -52,11 +52,29 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scripts/scan_stit
 	flow/scripts/report_timing.tcl $(SDC)
 PLACED_DEF := $(BUILD)/place/$(DESIGN).place.def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).place.v
+CTS_INPUTS := $(RESULTS)/3_6_place_repair_timing.odb flow/config.mk tools/tools.mk \
+	flow/scripts/before_clock_tree.tcl flow/scripts/after_clock_tree.tcl flow/scripts/report_timing.tcl $(SDC)
+ROUTE_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk tools/tools.mk flow/scripts/report_timing.tcl $(SDC)
+FINAL := $(BUILD)/final
+FINAL_INPUTS := $(RESULTS)/5_route.odb flow/config.mk tools/tools.mk flow/scripts/write_def.tcl \
+	flow/scripts/report_timing.tcl flow/scripts/check_gds.py $(SDC)
+HANDOFF_INPUTS := $(FINAL)/$(DESIGN).def $(FINAL)/views flow/scripts/write_views.tcl constraints/hondara_mtx.views.sdc $(SDC)
 
-.PHONY: all platform synth floorplan place ci-flow equiv early check-floorplan report pictures ir-estimate clean
-.PHONY: do-platform do-synth do-floorplan do-place
+# worst paths of both modes: $(call timing,DATABASE,FOLDER,CLOCKS[,SPEF])
+define timing
+	mkdir -p $(2)
+	for mode in func shift; do \
+	  FLOW_MODE=$$mode FLOW_CLOCKS=$(3) $(if $(4),FLOW_SPEF=$(4)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(1) \
+	  FLOW_SDC=constraints/hondara_mtx.$$mode.sdc FLOW_REPORT=$(2)/timing.$$mode.rpt \
+	  $(PNR_BATCH) flow/scripts/report_timing.tcl > $(2)/timing.$$mode.log 2>&1 || { tail -20 $(2)/timing.$$mode.log; exit 1; }; \
+	done
+	grep -h "^setup wns" $(2)/timing.func.log $(2)/timing.shift.log
+endef
 
-all: place
+.PHONY: all platform synth floorplan place cts route final handoff signoff ci-flow equiv early check-floorplan report
+.PHONY: signoff-timing equiv-final picture-final pictures ir-estimate clean do-platform do-synth do-floorplan do-place do-cts do-route do-final do-handoff
+
+all: final
 
 platform:
 	@if $(STAMP) check $(STAMPS)/platform $(PLATFORM_INPUTS); then echo "platform: up to date"; \
@@ -99,14 +117,59 @@ do-place:
 	  $(PNR_BATCH) flow/scripts/write_def.tcl
 	$(MAKE) --no-print-directory report
 
-# worst paths of both modes
 report:
-	mkdir -p $(BUILD)/place
-	for mode in func shift; do \
-	  FLOW_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(RESULTS)/3_6_place_repair_timing.odb \
-	  FLOW_SDC=constraints/hondara_mtx.$$mode.sdc FLOW_REPORT=$(BUILD)/place/timing.$$mode.rpt \
-	  $(PNR_BATCH) flow/scripts/report_timing.tcl > $(BUILD)/place/timing.$$mode.log 2>&1 || { tail -20 $(BUILD)/place/timing.$$mode.log; exit 1; }; \
+	$(call timing,$(RESULTS)/3_6_place_repair_timing.odb,$(BUILD)/place,ideal)
+
+# The tree starts from the repaired placement, which the flow's own clock
+# tree step would not read.
+cts: place
+	@if $(STAMP) check $(STAMPS)/cts $(CTS_INPUTS); then echo "cts: up to date"; \
+	else $(MAKE) --no-print-directory do-cts && $(STAMP) write $(STAMPS)/cts $(CTS_INPUTS); fi
+
+do-cts:
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(call timing,$(RESULTS)/4_cts.odb,$(BUILD)/cts,propagated)
+
+route: cts
+	@if $(STAMP) check $(STAMPS)/route $(ROUTE_INPUTS); then echo "route: up to date"; \
+	else $(MAKE) --no-print-directory do-route && $(STAMP) write $(STAMPS)/route $(ROUTE_INPUTS); fi
+
+do-route:
+	$(ORFS) do-route
+	mkdir -p $(BUILD)/route
+	grep -h -A12 "Final congestion report" $(LOGS)/5_1_grt.log | tee $(BUILD)/route/congestion.txt
+	grep -h "Total wire length =\|Total number of vias\|Number of violations" $(LOGS)/5_2_route.log | tail -3 | tee $(BUILD)/route/route.txt
+
+# extraction, GDS and the files that sign-off reads
+final: route
+	@if $(STAMP) check $(STAMPS)/final $(FINAL_INPUTS); then echo "final: up to date"; \
+	else $(MAKE) --no-print-directory do-final && $(STAMP) write $(STAMPS)/final $(FINAL_INPUTS); fi
+
+do-final:
+	rm -f $(FINAL)/$(DESIGN).* $(FINAL)/*.log $(FINAL)/*.rpt* $(FINAL)/check_gds.txt && mkdir -p $(FINAL)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	FLOW_DB=$(RESULTS)/6_final.odb FLOW_DEF=$(FINAL)/$(DESIGN).def FLOW_NETLIST=$(FINAL)/$(DESIGN).v FLOW_NETLIST_LOGIC=1 \
+	  $(PNR_BATCH) flow/scripts/write_def.tcl > $(FINAL)/write_def.log 2>&1
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+	$(PYTHON) flow/scripts/check_gds.py $(FINAL)/$(DESIGN).gds --top $(DESIGN) --highest M7 \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt | tee $(FINAL)/check_gds.txt
+	$(call timing,$(RESULTS)/6_final.odb,$(FINAL),propagated,$(RESULTS)/6_final.spef)
+
+# abstract, timing views by corner, parasitics and constraints for the level above
+handoff: final
+	@if $(STAMP) check $(STAMPS)/handoff $(HANDOFF_INPUTS); then echo "handoff: up to date"; \
+	else $(MAKE) --no-print-directory do-handoff && $(STAMP) write $(STAMPS)/handoff $(HANDOFF_INPUTS); fi
+
+do-handoff:
+	rm -rf $(FINAL)/views && mkdir -p $(FINAL)/views
+	for view in slow typical fast func shift; do \
+	  FLOW_VIEW=$$view PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(RESULTS)/6_final.odb FLOW_SPEF=$(RESULTS)/6_final.spef \
+	  FLOW_VIEWS=$(FINAL)/views $(PNR_BATCH) flow/scripts/write_views.tcl > $(FINAL)/views/$$view.log 2>&1 || { tail -20 $(FINAL)/views/$$view.log; exit 1; }; \
 	done
+	cp $(RESULTS)/6_final.spef $(FINAL)/views/$(DESIGN).spef
+	ls -l $(FINAL)/views
 
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(BUILD)/floorplan/$(DESIGN).floorplan.def \
@@ -133,9 +196,19 @@ pictures: place
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE_GRID=0 \
 	  FLOW_IMAGE=$(BUILD)/place/placement.png openroad -no_init -exit -gui flow/scripts/save_image.tcl > $(BUILD)/place/picture.log 2>&1
 
+# the routed layout, signal wires included
+picture-final: final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE_WIRES=1 FLOW_IMAGE_RESOLUTION=0.4 \
+	  FLOW_IMAGE=$(FINAL)/layout.png openroad -no_init -exit -gui flow/scripts/save_image.tcl > $(FINAL)/picture.log 2>&1
+
 # the placed netlist against the RTL in functional mode; only a proof passes
 equiv: place
 	EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(THREADS) bash $(EQUIV_SCRIPT) $(BUILD)/equiv $(PLACED_NETLIST) \
+	  $(SYNTH_DIR) "$(RTL)" "$(SYNTH_LIBS)"
+
+# the routed netlist against the RTL in the same way
+equiv-final: final
+	EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(THREADS) bash $(EQUIV_SCRIPT) $(BUILD)/equiv_final $(FINAL_NETLIST) \
 	  $(SYNTH_DIR) "$(RTL)" "$(SYNTH_LIBS)"
 
 early: place
@@ -144,6 +217,33 @@ early: place
 clean:
 	rm -rf $(BUILD)
 
+# the whole sign-off from a clean checkout: every level is rebuilt where its
+# inputs changed, then the sign-off run and the project's own checks
+FINAL_DEF := $(FINAL)/$(DESIGN).def
+FINAL_GDS := $(FINAL)/$(DESIGN).gds
+FINAL_NETLIST := $(FINAL)/$(DESIGN).v
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+SIGNOFF_OUT := build/signoff
+CHECK_NETLIST := $(FINAL_NETLIST)
+CHECK_DEF := $(FINAL_DEF)
+CHECK_DB := $(FINAL_ODB)
+CHECK_SPEF := $(FINAL_SPEF)
+CHECK_GDS := $(FINAL_GDS)
+CHECK_PLATFORM := $(PLATFORM_DIR)
+
+-include checks/checks.mk
+
+signoff: final handoff
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# between layouts: slack and electrical rules alone
+signoff-timing: final
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(SIGNOFF_OUT)/timing
+
 # protocol models, outside CI
 .PHONY: model model-test
 model:
@@ -151,3 +251,18 @@ model:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
+
+# the floorplan check must fail on the committed bad case
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: platform
+	@case_dir=tests/cases/check_floorplan; \
+	if $(PYTHON) flow/check_floorplan.py --def $$case_dir/placed.def --floorplan-def $$case_dir/placed.def \
+	  --config $$case_dir/config.mk --outline $$case_dir/outline.mk \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  > $(BUILD)/check_floorplan_selftest.txt 2>&1; then \
+	  echo "floorplan check passed a bad layout"; exit 1; \
+	elif grep -q FAIL $(BUILD)/check_floorplan_selftest.txt; then \
+	  echo "floorplan check failed the bad layout with $$(grep -c FAIL $(BUILD)/check_floorplan_selftest.txt) findings, as it must"; \
+	else \
+	  echo "floorplan check stopped without a finding"; cat $(BUILD)/check_floorplan_selftest.txt; exit 1; \
+	fi

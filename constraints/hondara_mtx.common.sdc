@@ -1,7 +1,9 @@
 # sourced by each mode after its clocks and case analysis
 
 # drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # on-chip variation

@@ -184,9 +184,144 @@ The root gates (``ICGx2_ASAP7_75t_L``) are placed by
 ``flow/scripts/place_clock_gates.tcl`` on the free site nearest to a point
 3 um inside their clock pin, and are fixed before placement. Synthesis infers
 605 more gates of the same cell below them. Every gate's test enable is
-``scan_en``. Up to placement the clocks are ideal. The flow reads the
-constraints again once the clock tree exists (``flow/scripts/after_clock_tree.tcl``),
-so that the port budgets follow the registers' mean clock arrival.
+``scan_en``. Up to placement the clocks are ideal.
+
+Clock tree
+----------
+
+The tree is built below the root gates from the repaired placement
+(``make cts``). Its skew is bounded to 40 ps, which keeps the registers at
+the ports well inside the sign-off rule of 5% of the period (62.5 ps at
+``clk_core``) or 30 ps from the mean arrival. Without a bound the builder
+would spend skew on timing. Clock nets are routed on M5 to M7, and estimated
+with the resistance and capacitance of M5 while the tree is built. Every clock
+net above the leaves has the rule ``clock_double``, which doubles the spacing
+on M5 to M7. The width stays at the minimum, since the width tables of these
+layers allow no width between the minimum and five times it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - buffers
+     - latency
+     - skew
+     - wire
+   * - ``clk_core``
+     - 7,477
+     - 859
+     - 220.3 to 235.6 ps
+     - 15.3 ps
+     - 13,920 um
+   * - ``clk_trace``
+     - 1,180
+     - 76
+     - 141.1 to 143.3 ps
+     - 2.2 ps
+     - 1,459 um
+
+Figures are the tree builder's own, at the slow corner with placement
+parasitics.
+
+The SRAMs' clock pins are taken off their nets before the tree is built
+(``flow/scripts/before_clock_tree.tcl``), because the builder would give them
+a tree of their own that reaches them well ahead of the flip-flops. Once the
+register tree exists, each SRAM gets a buffer of its own, fed from the same
+net as the leaf buffer of its former clock that is nearest to its clock pin
+(``flow/scripts/after_clock_tree.tcl``). An SRAM hung straight on that leaf
+net delayed the other sinks there by over 100 ps with its 25 fF pin, and the
+chains through them then missed hold by up to 125 ps.
+
+After the tree the constraints are read again with ``::clock_tree_built``
+set, so that the port budgets follow the registers' mean clock arrival. The
+port delays of the first reading are removed before that. The delays of
+``scan_en`` are set with ``-add_delay`` and would otherwise stay beside the
+new ones, launching at the ideal clock edge into every SE pin and clock gate
+with the tree's whole latency as a hold miss. Timing is then repaired at the
+slow and the fast corner with a hold margin of 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ends missing hold before repair
+     - hold buffers
+   * - trial on the placement of run r9
+     - 4,119
+     - 5,231
+   * - chains by clock net, SRAMs on leaf nets, first reading kept
+     - 9,406
+     - 4,727
+   * - first reading removed, SRAMs on leaf nets
+     - 1,464
+     - 4,731
+   * - first reading removed, SRAMs on buffers of their own
+     - 1,444
+     - 3,116
+
+Most of the hold buffers that remain sit in front of the SRAMs, whose inputs
+need 60 ps of hold at every corner, and on shift hops between flip-flops of
+different clock gates, which come with the skew between the gates'
+subtrees. Repair at global routing pads more ends up to the margin.
+
+Routing
+-------
+
+Signal nets are routed on M2 to M7 and clock nets on M5 to M7. Global routing
+is judged before detailed routing: it must end without overflow and with
+timing nearly met, after its own repair. Detailed routing runs up to 64
+iterations. ASAP7 has no antenna rules, so the antenna repair after global
+and detailed routing finds nothing, but it stays in the flow. Every empty site
+is then filled with filler cells (``FILL_CELLS``). The kit has no metal fill
+rules, so there is no density fill.
+
+The GDS is merged by KLayout from the final DEF and the cells' GDS. The
+SRAMs have no layout and stay black boxes. ``flow/scripts/check_gds.py``
+fails the step on any shape above M7, and on a supply pin that is not at the
+end of an M7 strap on the north or south edge.
+
+Outputs
+-------
+
+``make final`` writes the files that sign-off reads into ``build/flow/final``,
+and ``make handoff`` the views for the level above into
+``build/flow/final/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``hondara_mtx.def``
+     - routed layout, written from the final database
+   * - ``hondara_mtx.gds``
+     - merged layout
+   * - ``hondara_mtx.v``
+     - final netlist, without filler and tap cells
+   * - ``views/hondara_mtx.lef``
+     - abstract
+   * - ``views/hondara_mtx_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models, one corner each
+   * - ``views/hondara_mtx.spef``
+     - extracted parasitics
+   * - ``views/hondara_mtx.func.sdc``, ``.shift.sdc``
+     - the constraints of each mode as resolved on the layout
+
+Each timing model is written in a session that has loaded only its own
+corner, because with several corners loaded every model gets the slow
+corner's clock-to-output. The models are written from
+``constraints/hondara_mtx.views.sdc``, which reads the functional
+constraints without the driving cell on the inputs. The model would
+otherwise count that cell into every arc, and the level above sets its own
+drivers.
+
+``make signoff`` rebuilds every stage whose inputs changed, runs the whole
+sign-off into ``build/signoff/full``, and then the project's own checks of
+``checks/checks.mk`` on the final netlist, DEF, database, parasitics and GDS.
+Between layouts, ``make signoff-timing`` runs the slack and electrical checks
+alone into ``build/signoff/timing``. Open items of the sign-off stand in
+``signoff/pending``.
 
 Power grid
 ----------
@@ -306,12 +441,19 @@ are stitched by location after a first global placement
    * - 0 to 6
      - ``clk_core``
      - 1,068 or 1,069
-     - seven vertical stripes of equal count, up the west half of the stripe
-       and down the east half
+     - seven vertical stripes of equal count, and in each stripe the
+       flip-flops of one clock net after each other
    * - 7
      - ``clk_trace``
      - 1,180
      - the same over the trace flip-flops
+
+Within a stripe the flip-flops are grouped by the net at their clock pin, so
+that a shift hop mostly joins two sinks of the same gate and the tree adds
+little skew to its hold check. The groups follow each other up the west half
+of the stripe and down the east half, by their centre, and each group is
+ordered the same way. A stripe then has about as many hops between gates as
+it has gates.
 
 A synchronizer's first stage is always followed in its chain by its second
 stage, so no chain ends on a first stage and no first stage feeds anything
@@ -328,7 +470,7 @@ platform and removes the layers above M7 (V7, M8, V8, M9, and the pad cut and
 pad layer that land on M9), the vias and via rules that name them, their RC
 values in ``setRC.tcl`` and ``rcx_patterns.rules``, and their routing tracks.
 Liberty and GDS are linked to the kit. Routing runs on M2 to M7 and clock nets
-on M4 to M7.
+on M5 to M7.
 
 Checks
 ------

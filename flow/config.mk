@@ -52,6 +52,18 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# clock tree: the constraints are read again once the tree exists
+# clock tree
+# The root gates stay where the floorplan put them. Below them the tree runs
+# on M5 to M7, with double spacing above the leaves, and its skew is
+# bounded so that the registers at the ports stay near the mean arrival.
+export MIN_CLK_ROUTING_LAYER = M5
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none $(CTS_SKEW_ARGS)
+export PRE_CTS_TCL = flow/scripts/before_clock_tree.tcl
+# the constraints are read again once the tree exists
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/after_clock_tree.tcl
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64

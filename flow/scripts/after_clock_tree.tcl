@@ -1,7 +1,125 @@
+set block [ord::get_db_block]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# nets below a clock net that drive flip-flops, through buffers only
+proc leaf_nets {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set sinks 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      } elseif {[string match SDFH* $master]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} { lappend found $current }
+  }
+  return $found
+}
+
+# SRAMs onto the register tree
+# Each SRAM gets a buffer of its own beside the leaf buffer of its former
+# clock that lies nearest to its clock pin, fed from the same net. Hung
+# straight on that leaf, the SRAM's 25 fF pin delayed every flip-flop there by
+# over 100 ps, and their neighbours in the chains then missed hold.
+foreach entry $::sram_clocks {
+  lassign $entry inst net_name
+  set net [$block findNet $net_name]
+  set pin [$inst findITerm clk]
+  lassign [pin_centre $pin] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $net] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [pin_centre $iterm] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $iterm
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { utl::error FLW 951 "no leaf net below $net_name for [$inst getName]" }
+  set driver [$best getInst]
+  set feed [[$driver findITerm A] getNet]
+  set suffix [string map {"\\" "" "\[" "_" "\]" "_" "." "_"} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$suffix]
+  set clock_net [odb::dbNet_create $block clknet_sram_$suffix]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  # beside the pin, legalized below
+  set box [$inst getBBox]
+  set bx [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3000 : [$box xMax] + 1000}]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 952 "[$inst getName] clocked by [$buffer getName] from [$feed getName], beside [$driver getName]"
+}
+global_connect
+
+# double spacing above the leaves
+proc clock_nets {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    lappend found $current
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set rule [$block findNonDefaultRule clock_double]
+set ruled 0
+foreach port {clk_core clk_trace} {
+  foreach net [clock_nets [$block findNet $port]] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] || [$master isBlock]} { set leaf 1; break }
+    }
+    if {!$leaf} {
+      $net setNonDefaultRule $rule
+      incr ruled
+    }
+  }
+}
+utl::info FLW 953 "clock_double on $ruled clock nets"
+
 # Port budgets follow the registers' mean clock arrival once the tree exists,
-# so the constraints are read again before the repair.
+# so the constraints are read again before the repair. The port delays of
+# the first reading are removed before that, because those of scan_en carry
+# -add_delay and would stay beside the new ones. They launch at the ideal
+# clock edge into every SE pin, which hold repair then pads by the thousand.
 set ::clock_tree_built 1
+foreach clock {clk_core clk_trace} {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
 read_sdc $::env(HONDARA_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

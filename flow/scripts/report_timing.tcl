@@ -13,7 +13,15 @@ foreach {corner kit} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 }
 
+# behind the tree, port budgets count from the mean arrival
+set built [expr {[info exists ::env(FLOW_CLOCKS)] && $::env(FLOW_CLOCKS) eq "propagated"}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 if {$mode eq "shift"} {
   # A clock gate whose SE is held at 1 passes no rising edge in this timer,
   # which would leave every gated register untimed. The shift mode is
@@ -22,10 +30,16 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 }
 source $platform/setRC.tcl
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef $::env(FLOW_SPEF)
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+}
 
 set out [open $report w]
-puts $out "# written by flow/scripts/report_timing.tcl: $mode mode, placement parasitics"
+puts $out "# written by flow/scripts/report_timing.tcl: $mode mode, $parasitics parasitics, [expr {$built ? "propagated" : "ideal"}] clocks"
 close $out
 
 check_setup -verbose > $report.check

@@ -5,8 +5,15 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(FLOW_DEF)
 
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+set wires [expr {[info exists ::env(FLOW_IMAGE_WIRES)] && $::env(FLOW_IMAGE_WIRES)}]
+gui::set_display_controls "Nets/Signal" visible $wires
+gui::set_display_controls "Nets/Clock" visible $wires
+if {$wires} {
+  # the grid and the filler cells would cover the wiring
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 if {[info exists ::env(FLOW_IMAGE_GRID)] && !$::env(FLOW_IMAGE_GRID)} {
@@ -24,4 +31,5 @@ if {[info exists ::env(FLOW_IMAGE_GRID)] && !$::env(FLOW_IMAGE_GRID)} {
 # without an area the offscreen view has no size
 set die [[ord::get_db_block] getDieArea]
 set area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $v }]
-save_image -area $area -resolution 0.3 $::env(FLOW_IMAGE)
+set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 0.3}]
+save_image -area $area -resolution $resolution $::env(FLOW_IMAGE)

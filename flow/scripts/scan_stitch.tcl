@@ -65,7 +65,7 @@ dict for {name inst} $flops {
     default { utl::error FLW 931 "$name: clock root '$root' is neither clock pin" }
   }
   lassign [center $inst] x y
-  dict lappend units $domain [list $x $y $members]
+  dict lappend units $domain [list $x $y $members [[$inst findITerm CLK] getNet]]
 }
 
 proc size {unit_list} {
@@ -75,12 +75,38 @@ proc size {unit_list} {
 }
 
 # up one half of a stripe, down the other
-proc route_stripe {unit_list} {
+proc serpentine {unit_list} {
   set by_x [lsort -integer -index 0 $unit_list]
   set half [expr {[llength $by_x] / 2}]
   set up [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
   return [concat $up $down]
+}
+
+# The flip-flops of one clock net follow each other, so that a shift hop
+# joins two sinks of the same gate and the tree adds little skew to its
+# hold check. Hops across gates then number about as many as the gates.
+proc route_stripe {unit_list} {
+  set groups {}
+  foreach unit $unit_list {
+    dict lappend groups [lindex $unit 3] $unit
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach unit $members {
+      incr x [lindex $unit 0]
+      incr y [lindex $unit 1]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $net]
+  }
+  set order {}
+  foreach centre [serpentine $centres] {
+    lappend order {*}[serpentine [dict get $groups [lindex $centre 2]]]
+  }
+  return $order
 }
 
 # chains 0 to 6 in stripes of equal count, chain 7 on the trace clock
