@@ -223,8 +223,19 @@ module mtx_shadow_bank
   logic        old_multi;
   logic        old_open;
 
-  assign old_current = current_word[16*read_index+ENTRY_C_LO +: 4];
-  assign old_prior = current_word[16*read_index+ENTRY_R_LO +: 4];
+  logic [15:0] old_entry;
+
+  always_comb begin
+    old_entry = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (read_index == 2'(entry)) begin
+        old_entry = current_word[16*entry +: 16];
+      end
+    end
+  end
+
+  assign old_current = old_entry[ENTRY_C_HI:ENTRY_C_LO];
+  assign old_prior = old_entry[ENTRY_R_HI:ENTRY_R_LO];
   assign old_in_window = entry_in_window[read_index];
   assign old_multi = entry_multi[read_index];
   assign old_open = entry_open[read_index];
@@ -249,8 +260,13 @@ module mtx_shadow_bank
   end
 
   always_comb begin
-    updated_word = current_word;
-    updated_word[16*read_index +: 16] = new_entry;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (read_index == 2'(entry)) begin
+        updated_word[16*entry +: 16] = new_entry;
+      end else begin
+        updated_word[16*entry +: 16] = current_word[16*entry +: 16];
+      end
+    end
   end
 
   // merge register
@@ -292,7 +308,14 @@ module mtx_shadow_bank
     end
   end
 
-  assign merge_entry = merge_word[16*merge_index +: 16];
+  always_comb begin
+    merge_entry = '0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (merge_index == 2'(entry)) begin
+        merge_entry = merge_word[16*entry +: 16];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (merge_write) begin
