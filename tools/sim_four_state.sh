@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# four-state simulation of a testbench with netlist cell models
-# usage: tools/sim_four_state.sh TOP FILELIST LOG [+PLUSARG ...]
-# SIM_CMD comes from tools/tools.mk; SIM_THREADS caps the simulator's threads.
+# usage: tools/sim_four_state.sh TOP FILELIST LOG [+PLUSARG ...], with SIM_CMD from tools/tools.mk
 set -euo pipefail
 
 top=$1
