@@ -1,0 +1,142 @@
+# own checks of what the sign-off command does not measure
+
+ifndef SIM_CMD
+include tools/tools.mk
+endif
+
+CHECK_DIR := build/checks
+CHECK_RESULTS := $(CHECK_DIR)/results.txt
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 1700
+CHECK_PYTHON ?= python3
+CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# inputs: the flow's last stage, which is placement until the layout is routed
+CHECK_NETLIST ?= build/flow/place/hondara_mtx.place.v
+CHECK_DEF ?= build/flow/place/hondara_mtx.place.def
+CHECK_DB ?= build/flow/orfs/results/asap7/hondara_mtx/base/3_6_place_repair_timing.odb
+CHECK_SPEF ?=
+CHECK_GDS ?= build/flow/final/hondara_mtx.gds
+CHECK_PLATFORM ?= build/flow/platform/asap7_m7
+CHECK_SCAN_RECORD ?= build/flow/orfs/reports/asap7/hondara_mtx/base/scan_chains.txt
+CHECK_SDC ?= constraints/hondara_mtx.func.sdc
+CHECK_RTL ?= $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_BENCH ?= tb/mtx_tb_pkg.sv tb/hondara_mtx_tb.sv
+CHECK_SRAM_MODEL ?= tb/models/fakeram_256x64.sv
+CHECK_GATE_MODEL ?= tb/models/icgx2.sv
+
+# simulator and layout tool, from tools/tools.mk
+CHECK_SIM = env SIM_CMD='$(SIM_CMD)' SIM_THREADS=$(CHECK_THREADS) bash tools/sim_four_state.sh
+CHECK_PNR = $(PNR_BATCH)
+
+CHECK_NAMES := scan_shift reset_xprop vt_mix idle_power clock_tree grid_share gds_layers
+
+# $(call run_check,NAME,COMMAND): a check that stops before it writes its line fails
+define run_check
+@mkdir -p $(CHECK_DIR)
+@$(CHECK_PYTHON) checks/result.py clear $(CHECK_RESULTS) $(1)
+@echo "$(1): log in $(CHECK_DIR)/$(1).log"
+@timeout $(CHECK_TIMEOUT) $(2) > $(CHECK_DIR)/$(1).log 2>&1 || { status=$$?; \
+  $(CHECK_PYTHON) checks/result.py missing $(CHECK_RESULTS) $(1) "stopped with exit $$status"; \
+  grep "^$(1) " $(CHECK_RESULTS); exit $$status; }
+@grep "^$(1) " $(CHECK_RESULTS)
+endef
+
+.PHONY: own-checks checks-selftest $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
+
+check-scan-shift:
+	$(call run_check,scan_shift,$(CHECK_PYTHON) checks/scan_shift.py --netlist $(CHECK_NETLIST) \
+	  --record $(CHECK_SCAN_RECORD) --model $(CHECK_SRAM_MODEL) --simulator "$(CHECK_SIM)" \
+	  --work $(CHECK_DIR)/scan_shift --results $(CHECK_RESULTS))
+
+check-reset-xprop:
+	$(call run_check,reset_xprop,$(CHECK_PYTHON) checks/reset_xprop.py --netlist $(CHECK_NETLIST) \
+	  --rtl $(CHECK_RTL) --rtl-model $(CHECK_GATE_MODEL) --model $(CHECK_SRAM_MODEL) \
+	  --simulator "$(CHECK_SIM)" --work $(CHECK_DIR)/reset_xprop --results $(CHECK_RESULTS))
+
+check-vt-mix:
+	$(call run_check,vt_mix,$(CHECK_PYTHON) checks/vt_mix.py --netlist $(CHECK_NETLIST) --results $(CHECK_RESULTS))
+
+check-idle-power:
+	$(call run_check,idle_power,$(CHECK_PYTHON) checks/idle_power.py --netlist $(CHECK_NETLIST) \
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--def $(CHECK_DEF)) --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) \
+	  --bench $(CHECK_BENCH) --model $(CHECK_SRAM_MODEL) --threads $(CHECK_THREADS) \
+	  --work $(CHECK_DIR)/idle_power --results $(CHECK_RESULTS))
+
+check-clock-tree:
+	$(call run_check,clock_tree,env CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC) \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_RESULTS=$(CHECK_RESULTS) $(CHECK_PNR) -threads $(CHECK_THREADS) checks/clock_tree.tcl)
+
+check-grid-share:
+	$(call run_check,grid_share,$(CHECK_PYTHON) checks/grid_share.py --def $(CHECK_DEF) \
+	  --tech-lef $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef --results $(CHECK_RESULTS))
+
+check-gds-layers:
+	$(call run_check,gds_layers,$(CHECK_KLAYOUT_PYTHON) checks/gds_layers.py --gds $(CHECK_GDS) \
+	  --layer-map $(CHECK_PLATFORM)/KLayout/asap7.lyp --tech $(CHECK_PLATFORM)/KLayout/asap7.lyt --results $(CHECK_RESULTS))
+
+# every check, whatever the others give
+own-checks:
+	@status=0; for name in $(subst _,-,$(CHECK_NAMES)); do \
+	  $(MAKE) --no-print-directory check-$$name || status=1; \
+	done; \
+	echo "results in $(CHECK_RESULTS):"; cat $(CHECK_RESULTS); exit $$status
+
+# each check on a bad input of tests/cases/checks, where it must fail
+SELFTEST_DIR := $(CHECK_DIR)/selftest
+SELFTEST_RESULTS := $(SELFTEST_DIR)/results.txt
+CASES := tests/cases/checks
+
+# $(call expect_fail,NAME,COMMAND,TEXT): the check must fail, and its figure must name the fault
+define expect_fail
+@mkdir -p $(SELFTEST_DIR)
+@$(CHECK_PYTHON) checks/result.py clear $(SELFTEST_RESULTS) $(1)
+@if timeout $(CHECK_TIMEOUT) $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+  echo "$(1): passed a bad input"; exit 1; fi; \
+  if ! grep "^$(1) FAIL" $(SELFTEST_RESULTS) | grep -qF "$(3)"; then \
+  echo "$(1): did not fail for '$(3)'"; grep "^$(1) " $(SELFTEST_RESULTS); exit 1; fi; \
+  echo "$(1) fails as it should: $$(grep "^$(1) FAIL" $(SELFTEST_RESULTS) | cut -d' ' -f3-)"
+endef
+
+SELFTESTS := scan-shift reset-xprop vt-mix idle-power-load idle-power-figures clock-tree grid-share gds-layers
+.PHONY: $(addprefix selftest-,$(SELFTESTS))
+
+selftest-scan-shift:
+	$(call expect_fail,scan_shift,$(CHECK_PYTHON) checks/scan_shift.py --netlist $(CASES)/scan_broken_chain.v \
+	  --model $(CHECK_SRAM_MODEL) --simulator "$(CHECK_SIM)" --work $(SELFTEST_DIR)/scan_shift --results $(SELFTEST_RESULTS),chain 5:)
+
+selftest-reset-xprop:
+	$(call expect_fail,reset_xprop,$(CHECK_PYTHON) checks/reset_xprop.py --netlist $(CASES)/reset_x_output.v \
+	  --model $(CHECK_SRAM_MODEL) --simulator "$(CHECK_SIM)" --work $(SELFTEST_DIR)/reset_xprop --results $(SELFTEST_RESULTS),netlist stim_valid X)
+
+selftest-vt-mix:
+	$(call expect_fail,vt_mix,$(CHECK_PYTHON) checks/vt_mix.py --netlist $(CASES)/vt_mix_slvt.v --results $(SELFTEST_RESULTS),SLVT 40.0%)
+
+selftest-idle-power-load:
+	$(call expect_fail,idle_power,$(CHECK_PYTHON) checks/idle_power.py --netlist $(CASES)/idle_power/busy_idle.v \
+	  --spef $(CASES)/idle_power/busy_idle.spef --sdc $(CASES)/idle_power/busy_idle.sdc --platform $(CHECK_PLATFORM) \
+	  --activity-dir $(CASES)/idle_power/busy_idle --work $(SELFTEST_DIR)/idle_power --results $(SELFTEST_RESULTS),is 100.0% of)
+
+selftest-idle-power-figures:
+	$(call expect_fail,idle_power,$(CHECK_PYTHON) checks/idle_power.py --netlist $(CASES)/idle_power/busy_idle.v \
+	  --spef $(CASES)/idle_power/busy_idle.spef --sdc $(CASES)/idle_power/busy_idle.sdc --platform $(CHECK_PLATFORM) \
+	  --activity-dir $(CASES)/idle_power/no_figures --work $(SELFTEST_DIR)/idle_power --results $(SELFTEST_RESULTS),prints no load_start_ns)
+
+selftest-clock-tree:
+	$(call expect_fail,clock_tree,env CHECK_DB= CHECK_DEF=$(CASES)/clock_tree_no_tree.def CHECK_SDC=$(CASES)/clock_tree_no_tree.sdc \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_RESULTS=$(SELFTEST_RESULTS) $(CHECK_PNR) -threads $(CHECK_THREADS) checks/clock_tree.tcl,no built tree on clk_core)
+
+selftest-grid-share:
+	$(call expect_fail,grid_share,$(CHECK_PYTHON) checks/grid_share.py --def $(CASES)/grid_wide_strap.def \
+	  --tech-lef $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef --results $(SELFTEST_RESULTS),M7 29.5%)
+
+selftest-gds-layers:
+	$(call expect_fail,gds_layers,$(CHECK_KLAYOUT_PYTHON) checks/gds_layers.py --gds $(CASES)/gds_m8_shape.gds \
+	  --layer-map $(CHECK_PLATFORM)/KLayout/asap7.lyp --tech $(CHECK_PLATFORM)/KLayout/asap7.lyt --results $(SELFTEST_RESULTS),1 on M8)
+
+checks-selftest:
+	@status=0; for name in $(SELFTESTS); do \
+	  $(MAKE) --no-print-directory selftest-$$name || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "checks-selftest: every check failed on its bad input"; \
+	else echo "checks-selftest: some check did not fail as it should"; fi; exit $$status

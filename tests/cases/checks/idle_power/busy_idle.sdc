@@ -1,0 +1,2 @@
+create_clock -name clk_core -period 1250 [get_ports clk_core]
+set_load 10 [all_outputs]
