@@ -106,7 +106,13 @@ The scoreboard follows the stream in the order in which the block received it.
 * Answers. Configuration answers must come back one for each configuration
   record, in stream order, repeating the record. A register model with the
   reset values, clamps and field widths of the interface document predicts
-  every value. Of STATUS, bits 0 and 3 and the zero bits 15:4 are checked.
+  every value. Of STATUS, bits 0 and 3 and the zero bits 15:4 are checked
+  always, and bits 1 and 2 (generator busy, scrub running) must read 0 at
+  the end of ``races``, once the generator is paused and every window has
+  closed.
+* Generator and tick. At the end of ``races`` no tag update may leave while
+  the update weight is 0, and with the block idle the tick must advance once
+  every PRESCALE cycles, within one tick.
 * LOGGED and DROPPED. Once the log has drained, LOGGED must equal the mismatch
   beats received since it was last written, and DROPPED must lie between the
   records that surely mismatched but never came out and that number plus those
@@ -456,7 +462,10 @@ effect at the ports (windows that close, no window that reopens at the wrap).
 A record whose read falls near an update, or whose age falls near the window
 edge, is accepted with either class, and the counts above show how often. The
 answer buffer's depth and the block's cycle count offset are not given by the
-interface document and are estimated. STATUS bits 1 and 2 are not checked.
+interface document and are estimated. STATUS bits 1 and 2 are checked only
+at the end of ``races``. The wrap run uses one granule in each bank, and the
+checks go to the banks whose granule took exactly one retag, at least six of
+the eight.
 Scan inputs are held at 0.
 
 Running

@@ -276,6 +276,8 @@ module hondara_mtx_tb;
   longint      count_low [256];
   longint      count_high [256];
   bit          consumer_armed = 0;
+  bit          forbid_updates = 0;
+  bit          expect_idle_status = 0;
   logic [15:0] last_answer [256];
   int          configs_sent = 0;
   int          configs_checked = 0;
@@ -1149,6 +1151,9 @@ module hondara_mtx_tb;
     end else if (address == 8'h07) begin
       if (value[0] !== 1'b1 || value[3] !== consumer_armed || value[15:4] !== 12'd0)
         fail($sformatf("STATUS answered %04h, armed %0d", value[15:0], consumer_armed));
+      if (expect_idle_status && value[2:1] !== 2'b00)
+        fail($sformatf("STATUS answered %04h with the generator paused and every window closed",
+                       value[15:0]));
     end else if (is_counter_address(address)) begin
       if (record[29]) begin
         count_low[address] = data;
@@ -1361,6 +1366,7 @@ module hondara_mtx_tb;
         if (mask_check && (record_granule(record) & ~generator_granules[12:0]) != 0)
           fail($sformatf("granule of %08h is outside GRANULES %04h", record, generator_granules));
         if (is_update_op(record_op(record))) begin
+          if (forbid_updates) fail($sformatf("tag update %08h issued with an update weight of 0", record));
           updates++;
           if (updates == 1) begin
             stim_updates++;
@@ -2170,6 +2176,43 @@ module hondara_mtx_tb;
     read_all_counters();
     check_log_counters();
     print_window_rule(12, 12);
+
+    // update weight 0: no tag update may leave
+    write_register(8'h03, 16'h0080);
+    wait_answers();
+    start_run();
+    wait_cycles(20);
+    forbid_updates = 1;
+    wait_cycles(1500);
+    forbid_updates = 0;
+    drain();
+
+    // idle: the tick advances once every PRESCALE cycles
+    begin
+      int first_cycle;
+      int first_tick;
+      int last_cycle;
+      int last_tick;
+      int expected;
+      tick_sample(first_cycle, first_tick);
+      wait_cycles(600);
+      tick_sample(last_cycle, last_tick);
+      expected = (last_cycle - first_cycle) / 12;
+      if (tick_difference(first_tick, last_tick) < expected - 1 ||
+          tick_difference(first_tick, last_tick) > expected + 1)
+        fail($sformatf("%0d ticks in %0d idle cycles at a PRESCALE of 12",
+                       tick_difference(first_tick, last_tick), last_cycle - first_cycle));
+    end
+
+    // once every window has closed the scrub stops and the generator is idle
+    wait_cycles(4000);
+    expect_idle_status = 1;
+    for (int index = 0; index < 8; index++) begin
+      read_register(8'h07);
+      wait_answers();
+      wait_cycles(300);
+    end
+    expect_idle_status = 0;
   endtask
 
   task automatic send_hot_load(logic [12:0] granule);
@@ -2479,13 +2522,14 @@ module hondara_mtx_tb;
     int          updated [$];
     int          base_tick;
     logic [12:0] granule;
-    configure(48, 8, 16'h000f, 16'h0007, 16'h0001, 16'h00a5);
+    // one granule in each bank: rows 0, entries 0, banks 0 to 7
+    configure(48, 8, 16'h000f, 16'h001c, 16'h0001, 16'h00a5);
     reset_log_counters();
     write_register(8'h40 + 8 * 7 + 3, 16'hfffd);
     wait_answers();
 
     // a short burst of tag updates on eight granules
-    for (int attempt = 0; attempt < 6 && updated.size() < 2; attempt++) begin
+    for (int attempt = 0; attempt < 8 && updated.size() < 6; attempt++) begin
       stim_hold = 1;
       write_register(8'h00, 16'd1);
       write_register(8'h00, 16'd0);
@@ -2494,11 +2538,14 @@ module hondara_mtx_tb;
       wait_stim_idle();
       wait_cycles(40);
       updated.delete();
-      for (int index = 0; index < 8; index++)
+      for (int bank = 0; bank < 8; bank++) begin
+        int index;
+        index = 4 * bank;
         if (shadow_count[index] == 1 && !entry_multi(shadow_state[index][0][15:0]) &&
             entry_prior(shadow_state[index][0][15:0]) != entry_current(shadow_state[index][0][15:0]))
           updated.push_back(index);
-      if (updated.size() < 2) wait_cycles(60 * 8);
+      end
+      if (updated.size() < 6) wait_cycles(60 * 8);
     end
     if (updated.size() == 0) begin
       fail("no granule took exactly one retag");
