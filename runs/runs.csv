@@ -10,3 +10,4 @@ r8,all units,place,+270.8,+381.6,0,+14.1 slow,0.0998,3 tracks on 3 edges,not rou
 r9,"all units, shadow bank updated",place,+311.9,+387.5,0,+14.7 slow +0.9 fast,0.0988,1 track on 1 edge,not routed,5980.9,36656,Synthesis gave 33533 cells (33523 standard cells) in 5178.9 um2. Drop estimate 2.21% VDD and 2.32% VSS. Proved equivalent to the RTL.
 r10,"all units, shadow bank updated",sign-off,+216.1,+357.7,0,+30.5 slow +9.2 fast,0.0987,none (3 edges over the adjusted capacity),0,6415.4,41559,"First routed layout, figures of the flow's extraction. The router wrote the clock rule's double width back at the minimum width. Sign-off: 27 checks passed, mutants failed on the bench, record had no row yet."
 r11,"all units, shadow bank updated",sign-off,+223.6,+375.0,0,+26.3 SS +9.1 FF,0.0987,none (3 edges over the adjusted capacity),0,6425.5,41689,"Current layout, sign-off figures. Clock rule with double spacing alone. Sign-off FAIL on mutants only (bench on the RTL as Yosys reads it). 64.7 mW, drop 1.88% VDD and 1.96% VSS. Figures recorded in runs/signoff.csv."
+r12,"shadow bank entry select as multiplexers",sign-off,+223.6,+375.0,0,+26.3 SS +9.1 FF,0.0987,none (3 edges over the adjusted capacity),0,6425.5,41689,"Same layout as r11: the RTL change synthesized to a byte-identical netlist. Sign-off FAIL on mutants only: 22 of 30 caught over all modules (85% needed), 14 of 20 in control logic; 24 of 30 after three bench checks were added."
