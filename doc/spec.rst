@@ -299,3 +299,16 @@ Sizing
 
 ``LANES`` sets the number of check lanes (2 to 6, planned 4). The cell
 counts at each value tried are recorded in the run records.
+
+Outline
+-------
+
+The RTL is frozen at the commit that selects shadow entries with plain
+multiplexers (58c0436). Synthesis at ``LANES`` of 4 gives 5,178.9 um2 of
+standard cells in 33,523 cells, and the ten SRAMs take 7,022.4 um2. At the
+starting utilization of 53% the core needs (5,178.9 + 7,022.4) / 0.53 =
+23,021 um2, or 191.9 x 120.0 um at 1.6 to 1. Rounded up to whole rows and
+to the M5 pitch, the core is 192.24 x 120.96 um (23,253.4 um2, 52.5%), and
+with a margin of 2.16 um the die is 196.56 x 125.28 um (24,625.0 um2). The
+floorplan keeps this outline from the freeze on; the floorplan, clock and
+power plan gives the rest.

@@ -34,6 +34,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export OUTLINE_UTILIZATION = 53
 export OUTLINE_ASPECT = 1.6
 export CORE_MARGIN = 2.16
+# frozen at RTL freeze: core width and height in um
+export OUTLINE_FROZEN = 192.240 120.960
 -include build/flow/floorplan/outline.mk
 export MACRO_PLACEMENT_TCL = flow/scripts/place_macros.tcl
 export FOOTPRINT_TCL = flow/scripts/place_pins.tcl
