@@ -329,7 +329,7 @@ module hondara_mtx_tb;
   bit  monitors_on = 0;
   int  epoch = 0;
 
-  // small helpers
+  // small functions
 
   function automatic int ring(int index);
     return index % RING;
