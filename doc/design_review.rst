@@ -140,7 +140,8 @@ Second review
      - serious
      - (W - 1) times PRESCALE must be at least two round trips plus 16
        cycles; the tick stops while ``stim_valid`` waits for ``stim_ready``.
-     - reference model test; bench run ``backpressure``
+     - reference model test; bench runs ``backpressure`` and ``pause``
+       (a tick held by ``stim_ready``)
    * - 15
      - Pausing the generator while its update waits for a bank grant stops
        its clock with the request high; the bank repeats the update and
