@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# planned size corrected at RTL freeze: about 42,000 cells as placed at four lanes
+cells = 84000
 
 [limits]
 ir_drop_pct = 3.0
@@ -74,3 +75,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_peak_checks_per_kcycle"
 min = 4000
+
+# outline fixed at RTL freeze from the starting utilization of 53%:
+# core 192.24 x 120.96 um, die 196.56 x 125.28 um
+[[goal]]
+figure = "die_area_um2"
+min = 24624
+max = 24626
