@@ -173,8 +173,9 @@ Clocking
      - gate positions (um)
    * - ``clk_core``
      - 1250 ps
-     - ``u_gate_generator``, ``u_gate_check``, ``u_gate_log``
-     - (82.6, 3.0), (84.6, 3.0), (86.6, 3.0), above the pin
+     - ``u_gate_config``, ``u_gate_generator``, ``u_gate_check``,
+       ``u_gate_log``
+     - 2 um apart in a row 3 um above the pin
    * - ``clk_trace``
      - 1666 ps
      - ``u_gate_storage``

@@ -529,6 +529,45 @@ did not fit keeps its proposal for a later beat.
 Pausing the generator (``run`` to 0) stops new beats. A beat that has been
 built is still sent, and its update still written into the shadow.
 
+Idle state
+~~~~~~~~~~
+
+The block is idle when the generator is paused with no beat held, the FIFO,
+the lanes, the verdict stages and every bank pipeline are empty, the scrub
+has stopped in every bank, the mismatch queue and the log ring are empty,
+``log_valid`` is low and no configuration record or answer is in flight. In
+this state every root clock gate is closed, and only the time base, the
+synchronizers, the FIFO pointers and the gates themselves are clocked. The
+tick keeps counting. An entry whose window has closed stays as the scrub
+left it, and an uncertain entry stays uncertain.
+
+With ``stim_ready`` and ``log_ready`` held high, the block is idle at the
+latest of these cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - idle no later than
+     - part that drains
+   * - the configuration write of ``run`` = 0 leaves the verdict stage
+     - 8 core cycles later
+     - generator
+   * - the last observation beat is accepted
+     - 64 core cycles later
+     - FIFO, lanes, banks and verdicts
+   * - the last log beat is taken
+     - 4 core cycles later
+     - log queue and ring
+   * - the last beat with a tag update leaves on ``stim_data``
+     - (W + 1) x PRESCALE + 1032 core cycles later
+     - scrub
+
+The scrub's figure covers the window of the last update, the pass that is
+running when it closes and one more pass that finds nothing open, each pass
+taking at most two slots for each of the 256 words. With the reset values
+of WINDOW and PRESCALE it is 1,304 cycles.
+
 Resets
 ------
 

@@ -252,8 +252,11 @@ Clocks
      - 10 ps
      - both clock pins
 
-Four root clock gates sit beside the clock pins. Their enables are
-registered in their own domain and each includes that domain's reset.
+Five root clock gates sit beside the clock pins. Their enables are
+decoded from registers of their own domain and each includes that domain's
+reset. An enable must be high in every cycle in which a register below the
+gate would load a value other than its own, so that closing the gate never
+changes a result.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +265,11 @@ registered in their own domain and each includes that domain's reset.
      - clock
      - enable
      - registers
+   * - configuration
+     - core
+     - reset, a configuration record in the verdict, counter or read stage,
+       a count or dispatch figure on its way, a seed load, an answer waiting
+     - configuration registers, counters and answer buffer
    * - generator
      - core
      - reset, ``run``, a proposal or beat held, ``stim_valid``
@@ -281,9 +289,14 @@ registered in their own domain and each includes that domain's reset.
      - reset, a beat in the input register
      - the eight storage words
 
-The configuration decoder, time base, synchronizers, FIFO pointers and the
-input register stay on the free clocks. Synthesis infers register-level gates
-below these. Every gate's test enable is ``scan_en``.
+The time base, synchronizers, FIFO pointers and the input register stay on
+the free clocks. Synthesis infers register-level gates below these. Every
+gate's test enable is ``scan_en``.
+
+In the idle state of the interface document every root gate is closed. The
+decoder's 832 registers are the largest group that the free clock would
+otherwise drive, which is why the decoder has a root gate of its own rather
+than one gate per counter.
 
 Resets
 ------

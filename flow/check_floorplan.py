@@ -407,6 +407,9 @@ def check_scan(report, placed, output_pins):
         report.check(domains == {wanted}, f"chain {index} on {wanted} alone ({sorted(d or 'none' for d in domains)})")
         if chain:
             report.check(".stage1" not in chain[-1], f"chain {index} does not end on a synchronizer's first stage")
+            # a tail that reset sets keeps scan_out known in functional mode
+            tail = "u_obs_fifo.u_trace_rst_sync.stage2" if index == 7 else f"u_timebase.cycle_count\\[{index}\\]"
+            report.check(chain[-1].startswith(tail), f"chain {index} ends on {tail.replace(chr(92), '')} ({chain[-1]})")
         for a, b in zip(chain, chain[1:]):
             if ".stage1" in a and b != a.replace(".stage1", ".stage2"):
                 report.check(False, f"chain {index}: {a} is followed by {b}, not by its second stage")

@@ -54,6 +54,7 @@ module hondara_mtx #(
   logic        answer_ready;
   logic        answer_room;
   logic        answer_push;
+  logic        config_busy;
 
   // time base
   logic       tick_stop;
@@ -112,17 +113,27 @@ module hondara_mtx #(
   logic       log_busy;
 
   // root clock gates
+  logic clk_config;
   logic clk_generator;
   logic clk_check;
   logic clk_log;
+  logic config_enable;
   logic generator_enable;
   logic check_enable;
   logic log_enable;
 
+  assign config_enable = core_reset | config_busy;
   assign generator_enable = core_reset | run | generator_busy | stim_valid | seed_load;
   assign check_enable = core_reset | ~init_done | head_valid | dispatch_busy | update_request
                       | (|bank_busy) | (|scrub_running) | (|verdict_busy);
   assign log_enable = core_reset | log_busy | answer_valid | (|mismatch_valid);
+
+  mtx_clock_gate u_gate_config (
+    .clk(clk_core),
+    .enable(config_enable),
+    .test_enable(scan_en),
+    .gated_clk(clk_config)
+  );
 
   mtx_clock_gate u_gate_generator (
     .clk(clk_core),
@@ -185,7 +196,7 @@ module hondara_mtx #(
   mtx_config #(
     .LANES(LANES)
   ) u_config (
-    .clk(clk_core),
+    .clk(clk_config),
     .reset(core_reset),
     .config_valid(config_valid),
     .config_record(config_record),
@@ -214,7 +225,8 @@ module hondara_mtx #(
     .agent_enable(agent_enable),
     .beat_size(beat_size),
     .seed(seed),
-    .seed_load(seed_load)
+    .seed_load(seed_load),
+    .busy(config_busy)
   );
 
   mtx_dispatch #(

@@ -35,7 +35,8 @@ module mtx_config
   output logic [7:0]             agent_enable,
   output logic [1:0]             beat_size,
   output logic [15:0]            seed,
-  output logic                   seed_load
+  output logic                   seed_load,
+  output logic                   busy
 );
 
   localparam int AGENTS = 8;
@@ -169,7 +170,9 @@ module mtx_config
     end else begin
       counter_stage_valid <= record_valid;
     end
-    counter_stage_record <= selected_record;
+    if (record_valid) begin
+      counter_stage_record <= selected_record;
+    end
   end
 
   assign count_write = counter_stage_valid & counter_stage_record[CFG_WRITE_BIT];
@@ -237,7 +240,9 @@ module mtx_config
     end else begin
       read_valid <= counter_stage_valid;
     end
-    read_record <= counter_stage_record;
+    if (counter_stage_valid) begin
+      read_record <= counter_stage_record;
+    end
   end
 
   assign read_address = read_record[CFG_ADDR_HI:CFG_ADDR_LO];
@@ -308,5 +313,15 @@ module mtx_config
       spare_data <= answer_new;
     end
   end
+
+  // The decoder's root clock gate opens while any register here can change:
+  // a record in the three stages, a count or dispatch figure on its way, a
+  // seed load or an answer waiting. With all of them clear, every register
+  // would load its own value.
+  assign busy = record_valid | counter_stage_valid | read_valid | seed_load
+              | (|count_valid) | (|dropped_count) | (|logged_count)
+              | (|discarded_count) | peak_cycle | (|peak_records)
+              | (|discarded_delay) | (|peak_records_delay) | (|peak_cycle_delay)
+              | answer_valid | spare_valid;
 
 endmodule

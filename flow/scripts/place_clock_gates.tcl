@@ -63,8 +63,8 @@ proc put_near {inst x y} {
 
 # core gates above clk_core
 lassign [pin_center clk_core] core_x core_y
-set offset -2.0
-foreach name {u_gate_generator.u_icg u_gate_check.u_icg u_gate_log.u_icg} {
+set offset -4.0
+foreach name {u_gate_config.u_icg u_gate_generator.u_icg u_gate_check.u_icg u_gate_log.u_icg} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { utl::error FLW 921 "no clock gate $name" }
   put_near $inst [expr {$core_x + $offset}] [expr {$core_y + 3.0}]

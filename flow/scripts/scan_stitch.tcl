@@ -68,6 +68,35 @@ dict for {name inst} $flops {
   dict lappend units $domain [list $x $y $members [[$inst findITerm CLK] getNet]]
 }
 
+# Each chain ends on a register that reset sets, so that scan_out is known in
+# functional mode: bits 0 to 6 of the cycle count end the core chains, and the
+# trace reset synchronizer ends the trace chain.
+set tails {}
+set kept {}
+foreach unit [dict get $units core] {
+  set name [[lindex $unit 2 0] getName]
+  if {[string match u_timebase.cycle_count* $name] && [regexp {\[(\d+)\\?\]} $name -> bit] && $bit < $core_chains} {
+    dict set tails $bit $unit
+  } else {
+    lappend kept $unit
+  }
+}
+if {[dict size $tails] != $core_chains} {
+  utl::error FLW 934 "found [dict size $tails] of $core_chains cycle count bits to end the core chains"
+}
+dict set units core $kept
+set kept {}
+set trace_tail ""
+foreach unit [dict get $units trace] {
+  if {[string match u_obs_fifo.u_trace_rst_sync.stage2* [[lindex $unit 2 end] getName]]} {
+    set trace_tail $unit
+  } else {
+    lappend kept $unit
+  }
+}
+if {$trace_tail eq ""} { utl::error FLW 935 "no trace reset synchronizer to end the trace chain" }
+dict set units trace $kept
+
 proc size {unit_list} {
   set total 0
   foreach unit $unit_list { incr total [llength [lindex $unit 2]] }
@@ -124,7 +153,10 @@ foreach unit $core_units {
   }
 }
 lappend chains [route_stripe $stripe]
-lappend chains [route_stripe [dict get $units trace]]
+for {set index 0} {$index < $core_chains} {incr index} {
+  lset chains $index [concat [lindex $chains $index] [list [dict get $tails $index]]]
+}
+lappend chains [concat [route_stripe [dict get $units trace]] [list $trace_tail]]
 
 proc output_net {inst} {
   set qn [$inst findITerm QN]
