@@ -15,7 +15,10 @@ import result  # noqa: E402
 NAME = "idle_power"
 LIMIT_PCT = 15.0
 CHECKS = pathlib.Path(__file__).resolve().parent
-WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+# the drain from the pause into the idle state is reported beside the judged figure
+WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "drain": ("drain_start_ns", "idle_start_ns"),
+           "idle": ("idle_start_ns", "idle_end_ns")}
+PERIOD_NS = 1.25
 PLUSARGS = ["+test=workload", "+period_ns=1.25"]
 SCOPE = "power_window/bench/dut"
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
@@ -53,7 +56,8 @@ def build(args, work):
 def figures_of(log):
     text = pathlib.Path(log).read_text()
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) ([-\d.]+)", text, re.M)}
-    missing = [name for pair in WINDOWS.values() for name in pair if name not in figures]
+    wanted = dict.fromkeys(name for pair in WINDOWS.values() for name in pair)
+    missing = [name for name in wanted if name not in figures]
     if missing:
         raise CheckError(f"the workload run prints no {', '.join(missing)}")
     lines = text.splitlines()
@@ -190,7 +194,9 @@ def main():
     for window, (start, end) in WINDOWS.items():
         cells, rows, (annotated, unannotated) = powers[window]
         groups = ", ".join(f"{group.lower()} {rows[group][3] * 1e3:.3f}" for group in GROUPS[:3])
-        print(f"{window}: {figures[start]:.0f} to {figures[end]:.0f} ns, standard cells {cells * 1e3:.3f} mW "
+        cycles = (figures[end] - figures[start]) / PERIOD_NS
+        print(f"{window}: {figures[start]:.0f} to {figures[end]:.0f} ns ({cycles:.0f} core cycles), "
+              f"standard cells {cells * 1e3:.3f} mW "
               f"({groups}), SRAMs {rows['Macro'][3] * 1e3:.3f} mW, activity read for {annotated} pins, "
               f"{unannotated} without")
     load, idle = powers["load"][0], powers["idle"][0]
@@ -198,8 +204,10 @@ def main():
         return result.record(args.results, NAME, False, "no standard-cell power under load")
     share = 100.0 * idle / load
     parasitics = "SPEF" if args.spef else "placement estimate"
+    drain = powers["drain"][0]
     figure = (f"idle {idle * 1e3:.3f} mW is {share:.1f}% of {load * 1e3:.3f} mW under load "
-              f"(limit {LIMIT_PCT:.0f}%, typical corner, {parasitics})")
+              f"(limit {LIMIT_PCT:.0f}%, typical corner, {parasitics}); the drain into idle "
+              f"takes {drain * 1e3:.3f} mW ({100.0 * drain / load:.1f}%)")
     return result.record(args.results, NAME, share <= LIMIT_PCT, figure)
 
 
