@@ -485,6 +485,15 @@ Where requests meet
    * - stimulus beat with an update against a full ``stim`` output
      - the update is written into the shadow only in the cycle in which its
        beat moves to ``stim_data``
+   * - updates to one bank in every second cycle against a lane record for
+       that bank
+     - the updates go first, and with their write slots they fill every
+       slot of the bank, so the record waits until the updates stop. The
+       generator sends at most one update every second cycle, so this needs
+       every pool pointer in one bank (GRANULES) and an update weight near
+       16. A pause written behind the record cannot take effect, and only
+       ``stim_ready`` falling ends the wait, which a fabric does once its
+       completions back up behind ``obs_ready``
 
 Latency
 -------
@@ -537,7 +546,8 @@ the lanes, the verdict stages and every bank pipeline are empty, the scrub
 has stopped in every bank, the mismatch queue and the log ring are empty,
 ``log_valid`` is low and no configuration record or answer is in flight. In
 this state every root clock gate is closed, and only the time base, the
-synchronizers, the FIFO pointers and the gates themselves are clocked. The
+synchronizers, the FIFO pointers, the gates themselves and the input
+register's own gates are clocked. The
 tick keeps counting. An entry whose window has closed stays as the scrub
 left it, and an uncertain entry stays uncertain.
 
@@ -560,13 +570,17 @@ latest of these cycles:
      - 4 core cycles later
      - log queue and ring
    * - the last beat with a tag update leaves on ``stim_data``
-     - (W + 1) x PRESCALE + 1032 core cycles later
+     - (W + 1) x PRESCALE core cycles in which the tick runs, then 1032
+       core cycles more
      - scrub
 
 The scrub's figure covers the window of the last update, the pass that is
 running when it closes and one more pass that finds nothing open, each pass
-taking at most two slots for each of the 256 words. With the reset values
-of WINDOW and PRESCALE it is 1,304 cycles.
+taking at most two slots for each of the 256 words. The tick stands still
+while dispatch is held with records waiting, for example behind a run of
+configuration reads, and those cycles do not count toward the window. With
+the reset values of WINDOW and PRESCALE and the tick running throughout, the
+figure is 1,304 cycles.
 
 Resets
 ------

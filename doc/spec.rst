@@ -272,12 +272,16 @@ changes a result.
      - configuration registers, counters and answer buffer
    * - generator
      - core
-     - reset, ``run``, a proposal or beat held, ``stim_valid``
+     - reset, ``run``, a proposal or beat held, ``stim_valid``, a seed
+       load, a pointer pool reloading
      - agents, issue and output registers
    * - check path
      - core
-     - reset, initialization, records in the FIFO or lanes, an update
-       request, any bank pipeline stage valid, scrub running
+     - reset, initialization, a beat at the FIFO head, records in the
+       lanes, a configuration record in flight, a full group or discarded
+       records being counted, an update request, any bank pipeline stage
+       valid, scrub running, any verdict stage, count or mismatch register
+       valid
      - dispatch, crossbar, banks and their SRAMs, verdicts
    * - log
      - core
@@ -290,13 +294,14 @@ changes a result.
      - the eight storage words
 
 The time base, synchronizers, FIFO pointers and the input register stay on
-the free clocks. Synthesis infers register-level gates below these. Every
+the free clocks. The input register loads only on an accepted beat. Synthesis infers register-level gates below these. Every
 gate's test enable is ``scan_en``.
 
 In the idle state of the interface document every root gate is closed. The
-decoder's 832 registers are the largest group that the free clock would
-otherwise drive, which is why the decoder has a root gate of its own rather
-than one gate per counter.
+decoder's counters and delay lines, 832 registers without a gate of their
+own, were the largest group that the free clock drove, which is why the
+decoder has a root gate rather than one gate per counter. Idle power is
+judged over a window inside the idle state, against the sustained workload.
 
 Resets
 ------

@@ -138,7 +138,7 @@ module mtx_obs_fifo
     obs_ready <= ~hold_request & ~trace_hold & (room_for_two | (room_for_one & ~accept));
     input_valid <= accept;
     storage_enable <= accept | trace_reset;
-    if (obs_ready) begin
+    if (accept) begin
       input_data <= obs_data;
     end
   end
