@@ -23,6 +23,12 @@ source constraints/hondara_mtx.streams.sdc
 set scan_budget 500
 source constraints/hondara_mtx.scan.sdc
 
+# Hold on the scan inputs is repaired before detailed routing and came out
+# 10 ps short of the flow's margin after it, at 0 ps in sign-off. The flow
+# gives these ports 15 ps more, so that they keep the margin of the others.
+set_input_delay {*}$core -min -15 $core_scan_in
+set_input_delay {*}$trace -min -15 [get_ports scan_in[7]]
+
 # scan_en has a budget against each clock, and each holds only for the
 # registers of its own domain; the other pairing is no path in the chip
 set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_trace]
