@@ -58,7 +58,8 @@ ROUTE_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk tools/tools.mk flow/scripts/
 FINAL := $(BUILD)/final
 FINAL_INPUTS := $(RESULTS)/5_route.odb flow/config.mk tools/tools.mk flow/scripts/write_def.tcl \
 	flow/scripts/report_timing.tcl flow/scripts/check_gds.py $(SDC)
-HANDOFF_INPUTS := $(FINAL)/$(DESIGN).def $(FINAL)/views flow/scripts/write_views.tcl constraints/hondara_mtx.views.sdc $(SDC)
+HANDOFF_INPUTS := $(FINAL)/$(DESIGN).def flow/scripts/write_views.tcl flow/scripts/abstract_upper_layers.py \
+	flow/platform/make_platform.py constraints/hondara_mtx.views.sdc $(SDC)
 
 # worst paths of both modes: $(call timing,DATABASE,FOLDER,CLOCKS[,SPEF])
 define timing
@@ -166,9 +167,16 @@ do-handoff:
 	rm -rf $(FINAL)/views && mkdir -p $(FINAL)/views
 	for view in slow typical fast func shift; do \
 	  FLOW_VIEW=$$view PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(RESULTS)/6_final.odb FLOW_SPEF=$(RESULTS)/6_final.spef \
-	  FLOW_VIEWS=$(FINAL)/views $(PNR_BATCH) flow/scripts/write_views.tcl > $(FINAL)/views/$$view.log 2>&1 || { tail -20 $(FINAL)/views/$$view.log; exit 1; }; \
+	  FLOW_VIEWS=$(FINAL)/views $(PNR_BATCH) -threads $(THREADS) flow/scripts/write_views.tcl > $(FINAL)/views/$$view.log 2>&1 \
+	  || { tail -20 $(FINAL)/views/$$view.log; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.spef $(FINAL)/views/$(DESIGN).spef
+	$(PYTHON) flow/scripts/abstract_upper_layers.py --closed $(FINAL)/views/$(DESIGN).closed.lef \
+	  --exact $(FINAL)/views/$(DESIGN).exact.lef --out $(FINAL)/views/$(DESIGN).lef
+	rm $(FINAL)/views/$(DESIGN).closed.lef $(FINAL)/views/$(DESIGN).exact.lef
+# The kit's extraction rules hold a single model, so the three corners share
+# one extraction.
+	for corner in slow typical fast; do cp $(RESULTS)/6_final.spef $(FINAL)/views/$(DESIGN)_$$corner.spef; done
+	cp flow/platform/make_platform.py $(FINAL)/views/make_platform.py
 	ls -l $(FINAL)/views
 
 check-floorplan: place
@@ -233,11 +241,13 @@ CHECK_GDS := $(FINAL_GDS)
 CHECK_PLATFORM := $(PLATFORM_DIR)
 
 -include checks/checks.mk
+-include checks/views.mk
 
 signoff: final handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-checks || status=1; \
 	exit $$status
 
 # between layouts: slack and electrical rules alone

@@ -34,5 +34,6 @@ if {![dict exists $kits $view]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.closed.lef
+  write_abstract_lef -bloat_factor 0 $out/$design.exact.lef
 }

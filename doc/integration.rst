@@ -1,0 +1,652 @@
+Hondara-MTX integration
+=======================
+
+Hondara-MTX is hardened flat as the block ``hondara_mtx`` on the seven-layer
+ASAP7 stack (M1 to M7). The test chip places four copies, one beside each
+memory-controller quadrant. A copy exchanges the stimulus and observation
+streams with its controller along its west edge, drains its log on the north
+edge, and takes its core clock, resets and scan ports on the south edge. Its
+supplies enter only at the ends of its M7 straps on the north and south
+edges. What the ports carry is described in the interface document
+(Hondara-MTX interface).
+
+Figures come from run r12, the whole sign-off of the routed layout of run
+r11, and from the checks of the views written from that layout, unless a
+table names another run.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (LEF ``SIZE``)
+     - 196.560 x 125.280 um
+   * - origin
+     - lower left corner of the die, with ``FOREIGN hondara_mtx 0 0``
+   * - core
+     - (2.160, 2.160) to (194.400, 123.120) um, 192.240 x 120.960 um
+   * - class and symmetry
+     - ``BLOCK``, ``SYMMETRY X Y``
+   * - metal
+     - M1 to M7, nothing above M7 in the GDS
+
+The ten SRAMs lie inside the core, and the 2.16 um margin between core and die
+holds no cells.
+
+Pins
+----
+
+Signal pins are rectangles at the die edge, 0.084 um deep and 0.024 um wide,
+on M4 on the west edge and on M5 on the north and south edges. They sit on
+every other track, 0.096 um apart, and each bus runs in order with bit 0 at
+its south or west end. The east edge has no pins. Spans are those of the pin
+centres (run r12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - count
+     - span (um)
+   * - west
+     - ``stim_data[0]`` to ``[127]``
+     - M4
+     - 128
+     - y 17.772 to 29.964
+   * - west
+     - ``stim_ready``, ``stim_valid``
+     - M4
+     - 2
+     - y 30.060, 30.156
+   * - west
+     - ``clk_trace``
+     - M4
+     - 1
+     - y 62.700
+   * - west
+     - ``obs_data[0]`` to ``[127]``
+     - M4
+     - 128
+     - y 72.972 to 85.164
+   * - west
+     - ``obs_ready``, ``obs_valid``
+     - M4
+     - 2
+     - y 85.260, 85.356
+   * - north
+     - ``log_data[0]`` to ``[63]``
+     - M5
+     - 64
+     - x 62.508 to 68.556
+   * - north
+     - ``log_ready``, ``log_valid``
+     - M5
+     - 2
+     - x 68.652, 68.748
+   * - south
+     - ``core_rst_n``, ``scan_en``
+     - M5
+     - 2
+     - x 39.660, 39.756
+   * - south
+     - ``scan_in[0]`` to ``[7]``
+     - M5
+     - 8
+     - x 39.852 to 40.524
+   * - south
+     - ``scan_out[0]`` to ``[7]``
+     - M5
+     - 8
+     - x 40.620 to 41.292
+   * - south
+     - ``trace_rst_n``
+     - M5
+     - 1
+     - x 41.388
+   * - south
+     - ``clk_core``
+     - M5
+     - 1
+     - x 84.588
+   * - north and south
+     - ``VSS``
+     - M7
+     - 26 on each edge
+     - x 4.160 to 193.160
+   * - north and south
+     - ``VDD``
+     - M7
+     - 26 on each edge
+     - x 5.248 to 194.248
+
+Orientation
+-----------
+
+A copy may be placed in the four orientations that keep its M7 straps
+vertical. A turn by 90 degrees is not allowed, since it would lay the M7
+straps and the M4 and M5 pins across the preferred directions of their
+layers. A copy faces its controller with its west edge, so a controller west
+of its copy takes R0 or MX and one east of it takes MY or R180. Within each
+pair, the choice decides whether the log pins or the clock, reset and scan
+pins face north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation (DEF)
+     - stream pins and ``clk_trace``
+     - log pins
+     - ``clk_core``, resets, scan
+     - placed point of LEF point (x, y)
+   * - R0 (``N``)
+     - west
+     - north
+     - south
+     - (X0 + x, Y0 + y)
+   * - MX (``FS``)
+     - west
+     - south
+     - north
+     - (X0 + x, Y0 + 125.28 - y)
+   * - MY (``FN``)
+     - east
+     - north
+     - south
+     - (X0 + 196.56 - x, Y0 + y)
+   * - R180 (``S``)
+     - east
+     - south
+     - north
+     - (X0 + 196.56 - x, Y0 + 125.28 - y)
+
+(X0, Y0) is the lower left corner of the placed copy. The supply pins stay
+on the north and south edges in every orientation. A mirror about the x axis
+reverses the west-edge buses along the edge and puts the observation bus
+below the stimulus bus (``obs_*`` at y 39.924 to 52.308, ``stim_*`` at
+y 95.124 to 107.508 from the copy's south edge). A mirror about the y axis
+reverses the north and south buses, with ``log_data[0]`` at the east end.
+
+The block's M4 and M5 tracks lie at 0.012 um plus multiples of 0.048 um, as
+the kit's track set-up also places them on the chip. The die is a whole
+number of these pitches wide and high, so mirroring puts the pins at 0.036 um
+plus multiples of 0.048 um from the copy's corner, half a pitch off. The pins
+stay on the chip's tracks when the copy's corner is placed as follows
+(k whole). OpenROAD's ``place_macro`` also puts a mirrored copy on track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - X0 (um)
+     - Y0 (um)
+   * - R0
+     - k x 0.048
+     - k x 0.048
+   * - MX
+     - k x 0.048
+     - 0.024 + k x 0.048
+   * - MY
+     - 0.024 + k x 0.048
+     - k x 0.048
+   * - R180
+     - 0.024 + k x 0.048
+     - 0.024 + k x 0.048
+
+Power
+-----
+
+Each supply net has 26 straps on M7, 0.544 um wide, which run the full height
+of the die. The straps of one net are 7.56 um apart, with the first VSS strap
+centred at x 4.160 um and the first VDD strap at x 5.248 um. Each strap ends
+in a pin 1 um long on the north edge and another on the south edge, 52 pins a
+net, and the block has no other supply pins. The chip connects by running its
+own M7 straps of the same width onto these ends from both edges. In a copy
+mirrored about the y axis the order within each pair changes, with VDD at
+x 2.312 um and VSS at x 3.400 um plus multiples of 7.56 um from the copy's
+west edge. The stack has nothing above M7, so the chip's grid meets a copy
+only at its north and south edges.
+
+The block's grid takes 18.8% of the M7 tracks and 7.9% of the M6 tracks
+(run r11). The block's signal and clock nets also use M6 and M7, and no track
+is reserved for the chip. In the layout of run r12, 1,236 of the 3,071 M7
+tracks and 265 of the 1,958 M6 tracks cross the die with no shape within
+spacing, and these tracks change with every layout. The abstract obstructs
+M1 to M7 over the whole die, however, so the chip's router can use none of
+them, and chip signals must pass around a copy.
+
+The static drop of the block and of the chip's grid add up at every cell, and
+together they must stay within 3% of the supply. Sign-off solved the block's
+drop at 0.7 V with ideal sources at every strap end, with the power of the
+workload at the typical corner and 4 mW added to each SRAM (run r12). The
+chip's grid may therefore drop at most the share below at the worst strap end
+of a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's own drop
+     - share left for the chip's grid
+   * - VDD
+     - 1.88% (13.2 mV)
+     - 1.12% (7.8 mV)
+   * - VSS
+     - 1.96% (13.7 mV)
+     - 1.04% (7.3 mV)
+
+Clocks and port timing
+----------------------
+
+The insertion delay of each clock is given below at an ideal edge on the
+clock pin (run r12). The earliest and latest figures are the timing models'
+clock tree paths, without the 5% OCV derates. The mean is that of the
+registers' clock pins, taken with the derates as sign-off takes it. At SS the
+latest path of ``clk_core`` ends at the clock pin of the log SRAM
+``u_log.g_ram[1]``. Sign-off reads a mean of 212.9 ps for ``clk_core`` at SS,
+because it drives each clock pin through a ``BUFx2_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest (ps)
+     - mean of the registers (ps)
+     - latest (ps)
+   * - ``clk_core``
+     - SS
+     - 182.0
+     - 199.7
+     - 279.9
+   * - ``clk_core``
+     - TT
+     - 134.8
+     - 148.0
+     - 200.8
+   * - ``clk_core``
+     - FF
+     - 107.6
+     - 119.1
+     - 156.3
+   * - ``clk_trace``
+     - SS
+     - 112.1
+     - 117.9
+     - 123.9
+   * - ``clk_trace``
+     - TT
+     - 82.4
+     - 86.9
+     - 91.2
+   * - ``clk_trace``
+     - FF
+     - 65.7
+     - 69.5
+     - 73.3
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. ``stim_data``, for example, is valid at most 560 ps
+after the core clock edge reaches that mean. The chip's registers that
+exchange data with a copy must therefore be clocked at the copy's mean
+arrival, so the chip's tree must reach them later than the copy's clock pin
+by the mean of the table, at every corner. Any difference is taken from the
+budgets below, whose minimum delays are 0. Inside the block, sign-off holds
+the registers on port paths within 5% of the period or 30 ps of the mean, and
+they lie within 7.1 ps of it (run r12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - mode
+     - largest input or output delay
+   * - ``stim_valid``, ``stim_data``, ``stim_ready``
+     - ``clk_core``
+     - func
+     - 560 ps
+   * - ``obs_valid``, ``obs_data``, ``obs_ready``
+     - ``clk_trace``
+     - func
+     - 830 ps
+   * - ``log_valid``, ``log_data``, ``log_ready``
+     - ``clk_core``
+     - func
+     - 500 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - the chain's clock, both for ``scan_en``
+     - shift
+     - 2,500 ps
+
+The timing models count their clock-to-output arcs from the clock pin, and
+carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of each clock pin. These delay arcs leave out the 5% early and late
+derates of the block's constraints, which the chip's timer applies to a copy
+as to any cell. The setup and hold arcs of the inputs already contain the
+derates and must not be derated again. No arc contains clock uncertainty. With
+ideal clocks, OpenSTA takes the clock tree path out of the clock-to-output
+arcs, so a copy's outputs appear early by its insertion delay until the
+chip's clocks are propagated.
+
+Resets
+------
+
+Both reset pins are asynchronous and enter two-flop synchronizers in their
+own clock domain. Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 16 core cycles and 16 trace cycles
+     - every core register to its reset value, every record in the FIFO and
+       lanes discarded, shadow cleared, block disarmed
+   * - ``trace_rst_n``
+     - 16 trace cycles and 16 core cycles
+     - the FIFO's trace side alone, with core state, counters and shadow kept
+   * - both
+     - 16 cycles of each clock
+     - as a core reset
+
+``obs_ready`` falls within three trace cycles of either reset pin. After a
+core reset, ``stim_valid`` and ``log_valid`` stay low until the shadow has
+been cleared, which takes 256 core cycles. The fabric keeps its tags through
+a core reset, so the chip must drain the fabric and set all its tags to 0
+before it writes ``run``.
+
+A trace reset alone stops writes into the FIFO. The core side reads every beat
+already written before it acknowledges, so no accepted beat is lost, and
+records in the core domain are checked as usual. ``obs_ready`` rises again
+within 8 trace cycles and 8 core cycles of the release of the pin, unless
+dispatch is held.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock pin
+     - flip-flops
+     - last flip-flop
+   * - 0
+     - ``clk_core``
+     - 1,069
+     - ``u_timebase.cycle_count[0]``
+   * - 1 to 6
+     - ``clk_core``
+     - 1,068 each
+     - ``u_timebase.cycle_count[1]`` to ``[6]``
+   * - 7
+     - ``clk_trace``
+     - 1,180
+     - ``u_obs_fifo.u_trace_rst_sync.stage2``
+
+Lengths are those of the stitch of run r11, which the later change of the
+chain ends kept. ``scan_en`` at 1 selects the scan input of every flip-flop
+and opens every clock gate, and it must be 0 in functional mode. Both clock
+pins carry the tester's scan clock, 100 MHz in the shift constraints. The
+kit's scan flip-flop drives only its inverted output, so every stage inverts
+and ``scan_out[i]`` shows the bits of ``scan_in[i]`` after L edges of a chain
+of L flip-flops, inverted in chain 0.
+
+Outside shift, each ``scan_out[i]`` is the inverted output of the last
+flip-flop of its chain, and reset sets every one of them. The core reset sets
+the time base's cycle count to 0, which then counts every core cycle, so
+``scan_out[0]`` to ``[6]`` are 1 when the core reset ends and then toggle,
+bit i every 2^i core cycles. ``scan_out[7]`` follows the trace reset pin
+through its synchronizer. It is 1 while ``trace_rst_n`` is low and 0 from the
+second trace edge after its release. The views of run r12 predate these chain
+ends, and in them ``scan_out[0]``, ``[1]`` and ``[4]`` to ``[6]`` stay unknown
+after reset in functional mode.
+
+Idle state and power
+--------------------
+
+The chip brings a copy into the idle state of the interface document by
+writing 0 to ``run`` in CONTROL with a configuration record on the observation
+stream, letting the fabric return the completions still outstanding, and
+keeping ``stim_ready`` and ``log_ready`` high. The copy is idle at the latest
+of the cycles that the interface document gives (section "Idle state"). The
+longest is the scrub's, (W + 1) x PRESCALE + 1,032 core cycles after the last
+beat with a tag update leaves on ``stim_data``, which is 1,304 cycles at the
+reset values of WINDOW and PRESCALE. In the idle state every root clock gate
+is closed, and only the time base, the synchronizers, the FIFO pointers and
+the gates themselves stay clocked, so both clocks must keep running. STATUS
+reads 0 in bit 1 (generator busy) and bit 2 (scrub running) once the
+generator and the scrub have stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power on the workload, typical corner
+     - 64.7 mW
+     - r12
+   * - of which in the SRAMs, with 4 mW added to each
+     - 56.5 mW
+     - r12
+   * - standard-cell power under load
+     - 10.128 mW
+     - r11 layout
+   * - standard-cell power when idle
+     - 2.747 mW, 27.1% of the load (limit 15%)
+     - r11 layout
+
+The idle figure misses its limit. The configuration decoder ran on the free
+clock in that layout, and its root gate, added after run r12, has not yet
+been measured.
+
+SRAM estimates
+--------------
+
+The SRAMs (``fakeram_256x64``) have one timing and power view, at the typical
+corner. Timing at every corner uses that view, with early and late derates of
+10% on its delays instead of 5%. For the static drop and the power figures, sign-off adds 4 mW
+to what the view gives for each SRAM (about 2 mW for a shadow bank under the
+workload and 0.3 mW for a log SRAM). The following figures therefore rest on
+the typical view and are estimates: the static drop per rail and the share
+left for the chip's grid, the workload power and its SRAM part, and the
+block's timing at SS and FF on paths into and out of the SRAMs, among them
+its worst setup path, into the address of ``u_log.g_ram[1]``.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - path
+     - make target
+   * - GDS
+     - ``build/flow/final/hondara_mtx.gds``
+     - ``final``
+   * - final netlist, without filler and tap cells
+     - ``build/flow/final/hondara_mtx.v``
+     - ``final``
+   * - routed DEF, read by the checks of the views
+     - ``build/flow/final/hondara_mtx.def``
+     - ``final``
+   * - abstract
+     - ``build/flow/final/views/hondara_mtx.lef``
+     - ``handoff``
+   * - timing models at SS, TT and FF
+     - ``build/flow/final/views/hondara_mtx_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+     - ``handoff``
+   * - parasitics for each corner
+     - ``build/flow/final/views/hondara_mtx_slow.spef``, ``_typical.spef``,
+       ``_fast.spef``
+     - ``handoff``
+   * - constraints of each mode
+     - ``build/flow/final/views/hondara_mtx.func.sdc``, ``.shift.sdc``
+     - ``handoff``
+   * - stack set-up script
+     - ``build/flow/final/views/make_platform.py``
+     - ``handoff``
+
+``make handoff`` first runs ``make final`` where its inputs have changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - file
+     - voltage
+     - temperature
+   * - SS
+     - ``_slow``
+     - 0.63 V
+     - 100 C
+   * - TT
+     - ``_typical``
+     - 0.70 V
+     - 25 C
+   * - FF
+     - ``_fast``
+     - 0.77 V
+     - 0 C
+
+Each timing model is written in a session that has loaded its own corner
+alone, from the functional constraints without drivers on the inputs
+(``constraints/hondara_mtx.views.sdc``). The kit's extraction rules hold a
+single model, with no resistance or capacitance for other corners, so the
+three SPEF files carry one extraction under each corner's name, and the
+spread between corners comes from the Liberty views alone. The SDC of each
+mode holds the block's constraints as resolved on the layout, reference pins
+of the port budgets included, for flat timing of a copy from its netlist and
+SPEF.
+
+Stack set-up script
+-------------------
+
+``make_platform.py`` derives the seven-layer platform from the kit's
+OpenROAD-flow-scripts platform for ASAP7. It removes M8 and M9, the cuts V7,
+V8 and V9 and the pad layer, every via and via rule that names them, their
+resistance and capacitance in ``setRC.tcl`` and in the extraction rules
+(``rcx_patterns.rules``, whose layer count becomes 7), and their routing
+tracks. It keeps M1 to M7 and V0 to V6 with all their rules and RC values,
+copies the rest of the platform, and links the Liberty and GDS folders of the
+kit unchanged. It stops if the result does not have exactly M1 to M7 as
+routing layers or still names a removed layer. The chip is built on the same
+derived platform, so that its layer names and GDS layers agree with the
+block's::
+
+    python3 make_platform.py --kit $FLOW_HOME/platforms/asap7 --out DIR
+
+The block's flow runs it as ``make platform``, with ``DIR`` set to
+``build/flow/platform/asap7_m7``.
+
+Checks of the views
+-------------------
+
+Two of the project's checks compare the views with the routed layout. Beside
+them, ``gds_layers`` fails on any shape above M7 in the GDS. Each writes its
+line into ``build/checks/results.txt`` as the other checks do, and
+``make views-selftest`` runs each on bad inputs of
+``tests/cases/checks/views``, where it must fail.
+
+``view_lef`` reads the abstract, the routed DEF and the technology and cell
+LEF. It fails unless all of these hold:
+
+- ``SIZE`` equals the die of the DEF, the origin and ``FOREIGN`` are at
+  (0, 0), and ``SYMMETRY`` allows X and Y.
+- Every pin of the DEF is a pin of the LEF with the same direction, use and
+  shapes (layer and box, to the database unit), and the other way round.
+- Every end of an M7 supply strap on the north or south edge lies under a pin
+  of its net.
+- Every shape of the layout (wires, vias, special wiring, and the pins and
+  obstructions of the placed cells and SRAMs) lies under an obstruction or a
+  pin of its layer, and no layer that the layout leaves empty is obstructed.
+- On M6 and M7, the layers over which the chip routes, the LEF closes no track
+  that crosses the layout free. A track is free when no shape comes closer to
+  a minimum-width wire on it than the layer's spacing for that shape's width.
+
+``view_liberty`` times the routed DEF with the SPEF of each corner in the
+layout tool, one corner a session, with the constraints that the models were
+written from. Clocks are propagated, clock uncertainty is 0, every input has
+an ideal edge and every output a load of 10 fF. For the ports below it
+compares the model at the same conditions, with the output load plus the
+pin's own capacitance, as a timer counts it. Setup and hold times are held to
+the flat timing with the constraints' derates, and clock-to-output and
+insertion delays to the flat timing without them, as the models hold them.
+The tolerance is 2 ps, a fifth of the 10 ps hold margin that timing repair
+keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - compared
+   * - ``obs_data[0]``, ``obs_valid``, ``stim_ready``, ``log_ready``
+     - setup and hold time, rising and falling data
+   * - ``stim_data[0]``, ``stim_valid``, ``log_data[0]``, ``log_valid``,
+       ``obs_ready``
+     - earliest and latest clock-to-output, rising and falling
+   * - ``clk_core``, ``clk_trace``
+     - earliest and latest insertion delay, rising and falling
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make check-view-lef``
+     - the abstract against the routed DEF
+   * - ``make check-view-liberty``
+     - the timing models against flat timing at SS, TT and FF
+   * - ``make views-checks``
+     - both
+   * - ``make views-selftest``
+     - each check on its bad inputs
+   * - ``make check-gds-layers``
+     - no shape above M7
+
+The paths default to the outputs of ``make handoff``. ``VIEW_DIR``,
+``VIEW_DEF`` and the other ``VIEW_`` variables of ``checks/views.mk`` point
+the checks elsewhere.
+
+Results on the views of run r12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - ``view_lef``
+     - FAIL
+     - no ``SYMMETRY``, M6 0 of 1,958 tracks open with 265 free in the
+       layout, M7 0 of 3,071 open with 1,236 free. Size, 349 pins and 104
+       strap ends agree.
+   * - ``view_liberty``
+     - PASS
+     - within 0.5 ps at SS, 0.3 ps at TT and FF
+   * - ``gds_layers``
+     - PASS
+     - no shape above M7 among 494,032
+
+The hand-off now adds ``SYMMETRY X Y`` to the abstract, which the abstract
+writer leaves out. Written again from the layout of run r12 this way, the
+abstract fails only on the closed M6 and M7 tracks.
+
+Open items
+----------
+
+- The abstract obstructs M6 and M7 over the whole die, so no chip signal can
+  cross a copy (``view_lef``).
+- Idle standard-cell power is 27.1% of the load against 15%, measured before
+  the configuration decoder got its root gate.
+- The SRAM figures rest on a typical-only view.
