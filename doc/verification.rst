@@ -502,3 +502,154 @@ The same file list runs in the team's four-state simulator (see
      - change the tolerances
    * - ``+watchdog_us=T``
      - watchdog time in microseconds
+
+Idle state and scrub checks
+---------------------------
+
+Seven directed steps inside the existing runs check the idle state of
+Hondara-MTX interface, the pause of the generator, the scrub of a lone entry
+and of a bank under load, and the dispatch figures. The runs keep their names
+and their number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - rule
+   * - idle window
+     - ``workload``
+     - from ``idle_start_ns`` to ``idle_end_ns`` ``stim_valid`` and
+       ``log_valid`` stay low and the bench offers no beat on ``obs``. After
+       the window STATUS bits 1 and 2 read 0, every COUNT lies in its range and
+       LOGGED and DROPPED agree with the log
+   * - dispatch figures
+     - ``workload``
+     - after the peak phase PEAK_CHECKS is above 0 and at most four times
+       PEAK_CYCLES, because a full group holds four records and stays in the
+       lanes for at least one cycle
+   * - pause at the full beat rate
+     - ``pause``
+     - agent 1 alone, one request a beat, no tag updates and ``stim_ready``
+       high, so that the agent is taken in every cycle up to the pause. STATUS
+       bit 1 reads 0 when read 16 cycles after the answer to the pausing write
+   * - tick rate
+     - ``pause``
+     - the idle tick rate is also checked at PRESCALE 11, which is 3 modulo 4
+   * - single record
+     - ``logfull``
+     - four latency probes of one certain mismatch on a quiet granule of bank
+       3, alone in its beat with nothing else in flight. Each comes out with
+       its record and the entry 0 by the latency bound of Checks
+   * - lone entry at the wrap
+     - ``wrap``
+     - the prior and current tags of granule 31, retagged alone in bank 7, are
+       certain mismatches 136 ticks after the retag
+   * - scrub under load
+     - ``wrap``
+     - the prior and current tags of a granule of bank 3 retagged while lanes
+       take that bank in every cycle are certain mismatches from 112 to 200
+       ticks after the retag
+
+Idle window
+~~~~~~~~~~~
+
+After the racing phase of ``workload`` the host writes ``run`` = 0, and the
+fabric returns every outstanding completion with ``stim_ready`` and
+``log_ready`` held high. ``load_end_ns`` and ``drain_start_ns`` are both the
+time at which the pausing record is accepted on ``obs``. Once everything has
+come home, the bench adds to each event of the idle-state table (Hondara-MTX
+interface, Idle state) its bound, with the WINDOW and PRESCALE in force, and
+the idle window starts at the latest result. The answer to the pausing write
+stands for the write leaving the verdict stage, which it follows by at least
+three cycles, and a beat with a tag update counts from the edge at which it is
+taken. Both choices can only move the start later. At W 10 and PRESCALE 16
+the scrub's bound is 1,208 cycles, which sets the start in every run so far.
+The window then lasts 2,000 core cycles without a configuration record, and
+STATUS is read after it.
+
+Scrub at the wrap
+~~~~~~~~~~~~~~~~~
+
+Both steps run at W 48 and PRESCALE 8. For the lone entry, GRANULES is
+0x001f with one agent and one request a beat, and short bursts of tag updates
+repeat until one retags granule 31 (the last entry of word 0 in bank 7) and
+nothing else in bank 7. After a burst that touched bank 7 in another way the
+bench waits 60 ticks, so that no window in that bank is still open. The scrub
+then has to close the entry after the pass in which its window was open, and
+a load with the prior tag and a store with the current tag 136 ticks after the
+retag must both be judged outside the window.
+
+For the bank under load, the bench first waits out the scrub's bound of the
+idle state, so every scrub has stopped at word 0. It then keeps a lane record
+on bank 3 in every cycle with loads of quiet granules (rows 128 to 255, tag 0),
+and after every 32 of them a record that needs no bank and always mismatches,
+which keeps the tick model pinned. The scrub of bank 3 then gets only its
+urgent slots, four a tick. Bursts of the generator with GRANULES 0x061f and
+eight agents run inside that stream until one retags a granule of bank 3 in
+row 16, 32 or 48 exactly once. A try that touches bank 3 without such a retag
+is followed by a rest without load until the scrub has stopped. From 112 to
+200 ticks after the retag, every 6 ticks, the stream carries a load with the
+prior tag and a store with the current tag of each such granule. The scrub
+closes the window about 65 ticks after the retag. A scrub that managed two
+visits a tick would take 128 ticks for a pass, so it would see those rows in
+the window on its first visit and at the same age after the wrap on every
+later one, and the records from 128 to 176 ticks would be races.
+
+Results with these checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All twelve runs pass on the RTL in Verilator with seeds 1 to 6, with seed 7
+and a quarter of all outcomes inverted, and from two random starts of the
+design's registers, and with seed 1 in the team's four-state simulator. The
+``workload`` run
+also passes on the final netlist with the same figures. In the sign-off bench
+check the twelve runs take 4.3 s of simulation together. The lone entry was
+found after six bursts and the retag under load in the second try with every
+seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles
+     - records judged
+     - mismatch beats checked
+   * - ``workload``
+     - 12,477
+     - 16,420
+     - 240
+   * - ``logfull``
+     - 7,205
+     - 6,936
+     - 1,088
+   * - ``wrap``
+     - 19,802
+     - 6,588
+     - 268
+   * - ``pause``
+     - 6,673
+     - 1,690
+     - 174
+
+Figures of ``workload``: load window 487 to 11,067 ns, drain 11,067 to
+12,592 ns, idle window 12,592 to 15,091 ns. The last beat with a tag update
+was taken at 11,081.9 ns, so the scrub's bound set the idle start.
+
+Line and branch coverage of the twelve runs is 99.6% of lines (756 of 759)
+and 98.8% of branches (322 of 326). The mutation analysis of the sign-off
+command catches 28 of 30 mutants drawn over all modules and 16 of 20 in
+control logic.
+
+Two mutants of that draw change no output under any input, which its proof
+left undecided. One inverts
+bit 6 of the row of bank 5's SRAM in every access outside the initialization
+sweep. The sweep writes zeros to all 256 words, and every later read and
+write-back of the bank uses the same inverted row, so the memory holds the
+same words under other addresses. The other holds bank 3's term of the
+check-path gate enable at 1, which only keeps that gate open. While the
+original enable is low, every register below the gate would load its own
+value or one that nothing reads before it is loaded again. These are the
+lane records (read only with a valid lane), the scrub's due count (cleared in
+the cycle in which the scrub starts) and the SRAM's read data (taken only in
+the cycle after a read).

@@ -278,6 +278,7 @@ module hondara_mtx_tb;
   bit          consumer_armed = 0;
   bit          forbid_updates = 0;
   bit          expect_idle_status = 0;
+  bit          expect_generator_idle = 0;
   logic [15:0] last_answer [256];
   int          configs_sent = 0;
   int          configs_checked = 0;
@@ -316,6 +317,15 @@ module hondara_mtx_tb;
   int read_offset_worst = 0;
   int exact_reads = 0;
   int class_total [5];
+
+  // last events before the idle state, and the idle window
+  real         last_obs_time = -1.0e9;
+  real         last_log_time = -1.0e9;
+  real         last_update_time = -1.0e9;
+  logic [31:0] pause_record = '0;
+  real         pause_accept_time = -1.0;
+  real         pause_answer_time = -1.0;
+  bit          idle_watch = 0;
 
   // reset tracking
   bit  core_reset_pin_low = 1;
@@ -1079,6 +1089,7 @@ module hondara_mtx_tb;
       end
       2'd2: begin
         answers_received++;
+        if (beat[63:32] == pause_record) pause_answer_time = $realtime;
         answer_queue.push_back(beat);
         answer_cycle.push_back(cycle);
       end
@@ -1153,6 +1164,9 @@ module hondara_mtx_tb;
         fail($sformatf("STATUS answered %04h, armed %0d", value[15:0], consumer_armed));
       if (expect_idle_status && value[2:1] !== 2'b00)
         fail($sformatf("STATUS answered %04h with the generator paused and every window closed",
+                       value[15:0]));
+      if (expect_generator_idle && value[1] !== 1'b0)
+        fail($sformatf("STATUS answered %04h with the generator paused and its last beat taken",
                        value[15:0]));
     end else if (is_counter_address(address)) begin
       if (record[29]) begin
@@ -1392,6 +1406,7 @@ module hondara_mtx_tb;
         logic [31:0] record;
         record = data[32 * slot +: 32];
         if (record_kind(record) != 2'd1) continue;
+        if (is_update_op(record_op(record))) last_update_time = $realtime;
         requests_by_agent[record_agent(record)]++;
         pending_record.push_back(record);
         pending_apply.push_back(cycle + 1 + core_random(apply_delay_max));
@@ -1410,7 +1425,10 @@ module hondara_mtx_tb;
       if (!valid || data !== log_data_last)
         fail("log beat changed or vanished before it was taken");
     end
-    if (valid && ready) take_log_beat(data);
+    if (valid && ready) begin
+      last_log_time = $realtime;
+      take_log_beat(data);
+    end
     log_quiet_cycles = valid ? 0 : log_quiet_cycles + 1;
   endfunction
 
@@ -1479,6 +1497,11 @@ module hondara_mtx_tb;
       end
     end
 
+    if (idle_watch) begin
+      if (valid) fail("stim_valid high in the idle window");
+      if (log_valid_now) fail("log_valid high in the idle window");
+    end
+
     // outputs stay low through a core reset and the sweep after it
     if (core_reset_pin_low && cycle >= core_reset_assert_cycle + 5) begin
       if (valid) fail("stim_valid high during core reset");
@@ -1509,6 +1532,7 @@ module hondara_mtx_tb;
     int slot;
     int count;
     beats_accepted++;
+    last_obs_time = $realtime;
     beat = beat_tail;
     slot = beat % BEAT_RING;
     beat_write_time[slot] = $realtime + trace_period;
@@ -1536,6 +1560,7 @@ module hondara_mtx_tb;
       stream_discard[ring(index)] = record_kind(record) == 2'd1 && !stream_armed;
       if (record_kind(record) == 2'd2 && record[29] && record[23:16] == 8'h00 && record[0])
         stream_armed = 1;
+      if (record_kind(record) == 2'd2 && record == pause_record) pause_accept_time = $realtime;
       if (record_kind(record) == 2'd1 && !stream_discard[ring(index)]) begin
         completions_by_agent[record_agent(record)]++;
         bucket_add(index);
@@ -1647,6 +1672,7 @@ module hondara_mtx_tb;
   always @(posedge clk_trace) begin
     bit accepted;
     accepted = obs_valid && obs_ready;
+    if (idle_watch && obs_valid) fail("a beat was offered on obs in the idle window");
     if (accepted) begin
       if (core_reset_pin_low && $realtime > core_reset_assert_time + 3.0 * trace_period)
         fail("observation beat accepted during core reset");
@@ -1748,6 +1774,68 @@ module hondara_mtx_tb;
       show_state();
     end
     fabric_outstanding = 0;
+  endtask
+
+  // pause with stim_ready and log_ready held high, wait out the idle-state bound, then stay idle
+  task automatic pause_to_idle(int idle_cycles);
+    int  waited;
+    int  scrub_cycles;
+    real idle_start;
+
+    stim_ready_percent = 100;
+    fabric_limit = RING;
+    log_hold = 0;
+    log_ready_percent = 100;
+    pause_accept_time = -1.0;
+    pause_answer_time = -1.0;
+    write_register(8'h00, 16'd0);
+    pause_record = obs_queue[obs_queue.size() - 1];
+    waited = 0;
+    while (pause_accept_time < 0.0 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pause_accept_time < 0.0) fail("the pausing write was not accepted on obs");
+    $display("FIGURE load_end_ns %0.0f", pause_accept_time);
+    $display("FIGURE drain_start_ns %0.0f", pause_accept_time);
+    wait_answers();
+
+    waited = 0;
+    while (waited < 20000 && (stim_valid || pending_record.size() > 0 || obs_queue.size() > 0 ||
+                              special_queue.size() > 0 || obs_valid || log_valid ||
+                              consume_head < stream_tail || deferred_beat.size() > 0)) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail("the block did not drain after the pause");
+      show_state();
+    end
+    fabric_outstanding = 0;
+
+    // latest event plus its bound (Hondara-MTX interface, Idle state). the answer to the pausing
+    // write stands for the write leaving the verdict stage, which it follows by at least three cycles
+    scrub_cycles = (register_value[8'h01] + 1) * register_value[8'h02] + 1032;
+    idle_start = pause_answer_time + 8 * core_period;
+    if (last_obs_time + 64 * core_period > idle_start) idle_start = last_obs_time + 64 * core_period;
+    if (last_log_time + 4 * core_period > idle_start) idle_start = last_log_time + 4 * core_period;
+    if (last_update_time + scrub_cycles * core_period > idle_start)
+      idle_start = last_update_time + scrub_cycles * core_period;
+    $display("idle: pause answered at %0.3f ns, last obs beat %0.3f ns, last log beat %0.3f ns,",
+             pause_answer_time, last_obs_time, last_log_time);
+    $display("  last beat with an update %0.3f ns, scrub bound %0d cycles", last_update_time, scrub_cycles);
+    if (idle_start > $realtime) #(idle_start - $realtime);
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+
+    idle_watch = 1;
+    wait_cycles(idle_cycles);
+    idle_watch = 0;
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+
+    expect_idle_status = 1;
+    read_register(8'h07);
+    wait_answers();
+    expect_idle_status = 0;
   endtask
 
   task automatic core_reset_pulse(real length_ns);
@@ -2023,7 +2111,17 @@ module hondara_mtx_tb;
     return data;
   endfunction
 
-  task automatic latency_probe();
+  // a certain mismatch alone in its beat, on a quiet granule of one bank
+  function automatic logic [127:0] single_mismatch_beat(int bank);
+    logic [127:0] data;
+    data = '0;
+    data[32 * test_random(4) +: 32] = crafted(2'(test_random(2)), 1'b0, 4'd1 + 4'(test_random(15)),
+                                              quiet_granule(bank));
+    return data;
+  endfunction
+
+  // four certain mismatches on four banks, or one alone on the given bank
+  task automatic latency_probe(int bank = -1);
     int waited;
     int beacons;
     beacons = beacon_cycles;
@@ -2037,7 +2135,7 @@ module hondara_mtx_tb;
     log_ready_percent = 100;
     repeat (test_random(3)) @(posedge clk_trace);
     #(test_random(16) * trace_period / 16.0);
-    send_beat(mismatch_beat(), 1'b1);
+    send_beat((bank < 0) ? mismatch_beat() : single_mismatch_beat(bank), 1'b1);
     wait_cycles(40);
     beacon_cycles = beacons;
   endtask
@@ -2096,6 +2194,9 @@ module hondara_mtx_tb;
     peak = (last_answer[8'h0c] == 0) ? 0.0 : 1000.0 * last_answer[8'h0b] / last_answer[8'h0c];
     $display("FIGURE peak_checks_per_kcycle %0d", int'(peak));
     $display("peak: %0d records in full groups over %0d cycles", last_answer[8'h0b], last_answer[8'h0c]);
+    if (last_answer[8'h0b] == 0 || last_answer[8'h0b] > 4 * last_answer[8'h0c])
+      fail($sformatf("PEAK_CHECKS %0d and PEAK_CYCLES %0d after a backlog of four-bank beats",
+                     last_answer[8'h0b], last_answer[8'h0c]));
     drain();
     obs_pack_banks = 0;
 
@@ -2119,14 +2220,10 @@ module hondara_mtx_tb;
     wait_cycles(6000);
     $display("FIGURE sustained_checks_per_kcycle %0d",
              int'(1000.0 * (completions_judged - records_start) / (cycle - cycle_start)));
-    drain();
-    clean_phase = 0;
-    $display("FIGURE load_end_ns %0.0f", $realtime);
 
-    // idle with the generator paused and both clocks running
-    $display("FIGURE idle_start_ns %0.0f", $realtime);
-    wait_cycles(2000);
-    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    // paused, drained and idle with both clocks running
+    pause_to_idle(2000);
+    clean_phase = 0;
 
     read_all_counters();
     check_log_counters();
@@ -2387,8 +2484,9 @@ module hondara_mtx_tb;
     reset_log_counters();
     start_run();
 
-    // latency with an idle pipeline
+    // latency with an idle pipeline, last with one record on one bank and nothing else in flight
     for (int probe = 0; probe < 12; probe++) latency_probe();
+    for (int probe = 0; probe < 4; probe++) latency_probe(3);
 
     // four mismatches a cycle with log_ready high, then low, then random
     for (int phase = 0; phase < 3; phase++) begin
@@ -2567,9 +2665,162 @@ module hondara_mtx_tb;
         wait_cycles(20);
       end
     end
+    lone_entry_wrap();
+    // the scrub bound of the idle state at W 48 and PRESCALE 8, after which every scrub has
+    // stopped at word 0
+    wait_cycles((48 + 1) * 8 + 1032);
+    contended_wrap();
     wait_cycles(100);
     read_all_counters();
     check_log_counters();
+  endtask
+
+  // one retag of granule 31, the last entry of word 0 in bank 7, alone in its bank. the scrub
+  // must close it before its age wraps, so the prior and current tags are judged outside the window
+  task automatic lone_entry_wrap();
+    logic [12:0] target;
+    logic [15:0] entry;
+    bit          lone;
+    int          attempts;
+
+    target = 13'd31;
+    lone = 0;
+    write_register(8'h04, 16'h001f);
+    write_register(8'h06, 16'h0357);
+    wait_answers();
+    for (int agent = 0; agent < 8; agent++) agent_seq_known[agent] = 0;
+    for (attempts = 0; attempts < 80 && !lone; attempts++) begin
+      int first;
+      int bank_updates;
+      int target_updates;
+      first = history_tail;
+      stim_hold = 1;
+      write_register(8'h00, 16'd1);
+      write_register(8'h00, 16'd0);
+      wait_answers();
+      stim_hold = 0;
+      wait_stim_idle();
+      bank_updates = 0;
+      target_updates = 0;
+      for (int back = first; back < history_tail; back++) begin
+        if (granule_bank(13'(history_granule[back % UPDATE_HISTORY])) == granule_bank(target))
+          bank_updates++;
+        if (history_granule[back % UPDATE_HISTORY] == target) target_updates++;
+      end
+      lone = bank_updates == 1 && target_updates == 1 && shadow_count[target] == 1 &&
+             !entry_multi(shadow_state[target][0][15:0]);
+      // windows opened in that bank must close before the next try
+      if (!lone && bank_updates > 0) wait_cycles(60 * 8);
+    end
+    if (!lone) begin
+      fail($sformatf("no burst in %0d gave granule %0d the only update of its bank", attempts, target));
+      return;
+    end
+    $display("wrap: granule %0d updated alone in its bank after %0d bursts", target, attempts);
+
+    entry = shadow_state[target][0][15:0];
+    while (tick_at(cycle) < stamp_of(shadow_state[target][0]) + 128 + 8) @(posedge clk_core);
+    if (entry_prior(entry) != entry_current(entry)) begin
+      obs_queue.push_back(crafted(2'd0, 1'b0, entry_prior(entry), target));
+      obs_queue_issue.push_back(0.0);
+    end
+    obs_queue.push_back(crafted(2'd1, 1'b1, entry_current(entry), target));
+    obs_queue_issue.push_back(0.0);
+    wait_cycles(40);
+  endtask
+
+  // quiet loads on one bank, then a record that needs no bank and always mismatches, for the tick
+  function automatic void feed_bank(int bank, int count);
+    for (int index = 0; index < count; index++) begin
+      obs_queue.push_back(crafted(2'(test_random(2)), 1'b0, 4'd0, quiet_granule(bank)));
+      obs_queue_issue.push_back(0.0);
+    end
+    obs_queue.push_back(crafted(2'd3, 1'b1, 4'd0, 13'd9));
+    obs_queue_issue.push_back(0.0);
+  endfunction
+
+  task automatic keep_bank_busy(int bank, int count);
+    repeat (count) begin
+      if (obs_queue.size() < 32) feed_bank(bank, 32);
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_stream_done();
+    while (obs_queue.size() > 0 || obs_valid || consume_head < stream_tail) @(posedge clk_core);
+  endtask
+
+  // with a lane record on bank 3 in every cycle the scrub there gets only its urgent slots, four
+  // a tick, and must still close a window opened under that load before the age wraps. GRANULES
+  // 0x061f leaves rows 0, 16, 32 and 48. the last three are first visited while their window is
+  // open, so a scrub that fell further behind would come back to them only after the wrap
+  task automatic contended_wrap();
+    logic [12:0] targets [$];
+    bit          bank_hit;
+    int          attempts;
+    int          stamp;
+
+    write_register(8'h04, 16'h061f);
+    write_register(8'h05, 16'h00ff);
+    write_register(8'h06, 16'h0b33);
+    wait_answers();
+    for (int agent = 0; agent < 8; agent++) agent_seq_known[agent] = 0;
+    keep_bank_busy(3, 200);
+
+    bank_hit = 0;
+    for (attempts = 0; attempts < 16 && targets.size() == 0; attempts++) begin
+      int first;
+      // a try that started the scrub of bank 3 without a usable retag waits for it to stop
+      if (bank_hit) begin
+        wait_stream_done();
+        wait_cycles((48 + 1) * 8 + 1032);
+        keep_bank_busy(3, 200);
+        bank_hit = 0;
+      end
+      first = history_tail;
+      write_register(8'h00, 16'd1);
+      feed_bank(3, 16);
+      write_register(8'h00, 16'd0);
+      while (configs_checked < configs_sent || stim_valid) keep_bank_busy(3, 1);
+      keep_bank_busy(3, 16);
+      for (int back = first; back < history_tail; back++) begin
+        logic [12:0] granule;
+        bit          known;
+        granule = history_granule[back % UPDATE_HISTORY];
+        if (granule_bank(granule) != 3'd3) continue;
+        bank_hit = 1;
+        known = 0;
+        foreach (targets[i]) if (targets[i] == granule) known = 1;
+        if (!known && shadow_count[granule] == 1 && !entry_multi(shadow_state[granule][0][15:0]) &&
+            granule[12:5] != 0)
+          targets.push_back(granule);
+      end
+    end
+    if (targets.size() == 0) begin
+      fail($sformatf("no usable retag in bank 3 under load in %0d tries", attempts));
+      return;
+    end
+
+    stamp = stamp_of(shadow_state[targets[0]][0]);
+    foreach (targets[i])
+      if (stamp_of(shadow_state[targets[i]][0]) < stamp) stamp = stamp_of(shadow_state[targets[i]][0]);
+    for (int age = 112; age <= 200; age += 6) begin
+      while (tick_at(cycle) < stamp + age) keep_bank_busy(3, 1);
+      foreach (targets[i]) begin
+        logic [15:0] entry;
+        entry = shadow_state[targets[i]][0][15:0];
+        if (entry_prior(entry) != entry_current(entry)) begin
+          obs_queue.push_back(crafted(2'd0, 1'b0, entry_prior(entry), targets[i]));
+          obs_queue_issue.push_back(0.0);
+        end
+        obs_queue.push_back(crafted(2'd1, 1'b1, entry_current(entry), targets[i]));
+        obs_queue_issue.push_back(0.0);
+      end
+    end
+    keep_bank_busy(3, 32);
+    wait_stream_done();
+    $display("wrap: %0d granules of bank 3 retagged under load in try %0d, judged up to 200 ticks later",
+             targets.size(), attempts);
   endtask
 
   task automatic test_pause();
@@ -2578,21 +2829,24 @@ module hondara_mtx_tb;
     int          last_cycle;
     int          last_tick;
     int          steps;
+    int          prescales [4];
 
-    // one tick every PRESCALE cycles when idle
+    // one tick every PRESCALE cycles when idle, at 11 (3 modulo 4) as well as at multiples of 8
     configure(8, 16, 16'h0084, 16'h00ff, 16'h0001, 16'h0311);
     write_register(8'h05, 16'h0000);
     start_run();
-    for (int prescale = 8; prescale <= 40; prescale += 16) begin
-      write_register(8'h02, 16'(prescale));
+    prescales = '{8, 11, 24, 40};
+    foreach (prescales[i]) begin
+      write_register(8'h02, 16'(prescales[i]));
       wait_answers();
       tick_sample(first_cycle, first_tick);
       wait_cycles(300 + test_random(50));
       tick_sample(last_cycle, last_tick);
       steps = tick_difference(first_tick, last_tick);
-      if (steps < (last_cycle - first_cycle) / prescale - 1 || steps > (last_cycle - first_cycle) / prescale + 1)
+      if (steps < (last_cycle - first_cycle) / prescales[i] - 1 ||
+          steps > (last_cycle - first_cycle) / prescales[i] + 1)
         fail($sformatf("idle tick took %0d steps in %0d cycles at PRESCALE %0d", steps,
-                       last_cycle - first_cycle, prescale));
+                       last_cycle - first_cycle, prescales[i]));
     end
 
     // it stands still while a beat waits on stim_ready
@@ -2643,6 +2897,25 @@ module hondara_mtx_tb;
     write_register(8'h04, 16'h00ff);
     wait_answers();
     print_window_rule(16, 16);
+
+    // agent 1 alone, taken in every cycle, so it holds a proposal when the pause lands
+    write_register(8'h03, 16'h0080);
+    write_register(8'h05, 16'h0002);
+    wait_answers();
+    fabric_limit = RING;
+    start_run();
+    wait_cycles(120);
+    write_register(8'h00, 16'd0);
+    wait_answers();
+    wait_cycles(16);
+    expect_generator_idle = 1;
+    read_register(8'h07);
+    wait_answers();
+    expect_generator_idle = 0;
+    fabric_limit = 48;
+    write_register(8'h03, 16'h0084);
+    write_register(8'h05, 16'h03ff);
+    wait_answers();
 
     // an answer waits while the block is idle
     drain();
