@@ -242,6 +242,7 @@ CHECK_PLATFORM := $(PLATFORM_DIR)
 
 -include checks/checks.mk
 -include checks/views.mk
+include flow/pictures.mk
 
 signoff: final handoff
 	status=0; \
