@@ -11,3 +11,6 @@ r9,"all units, shadow bank updated",place,+311.9,+387.5,0,+14.7 slow +0.9 fast,0
 r10,"all units, shadow bank updated",sign-off,+216.1,+357.7,0,+30.5 slow +9.2 fast,0.0987,none (3 edges over the adjusted capacity),0,6415.4,41559,"First routed layout, figures of the flow's extraction. The router wrote the clock rule's double width back at the minimum width. Sign-off: 27 checks passed, mutants failed on the bench, record had no row yet."
 r11,"all units, shadow bank updated",sign-off,+223.6,+375.0,0,+26.3 SS +9.1 FF,0.0987,none (3 edges over the adjusted capacity),0,6425.5,41689,"Current layout, sign-off figures. Clock rule with double spacing alone. Sign-off FAIL on mutants only (bench on the RTL as Yosys reads it). 64.7 mW, drop 1.88% VDD and 1.96% VSS. Figures recorded in runs/signoff.csv."
 r12,"shadow bank entry select as multiplexers",sign-off,+223.6,+375.0,0,+26.3 SS +9.1 FF,0.0987,none (3 edges over the adjusted capacity),0,6425.5,41689,"Same layout as r11: the RTL change synthesized to a byte-identical netlist. Sign-off FAIL on mutants only: 22 of 30 caught over all modules (85% needed), 14 of 20 in control logic; 24 of 30 after three bench checks were added."
+r13,"decoder root gate, chain tails (09176f3)",final,+265.6,+381.1,0,+20.3 slow +9.6 fast,not recorded,not recorded,not run,not measured,not measured,"Flow figures only. Not signed off: the review of the new gate found the observation input register loading while idle."
+r14,"input register on accepted beats (55748ec)",sign-off,+285.4,+401.6,0,+21.7 SS +0.03 FF,not recorded,not recorded,0,6470.7,42078,"Idle power 4.0% of load (own check), scan outputs known after reset, mutants 28 of 30 and 16 of 20. Shift hold at FF +0.03 ps on scan_in[6]. Sign-off FAIL on a stale pending row and record."
+r15,"scan input hold margin in the flow (b782269)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,not recorded,not recorded,0,6463.6,42083,"Hold at FF +8.9 ps in both modes. Idle power 3.9% of load, every own and view check passes. Sign-off FAIL on the stale mutants row and record only; both then cleared."
