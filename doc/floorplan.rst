@@ -26,7 +26,8 @@ the M5 pitch.
 
    * - quantity
      - value
-   * - standard-cell area after synthesis (``LANES`` = 4, before scan)
+   * - standard-cell area after synthesis of run r9 (``LANES`` = 4, before
+       scan)
      - 5,178.9 um2 in 33,523 cells
    * - SRAM area, 10 x 16.72 x 42.0 um
      - 7,022.4 um2
@@ -43,12 +44,14 @@ the M5 pitch.
 
 The outline follows the synthesized area until the RTL is frozen. It is then
 written into ``flow/config.mk`` as ``OUTLINE_FROZEN`` (core width and
-height), and ``outline.py`` takes it from there.
+height), and ``outline.py`` takes it from there. Synthesis of run r15 gives
+5,190.5 um2 in 33,566 cells, 52.5% of the frozen core together with the
+SRAMs.
 
-Scan flip-flops and tap cells raise the utilization to 55.3% at the
-floorplan. After placement and timing repair the standard cells take
-5,980.9 um2 in 36,656 cells, with 3,288 tap and end cells (95.9 um2), which
-is 56.3% of the core together with the SRAMs.
+In run r15 the scan flip-flops raise the utilization at the floorplan to
+55.4%, tap cells aside. After placement and timing repair the standard cells
+take 5,988.8 um2 in 36,862 cells, with 3,288 tap and end cells (95.9 um2),
+which is 56.4% of the core together with the SRAMs.
 
 SRAMs
 -----
@@ -98,7 +101,9 @@ Units
 -----
 
 No region or fence is set. The pins and SRAMs pull the units into the planned
-arrangement, and the floorplan check holds the placed centroids to it.
+arrangement, and the floorplan check holds the placed centroids to it. The
+centroids below are those of the placement of run r15, taken over the lower
+left corners of each unit's cells.
 
 .. list-table::
    :header-rows: 1
@@ -108,29 +113,31 @@ arrangement, and the floorplan check holds the placed centroids to it.
      - centroid after placement (um)
    * - ``mtx_obs_fifo``
      - north-west, beside the observation pins
-     - (20.2, 77.0)
+     - (18.9, 77.7)
    * - ``mtx_generator``
      - south-west, beside the stimulus pins
-     - (36.1, 24.5)
+     - (31.9, 25.6)
    * - ``mtx_config``, ``mtx_timebase``
-     - between the FIFO and the lanes
-     - (71.6, 39.9), (79.2, 69.9)
+     - between the FIFO and the bank rows
+     - (71.4, 39.5), (85.2, 41.2)
    * - lanes (``g_lane``)
      - in the band between the bank rows
-     - (82.3, 60.0)
+     - (78.7, 58.2)
    * - bank pipelines
      - in their pair's channel
-     - within 7.4 um of the centre line of their channel
+     - within 12.5 um of the centre line of their channel
    * - ``mtx_log``
      - below the log SRAMs
-     - (81.6, 76.2)
+     - (82.7, 75.2)
 
 Pins
 ----
 
 Signal pins lie on M4 on the west edge and on M5 on the north and south
 edges, on every other track (0.096 um apart), and 2 um or more from the
-corners. Each bus is kept in order (``flow/scripts/place_pins.tcl``).
+corners. Each bus is kept in order (``flow/scripts/place_pins.tcl``). The
+placer chooses the positions within each region, so they move with the
+netlist. Positions are those of run r15.
 
 .. list-table::
    :header-rows: 1
@@ -140,22 +147,22 @@ corners. Each bus is kept in order (``flow/scripts/place_pins.tcl``).
      - position (um)
    * - ``obs_*``
      - west
-     - y 73.0 to 85.4, within the region 0.56 to 0.96 of the die height
+     - y 76.4 to 88.8, within the region 0.56 to 0.96 of the die height
    * - ``clk_trace``
      - west
-     - y 62.7, just below the observation pins
+     - y 65.4, below the observation pins
    * - ``stim_*``
      - west
-     - y 17.8 to 30.2, within the region 0.04 to 0.44 of the height
+     - y 26.1 to 38.5, within the region 0.04 to 0.44 of the height
    * - ``log_*``
      - north
-     - x 62.5 to 68.7, over the log SRAM channel (x 56.8 to 74.8)
+     - x 65.0 to 71.2, over the log SRAM channel (x 56.8 to 74.8)
    * - ``clk_core``
      - south
-     - x 84.6, 6 um west of the south bank row
+     - x 84.6, 6.9 um west of the south bank row
    * - ``core_rst_n``, ``trace_rst_n``, ``scan_*``
      - south
-     - x 39.7 to 41.4, in the region from 0.2 of the width to 3 um west of
+     - x 39.4 to 41.1, in the region from 0.2 of the width to 3 um west of
        ``clk_core``
    * - ``VDD``, ``VSS``
      - north and south
@@ -175,7 +182,7 @@ Clocking
      - 1250 ps
      - ``u_gate_config``, ``u_gate_generator``, ``u_gate_check``,
        ``u_gate_log``
-     - 2 um apart in a row 3 um above the pin
+     - (80.6, 3.0), (82.6, 3.0), (84.6, 3.0), (86.6, 3.0), above the pin
    * - ``clk_trace``
      - 1666 ps
      - ``u_gate_storage``
@@ -183,9 +190,11 @@ Clocking
 
 The root gates (``ICGx2_ASAP7_75t_L``) are placed by
 ``flow/scripts/place_clock_gates.tcl`` on the free site nearest to a point
-3 um inside their clock pin, and are fixed before placement. Synthesis infers
-605 more gates of the same cell below them. Every gate's test enable is
-``scan_en``. Up to placement the clocks are ideal.
+3 um inside their clock pin, and are fixed before placement. The four core
+gates are set 2 um apart along the row above ``clk_core``, from 4 um west of
+the pin to 2 um east of it. Positions are lower left corners, from run r15.
+Synthesis infers 615 more gates of the same cell below them. Every gate's
+test enable is ``scan_en``. Up to placement the clocks are ideal.
 
 Clock tree
 ----------
@@ -211,19 +220,28 @@ layers allow no width between the minimum and five times it.
      - wire
    * - ``clk_core``
      - 7,477
-     - 859
-     - 220.3 to 235.6 ps
-     - 15.3 ps
-     - 13,920 um
+     - 925
+     - 198.0 to 306.3 ps
+     - 108.3 ps
+     - 15,351 um
    * - ``clk_trace``
      - 1,180
-     - 76
-     - 141.1 to 143.3 ps
-     - 2.2 ps
-     - 1,459 um
+     - 75
+     - 127.9 to 146.6 ps
+     - 18.6 ps
+     - 1,536 um
 
-Figures are the tree builder's own, at the slow corner with placement
-parasitics.
+Figures are those of the routed layout of run r15. Buffers and wire are
+counted along each tree in the routed DEF, and the buffers include the ten
+that drive the SRAMs. Latency and skew are those of the project's clock-tree
+check at the slow corner, on the extracted parasitics and without derates.
+That check takes the earliest arrival of the early analysis and the latest of
+the late one over every clock pin, the SRAMs' included, and the latest
+``clk_core`` pin is the clock of ``g_bank[3]``'s SRAM. Over the registers
+alone, sign-off at SS finds the arrivals of ``clk_core`` within 34.7 ps of
+each other and those of ``clk_trace`` within 5.1 ps. The tree builder's own
+estimate, with placement parasitics, was a skew of 14.8 ps for ``clk_core``
+and 3.3 ps for ``clk_trace``.
 
 The SRAMs' clock pins are taken off their nets before the tree is built
 (``flow/scripts/before_clock_tree.tcl``), because the builder would give them
@@ -240,7 +258,11 @@ port delays of the first reading are removed before that. The delays of
 ``scan_en`` are set with ``-add_delay`` and would otherwise stay beside the
 new ones, launching at the ideal clock edge into every SE pin and clock gate
 with the tree's whole latency as a hold miss. Timing is then repaired at the
-slow and the fast corner with a hold margin of 10 ps.
+slow and the fast corner with a hold margin of 10 ps. The flow's constraints
+alone give the scan inputs a minimum input delay of -15 ps, so that repair
+builds 15 ps more hold margin on their paths. These paths run far from the
+south edge to the first flip-flop of each chain, their hold is last repaired
+before detailed routing, and routing took most of the 10 ps margin on them.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +286,9 @@ slow and the fast corner with a hold margin of 10 ps.
 Most of the hold buffers that remain sit in front of the SRAMs, whose inputs
 need 60 ps of hold at every corner, and on shift hops between flip-flops of
 different clock gates, which come with the skew between the gates'
-subtrees. Repair at global routing pads more ends up to the margin.
+subtrees. Repair at global routing pads more ends up to the margin. In run
+r15 the tree left 1,316 ends missing hold, repair after the tree inserted
+3,533 hold buffers and repair at global routing 743 more.
 
 Routing
 -------
@@ -301,13 +325,16 @@ and ``make handoff`` the views for the level above into
    * - ``hondara_mtx.v``
      - final netlist, without filler and tap cells
    * - ``views/hondara_mtx.lef``
-     - abstract
+     - abstract, with ``SYMMETRY X Y`` and the block's own shapes as the M6
+       and M7 obstructions
    * - ``views/hondara_mtx_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models, one corner each
-   * - ``views/hondara_mtx.spef``
-     - extracted parasitics
+   * - ``views/hondara_mtx_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics, one extraction under each corner's name
    * - ``views/hondara_mtx.func.sdc``, ``.shift.sdc``
      - the constraints of each mode as resolved on the layout
+   * - ``views/make_platform.py``
+     - the stack set-up script, for the level above
 
 Each timing model is written in a session that has loaded only its own
 corner, because with several corners loaded every model gets the slow
@@ -377,7 +404,7 @@ wide-wire spacing of 0.072 um. On M7 that is 11 to 12 tracks of 0.064 um for
 each 0.544 um strap, so a VDD and VSS pair every 7.56 um takes about 19% of
 the tracks. On M6 a 0.288 um strap blocks 7 to 8 tracks, and a pair every
 10.8 um about 8.5%. The floorplan check measures the shares on the placed
-layout.
+layout (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -411,17 +438,20 @@ SRAMs.
      - VDD drop
      - VSS drop
    * - M7 at 10.8 um, M5 0.12 um at 5.4 um with a second set over the banks
+       (run r5)
      - 5.08%
      - 5.03%
-   * - as built
+   * - as built (run r9)
      - 2.21%
      - 2.32%
 
 The worst point of the estimate is the storage clock gate on the west edge,
 halfway between the north and south edges, which carries the switching of
 its whole unbuilt tree. Without it the worst point is the eastern log SRAM
-(``u_log.g_ram[1]``), at 2.10% on VDD and 2.14% on VSS. The figures of the
-first row were taken on an earlier layout.
+(``u_log.g_ram[1]``), at 2.10% on VDD and 2.14% on VSS. Sign-off of run r15
+solves the routed grid at the workload's power with 4 mW added to each SRAM,
+and finds 1.79% on VDD at the SRAM of ``g_bank[1]`` and 1.90% on VSS at that
+of ``g_bank[2]``.
 
 Scan
 ----
@@ -456,7 +486,10 @@ of the stripe and down the east half, by their centre, and each group is
 ordered the same way. A stripe then has about as many hops between gates as
 it has gates.
 
-A synchronizer's first stage is always followed in its chain by its second
+Chains 0 to 6 end on bits 0 to 6 of ``u_timebase.cycle_count`` and chain 7
+on the second stage of the trace reset synchronizer. Reset sets all of these,
+so every scan output is known after reset in functional mode. A
+synchronizer's first stage is always followed in its chain by its second
 stage, so no chain ends on a first stage and no first stage feeds anything
 but its second stage. The kit's scan flip-flop has only an inverted output,
 so each chain inverts at every stage. ``scan_en`` gets its buffer tree from
@@ -480,7 +513,8 @@ Checks
 and the floorplan DEF. It holds them to every rule above: the utilization at
 the floorplan within 5 points of 53%, the SRAM rows, pairs, orientations,
 channels and keep-outs, the unit centroids, the pin edges and the supply
-pins, the strap track shares, the eight chains with their clocks and
-synchronizer order, and the routing layers. ``make ci-flow`` adds the legality
-of the placement, the macros and the supply connections, and fails on an
-unconstrained endpoint or a constraint that matches nothing in either mode.
+pins, the strap track shares, the eight chains with their clocks, last
+flip-flops and synchronizer order, and the routing layers. ``make ci-flow``
+adds the legality of the placement, the macros and the supply connections,
+and fails on an unconstrained endpoint or a constraint that matches nothing
+in either mode.

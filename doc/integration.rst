@@ -10,9 +10,9 @@ supplies enter only at the ends of its M7 straps on the north and south
 edges. What the ports carry is described in the interface document
 (Hondara-MTX interface).
 
-Figures come from run r12, the whole sign-off of the routed layout of run
-r11, and from the checks of the views written from that layout, unless a
-table names another run.
+Figures come from run r15, the whole sign-off of its routed layout, and from
+the project's own checks and the checks of the views written from that
+layout, unless a table names another run.
 
 Outline
 -------
@@ -43,7 +43,7 @@ Signal pins are rectangles at the die edge, 0.084 um deep and 0.024 um wide,
 on M4 on the west edge and on M5 on the north and south edges. They sit on
 every other track, 0.096 um apart, and each bus runs in order with bit 0 at
 its south or west end. The east edge has no pins. Spans are those of the pin
-centres (run r12).
+centres (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -57,57 +57,57 @@ centres (run r12).
      - ``stim_data[0]`` to ``[127]``
      - M4
      - 128
-     - y 17.772 to 29.964
+     - y 26.124 to 38.316
    * - west
      - ``stim_ready``, ``stim_valid``
      - M4
      - 2
-     - y 30.060, 30.156
+     - y 38.412, 38.508
    * - west
      - ``clk_trace``
      - M4
      - 1
-     - y 62.700
+     - y 65.388
    * - west
      - ``obs_data[0]`` to ``[127]``
      - M4
      - 128
-     - y 72.972 to 85.164
+     - y 76.428 to 88.620
    * - west
      - ``obs_ready``, ``obs_valid``
      - M4
      - 2
-     - y 85.260, 85.356
+     - y 88.716, 88.812
    * - north
      - ``log_data[0]`` to ``[63]``
      - M5
      - 64
-     - x 62.508 to 68.556
+     - x 65.004 to 71.052
    * - north
      - ``log_ready``, ``log_valid``
      - M5
      - 2
-     - x 68.652, 68.748
+     - x 71.148, 71.244
    * - south
      - ``core_rst_n``, ``scan_en``
      - M5
      - 2
-     - x 39.660, 39.756
+     - x 39.372, 39.468
    * - south
      - ``scan_in[0]`` to ``[7]``
      - M5
      - 8
-     - x 39.852 to 40.524
+     - x 39.564 to 40.236
    * - south
      - ``scan_out[0]`` to ``[7]``
      - M5
      - 8
-     - x 40.620 to 41.292
+     - x 40.332 to 41.004
    * - south
      - ``trace_rst_n``
      - M5
      - 1
-     - x 41.388
+     - x 41.100
    * - south
      - ``clk_core``
      - M5
@@ -167,8 +167,8 @@ pins face north.
 (X0, Y0) is the lower left corner of the placed copy. The supply pins stay
 on the north and south edges in every orientation. A mirror about the x axis
 reverses the west-edge buses along the edge and puts the observation bus
-below the stimulus bus (``obs_*`` at y 39.924 to 52.308, ``stim_*`` at
-y 95.124 to 107.508 from the copy's south edge). A mirror about the y axis
+below the stimulus bus (``obs_*`` at y 36.468 to 48.852, ``stim_*`` at
+y 86.772 to 99.156 from the copy's south edge). A mirror about the y axis
 reverses the north and south buses, with ``log_data[0]`` at the east end.
 
 The block's M4 and M5 tracks lie at 0.012 um plus multiples of 0.048 um, as
@@ -211,18 +211,20 @@ x 2.312 um and VSS at x 3.400 um plus multiples of 7.56 um from the copy's
 west edge. The stack has nothing above M7, so the chip's grid meets a copy
 only at its north and south edges.
 
-The block's grid takes 18.8% of the M7 tracks and 7.9% of the M6 tracks
-(run r11). The block's signal and clock nets also use M6 and M7, and no track
-is reserved for the chip. In the layout of run r12, 1,236 of the 3,071 M7
-tracks and 265 of the 1,958 M6 tracks cross the die with no shape within
-spacing, and these tracks change with every layout. The abstract obstructs
-M1 to M7 over the whole die, however, so the chip's router can use none of
-them, and chip signals must pass around a copy.
+The block's grid takes 18.8% of the M7 tracks and 7.9% of the M6 tracks.
+The block's signal and clock nets also use M6 and M7, and no track is
+reserved for the chip. In the layout of run r15, 1,116 of the 3,071 M7
+tracks and 272 of the 1,958 M6 tracks cross the die with no shape within
+spacing. The abstract obstructs M1 to M5 over the whole die, but on M6 and M7
+its obstructions are the block's own shapes, so every free track stays open
+to the chip's router and chip signals can cross a copy on these two layers.
+The free tracks change with every layout, and the chip's routing over a copy
+must be checked again against each new abstract.
 
 The static drop of the block and of the chip's grid add up at every cell, and
 together they must stay within 3% of the supply. Sign-off solved the block's
 drop at 0.7 V with ideal sources at every strap end, with the power of the
-workload at the typical corner and 4 mW added to each SRAM (run r12). The
+workload at the typical corner and 4 mW added to each SRAM (run r15). The
 chip's grid may therefore drop at most the share below at the worst strap end
 of a copy.
 
@@ -233,22 +235,23 @@ of a copy.
      - block's own drop
      - share left for the chip's grid
    * - VDD
-     - 1.88% (13.2 mV)
-     - 1.12% (7.8 mV)
+     - 1.79% (12.5 mV)
+     - 1.21% (8.5 mV)
    * - VSS
-     - 1.96% (13.7 mV)
-     - 1.04% (7.3 mV)
+     - 1.90% (13.3 mV)
+     - 1.10% (7.7 mV)
 
 Clocks and port timing
 ----------------------
 
-The insertion delay of each clock is given below at an ideal edge on the
-clock pin (run r12). The earliest and latest figures are the timing models'
-clock tree paths, without the 5% OCV derates. The mean is that of the
+The insertion delay of each clock is given below for an ideal rising edge on
+the clock pin (run r15). The earliest and latest figures are the timing
+models' clock tree paths, without the 5% OCV derates. The mean is that of the
 registers' clock pins, taken with the derates as sign-off takes it. At SS the
-latest path of ``clk_core`` ends at the clock pin of the log SRAM
-``u_log.g_ram[1]``. Sign-off reads a mean of 212.9 ps for ``clk_core`` at SS,
-because it drives each clock pin through a ``BUFx2_ASAP7_75t_L``.
+latest path of ``clk_core`` ends at the clock pin of the shadow bank SRAM
+``g_bank[3].u_bank.u_sram.u_ram``. Sign-off reads a mean of 215.1 ps for
+``clk_core`` at SS, because it drives each clock pin through a
+``BUFx2_ASAP7_75t_L``.
 
 .. list-table::
    :header-rows: 1
@@ -260,34 +263,34 @@ because it drives each clock pin through a ``BUFx2_ASAP7_75t_L``.
      - latest (ps)
    * - ``clk_core``
      - SS
-     - 182.0
-     - 199.7
-     - 279.9
+     - 181.4
+     - 198.3
+     - 287.0
    * - ``clk_core``
      - TT
-     - 134.8
-     - 148.0
-     - 200.8
+     - 133.4
+     - 146.4
+     - 207.6
    * - ``clk_core``
      - FF
-     - 107.6
-     - 119.1
-     - 156.3
+     - 102.5
+     - 117.4
+     - 163.7
    * - ``clk_trace``
      - SS
-     - 112.1
-     - 117.9
-     - 123.9
+     - 116.3
+     - 125.6
+     - 132.7
    * - ``clk_trace``
      - TT
-     - 82.4
-     - 86.9
-     - 91.2
+     - 85.6
+     - 92.5
+     - 98.0
    * - ``clk_trace``
      - FF
-     - 65.7
-     - 69.5
-     - 73.3
+     - 67.3
+     - 74.1
+     - 79.0
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. ``stim_data``, for example, is valid at most 560 ps
@@ -297,7 +300,7 @@ arrival, so the chip's tree must reach them later than the copy's clock pin
 by the mean of the table, at every corner. Any difference is taken from the
 budgets below, whose minimum delays are 0. Inside the block, sign-off holds
 the registers on port paths within 5% of the period or 30 ps of the mean, and
-they lie within 7.1 ps of it (run r12).
+in functional mode they lie within 12.0 ps of it (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -391,13 +394,13 @@ Scan
      - 1,180
      - ``u_obs_fifo.u_trace_rst_sync.stage2``
 
-Lengths are those of the stitch of run r11, which the later change of the
-chain ends kept. ``scan_en`` at 1 selects the scan input of every flip-flop
-and opens every clock gate, and it must be 0 in functional mode. Both clock
-pins carry the tester's scan clock, 100 MHz in the shift constraints. The
-kit's scan flip-flop drives only its inverted output, so every stage inverts
-and ``scan_out[i]`` shows the bits of ``scan_in[i]`` after L edges of a chain
-of L flip-flops, inverted in chain 0.
+Lengths and last flip-flops are those of the stitch of run r15. ``scan_en``
+at 1 selects the scan input of every flip-flop and opens every clock gate,
+and it must be 0 in functional mode. Both clock pins carry the tester's scan
+clock, 100 MHz in the shift constraints. The kit's scan flip-flop drives only
+its inverted output, so every stage inverts and ``scan_out[i]`` shows the
+bits of ``scan_in[i]`` after L edges of a chain of L flip-flops, inverted in
+chain 0.
 
 Outside shift, each ``scan_out[i]`` is the inverted output of the last
 flip-flop of its chain, and reset sets every one of them. The core reset sets
@@ -405,9 +408,9 @@ the time base's cycle count to 0, which then counts every core cycle, so
 ``scan_out[0]`` to ``[6]`` are 1 when the core reset ends and then toggle,
 bit i every 2^i core cycles. ``scan_out[7]`` follows the trace reset pin
 through its synchronizer. It is 1 while ``trace_rst_n`` is low and 0 from the
-second trace edge after its release. The views of run r12 predate these chain
-ends, and in them ``scan_out[0]``, ``[1]`` and ``[4]`` to ``[6]`` stay unknown
-after reset in functional mode.
+second trace edge after its release. In run r15 the reset check finds no scan
+output unknown after reset in functional mode, in the final netlist or in the
+RTL.
 
 Idle state and power
 --------------------
@@ -420,10 +423,11 @@ of the cycles that the interface document gives (section "Idle state"). The
 longest is the scrub's, (W + 1) x PRESCALE + 1,032 core cycles after the last
 beat with a tag update leaves on ``stim_data``, which is 1,304 cycles at the
 reset values of WINDOW and PRESCALE. In the idle state every root clock gate
-is closed, and only the time base, the synchronizers, the FIFO pointers and
-the gates themselves stay clocked, so both clocks must keep running. STATUS
-reads 0 in bit 1 (generator busy) and bit 2 (scrub running) once the
-generator and the scrub have stopped.
+is closed, and only the time base, the synchronizers, the FIFO pointers, the
+gates themselves and the observation input register's own gates stay
+clocked, so both clocks must keep running. STATUS reads 0 in bit 1 (generator
+busy) and bit 2 (scrub running) once the generator and the scrub have
+stopped.
 
 .. list-table::
    :header-rows: 1
@@ -432,34 +436,42 @@ generator and the scrub have stopped.
      - value
      - run
    * - power on the workload, typical corner
-     - 64.7 mW
-     - r12
+     - 62.3 mW
+     - r15
    * - of which in the SRAMs, with 4 mW added to each
-     - 56.5 mW
-     - r12
+     - 55.1 mW
+     - r15
    * - standard-cell power under load
-     - 10.128 mW
-     - r11 layout
+     - 10.084 mW
+     - r15
+   * - standard-cell power while draining into the idle state
+     - 2.492 mW, 24.7% of the load
+     - r15
    * - standard-cell power when idle
-     - 2.747 mW, 27.1% of the load (limit 15%)
-     - r11 layout
+     - 0.398 mW, 3.9% of the load (limit 15%)
+     - r15
 
-The idle figure misses its limit. The configuration decoder ran on the free
-clock in that layout, and its root gate, added after run r12, has not yet
-been measured.
+The standard-cell figures are those of the project's idle power check, on the
+extracted parasitics at the typical corner, over three windows of the
+testbench's workload run: the load from 487 to 11,067 ns (8,464 core cycles),
+the drain from the pause to the idle state up to 12,592 ns (1,220 core
+cycles) and the idle state up to 15,091 ns (1,999 core cycles). When idle, the
+flip-flops take 0.167 mW and the clock tree 0.170 mW.
 
 SRAM estimates
 --------------
 
 The SRAMs (``fakeram_256x64``) have one timing and power view, at the typical
 corner. Timing at every corner uses that view, with early and late derates of
-10% on its delays instead of 5%. For the static drop and the power figures, sign-off adds 4 mW
-to what the view gives for each SRAM (about 2 mW for a shadow bank under the
-workload and 0.3 mW for a log SRAM). The following figures therefore rest on
-the typical view and are estimates: the static drop per rail and the share
-left for the chip's grid, the workload power and its SRAM part, and the
-block's timing at SS and FF on paths into and out of the SRAMs, among them
-its worst setup path, into the address of ``u_log.g_ram[1]``.
+10% on its delays instead of 5%. For the static drop and the power figures,
+sign-off adds 4 mW to what the view gives for each SRAM (about 1.8 mW for a
+shadow bank under the workload and 0.3 mW for a log SRAM). The following
+figures therefore rest on the typical view and are estimates: the static drop
+per rail and the share left for the chip's grid, the workload power and its
+SRAM part, and the block's timing at SS and FF on paths into and out of the
+SRAMs. The worst setup path at SS (run r15) runs from ``log_ready`` and meets
+no SRAM, but the next, into the chip enable of ``u_log.g_ram[0]``, has only
+2.3 ps more slack.
 
 Views
 -----
@@ -618,7 +630,7 @@ The paths default to the outputs of ``make handoff``. ``VIEW_DIR``,
 ``VIEW_DEF`` and the other ``VIEW_`` variables of ``checks/views.mk`` point
 the checks elsewhere.
 
-Results on the views of run r12:
+Results on the views of run r15:
 
 .. list-table::
    :header-rows: 1
@@ -627,26 +639,23 @@ Results on the views of run r12:
      - result
      - figure
    * - ``view_lef``
-     - FAIL
-     - no ``SYMMETRY``, M6 0 of 1,958 tracks open with 265 free in the
-       layout, M7 0 of 3,071 open with 1,236 free. Size, 349 pins and 104
-       strap ends agree.
+     - PASS
+     - size, ``SYMMETRY X Y``, 349 pins and 104 strap ends agree. M6 272 of
+       1,958 tracks open with 272 free in the layout, M7 1,116 of 3,071 open
+       with 1,116 free.
    * - ``view_liberty``
      - PASS
-     - within 0.5 ps at SS, 0.3 ps at TT and FF
+     - within 0.4 ps at SS, 0.3 ps at TT and FF
    * - ``gds_layers``
      - PASS
-     - no shape above M7 among 494,032
+     - no shape above M7 among 505,120
 
-The hand-off now adds ``SYMMETRY X Y`` to the abstract, which the abstract
-writer leaves out. Written again from the layout of run r12 this way, the
-abstract fails only on the closed M6 and M7 tracks.
+The abstract writer leaves ``SYMMETRY`` out and closes every layer that the
+block uses over the whole die. The hand-off adds ``SYMMETRY X Y`` and
+replaces the M6 and M7 obstructions with the block's own shapes on these
+layers, taken from a second abstract written without bloating.
 
 Open items
 ----------
 
-- The abstract obstructs M6 and M7 over the whole die, so no chip signal can
-  cross a copy (``view_lef``).
-- Idle standard-cell power is 27.1% of the load against 15%, measured before
-  the configuration decoder got its root gate.
 - The SRAM figures rest on a typical-only view.
