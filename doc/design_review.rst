@@ -214,3 +214,81 @@ specification, and each counterexample is a test.
      - The window rule counts W - 1 ticks.
      - reference model test of a window that closes before a raced load
        returns
+
+Decoder clock gate
+------------------
+
+The root gate added for the configuration decoder, with the idle state that
+it serves, was given with the requirements to one reader who had no part in
+it. The reader found the decoder's enable complete, and the reset, scan and
+answer handshakes, the enable's timing to a gate at the clock root and the
+tree's balance sound. The faults below were worked through the plan and hold
+for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - Idle power measured from the pause takes in the drain: the check path
+       ran 548 of 2,000 cycles of the window and the figure read 14.5% to
+       26%, while inside the idle state it is near 6%.
+     - serious
+     - The interface defines the idle state and the cycles from the pause to
+       it; the idle window lies inside that state, the load window covers
+       the sustained workload, and the drain is reported beside them.
+     - own check ``idle_power``; bench run ``workload``
+   * - 23
+     - After a pause, a run of configuration reads holds dispatch for 7 of
+       every 8 cycles; the tick stands still, the last window closes 700
+       cycles later than the idle bound allowed.
+     - minor
+     - The scrub's row of the idle bound counts only cycles in which the tick
+       runs.
+     - bench run ``pause``
+   * - 24
+     - The check-path enable as first written left out dispatch's
+       configuration flag and the verdict registers: a lone STATUS read
+       would hold every later configuration record, and a discarded beat
+       would count again in every cycle.
+     - minor
+     - The specification lists every term of the enable, as the RTL has
+       them.
+     - bench run ``pause`` (one event alone, then quiet cycles, then a
+       read), runs ``reset_core`` and ``reset_both`` (discarded completions)
+   * - 25
+     - The generator enable as first written left out the seed load: SEED
+       written while paused would leave the agents on the old seed.
+     - minor
+     - The seed load and the pool reload are listed in the enable.
+     - bench run ``config``
+   * - 26
+     - The observation input register loads on every trace edge while
+       ``obs_ready`` is high, idle or not, for about 1.3% of full-load power.
+     - minor
+     - It loads only on an accepted beat.
+     - own check ``idle_power``
+   * - 27
+     - With every pool pointer in one bank and an update weight near 16, the
+       generator's updates and their writes fill every slot of that bank.
+       A lane record for it with records behind it waits with the tick
+       stopped, and a pause behind it cannot act, until ``stim_ready``
+       falls.
+     - minor
+     - None in the design: the generator cannot send updates faster, and the
+       wait ends when the fabric backs up. The interface states the outcome,
+       and that a record alone gets through on the scrub's urgent visits.
+     - bench run ``backpressure``
+   * - 28
+     - A scrub that stops with an entry open would keep no gate open but
+       would let that window reopen when its age wraps; a found term that
+       took in uncertain entries would keep the check path clocked for good.
+     - minor
+     - The found term excludes uncertain entries; the idle state requires
+       the scrub stopped.
+     - bench runs ``wrap`` and ``workload`` (STATUS after the idle window)

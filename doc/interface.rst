@@ -488,12 +488,15 @@ Where requests meet
    * - updates to one bank in every second cycle against a lane record for
        that bank
      - the updates go first, and with their write slots they fill every
-       slot of the bank, so the record waits until the updates stop. The
-       generator sends at most one update every second cycle, so this needs
-       every pool pointer in one bank (GRANULES) and an update weight near
-       16. A pause written behind the record cannot take effect, and only
-       ``stim_ready`` falling ends the wait, which a fabric does once its
-       completions back up behind ``obs_ready``
+       slot of the bank, so the record waits. The generator sends at most
+       one update every second cycle, so this needs every pool pointer in
+       one bank (GRANULES) and an update weight near 16. While the record is
+       alone in the FIFO the tick runs, the bank's scrub falls behind, and
+       its urgent visits open a slot for the record within a few ticks.
+       With records behind it, dispatch is held and the tick stands still; a
+       pause written behind it cannot take effect, and only ``stim_ready``
+       falling ends the wait, which a fabric does once its completions back
+       up behind ``obs_ready``
 
 Latency
 -------

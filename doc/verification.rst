@@ -8,8 +8,12 @@ interface alone and sees the block only at its ports. The fabric model answers
 every stimulus request, the host sends configuration records in the
 observation stream, and a scoreboard predicts every verdict, every log beat
 and every configuration answer from the rules of the interface document.
-Each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the number of
-errors.
+Directed cases inside the runs drive the block into the states that the
+interface names (the idle state, a starved bank, a pause with reads behind
+it) and check the outcome at the ports. Each run ends with ``BENCH PASS`` or
+with ``BENCH FAIL`` and the number of errors. A failing run stops at its 31st
+error, or at once when the block does not answer the STATUS read after power
+on, so that a broken design ends well inside the time of the watchdog.
 
 Bench
 -----
@@ -43,7 +47,8 @@ and reserved slots between them, leaves random gaps in ``obs_valid`` and holds
 its beat while ``obs_ready`` is low. Configuration records enter the same
 queue, so their place in the stream is fixed by the test. For the peak phase
 the driver instead packs four completions of four different banks into every
-beat.
+beat. A directed case can also send a beat of its own, or have the fabric hold
+back its completions so that only the case's own beats reach the block.
 
 After a core reset the fabric keeps its pending completions and returns them,
 and the block discards them. The host then waits for the fabric to drain, sets
@@ -59,7 +64,8 @@ mismatch beat. The tick and cycle count in that beat pin the bench's tick
 model to the block's tick. The first beacon after a core reset that the
 dispatch estimate sees pass without waiting fixes the offset between the
 bench's cycle count and the block's. Beacons are counted under agent 7 like
-any other record.
+any other record. A directed case samples the tick in the same way with a
+record of the beacon's kind placed where it needs one.
 
 Scoreboard
 ~~~~~~~~~~
@@ -79,8 +85,9 @@ The scoreboard follows the stream in the order in which the block received it.
   group. Grants follow the crossbar order of the specification. The update
   granted in a cycle goes first, nothing is granted in an update's write
   cycle, the oldest lane record comes next, and a record that needs no bank is
-  granted once every older record of its group is. The estimate gives each record's read cycle and verdict
-  cycle and the cycles in which records wait while dispatch takes none.
+  granted once every older record of its group is. The estimate gives each
+  record's read cycle and verdict cycle and the cycles in which records wait
+  while dispatch takes none.
 * Tick. The tick model steps once every PRESCALE cycles that are not stopped,
   and stops in every cycle with ``stim_valid`` high and ``stim_ready`` low and
   in every estimated held cycle. Each mismatch beat resynchronizes the model's
@@ -107,12 +114,8 @@ The scoreboard follows the stream in the order in which the block received it.
   record, in stream order, repeating the record. A register model with the
   reset values, clamps and field widths of the interface document predicts
   every value. Of STATUS, bits 0 and 3 and the zero bits 15:4 are checked
-  always, and bits 1 and 2 (generator busy, scrub running) must read 0 at
-  the end of ``races``, once the generator is paused and every window has
-  closed.
-* Generator and tick. At the end of ``races`` no tag update may leave while
-  the update weight is 0, and with the block idle the tick must advance once
-  every PRESCALE cycles, within one tick.
+  always, and bits 1 and 2 (generator busy, scrub running) wherever a
+  directed case knows the block to be idle.
 * LOGGED and DROPPED. Once the log has drained, LOGGED must equal the mismatch
   beats received since it was last written, and DROPPED must lie between the
   records that surely mismatched but never came out and that number plus those
@@ -123,7 +126,7 @@ Tolerances
 
 The bench cannot see the scrub's bank slots, the depth of the answer buffer
 or the reset synchronizers, so its dispatch estimate drifts from the block by
-a few cycles. The tolerances below cover the drift seen over six seeds of
+a few cycles. The tolerances below cover the drift seen over seven seeds of
 every run, with and without injected errors.
 
 .. list-table::
@@ -147,6 +150,8 @@ every run, with and without injected errors.
 
 Checks
 ------
+
+These checks apply in every run.
 
 .. list-table::
    :header-rows: 1
@@ -192,10 +197,6 @@ Checks
    * - discard
      - DISCARDED counts exactly the completions accepted after a core reset
        and ahead of the write that sets ``run``
-   * - tick
-     - idle, the tick steps once every PRESCALE cycles within one step, and
-       it stands still while a beat waits on ``stim_ready`` and while dispatch is
-       held behind an answer that cannot leave
    * - window rule
      - (W - 1) times PRESCALE is at least twice the longest round trip seen
        plus 16 cycles
@@ -205,8 +206,237 @@ Checks
    * - watchdog
      - a run ends with an error after 400 us of simulated time
 
+Directed cases
+--------------
+
+Each directed case lies inside one of the runs below and fails its run when
+the outcome at the ports differs from the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - rule
+   * - dispatch figures
+     - ``workload``
+     - after the peak phase PEAK_CHECKS is above 0 and at most four times
+       PEAK_CYCLES, because a full group holds four records and stays in the
+       lanes for at least one cycle
+   * - idle window
+     - ``workload``
+     - from ``idle_start_ns`` to ``idle_end_ns`` ``stim_valid`` and
+       ``log_valid`` stay low and the bench offers no beat on ``obs``. After
+       the window STATUS bits 1 and 2 read 0, every COUNT lies in its range
+       and LOGGED and DROPPED agree with the log
+   * - generator and tick when idle
+     - ``races``
+     - no tag update leaves while the update weight is 0, the tick steps once
+       every PRESCALE cycles within one step, and STATUS bits 1 and 2 read 0
+       in eight reads once every window has closed
+   * - tick rate
+     - ``pause``
+     - with the generator paused the tick steps once every PRESCALE cycles
+       within one step at PRESCALE 8, 11, 24 and 40, and at most once in 400
+       cycles of a beat waiting on ``stim_ready``
+   * - tick held by answers
+     - ``stall``
+     - at most four steps across 800 cycles of dispatch held behind answers
+       that cannot leave
+   * - pause at the full beat rate
+     - ``pause``
+     - agent 1 alone, one request a beat, no tag updates and ``stim_ready``
+       high, so that the agent is taken in every cycle up to the pause. STATUS
+       bit 1 reads 0 when read 16 cycles after the answer to the pausing write
+   * - reads behind a pause
+     - ``pause``
+     - across 24 counter reads right behind the pausing write the tick takes
+       at most one step per 4 x PRESCALE cycles, plus one. STATUS bits 1 and 2
+       read 0 after the idle bound, with every cycle from the pause to the
+       last answer of the reads added to the scrub's row
+   * - lone events
+     - ``pause``, ``reset_core``, ``reset_both``
+     - after each event alone, with the block idle before it and at least 16
+       quiet cycles after it, a read shows its effect exactly once (table
+       below)
+   * - SEED while paused
+     - ``config``
+     - every agent's requests in the first 32 beats after SEED is written
+       with the generator paused equal those after a core reset and the same
+       SEED, sequence numbers included
+   * - starved bank
+     - ``backpressure``
+     - a record on a bank that the updates fill stays unjudged, with a read
+       behind it unanswered, for 400 cycles of ``stim_ready`` high. It is
+       judged correctly, and the read answered, within 64 cycles of
+       ``stim_ready`` falling, and no mismatch is logged
+   * - single record
+     - ``logfull``
+     - four latency probes of one certain mismatch on a quiet granule of bank
+       3, alone in its beat with nothing else in flight. Each comes out with
+       its record and the entry 0 by the latency bound of Checks
+   * - races after a stall
+     - ``stall``
+     - loads that race a fresh retag, queued behind a 1,000-cycle
+       ``log_ready`` stall with reads waiting, are all certain races
+   * - lone entry at the wrap
+     - ``wrap``
+     - the prior and current tags of granule 31, retagged alone in bank 7, are
+       certain mismatches 136 ticks after the retag
+   * - scrub under load
+     - ``wrap``
+     - the prior and current tags of a granule of bank 3 retagged while lanes
+       take that bank in every cycle are certain mismatches from 112 to 200
+       ticks after the retag
+
+Idle window
+~~~~~~~~~~~
+
+After the racing phase of ``workload`` the host writes ``run`` = 0, and the
+fabric returns every outstanding completion with ``stim_ready`` and
+``log_ready`` held high. ``load_end_ns`` and ``drain_start_ns`` are both the
+time at which the pausing record is accepted on ``obs``. Once everything has
+come home, the bench adds to each event of the idle-state table (Hondara-MTX
+interface, Idle state) its bound, with the WINDOW and PRESCALE in force, and
+the idle window starts at the latest result. The answer to the pausing write
+stands for the write leaving the verdict stage, which it follows by at least
+three cycles, and a beat with a tag update counts from the edge at which it is
+taken. Both choices can only move the start later. The window then lasts
+2,000 core cycles without a configuration record, and STATUS is read after
+it.
+
+Reads behind a pause
+~~~~~~~~~~~~~~~~~~~~
+
+The generator runs for 400 cycles at WINDOW 16, PRESCALE 16 and MIX 0x0084
+on 256 granules, so that the scrub runs in every bank. The bench then queues,
+back to back, a sample record, the pausing write, 24 counter reads and a
+second sample record. Each read holds dispatch until its answer is pushed, so
+the tick stands still in most cycles of the burst. The two samples give the
+tick and cycle at their verdicts. Because the scrub's row of the idle-state
+table counts only cycles in which the tick runs, the bench adds every cycle
+from the acceptance of the pausing write to the last answer of the burst to
+that row before it computes the idle start as for the idle window. STATUS is
+polled every 24 cycles until shortly before that start, and the first poll
+must show the scrub running, so that the case is not empty. The STATUS read
+after the start must show bits 1 and 2 at 0.
+
+Lone events
+~~~~~~~~~~~
+
+Each event touches some enable terms of the decoder's and the check path's
+root clock gates (Hondara-MTX specification, Clocks) while every other term
+is low. The pause steps run in the idle state left by the reads behind a
+pause, and the discard step runs after the last core reset of
+``reset_core`` and ``reset_both``, before ``run`` is written. Each event
+waits until nothing is in flight and then at least 16 quiet cycles, and its
+read follows after the same wait. Lone records use quiet granules (rows 128
+to 255), which the generator never touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - enable terms
+     - read
+     - required
+   * - a STATUS read
+     - configuration record in the verdict, counter and read stages, answer
+       waiting, beat at the FIFO head, configuration record in flight
+     - a second lone STATUS read
+     - answered within two trace cycles plus 13 core cycles of its
+       acceptance, and at most one trace and one core cycle later than the
+       first
+   * - a load or store that must fault
+     - beat at the FIFO head, records in the lanes, bank pipeline, verdict
+       stage, count on its way
+     - COUNT of agent 7 class 1
+     - one more
+   * - a certain mismatch
+     - as for the load, and a mismatch register valid
+     - COUNT of agent 7 class 3 and LOGGED
+     - one more each, and the mismatch on ``log_data`` by the latency bound
+   * - four loads on four banks in one beat
+     - a full group counted, dispatch figure on its way
+     - PEAK_CHECKS and PEAK_CYCLES
+     - four more and one more
+   * - three completions while not armed
+     - discarded records counted, dispatch figure on its way
+     - DISCARDED, and again 64 cycles after its answer
+     - three more on both reads
+
+SEED while paused
+~~~~~~~~~~~~~~~~~
+
+At the end of ``config``, with the generator paused and quiet for 32 cycles,
+the host writes WINDOW 16, PRESCALE 16, MIX 0x0083, GRANULES 0x00ff, AGENTS
+0x03ff and SEED, sets ``run`` and the bench records the first 32 stimulus
+beats. SEED is a multiple of 0x1357, so that one agent's seed comes out as 0
+and loads 1. After a core reset and the host's restart the same registers and the
+same SEED are written, ``run`` is set again and the first 32 beats are
+recorded once more. For each agent the requests of the two recordings,
+sequence numbers included, must agree as far as both go, with at least four
+in each. The interface has a SEED write load every agent's LFSR, pointer pool
+and sequence number, and not the rotation of the beat packing, which a core
+reset restarts and a pause leaves where it was. The recordings are therefore
+compared agent by agent and not beat by beat.
+
+Starved bank
+~~~~~~~~~~~~
+
+At the end of ``backpressure`` the host writes WINDOW 16, PRESCALE 64, MIX
+0x000f, GRANULES 0x01e3 (every pool pointer in bank 0) and AGENTS 0x037f
+(agents 0 to 6, four requests a beat), and sets ``run`` with ``stim_ready``
+held high. From then on the fabric holds its completions, so only the case's
+own beats reach the block. Over 320 cycles the updates must come at least
+three times in every eight cycles, against the generator's limit of one every
+second cycle.
+
+After each tick the scrub of bank 0 has fallen behind, goes ahead of the
+update port for a few cycles and leaves a slot free. The case therefore sends
+its records 16 cycles after a tick step of the bench's model: a beat with a
+load that must fault on a quiet granule of bank 0 and three quiet loads on
+banks 2, 4 and 6, then a beat with a COUNT read of agent 7 class 1. The read
+waits in the FIFO, so dispatch is held and the tick stands still, and for 400
+cycles with ``stim_ready`` high no answer and no log beat may appear. Then
+``stim_ready`` falls, the beat on ``stim_data`` stays, and no further update
+asks for the bank. The answer must follow within 64 cycles and count exactly
+one more record, with no mismatch logged. The fabric then releases its
+completions with backpressure restored.
+
+Scrub at the wrap
+~~~~~~~~~~~~~~~~~
+
+Both steps run at W 48 and PRESCALE 8. For the lone entry, GRANULES is
+0x001f with one agent and one request a beat, and short bursts of tag updates
+repeat until one retags granule 31 (the last entry of word 0 in bank 7) and
+nothing else in bank 7. After a burst that touched bank 7 in another way the
+bench waits 60 ticks, so that no window in that bank is still open. The scrub
+then has to close the entry after the pass in which its window was open, and
+a load with the prior tag and a store with the current tag 136 ticks after the
+retag must both be judged outside the window.
+
+For the bank under load, the bench first waits out the scrub's bound of the
+idle state, so every scrub has stopped at word 0. It then keeps a lane record
+on bank 3 in every cycle with loads of quiet granules, and after every 32 of
+them a record that needs no bank and always mismatches, which keeps the tick
+model pinned. The scrub of bank 3 then gets only its urgent slots, four a
+tick. Bursts of the generator with GRANULES 0x061f and eight agents run inside
+that stream until one retags a granule of bank 3 in row 16, 32 or 48 exactly
+once. A try that touches bank 3 without such a retag is followed by a rest
+without load until the scrub has stopped. From 112 to 200 ticks after the
+retag, every 6 ticks, the stream carries a load with the prior tag and a store
+with the current tag of each such granule. The scrub closes the window about
+65 ticks after the retag. A scrub that managed two visits a tick would take
+128 ticks for a pass, so it would see those rows in the window on its first
+visit and at the same age after the wrap on every later one, and the records
+from 128 to 176 ticks would be races.
+
 Runs
 ----
+
+The sign-off command runs the twelve runs below. The last column names the
+rows of the design review (Hondara-MTX design review) that each run covers.
 
 .. list-table::
    :header-rows: 1
@@ -218,14 +448,14 @@ Runs
      - Peak phase of loads and stores only, every beat four records on four
        banks, with a backlog made by six answers that cannot leave. Then a
        clean racing phase on 256 granules with random latency and order,
-       then 2,000 idle cycles with the generator paused. Prints the figures
-       below.
-     - 3, 11
+       then the pause into the idle window. Prints the figures below.
+     - 3, 11, 22, 28
    * - ``races``
      - Eight agents on 64 granules with reordering, first with a correct
        fabric, then with 4% of outcomes inverted and a narrower tick, then on
        512 granules with more stores and fewer agents a beat. COUNT reads
-       among the records, and four latency probes.
+       among the records, four latency probes, and the idle generator and
+       tick.
      - 3, 5, 13
    * - ``forwarding``
      - Short bursts of tag updates on two entries of one word with loads whose
@@ -236,21 +466,25 @@ Runs
    * - ``config``
      - Checks the rule functions against the verdict vectors. Reads every
        register after reset and ten unmapped addresses before and after
-       writes, writes the clamped and masked fields, presets every COUNT near
-       the wrap, then runs traffic with COUNT and STATUS reads among the
+       writes, writes the clamped and masked fields, presets every COUNT,
+       DISCARDED and the dispatch figures near the wrap, then runs traffic with COUNT and STATUS reads among the
        records and narrows WINDOW from 40 to 8 while records are in flight.
-     - 2, 18
+       Ends with SEED written while paused, a core reset and the same SEED.
+     - 2, 18, 25
    * - ``logfull``
-     - Sixteen latency probes of four certain mismatches into an idle
-       pipeline. Then 100 beats of four certain mismatches with ``log_ready``
-       high, low and random, checking LOGGED and DROPPED after each, and
-       answers read while mismatches are queued. Ends with the generator
-       running and 6% of outcomes inverted.
+     - Sixteen latency probes into an idle pipeline, the last four of one
+       mismatch alone. Then beats of four certain mismatches with
+       ``log_ready`` high, low and random, checking LOGGED and DROPPED after
+       each. With ``log_ready`` low, 140 beats with gaps on ``obs`` fill the
+       ring of 512 entries and then the queue. Then answers read while
+       mismatches are queued. Ends with the
+       generator running and 6% of outcomes inverted.
      - 4, 5
    * - ``backpressure``
      - Racing traffic with ``stim_ready`` high 20 to 80% of cycles,
        ``obs_valid`` gaps of 15 to 60% and ``log_ready`` high 15 to 90%.
-     - 14
+       Ends with the starved bank.
+     - 14, 27
    * - ``reset_trace``
      - Twelve trace resets of minimum length in racing traffic, asserted
        0.05 ns plus a twelfth of a trace period more each time after a beat's
@@ -258,28 +492,30 @@ Runs
      - 8
    * - ``reset_core``
      - Eight core resets swept over a trace period in the same way, each
-       followed by the host's drain, zeroing and restart.
-     - 8, 16
+       followed by the host's drain, zeroing and restart, with lone discarded
+       completions after the last one.
+     - 8, 16, 24
    * - ``reset_both``
      - As ``reset_core`` with both pins together.
-     - 8, 16
+     - 8, 16, 24
    * - ``wrap``
      - A short burst of tag updates on eight granules, then loads with the
        prior tag and stores with the current tag one, two and three wrap
        periods (128 ticks) later, which must be judged outside the window.
-       COUNT of agent 7 class 3 is preset to 65,533 and wraps.
-     - 6, 17
+       COUNT of agent 7 class 3 is preset to 65,533 and wraps. Then the lone
+       entry and the bank under load.
+     - 6, 17, 28
    * - ``pause``
-     - Tick rate at PRESCALE 8, 24 and 40 and a tick held by ``stim_ready``.
+     - Tick rate at four PRESCALE values and a tick held by ``stim_ready``.
        Pause while a beat waits on ``stim_ready``, eight pauses of update
-       traffic on one bank, an answer waiting through 400 idle cycles, a core
-       reset while paused and a restart.
-     - 7, 14, 15
+       traffic on one bank, the pause at the full beat rate, the reads behind
+       a pause and the lone events, an answer waiting through 400 idle
+       cycles, a core reset while paused and a restart.
+     - 7, 14, 15, 23, 24
    * - ``stall``
      - The tick across 800 cycles of dispatch held behind answers. Then a
        1,000-cycle ``log_ready`` stall with configuration reads waiting and
-       loads that race a fresh retag behind them. Every such load must still
-       be a race.
+       loads that race a fresh retag behind them.
      - 9
 
 Window rule
@@ -287,9 +523,11 @@ Window rule
 
 Each run sets WINDOW and PRESCALE so that (W - 1) times PRESCALE covers twice
 the longest round trip, from ``stim_valid`` to ``obs_valid``, plus 16 cycles,
-and checks it against the longest round trip it measured. The values below
-are from the runs on the RTL, built with Verilator as the sign-off bench check
-builds it.
+and checks it against the longest round trip it measured. The reads behind a
+pause and the starved bank hold completions back on purpose, so they come
+after that check in their runs. So do the SEED recordings, which run at W 16
+and PRESCALE 16. The values below are from the runs on the RTL, built with
+Verilator as the sign-off bench check builds it.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +542,8 @@ builds it.
      - 10
      - 16
      - 144
-     - 49.4
-     - 114.8
+     - 58.8
+     - 133.6
    * - ``races``, first phase
      - 10
      - 18
@@ -316,8 +554,8 @@ builds it.
      - 12
      - 12
      - 132
-     - 49.4
-     - 114.8
+     - 44.7
+     - 105.4
    * - ``forwarding``
      - 6
      - 24
@@ -328,14 +566,14 @@ builds it.
      - 8
      - 16
      - 112
-     - 41.0
-     - 98.0
+     - 43.5
+     - 103.0
    * - ``logfull``
      - 16
      - 16
      - 240
-     - 39.0
-     - 94.0
+     - 40.2
+     - 96.4
    * - ``backpressure``
      - 16
      - 16
@@ -352,23 +590,24 @@ builds it.
      - 12
      - 16
      - 176
-     - 35.4
-     - 86.8
+     - 33.9
+     - 83.8
    * - ``pause``
      - 16
      - 16
      - 240
-     - 93.4
-     - 202.8
+     - 98.8
+     - 213.6
 
 Results
 -------
 
-All twelve runs pass on the RTL, both in Verilator and in the team's
-four-state simulator, and the sign-off bench check passes with all twelve.
-Each run also passes with seeds 1 to 6 and with a quarter of all outcomes
-inverted. A run takes 0.06 to 0.36 s of wall time in Verilator, about 2 s for
-the twelve.
+All twelve runs pass on the RTL in Verilator with seeds 1 to 7 and with seed
+7 and a quarter of all outcomes inverted, and in the team's four-state
+simulator with seed 1, from the four-state start and from two random starts
+of the design's registers. In the sign-off bench check the twelve runs take
+7.0 s of simulation together, and a single run takes 0.06 to 1.4 s of wall
+time. The counts below are from that check (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -379,33 +618,33 @@ the twelve.
      - more than one class (tick, order)
      - mismatch beats checked
    * - ``workload``
-     - 11,320
-     - 16,380
-     - 575, 48
+     - 12,477
+     - 16,420
+     - 585, 48
      - 240
    * - ``races``
-     - 14,504
-     - 20,295
-     - 548, 75
-     - 922
+     - 23,302
+     - 22,774
+     - 588, 69
+     - 1,056
    * - ``forwarding``
      - 9,668
      - 2,599
      - 0, 9
      - 261
    * - ``config``
-     - 7,874
-     - 10,269
-     - 282, 25
-     - 375
+     - 9,275
+     - 10,995
+     - 264, 36
+     - 397
    * - ``logfull``
-     - 7,015
-     - 6,940
+     - 7,711
+     - 7,060
      - 0, 0
-     - 1,109
+     - 1,367
    * - ``backpressure``
-     - 12,914
-     - 13,412
+     - 14,684
+     - 13,913
      - 166, 14
      - 789
    * - ``reset_trace``
@@ -414,59 +653,139 @@ the twelve.
      - 173, 26
      - 201
    * - ``reset_core``
-     - 7,494
-     - 5,685
-     - 87, 82
+     - 7,710
+     - 5,665
+     - 86, 80
      - 203
    * - ``reset_both``
-     - 7,478
-     - 5,690
-     - 71, 106
+     - 7,689
+     - 5,730
+     - 74, 109
      - 203
    * - ``wrap``
-     - 5,832
-     - 20
+     - 19,802
+     - 6,588
      - 0, 0
-     - 12
+     - 268
    * - ``pause``
-     - 6,172
-     - 1,595
-     - 1, 14
-     - 144
+     - 9,089
+     - 2,521
+     - 2, 24
+     - 201
    * - ``stall``
      - 2,980
      - 83
      - 0, 0
      - 22
 
-Figures of the ``workload`` run: ``peak_checks_per_kcycle`` 4,000 (5,568
-records in full groups over 1,392 cycles), ``sustained_checks_per_kcycle``
-1,691 over 6,000 racing cycles including the beacons, load window 487 to
-11,163 ns, idle window 11,163 to 13,663 ns. The latency probes of ``logfull``
-saw the fourth mismatch of a beat at most 14 core cycles after its
-acceptance, 0.455 ns inside the bound at the closest.
+Figures of ``workload``: ``peak_checks_per_kcycle`` 4,000 (5,568 records in
+full groups over 1,392 cycles), ``sustained_checks_per_kcycle`` 1,691 over
+6,000 racing cycles including the beacons, load window 487 to 11,067 ns,
+drain 11,067 to 12,592 ns and idle window 12,592 to 15,091 ns. The last beat
+with a tag update was taken at 11,081.9 ns, so the scrub's bound of 1,208
+cycles at W 10 and PRESCALE 16 set the idle start.
 
-In ``forwarding`` 335, 308 and 192 reads were granted one, two and four
-cycles after an update of their word. No read lands three cycles after an
-update of its bank, because that is the update's write cycle.
+The sustained figure is set by the bench's observation driver, not by the
+block. In the racing phase the driver fills a beat with 1 to 4 records, 2.5
+on average, and leaves 10% of trace cycles empty, so it brings 2.25 records
+per trace cycle, or 1,688 per 1,000 core cycles at 600 over 800 MHz. The
+measured 1,691 matches that to within 0.2%. The lanes take 4 records a cycle
+without bank conflicts and the trace stream can carry 3 per core cycle, so
+both sit well above it. Bank conflicts and retag holds would show as a
+backlog in the FIFO and a lower rate than the driver's, which the figure
+does not show; their cost appears only in the peak phase, where the driver
+packs four banks into every beat (5,568 records in full groups over 1,392
+cycles).
 
-The line and branch coverage of the twelve runs, as the sign-off coverage
-check measures it, is 99.6% of lines (741 of 744) and 98.7% of branches (312
-of 316).
+The latency probes saw the fourth mismatch of a beat at most 14 core cycles
+after its acceptance, 0.553 ns inside the bound at the closest (``logfull``).
+In ``forwarding`` no read lands three cycles after an update of its bank,
+because that is the update's write cycle.
+
+The directed cases gave the following over seeds 1 to 7 and in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - reads behind a pause
+     - 2 or 3 tick steps in the 193 or 194 cycles between the samples,
+       against 12 with the tick running. The bound added 205 to 209 cycles to
+       the scrub's row (1,509 to 1,513 cycles in all, against 1,304), and
+       the scrub was seen stopped 794 to 834 cycles after the last beat with a
+       tag update, 676 to 719 cycles before the bound
+   * - lone STATUS reads
+     - answered 15.4 to 16.7 ns after acceptance, against a bound of 19.6 ns
+   * - SEED while paused
+     - 119 to 126 requests compared, all equal. No beat was equal slot by
+       slot, because the packing started at another agent in the two
+       recordings
+   * - starved bank
+     - 150 updates in 320 cycles before the records were sent, 200 in the 400
+       cycles of the wait, and the answer 11 to 13 cycles after
+       ``stim_ready`` fell
+   * - lone entry at the wrap
+     - found after six bursts, and the retag under load in the second try
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Line and branch coverage of the twelve runs, as the sign-off coverage check
+measures it, is 100% of lines (759 of 759) and 99.7% of branches (325 of
+326). The branch not taken is the clamp of the scrub's due count at 8, which
+the urgent visits keep the count from reaching (Hondara-MTX specification,
+Scrub).
+
+The mutation analysis of the sign-off command catches 28 of 30 mutants drawn
+over all modules and 16 of 20 in control logic, and every caught mutant fails
+its run rather than running into the time limit. Two survivors of the draw
+over all modules change no output under any input, which the proof left
+undecided. One inverts bit 6 of the row of bank 5's SRAM in every access
+outside the initialization sweep. The sweep writes zeros to all 256 words,
+and every later read and write-back of the bank uses the same inverted row,
+so the memory holds the same words under other addresses. The other holds
+bank 3's term of the check-path gate enable at 1, which only keeps that gate
+open. While the original enable is low, every register below the gate would
+load its own value or one that nothing reads before it is loaded again.
+
+Of the four survivors in control logic, one loads bank 6's read row in every
+cycle instead of only behind a request. The issue stage's row changes only
+with a request, so the read row takes the value that it already holds, and
+the proof was again left undecided. The other three change what the agents
+issue. Agent 6 keeps one tag in every request, one bit of a pool pointer of
+agent 4 is not loaded by a seed load, and agent 1's draw right after a retag
+picks the pointer as it was before the retag. Each of them gives a
+well-formed stream that the fabric answers and the bench judges correctly.
+The bench has no model of the agents' LFSRs, and the SEED case compares two
+recordings that carry the same fault.
 
 Not covered
 ~~~~~~~~~~~
 
 The bench does not see the scrub, so it checks the scrub only through its
-effect at the ports (windows that close, no window that reopens at the wrap).
-A record whose read falls near an update, or whose age falls near the window
-edge, is accepted with either class, and the counts above show how often. The
-answer buffer's depth and the block's cycle count offset are not given by the
-interface document and are estimated. STATUS bits 1 and 2 are checked only
-at the end of ``races``. The wrap run uses one granule in each bank, and the
-checks go to the banks whose granule took exactly one retag, at least six of
-the eight.
-Scan inputs are held at 0.
+effect at the ports (windows that close, no window that reopens at the wrap,
+STATUS bit 2 in the idle state). A record whose read falls near an update, or
+whose age falls near the window edge, is accepted with either class, and the
+counts above show how often. The answer buffer's depth and the block's cycle
+count offset are not given by the interface document and are estimated. The
+wrap run uses one granule in each bank, and the checks go to the banks whose
+granule took exactly one retag, at least six of the eight. Scan inputs are
+held at 0.
+
+The starved bank is checked with a read queued behind the record, as in the
+interface's case of a pause written behind it. With nothing behind the record
+the tick runs, the scrub goes ahead of the updates after the next tick, and
+the record takes the slot that this frees, so it is judged within about one
+tick while ``stim_ready`` stays high. The table of Hondara-MTX interface,
+Where requests meet, does not state this case, and the bench does not check
+it.
+
+The order of the agents within a beat is checked only as far as the interface
+fixes it (enabled agents, at most one tag update, AGENTS bits 9:8 plus 1
+requests). The contents of the requests are not predicted, since the bench
+has no model of the agents' LFSRs, and only the SEED case compares them.
 
 Running
 -------
@@ -495,161 +814,10 @@ The same file list runs in the team's four-state simulator (see
      - inverts N per mille of all outcomes, overriding the run's own share
    * - ``+debug``
      - prints every answer, mismatch beat, tick resynchronization and COUNT
-       range
+       range, and the first agents of each SEED recording
    * - ``+watch=G``
      - prints every update, application, beat and verdict of granule G
    * - ``+tick_band=N``, ``+order_early=N``, ``+order_late=N``
      - change the tolerances
    * - ``+watchdog_us=T``
      - watchdog time in microseconds
-
-Idle state and scrub checks
----------------------------
-
-Seven directed steps inside the existing runs check the idle state of
-Hondara-MTX interface, the pause of the generator, the scrub of a lone entry
-and of a bank under load, and the dispatch figures. The runs keep their names
-and their number.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - run
-     - rule
-   * - idle window
-     - ``workload``
-     - from ``idle_start_ns`` to ``idle_end_ns`` ``stim_valid`` and
-       ``log_valid`` stay low and the bench offers no beat on ``obs``. After
-       the window STATUS bits 1 and 2 read 0, every COUNT lies in its range and
-       LOGGED and DROPPED agree with the log
-   * - dispatch figures
-     - ``workload``
-     - after the peak phase PEAK_CHECKS is above 0 and at most four times
-       PEAK_CYCLES, because a full group holds four records and stays in the
-       lanes for at least one cycle
-   * - pause at the full beat rate
-     - ``pause``
-     - agent 1 alone, one request a beat, no tag updates and ``stim_ready``
-       high, so that the agent is taken in every cycle up to the pause. STATUS
-       bit 1 reads 0 when read 16 cycles after the answer to the pausing write
-   * - tick rate
-     - ``pause``
-     - the idle tick rate is also checked at PRESCALE 11, which is 3 modulo 4
-   * - single record
-     - ``logfull``
-     - four latency probes of one certain mismatch on a quiet granule of bank
-       3, alone in its beat with nothing else in flight. Each comes out with
-       its record and the entry 0 by the latency bound of Checks
-   * - lone entry at the wrap
-     - ``wrap``
-     - the prior and current tags of granule 31, retagged alone in bank 7, are
-       certain mismatches 136 ticks after the retag
-   * - scrub under load
-     - ``wrap``
-     - the prior and current tags of a granule of bank 3 retagged while lanes
-       take that bank in every cycle are certain mismatches from 112 to 200
-       ticks after the retag
-
-Idle window
-~~~~~~~~~~~
-
-After the racing phase of ``workload`` the host writes ``run`` = 0, and the
-fabric returns every outstanding completion with ``stim_ready`` and
-``log_ready`` held high. ``load_end_ns`` and ``drain_start_ns`` are both the
-time at which the pausing record is accepted on ``obs``. Once everything has
-come home, the bench adds to each event of the idle-state table (Hondara-MTX
-interface, Idle state) its bound, with the WINDOW and PRESCALE in force, and
-the idle window starts at the latest result. The answer to the pausing write
-stands for the write leaving the verdict stage, which it follows by at least
-three cycles, and a beat with a tag update counts from the edge at which it is
-taken. Both choices can only move the start later. At W 10 and PRESCALE 16
-the scrub's bound is 1,208 cycles, which sets the start in every run so far.
-The window then lasts 2,000 core cycles without a configuration record, and
-STATUS is read after it.
-
-Scrub at the wrap
-~~~~~~~~~~~~~~~~~
-
-Both steps run at W 48 and PRESCALE 8. For the lone entry, GRANULES is
-0x001f with one agent and one request a beat, and short bursts of tag updates
-repeat until one retags granule 31 (the last entry of word 0 in bank 7) and
-nothing else in bank 7. After a burst that touched bank 7 in another way the
-bench waits 60 ticks, so that no window in that bank is still open. The scrub
-then has to close the entry after the pass in which its window was open, and
-a load with the prior tag and a store with the current tag 136 ticks after the
-retag must both be judged outside the window.
-
-For the bank under load, the bench first waits out the scrub's bound of the
-idle state, so every scrub has stopped at word 0. It then keeps a lane record
-on bank 3 in every cycle with loads of quiet granules (rows 128 to 255, tag 0),
-and after every 32 of them a record that needs no bank and always mismatches,
-which keeps the tick model pinned. The scrub of bank 3 then gets only its
-urgent slots, four a tick. Bursts of the generator with GRANULES 0x061f and
-eight agents run inside that stream until one retags a granule of bank 3 in
-row 16, 32 or 48 exactly once. A try that touches bank 3 without such a retag
-is followed by a rest without load until the scrub has stopped. From 112 to
-200 ticks after the retag, every 6 ticks, the stream carries a load with the
-prior tag and a store with the current tag of each such granule. The scrub
-closes the window about 65 ticks after the retag. A scrub that managed two
-visits a tick would take 128 ticks for a pass, so it would see those rows in
-the window on its first visit and at the same age after the wrap on every
-later one, and the records from 128 to 176 ticks would be races.
-
-Results with these checks
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-All twelve runs pass on the RTL in Verilator with seeds 1 to 6, with seed 7
-and a quarter of all outcomes inverted, and from two random starts of the
-design's registers, and with seed 1 in the team's four-state simulator. The
-``workload`` run
-also passes on the final netlist with the same figures. In the sign-off bench
-check the twelve runs take 4.3 s of simulation together. The lone entry was
-found after six bursts and the retag under load in the second try with every
-seed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - core cycles
-     - records judged
-     - mismatch beats checked
-   * - ``workload``
-     - 12,477
-     - 16,420
-     - 240
-   * - ``logfull``
-     - 7,205
-     - 6,936
-     - 1,088
-   * - ``wrap``
-     - 19,802
-     - 6,588
-     - 268
-   * - ``pause``
-     - 6,673
-     - 1,690
-     - 174
-
-Figures of ``workload``: load window 487 to 11,067 ns, drain 11,067 to
-12,592 ns, idle window 12,592 to 15,091 ns. The last beat with a tag update
-was taken at 11,081.9 ns, so the scrub's bound set the idle start.
-
-Line and branch coverage of the twelve runs is 99.6% of lines (756 of 759)
-and 98.8% of branches (322 of 326). The mutation analysis of the sign-off
-command catches 28 of 30 mutants drawn over all modules and 16 of 20 in
-control logic.
-
-Two mutants of that draw change no output under any input, which its proof
-left undecided. One inverts
-bit 6 of the row of bank 5's SRAM in every access outside the initialization
-sweep. The sweep writes zeros to all 256 words, and every later read and
-write-back of the bank uses the same inverted row, so the memory holds the
-same words under other addresses. The other holds bank 3's term of the
-check-path gate enable at 1, which only keeps that gate open. While the
-original enable is low, every register below the gate would load its own
-value or one that nothing reads before it is loaded again. These are the
-lane records (read only with a valid lane), the scrub's due count (cleared in
-the cycle in which the scrub starts) and the SRAM's read data (taken only in
-the cycle after a read).

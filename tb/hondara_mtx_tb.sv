@@ -79,10 +79,15 @@ module hondara_mtx_tb;
   int unsigned random_trace = 32'h8765_4321;
   int unsigned random_test = 32'h0bad_cafe;
 
+  // a run stops once its errors pass the printed ones, so that a broken design ends early
   function automatic void fail(string message);
     error_count++;
     if (error_count <= MAX_PRINTED_ERRORS)
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (error_count > MAX_PRINTED_ERRORS) begin
+      $display("BENCH FAIL: run stopped after %0d errors", error_count);
+      $finish;
+    end
   endfunction
 
   function automatic int unsigned step_random(int unsigned state);
@@ -326,6 +331,14 @@ module hondara_mtx_tb;
   real         pause_accept_time = -1.0;
   real         pause_answer_time = -1.0;
   bit          idle_watch = 0;
+
+  // one record followed through the ports, and captured stimulus beats
+  logic [31:0]  marked_record = '0;
+  real          marked_accept_time = -1.0;
+  real          marked_out_time = -1.0;
+  bit           stim_capture = 0;
+  logic [127:0] stim_captured [$];
+  bit           obs_hold = 0;
 
   // reset tracking
   bit  core_reset_pin_low = 1;
@@ -1078,6 +1091,7 @@ module hondara_mtx_tb;
   endfunction
 
   function automatic void take_log_beat(logic [63:0] beat);
+    if (beat[63:32] == marked_record) marked_out_time = $realtime;
     case (beat[63:62])
       2'd1: begin
         mismatches_received++;
@@ -1352,6 +1366,7 @@ module hondara_mtx_tb;
       int requests;
       stim_present_time = $realtime;
       stim_beats++;
+      if (stim_capture && stim_captured.size() < 32) stim_captured.push_back(data);
       updates = 0;
       requests = 0;
       for (int slot = 0; slot < 4; slot++) begin
@@ -1561,6 +1576,7 @@ module hondara_mtx_tb;
       if (record_kind(record) == 2'd2 && record[29] && record[23:16] == 8'h00 && record[0])
         stream_armed = 1;
       if (record_kind(record) == 2'd2 && record == pause_record) pause_accept_time = $realtime;
+      if (record == marked_record) marked_accept_time = $realtime;
       if (record_kind(record) == 2'd1 && !stream_discard[ring(index)]) begin
         completions_by_agent[record_agent(record)]++;
         bucket_add(index);
@@ -1594,10 +1610,11 @@ module hondara_mtx_tb;
     data = '0;
     for (int slot = 0; slot < 4; slot++) obs_current_issue[slot] = 0.0;
     obs_current_probe = 0;
-    if (special_queue.size() > 0 && obs_queue.size() == 0) begin
+    if (special_queue.size() > 0 && (obs_queue.size() == 0 || obs_hold)) begin
       obs_current_probe = special_probe.pop_front();
       return special_queue.pop_front();
     end
+    if (obs_hold) return data;
     if (obs_queue.size() == 0) begin
       if (beacon_due()) data[31:0] = beacon();
       return data;
@@ -1776,30 +1793,9 @@ module hondara_mtx_tb;
     fabric_outstanding = 0;
   endtask
 
-  // pause with stim_ready and log_ready held high, wait out the idle-state bound, then stay idle
-  task automatic pause_to_idle(int idle_cycles);
-    int  waited;
-    int  scrub_cycles;
-    real idle_start;
-
-    stim_ready_percent = 100;
-    fabric_limit = RING;
-    log_hold = 0;
-    log_ready_percent = 100;
-    pause_accept_time = -1.0;
-    pause_answer_time = -1.0;
-    write_register(8'h00, 16'd0);
-    pause_record = obs_queue[obs_queue.size() - 1];
-    waited = 0;
-    while (pause_accept_time < 0.0 && waited < 20000) begin
-      @(posedge clk_core);
-      waited++;
-    end
-    if (pause_accept_time < 0.0) fail("the pausing write was not accepted on obs");
-    $display("FIGURE load_end_ns %0.0f", pause_accept_time);
-    $display("FIGURE drain_start_ns %0.0f", pause_accept_time);
-    wait_answers();
-
+  // everything home after a pause, with stim_ready and log_ready held high
+  task automatic wait_home();
+    int waited;
     waited = 0;
     while (waited < 20000 && (stim_valid || pending_record.size() > 0 || obs_queue.size() > 0 ||
                               special_queue.size() > 0 || obs_valid || log_valid ||
@@ -1812,10 +1808,15 @@ module hondara_mtx_tb;
       show_state();
     end
     fabric_outstanding = 0;
+  endtask
 
-    // latest event plus its bound (Hondara-MTX interface, Idle state). the answer to the pausing
-    // write stands for the write leaving the verdict stage, which it follows by at least three cycles
-    scrub_cycles = (register_value[8'h01] + 1) * register_value[8'h02] + 1032;
+  // latest event plus its bound (Hondara-MTX interface, Idle state). the answer to the pausing
+  // write stands for the write leaving the verdict stage, which it follows by at least three
+  // cycles. held_cycles adds cycles in which the tick may have stood still to the scrub's bound
+  function automatic real idle_bound(int held_cycles);
+    int  scrub_cycles;
+    real idle_start;
+    scrub_cycles = (register_value[8'h01] + 1) * register_value[8'h02] + 1032 + held_cycles;
     idle_start = pause_answer_time + 8 * core_period;
     if (last_obs_time + 64 * core_period > idle_start) idle_start = last_obs_time + 64 * core_period;
     if (last_log_time + 4 * core_period > idle_start) idle_start = last_log_time + 4 * core_period;
@@ -1824,6 +1825,38 @@ module hondara_mtx_tb;
     $display("idle: pause answered at %0.3f ns, last obs beat %0.3f ns, last log beat %0.3f ns,",
              pause_answer_time, last_obs_time, last_log_time);
     $display("  last beat with an update %0.3f ns, scrub bound %0d cycles", last_update_time, scrub_cycles);
+    return idle_start;
+  endfunction
+
+  function automatic void prepare_pause();
+    stim_ready_percent = 100;
+    fabric_limit = RING;
+    log_hold = 0;
+    log_ready_percent = 100;
+    pause_accept_time = -1.0;
+    pause_answer_time = -1.0;
+  endfunction
+
+  // pause with stim_ready and log_ready held high, wait out the idle-state bound, then stay idle
+  task automatic pause_to_idle(int idle_cycles);
+    int  waited;
+    real idle_start;
+
+    prepare_pause();
+    write_register(8'h00, 16'd0);
+    pause_record = obs_queue[obs_queue.size() - 1];
+    waited = 0;
+    while (pause_accept_time < 0.0 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pause_accept_time < 0.0) fail("the pausing write was not accepted on obs");
+    $display("FIGURE load_end_ns %0.0f", pause_accept_time);
+    $display("FIGURE drain_start_ns %0.0f", pause_accept_time);
+    wait_answers();
+    wait_home();
+
+    idle_start = idle_bound(0);
     if (idle_start > $realtime) #(idle_start - $realtime);
     $display("FIGURE idle_start_ns %0.0f", $realtime);
 
@@ -2448,6 +2481,7 @@ module hondara_mtx_tb;
     for (int agent = 0; agent < 8; agent++)
       for (int class_index = 0; class_index < 5; class_index++)
         write_register(8'h40 + 8 * agent + class_index, 16'hfff0 + 16'(test_random(16)));
+    write_register(8'h0a, 16'hfff0 + 16'(test_random(16)));
     write_register(8'h0b, 16'hfffc);
     write_register(8'h0c, 16'hffff);
     wait_answers();
@@ -2476,6 +2510,86 @@ module hondara_mtx_tb;
     read_all_counters();
     check_log_counters();
     print_window_rule(8, 16);
+
+    seed_reload();
+    read_all_counters();
+    check_log_counters();
+  endtask
+
+  // the first 32 stimulus beats after SEED is written and run is set
+  task automatic seed_stream(logic [15:0] seed_value);
+    int waited;
+    configure(16, 16, 16'h0083, 16'h00ff, 16'h03ff, seed_value);
+    stim_captured.delete();
+    stim_capture = 1;
+    start_run();
+    waited = 0;
+    while (stim_captured.size() < 32 && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    stim_capture = 0;
+    drain();
+    if (stim_captured.size() < 32) fail($sformatf("only %0d stimulus beats after the SEED write",
+                                                  stim_captured.size()));
+  endtask
+
+  // a SEED written while paused loads every agent as a core reset followed by the same SEED
+  // does, so each agent issues the same requests. the rotation of the beat packing is not part
+  // of what SEED loads, so the streams are compared agent by agent
+  task automatic seed_reload();
+    logic [127:0] paused [$];
+    logic [127:0] after_reset [$];
+    logic [15:0]  seed_value;
+    int           compared;
+    int           same_beats;
+
+    // one agent's seed comes out as 0, which loads 1
+    seed_value = 16'((1 + seed % 8) * 16'h1357);
+    settle(32);
+    seed_stream(seed_value);
+    paused = stim_captured;
+    core_reset_pulse(reset_length());
+    host_start();
+    seed_stream(seed_value);
+    after_reset = stim_captured;
+
+    compared = 0;
+    for (int agent = 0; agent < 8; agent++) begin
+      logic [31:0] first [$];
+      logic [31:0] second [$];
+      foreach (paused[beat])
+        for (int slot = 0; slot < 4; slot++)
+          if (record_kind(paused[beat][32 * slot +: 32]) == 2'd1 &&
+              record_agent(paused[beat][32 * slot +: 32]) == agent)
+            first.push_back(paused[beat][32 * slot +: 32]);
+      foreach (after_reset[beat])
+        for (int slot = 0; slot < 4; slot++)
+          if (record_kind(after_reset[beat][32 * slot +: 32]) == 2'd1 &&
+              record_agent(after_reset[beat][32 * slot +: 32]) == agent)
+            second.push_back(after_reset[beat][32 * slot +: 32]);
+      if (first.size() < 4 || second.size() < 4)
+        fail($sformatf("agent %0d issued %0d and %0d requests in 32 beats", agent, first.size(),
+                       second.size()));
+      for (int index = 0; index < first.size() && index < second.size(); index++) begin
+        if (first[index] !== second[index]) begin
+          fail($sformatf("request %0d of agent %0d is %08h after a paused SEED write, %08h after a core reset",
+                         index, agent, first[index], second[index]));
+          break;
+        end
+        compared++;
+      end
+    end
+    same_beats = 0;
+    foreach (paused[beat]) if (beat < after_reset.size() && paused[beat] == after_reset[beat]) same_beats++;
+    if (debug) begin
+      $write("seed: agent in slot 0 of the first eight beats, paused");
+      for (int beat = 0; beat < 8; beat++) $write(" %0d", record_agent(paused[beat][31:0]));
+      $write(", after the reset");
+      for (int beat = 0; beat < 8; beat++) $write(" %0d", record_agent(after_reset[beat][31:0]));
+      $display("");
+    end
+    $display("seed: %0d requests agree agent by agent, %0d of 32 beats identical", compared, same_beats);
   endtask
 
   task automatic test_logfull();
@@ -2492,8 +2606,12 @@ module hondara_mtx_tb;
     for (int phase = 0; phase < 3; phase++) begin
       log_hold = (phase == 1);
       log_ready_percent = (phase == 2) ? 30 : 100;
-      for (int beat = 0; beat < 100; beat++) send_beat(mismatch_beat());
+      // with log_ready low and gaps that let the ring take every mismatch, the last beats
+      // overflow the ring of 512 and then the queue
+      obs_gap_percent = (phase == 1) ? 50 : 0;
+      for (int beat = 0; beat < ((phase == 1) ? 140 : 100); beat++) send_beat(mismatch_beat());
       while (special_queue.size() > 0) @(posedge clk_core);
+      obs_gap_percent = 0;
       if (phase == 1) begin
         read_register(8'h08);
         read_register(8'h09);
@@ -2557,6 +2675,103 @@ module hondara_mtx_tb;
     read_all_counters();
     check_log_counters();
     print_window_rule(16, 16);
+
+    starved_bank();
+    read_all_counters();
+    check_log_counters();
+  endtask
+
+  // updates to bank 0 in every second cycle starve a lane record there. the record goes in well
+  // clear of a tick, because an urgent scrub visit after a tick would free a slot for it, and the
+  // read behind it then holds dispatch and with it the tick
+  task automatic starved_bank();
+    logic [127:0] data;
+    logic [31:0]  read;
+    logic [15:0]  faults;
+    int           updates_start;
+    int           cycle_start;
+    int           mismatches_start;
+    int           answers_start;
+    int           waited;
+    real          fall_time;
+
+    inject_per_mille = 0;
+    beacon_cycles = 0;
+    obs_gap_percent = 0;
+    log_ready_percent = 100;
+    configure(16, 64, 16'h000f, 16'h01e3, 16'h037f, 16'h2468);
+    read_register(8'h79);
+    wait_answers();
+    faults = last_answer[8'h79];
+
+    // the fabric holds its completions, so only the records below enter the FIFO
+    stim_ready_percent = 100;
+    fabric_limit = RING;
+    start_run();
+    obs_hold = 1;
+    wait_cycles(200);
+    updates_start = stim_updates;
+    cycle_start = cycle;
+    wait_cycles(320);
+    $display("starved bank: %0d updates to bank 0 in %0d cycles with stim_ready high",
+             stim_updates - updates_start, cycle - cycle_start);
+    if (3 * (cycle - cycle_start) > 8 * (stim_updates - updates_start))
+      fail("updates to bank 0 did not come nearly every second cycle");
+
+    // a load that must fault, three quiet loads on other banks, and a COUNT read behind them
+    while (prescale_count != 16) @(posedge clk_core);
+    data[31:0] = crafted(2'(test_random(2)), 1'b1, 4'd1 + 4'(test_random(15)), quiet_granule(0));
+    for (int slot = 1; slot < 4; slot++)
+      data[32 * slot +: 32] = crafted(2'(test_random(2)), 1'b0, 4'd0, quiet_granule(2 * slot));
+    send_beat(data);
+    read = make_config(1'b0, 5'(test_random(32)), 8'h79, 16'(test_random(65536)));
+    configs_sent++;
+    send_beat({96'd0, read});
+    marked_record = read;
+    marked_accept_time = -1.0;
+    marked_out_time = -1.0;
+    waited = 0;
+    while (marked_accept_time < 0.0 && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+
+    // no answer and no log beat while stim_ready stays high
+    answers_start = answers_received;
+    mismatches_start = mismatches_received;
+    updates_start = stim_updates;
+    cycle_start = cycle;
+    wait_cycles(400);
+    $display("  %0d updates in %0d cycles with the record waiting", stim_updates - updates_start,
+             cycle - cycle_start);
+    if (answers_received != answers_start || log_quiet_cycles < 400)
+      fail("the read behind a record on a bank full of updates came out while stim_ready stayed high");
+
+    // stim_ready falls, the updates stop, and the record is judged
+    stim_hold = 1;
+    fall_time = $realtime;
+    waited = 0;
+    while (answers_received == answers_start && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    $display("  answer %0.0f cycles after stim_ready fell", (marked_out_time - fall_time) / core_period);
+    if (marked_out_time < 0.0 || marked_out_time > fall_time + 64.0 * core_period)
+      fail("the read behind the waiting record was not answered within 64 cycles of stim_ready falling");
+    wait_answers();
+    if (last_answer[8'h79] != faults + 16'd1)
+      fail($sformatf("COUNT of agent 7 class 1 went from %0d to %0d for the waiting record", faults,
+                     last_answer[8'h79]));
+    if (mismatches_received != mismatches_start)
+      fail("a mismatch was logged for the records around the waiting one");
+
+    // the fabric lets its completions go again, with backpressure that ends every later wait
+    stim_ready_percent = 60;
+    fabric_limit = 32;
+    obs_hold = 0;
+    stim_hold = 0;
+    drain();
+    beacon_cycles = 16;
   endtask
 
   task automatic racing_setup();
@@ -2593,6 +2808,29 @@ module hondara_mtx_tb;
     print_window_rule(12, 16);
   endtask
 
+  // completions discarded while not armed, with the gates closed around them, counted once each
+  task automatic lone_discards(int count);
+    logic [127:0] data;
+    logic [15:0]  previous;
+    previous = last_answer[8'h0a];
+    settle(16 + test_random(16));
+    data = '0;
+    for (int slot = 0; slot < count; slot++)
+      data[32 * slot +: 32] = crafted(2'(test_random(4)), 1'(test_random(2)), 4'(test_random(16)),
+                                      quiet_granule(test_random(8)));
+    send_beat(data);
+    settle(16 + test_random(16));
+    for (int read = 0; read < 2; read++) begin
+      read_register(8'h0a);
+      wait_answers();
+      if (last_answer[8'h0a] != previous + 16'(count))
+        fail($sformatf("DISCARDED went from %0d to %0d for %0d discarded completions", previous,
+                       last_answer[8'h0a], count));
+      wait_cycles(64);
+    end
+    discarded_total += count;
+  endtask
+
   task automatic test_reset_core(bit both);
     racing_setup();
     for (int phase = 0; phase < 8; phase++) begin
@@ -2607,6 +2845,7 @@ module hondara_mtx_tb;
         core_reset_pulse(reset_length());
       end
       host_start();
+      if (phase == 7) lone_discards(3);
       racing_setup();
     end
     wait_cycles(300);
@@ -2823,6 +3062,203 @@ module hondara_mtx_tb;
              targets.size(), attempts);
   endtask
 
+  // nothing left in flight, then quiet cycles in which every root gate can close
+  task automatic settle(int quiet_cycles);
+    int waited;
+    waited = 0;
+    while (waited < 5000 && (obs_queue.size() > 0 || special_queue.size() > 0 || obs_valid || log_valid ||
+                             consume_head < stream_tail || deferred_beat.size() > 0 ||
+                             configs_checked < configs_sent)) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 5000) begin
+      fail("the block did not settle");
+      show_state();
+    end
+    wait_cycles(quiet_cycles);
+  endtask
+
+  // the tick and cycle at the verdict of a sample record already on its way
+  task automatic await_sample(logic [31:0] record, output int verdict_cycle, output int tick);
+    int waited;
+    sample_wanted = record;
+    waited = 0;
+    while (sample_record != record && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (sample_record != record) fail($sformatf("tick sample %08h did not come out", record));
+    verdict_cycle = sample_cycle;
+    tick = sample_tick;
+  endtask
+
+  // counter reads right behind a pause hold dispatch and the tick, and the scrub's idle bound
+  // counts only cycles in which the tick runs, so every cycle from the pause to the last answer
+  // of the burst is added to it
+  task automatic pause_behind_reads(int reads);
+    logic [31:0] first_sample;
+    logic [31:0] last_sample;
+    int          first_cycle;
+    int          first_tick;
+    int          last_cycle;
+    int          last_tick;
+    int          steps;
+    int          prescale;
+    int          held_cycles;
+    int          polls;
+    real         idle_start;
+    real         scrub_stop;
+
+    configure(16, 16, 16'h0084, 16'h00ff, 16'h03ff, 16'h0521);
+    start_run();
+    wait_cycles(400);
+
+    prepare_pause();
+    first_sample = crafted(2'd3, 1'b1, 4'd0, 13'd9);
+    obs_queue.push_back(first_sample);
+    obs_queue_issue.push_back(0.0);
+    write_register(8'h00, 16'd0);
+    pause_record = obs_queue[obs_queue.size() - 1];
+    for (int index = 0; index < reads; index++) read_register(8'h40 + 8 * test_random(8) + test_random(5));
+    marked_record = obs_queue[obs_queue.size() - 1];
+    marked_out_time = -1.0;
+    last_sample = crafted(2'd3, 1'b1, 4'd0, 13'd9);
+    obs_queue.push_back(last_sample);
+    obs_queue_issue.push_back(0.0);
+
+    // the tick across the burst
+    await_sample(first_sample, first_cycle, first_tick);
+    await_sample(last_sample, last_cycle, last_tick);
+    prescale = register_value[8'h02];
+    steps = tick_difference(first_tick, last_tick);
+    $display("pause: %0d ticks in the %0d cycles of %0d reads behind the pause, %0d if the tick ran",
+             steps, last_cycle - first_cycle, reads, (last_cycle - first_cycle) / prescale);
+    if (4 * steps * prescale > last_cycle - first_cycle + 4 * prescale)
+      fail($sformatf("tick took %0d steps in %0d cycles of reads behind a pause at PRESCALE %0d", steps,
+                     last_cycle - first_cycle, prescale));
+
+    wait_answers();
+    wait_home();
+    if (pause_accept_time < 0.0 || marked_out_time < 0.0) begin
+      fail("the pause or the last read behind it was not seen at the ports");
+      return;
+    end
+    held_cycles = int'($ceil((marked_out_time - pause_accept_time) / core_period));
+    idle_start = idle_bound(held_cycles);
+    $display("  %0d cycles from the pause to the last answer of the burst added", held_cycles);
+
+    // when the scrub stops, for the record. it must still run once everything is home
+    scrub_stop = -1.0;
+    polls = 0;
+    while (scrub_stop < 0.0 && $realtime + 48.0 * core_period < idle_start) begin
+      read_register(8'h07);
+      wait_answers();
+      if (polls == 0 && last_answer[8'h07][2] !== 1'b1)
+        fail($sformatf("STATUS answered %04h after the burst, so no scrub ran into the pause",
+                       last_answer[8'h07]));
+      if (last_answer[8'h07][2:1] == 2'b00) scrub_stop = $realtime;
+      polls++;
+      wait_cycles(24);
+    end
+    if (scrub_stop >= 0.0)
+      $display("  scrub seen stopped %0.0f cycles after the last beat with an update, %0.0f before the bound",
+               (scrub_stop - last_update_time) / core_period, (idle_start - scrub_stop) / core_period);
+
+    if (idle_start > $realtime) #(idle_start - $realtime);
+    expect_idle_status = 1;
+    read_register(8'h07);
+    wait_answers();
+    expect_idle_status = 0;
+    fabric_limit = 48;
+  endtask
+
+  // a lone STATUS read, and its latency from acceptance to the answer on log_data
+  task automatic lone_read(output real latency);
+    settle(16 + test_random(16));
+    read_register(8'h07);
+    marked_record = obs_queue[obs_queue.size() - 1];
+    marked_accept_time = -1.0;
+    marked_out_time = -1.0;
+    wait_answers(2000);
+    latency = (marked_accept_time < 0.0 || marked_out_time < 0.0) ? 1.0e9 :
+              marked_out_time - marked_accept_time;
+  endtask
+
+  // one event at a time on the enable terms of the decoder and check-path gates, with the block
+  // idle before and after it, then a read that must show the event's effect exactly once
+  task automatic lone_events();
+    real          first_latency;
+    real          second_latency;
+    real          read_bound;
+    logic [15:0]  faults;
+    logic [15:0]  missed;
+    logic [15:0]  logged;
+    logic [15:0]  peak_checks;
+    logic [15:0]  peak_cycles;
+    logic [127:0] data;
+    int           first_bank;
+
+    // two lone reads, the second as fast as the first
+    lone_read(first_latency);
+    lone_read(second_latency);
+    // the FIFO's two trace and three core cycles, then the answer on log_data by cycle 10
+    read_bound = 2.0 * trace_period + 13.0 * core_period;
+    $display("lone reads answered %0.3f and %0.3f ns after acceptance", first_latency, second_latency);
+    if (second_latency > read_bound || second_latency > first_latency + trace_period + core_period)
+      fail($sformatf("a lone read took %0.3f ns after one that took %0.3f ns", second_latency,
+                     first_latency));
+
+    read_register(8'h79);
+    read_register(8'h7b);
+    read_register(8'h09);
+    read_register(8'h0b);
+    read_register(8'h0c);
+    wait_answers();
+    faults = last_answer[8'h79];
+    missed = last_answer[8'h7b];
+    logged = last_answer[8'h09];
+    peak_checks = last_answer[8'h0b];
+    peak_cycles = last_answer[8'h0c];
+
+    // a lone record that must fault
+    settle(16 + test_random(16));
+    data = '0;
+    data[32 * test_random(4) +: 32] = crafted(2'(test_random(2)), 1'b1, 4'd1 + 4'(test_random(15)),
+                                              quiet_granule(test_random(8)));
+    send_beat(data);
+    settle(16 + test_random(16));
+    read_register(8'h79);
+    wait_answers();
+    if (last_answer[8'h79] != faults + 16'd1)
+      fail($sformatf("COUNT of agent 7 class 1 went from %0d to %0d for one lone record", faults,
+                     last_answer[8'h79]));
+
+    // a lone certain mismatch, out by the latency bound
+    latency_probe(test_random(8));
+    settle(16 + test_random(16));
+    read_register(8'h7b);
+    read_register(8'h09);
+    wait_answers();
+    if (last_answer[8'h7b] != missed + 16'd1 || last_answer[8'h09] != logged + 16'd1)
+      fail($sformatf("COUNT of agent 7 class 3 went from %0d to %0d and LOGGED from %0d to %0d for one mismatch",
+                     missed, last_answer[8'h7b], logged, last_answer[8'h09]));
+
+    // a lone full group on four banks
+    settle(16 + test_random(16));
+    first_bank = test_random(8);
+    for (int slot = 0; slot < 4; slot++)
+      data[32 * slot +: 32] = crafted(2'(test_random(2)), 1'b0, 4'd0, quiet_granule((first_bank + 2 * slot) % 8));
+    send_beat(data);
+    settle(16 + test_random(16));
+    read_register(8'h0b);
+    read_register(8'h0c);
+    wait_answers();
+    if (last_answer[8'h0b] != peak_checks + 16'd4 || last_answer[8'h0c] != peak_cycles + 16'd1)
+      fail($sformatf("PEAK_CHECKS went from %0d to %0d and PEAK_CYCLES from %0d to %0d for one full group",
+                     peak_checks, last_answer[8'h0b], peak_cycles, last_answer[8'h0c]));
+  endtask
+
   task automatic test_pause();
     int          first_cycle;
     int          first_tick;
@@ -2916,6 +3352,10 @@ module hondara_mtx_tb;
     write_register(8'h03, 16'h0084);
     write_register(8'h05, 16'h03ff);
     wait_answers();
+
+    // reads behind a pause hold the tick, then lone events on the gates of an idle block
+    pause_behind_reads(24);
+    lone_events();
 
     // an answer waits while the block is idle
     drain();
@@ -3055,6 +3495,7 @@ module hondara_mtx_tb;
     for (int slot = 0; slot < 4; slot++) obs_current_issue[slot] = 0.0;
     #1;
     power_on();
+    if (error_count > 0) finish_test();
     case (test_name)
       "workload": test_workload();
       "races": test_races();
