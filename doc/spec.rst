@@ -321,8 +321,11 @@ counts at each value tried are recorded in the run records.
 Outline
 -------
 
-The RTL is frozen at the commit that selects shadow entries with plain
-multiplexers (58c0436). Synthesis at ``LANES`` of 4 gives 5,178.9 um2 of
+The RTL was frozen at the commit that selects shadow entries with plain
+multiplexers (58c0436). Two changes followed it, both for idle power: the
+decoder's root gate (09176f3) and the input register's load on accepted
+beats (55748ec). They add 43 cells after synthesis and leave the outline as
+it was. Synthesis at ``LANES`` of 4 gives 5,178.9 um2 of
 standard cells in 33,523 cells, and the ten SRAMs take 7,022.4 um2. At the
 starting utilization of 53% the core needs (5,178.9 + 7,022.4) / 0.53 =
 23,021 um2, or 191.9 x 120.0 um at 1.6 to 1. Rounded up to whole rows and
