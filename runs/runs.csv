@@ -15,3 +15,4 @@ r13,"decoder root gate, chain tails (09176f3)",final,+265.6,+381.1,0,+20.3 slow 
 r14,"input register on accepted beats (55748ec)",sign-off,+285.4,+401.6,0,+21.7 SS +0.03 FF,not recorded,not recorded,0,6470.7,42078,"Idle power 4.0% of load (own check), scan outputs known after reset, mutants 28 of 30 and 16 of 20. Shift hold at FF +0.03 ps on scan_in[6]. Sign-off FAIL on a stale pending row and record."
 r15,"scan input hold margin in the flow (b782269)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,not recorded,not recorded,0,6463.6,42083,"Hold at FF +8.9 ps in both modes. Idle power 3.9% of load, every own and view check passes. Sign-off FAIL on the stale mutants row and record only; both then cleared."
 r16,"clean checkout of 829b804",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,not recorded,not recorded,0,6463.6,42083,"make signoff from an empty build folder: SIGNOFF PASS, 29 checks, every own check and view check passes. Same figures as r15."
+r17,"release 1.0 (f7ef1df)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,not recorded,not recorded,0,6463.6,42083,"signoff --release on the clean checkout of r16 at the release commit: SIGNOFF PASS, 29 checks."
