@@ -29,7 +29,11 @@ CHECK_GATE_MODEL ?= tb/models/icgx2.sv
 CHECK_SIM = env SIM_CMD='$(SIM_CMD)' SIM_THREADS=$(CHECK_THREADS) bash tools/sim_four_state.sh
 CHECK_PNR = $(PNR_BATCH)
 
-CHECK_NAMES := scan_shift reset_xprop vt_mix idle_power clock_tree grid_share gds_layers
+# cell and SRAM LEFs, for pin directions and cell sizes
+CHECK_LEFS = $(addprefix $(CHECK_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
+
+CHECK_NAMES := scan_shift reset_xprop vt_mix idle_power clock_tree grid_share gds_layers hold_buffers
 
 # $(call run_check,NAME,COMMAND): a check that stops before it writes its line fails
 define run_check
@@ -75,6 +79,10 @@ check-gds-layers:
 	$(call run_check,gds_layers,$(CHECK_KLAYOUT_PYTHON) checks/gds_layers.py --gds $(CHECK_GDS) \
 	  --layer-map $(CHECK_PLATFORM)/KLayout/asap7.lyp --tech $(CHECK_PLATFORM)/KLayout/asap7.lyt --results $(CHECK_RESULTS))
 
+check-hold-buffers:
+	$(call run_check,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py --netlist $(CHECK_NETLIST) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(CHECK_RESULTS))
+
 # every check, whatever the others give
 own-checks:
 	@status=0; for name in $(subst _,-,$(CHECK_NAMES)); do \
@@ -98,7 +106,8 @@ define expect_fail
   echo "$(1) fails as it should: $$(grep "^$(1) FAIL" $(SELFTEST_RESULTS) | cut -d' ' -f3-)"
 endef
 
-SELFTESTS := scan-shift reset-xprop vt-mix idle-power-load idle-power-figures clock-tree grid-share gds-layers
+SELFTESTS := scan-shift reset-xprop vt-mix idle-power-load idle-power-figures clock-tree grid-share gds-layers \
+  hold-buffers
 .PHONY: $(addprefix selftest-,$(SELFTESTS))
 
 selftest-scan-shift:
@@ -133,6 +142,10 @@ selftest-grid-share:
 selftest-gds-layers:
 	$(call expect_fail,gds_layers,$(CHECK_KLAYOUT_PYTHON) checks/gds_layers.py --gds $(CASES)/gds_m8_shape.gds \
 	  --layer-map $(CHECK_PLATFORM)/KLayout/asap7.lyp --tech $(CHECK_PLATFORM)/KLayout/asap7.lyt --results $(SELFTEST_RESULTS),1 on M8)
+
+selftest-hold-buffers:
+	$(call expect_fail,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py --netlist $(CASES)/hold_buffers_many.v \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(SELFTEST_RESULTS),2103 hold buffers (limit 2000))
 
 checks-selftest:
 	@status=0; for name in $(SELFTESTS); do \
