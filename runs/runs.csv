@@ -13,6 +13,6 @@ r11,"all units, shadow bank updated",sign-off,+223.6,+375.0,0,+26.3 SS +9.1 FF,0
 r12,"shadow bank entry select as multiplexers",sign-off,+223.6,+375.0,0,+26.3 SS +9.1 FF,0.0987,none (3 edges over the adjusted capacity),0,6425.5,41689,"Same layout as r11: the RTL change synthesized to a byte-identical netlist. Sign-off FAIL on mutants only: 22 of 30 caught over all modules (85% needed), 14 of 20 in control logic; 24 of 30 after three bench checks were added."
 r13,"decoder root gate, chain tails (09176f3)",final,+265.6,+381.1,0,+20.3 slow +9.6 fast,not recorded,not recorded,not run,not measured,not measured,"Flow figures only. Not signed off: the review of the new gate found the observation input register loading while idle."
 r14,"input register on accepted beats (55748ec)",sign-off,+285.4,+401.6,0,+21.7 SS +0.03 FF,not recorded,not recorded,0,6470.7,42078,"Idle power 4.0% of load (own check), scan outputs known after reset, mutants 28 of 30 and 16 of 20. Shift hold at FF +0.03 ps on scan_in[6]. Sign-off FAIL on a stale pending row and record."
-r15,"scan input hold margin in the flow (b782269)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,not recorded,not recorded,0,6463.6,42083,"Hold at FF +8.9 ps in both modes. Idle power 3.9% of load, every own and view check passes. Sign-off FAIL on the stale mutants row and record only; both then cleared."
-r16,"clean checkout of 829b804",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,not recorded,not recorded,0,6463.6,42083,"make signoff from an empty build folder: SIGNOFF PASS, 29 checks, every own check and view check passes. Same figures as r15."
-r17,"release 1.0 (f7ef1df)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,not recorded,not recorded,0,6463.6,42083,"signoff --release on the clean checkout of r16 at the release commit: SIGNOFF PASS, 29 checks."
+r15,"scan input hold margin in the flow (b782269)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,0.0994,none (5 edges over the adjusted capacity),0,6463.6,42083,"Hold at FF +8.9 ps in both modes. Idle power 3.9% of load, every own and view check passes. Sign-off FAIL on the stale mutants row and record only; both then cleared."
+r16,"clean checkout of 829b804",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,0.0994,none (5 edges over the adjusted capacity),0,6463.6,42083,"make signoff from an empty build folder: SIGNOFF PASS, 29 checks, every own check and view check passes. Same figures as r15."
+r17,"release 1.0 (f7ef1df)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,0.0994,none (5 edges over the adjusted capacity),0,6463.6,42083,"signoff --release on the clean checkout of r16 at the release commit: SIGNOFF PASS, 29 checks."
