@@ -135,6 +135,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--results", required=True)
+    parser.add_argument("--list", help="file for one line per hold buffer: name, cell, kinds, place in its string")
     args = parser.parse_args()
 
     macros = {}
@@ -276,6 +277,11 @@ def main():
         elif len(reached) > 1:
             by_kind["mixed"] += 1
             mixes["+".join(kind for kind in KINDS if kind in reached)] += 1
+    if args.list:
+        with open(args.list, "w") as handle:
+            for name in sorted(holds):
+                reached = "+".join(kind for kind in KINDS if kind in kinds.get(name, ()))
+                handle.write(f"{name}\t{cells[name]}\t{reached}\t{depth[name]}\n")
     by_cell = Counter(cells[name] for name in holds)
     hold_area = sum(macros[cells[name]].area or 0.0 for name in holds)
 

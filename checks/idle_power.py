@@ -194,10 +194,12 @@ def main():
     for window, (start, end) in WINDOWS.items():
         cells, rows, (annotated, unannotated) = powers[window]
         groups = ", ".join(f"{group.lower()} {rows[group][3] * 1e3:.3f}" for group in GROUPS[:3])
+        leakage = sum(rows[group][2] for group in GROUPS[:3])
         cycles = (figures[end] - figures[start]) / PERIOD_NS
         print(f"{window}: {figures[start]:.0f} to {figures[end]:.0f} ns ({cycles:.0f} core cycles), "
               f"standard cells {cells * 1e3:.3f} mW "
-              f"({groups}), SRAMs {rows['Macro'][3] * 1e3:.3f} mW, activity read for {annotated} pins, "
+              f"({groups}; leakage {leakage * 1e6:.1f} uW), SRAMs {rows['Macro'][3] * 1e3:.3f} mW, "
+              f"activity read for {annotated} pins, "
               f"{unannotated} without")
     load, idle = powers["load"][0], powers["idle"][0]
     if load <= 0:
