@@ -19,6 +19,11 @@ PNR_BATCH = $(LAYPNR) -no_init -no_splash -exit
 # keeps the registers at the ports well within 5% of the core period
 CTS_SKEW_ARGS = -max_skew 40
 
+# Hold repair pads ends that already meet the margin, to keep slack in hand,
+# unless told otherwise: at global routing that took 567 delay cells for 39
+# ends that missed it.
+HOLD_REPAIR_ARGS = -hold_missed_only
+
 # equivalence of the placed netlist with the RTL
 EQUIV_SCRIPT = tools/equiv.sh
 EQUIV_WALL_S ?= 1800
