@@ -53,27 +53,32 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scripts/scan_stit
 PLACED_DEF := $(BUILD)/place/$(DESIGN).place.def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).place.v
 CTS_INPUTS := $(RESULTS)/3_6_place_repair_timing.odb flow/config.mk tools/tools.mk \
-	flow/scripts/before_clock_tree.tcl flow/scripts/after_clock_tree.tcl flow/scripts/report_timing.tcl $(SDC)
-ROUTE_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk tools/tools.mk flow/scripts/report_timing.tcl $(SDC)
+	flow/scripts/before_clock_tree.tcl flow/scripts/after_clock_tree.tcl flow/scripts/sram_clocks.tcl \
+	flow/scripts/hold_repair.tcl flow/scripts/report_timing.tcl $(SDC)
+GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk tools/tools.mk flow/scripts/hold_repair.tcl \
+	flow/scripts/report_timing.tcl $(SDC)
+ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk flow/scripts/report_timing.tcl $(SDC)
 FINAL := $(BUILD)/final
 FINAL_INPUTS := $(RESULTS)/5_route.odb flow/config.mk tools/tools.mk flow/scripts/write_def.tcl \
 	flow/scripts/report_timing.tcl flow/scripts/check_gds.py $(SDC)
 HANDOFF_INPUTS := $(FINAL)/$(DESIGN).def flow/scripts/write_views.tcl flow/scripts/abstract_upper_layers.py \
 	flow/platform/make_platform.py constraints/hondara_mtx.views.sdc $(SDC)
 
-# worst paths of both modes: $(call timing,DATABASE,FOLDER,CLOCKS[,SPEF])
+# worst paths of both modes: $(call timing,DATABASE,FOLDER,CLOCKS[,SPEF|global_route])
 define timing
 	mkdir -p $(2)
 	for mode in func shift; do \
-	  FLOW_MODE=$$mode FLOW_CLOCKS=$(3) $(if $(4),FLOW_SPEF=$(4)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(1) \
+	  FLOW_MODE=$$mode FLOW_CLOCKS=$(3) $(if $(filter global_route,$(4)),FLOW_GLOBAL_ROUTE=1,$(if $(4),FLOW_SPEF=$(4))) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DB=$(1) \
 	  FLOW_SDC=constraints/hondara_mtx.$$mode.sdc FLOW_REPORT=$(2)/timing.$$mode.rpt \
 	  $(PNR_BATCH) flow/scripts/report_timing.tcl > $(2)/timing.$$mode.log 2>&1 || { tail -20 $(2)/timing.$$mode.log; exit 1; }; \
 	done
 	grep -h "^setup wns" $(2)/timing.func.log $(2)/timing.shift.log
+	grep -h "^hold buffers" $(2)/timing.func.log
 endef
 
-.PHONY: all platform synth floorplan place cts route final handoff signoff ci-flow equiv early check-floorplan report
-.PHONY: signoff-timing equiv-final picture-final pictures ir-estimate clean do-platform do-synth do-floorplan do-place do-cts do-route do-final do-handoff
+.PHONY: all platform synth floorplan place cts grt route final handoff signoff ci-flow equiv early check-floorplan report
+.PHONY: signoff-timing equiv-final picture-final pictures ir-estimate clean do-platform do-synth do-floorplan do-place do-cts do-grt do-route do-final do-handoff
 
 all: final
 
@@ -132,14 +137,25 @@ do-cts:
 	$(ORFS) do-cts
 	$(call timing,$(RESULTS)/4_cts.odb,$(BUILD)/cts,propagated)
 
-route: cts
+# global routing and its repair, judged before detailed routing
+grt: cts
+	@if $(STAMP) check $(STAMPS)/grt $(GRT_INPUTS); then echo "grt: up to date"; \
+	else $(MAKE) --no-print-directory do-grt && $(STAMP) write $(STAMPS)/grt $(GRT_INPUTS); fi
+
+do-grt:
+	$(ORFS) do-5_1_grt
+	mkdir -p $(BUILD)/grt
+	grep -h -A12 "Final congestion report" $(LOGS)/5_1_grt.log | tee $(BUILD)/grt/congestion.txt
+	$(call timing,$(RESULTS)/5_1_grt.odb,$(BUILD)/grt,propagated,global_route)
+
+route: grt
 	@if $(STAMP) check $(STAMPS)/route $(ROUTE_INPUTS); then echo "route: up to date"; \
 	else $(MAKE) --no-print-directory do-route && $(STAMP) write $(STAMPS)/route $(ROUTE_INPUTS); fi
 
 do-route:
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(BUILD)/route
-	grep -h -A12 "Final congestion report" $(LOGS)/5_1_grt.log | tee $(BUILD)/route/congestion.txt
+	cp $(BUILD)/grt/congestion.txt $(BUILD)/route/congestion.txt
 	grep -h "Total wire length =\|Total number of vias\|Number of violations" $(LOGS)/5_2_route.log | tail -3 | tee $(BUILD)/route/route.txt
 
 # extraction, GDS and the files that sign-off reads

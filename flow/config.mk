@@ -10,7 +10,6 @@ export PLATFORM_DIR = build/flow/platform/asap7_m7
 export ASAP7_USE_VT = LVT SLVT
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
 
 # netlist and constraints
 export OPENROAD_EXE = $(PNR_EXE)
@@ -51,8 +50,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Hold moved by up to 5.1 ps between global routing's estimate and
+# sign-off's extraction over the ends within 15 ps of failing, and by up to
+# 6.9 ps over those within 20 ps, both on observation input ports (run r18,
+# the layout of release 1.0). The margin covers both, on top of the
+# constraints' 10 ps hold uncertainty.
+export HOLD_SLACK_MARGIN = 7
+export HOLD_REPAIR_ARGS
 
 # clock tree
 # The root gates stay where the floorplan put them. Below them the tree runs
@@ -66,6 +71,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/after_clock_tree.tcl
 
 # routing
+# global routing's repair takes the delay cells for hold alone
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/hold_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 64

@@ -33,6 +33,9 @@ proc leaf_nets {net} {
 # clock that lies nearest to its clock pin, fed from the same net. Hung
 # straight on that leaf, the SRAM's 25 fF pin delayed every flip-flop there by
 # over 100 ps, and their neighbours in the chains then missed hold.
+# BUFx8 loads its feed net little more than BUFx2 (1.0 fF against 0.6 fF)
+# and drives the SRAM's 25 fF pin and the wire to it.
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $::sram_clocks {
   lassign $entry inst net_name
   set net [$block findNet $net_name]
@@ -55,16 +58,16 @@ foreach entry $::sram_clocks {
   set driver [$best getInst]
   set feed [[$driver findITerm A] getNet]
   set suffix [string map {"\\" "" "\[" "_" "\]" "_" "." "_"} [$inst getName]]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$suffix]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$suffix]
   set clock_net [odb::dbNet_create $block clknet_sram_$suffix]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $clock_net
   $pin connect $clock_net
-  # beside the pin, legalized below
-  set box [$inst getBBox]
-  set bx [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3000 : [$box xMax] + 1000}]
-  $buffer setLocation $bx $y
+  # Beside the leaf buffer, so that the leaf's net gains one pin and no wire.
+  # The SRAM's buffer drives the wire to the SRAM. Legalized below.
+  lassign [$driver getLocation] bx by
+  $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
   utl::info FLW 952 "[$inst getName] clocked by [$buffer getName] from [$feed getName], beside [$driver getName]"
 }
@@ -108,6 +111,23 @@ foreach port {clk_core clk_trace} {
 }
 utl::info FLW 953 "clock_double on $ruled clock nets"
 
+# The placement's repair padded hold against ideal clocks, so its hold
+# buffers go, and repair below pads each end against the tree.
+set ideal_hold {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend ideal_hold [$inst getName] }
+}
+if {[llength $ideal_hold] > 0} {
+  remove_buffers {*}$ideal_hold
+}
+utl::info FLW 954 "[llength $ideal_hold] hold buffers of the placement's repair taken out"
+
+# SRAM clocks set before the port budgets are read again, since these
+# follow the registers' mean arrival
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/scripts/sram_clocks.tcl
+
 # Port budgets follow the registers' mean clock arrival once the tree exists,
 # so the constraints are read again before the repair. The port delays of
 # the first reading are removed before that, because those of scan_en carry
@@ -120,6 +140,8 @@ foreach clock {clk_core clk_trace} {
 }
 read_sdc $::env(HONDARA_SDC)
 set_propagated_clock [all_clocks]
+
+source flow/scripts/hold_repair.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -34,6 +34,10 @@ set parasitics placement
 if {[info exists ::env(FLOW_SPEF)]} {
   read_spef $::env(FLOW_SPEF)
   set parasitics extracted
+} elseif {[info exists ::env(FLOW_GLOBAL_ROUTE)]} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "global-route"
 } else {
   estimate_parasitics -placement
 }
@@ -57,3 +61,14 @@ foreach clock {clk_core clk_trace} {
   report_checks -path_delay max -corner slow -path_group $clock -fields {slew cap fanout} -digits 1 >> $report
 }
 puts $summary
+
+# hold buffers of the repairs, by cell
+set count 0
+set cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr count
+    dict incr cells [[$inst getMaster] getName]
+  }
+}
+puts "hold buffers $count: $cells"

@@ -1,0 +1,137 @@
+# SRAM clocks ahead of their registers
+# An SRAM input holds for 50 ps, and the registers that drive it give about
+# 43 ps of clock to output and wire at the fast corner. With the SRAM's clock
+# at the leaf level it came 22 ps after the launch (median, run r15), so each
+# input needed a string of hold buffers. Each SRAM's own buffer is therefore
+# fed from higher up its tree, one buffer level at a time, until its clock
+# leads the mean launch into it by sram_lead at the fast corner.
+#
+# At each step the buffer moves beside the tree buffer that it climbs past,
+# so that the upper net gains one pin and no long wire. It never climbs past
+# an inverter or its clock gate. A step is taken back if the lead does not
+# grow, since the buffer then drives a longer wire to the SRAM, if it leaves
+# less than sram_setup_floor of setup slack at the SRAM's inputs at the slow
+# corner, or if it moves the clock of any register by more than
+# sram_register_shift at either corner. Leads change as other SRAMs climb,
+# so passes repeat until none moves. Times in ps.
+if {![info exists ::sram_lead]} { set ::sram_lead 15 }
+set ::sram_setup_floor 150
+set ::sram_register_shift 5.0
+set ::sram_max_passes 4
+
+proc sram_inputs {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# lead of the SRAM's clock on the mean launch at the fast corner, and the
+# worst setup slack at its inputs at the slow corner
+proc sram_timing {inst} {
+  set pins [sram_inputs $inst]
+  set launches {}
+  set capture ""
+  foreach end [sta::find_timing_paths -path_delay min -corner fast -to $pins \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend launches [[lindex [$end points] 0] arrival]
+    set capture [$end target_clk_delay]
+  }
+  if {$capture eq ""} { utl::error FLW 955 "no hold path into [$inst getName]" }
+  set mean [expr {[tcl::mathop::+ {*}$launches] / [llength $launches]}]
+  set worst [sta::find_timing_paths -path_delay max -corner slow -to $pins -group_path_count 1 -endpoint_path_count 1]
+  return [list [expr {($mean - $capture) * 1e12}] [expr {[[lindex $worst 0] slack] * 1e12}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# clock arrival at every register, late at the slow corner and early at the fast
+set ::register_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend ::register_clocks [[sta::db_inst_to_sta $inst] find_pin CLK]
+  }
+}
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin $::register_clocks {
+    lappend arrivals [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+  }
+  return $arrivals
+}
+proc largest_shift {before after} {
+  set largest 0.0
+  foreach old $before new $after {
+    set largest [expr {max($largest, abs($new - $old))}]
+  }
+  return $largest
+}
+
+proc sram_buffer_input {inst} {
+  return [[[net_driver [[$inst findITerm clk] getNet]] getInst] findITerm A]
+}
+
+# one level up, or nothing where the feed is not a buffer's output
+proc climb {inst} {
+  set input [sram_buffer_input $inst]
+  set buffer [$input getInst]
+  set feed [$input getNet]
+  set driver [net_driver $feed]
+  if {$driver eq ""} { return 0 }
+  set passed [$driver getInst]
+  if {![string match BUF* [[$passed getMaster] getName]]} { return 0 }
+  set upper [[$passed findITerm A] getNet]
+  if {$upper eq "NULL"} { return 0 }
+
+  lassign [$buffer getLocation] x y
+  set old_lead [lindex [sram_timing $inst] 0]
+  set before [register_arrivals]
+  $input disconnect
+  $input connect $upper
+  lassign [$passed getLocation] px py
+  $buffer setLocation $px $py
+  estimate_parasitics -placement
+  lassign [sram_timing $inst] lead setup
+  set shift [largest_shift $before [register_arrivals]]
+  if {$lead <= $old_lead || $setup < $::sram_setup_floor || $shift > $::sram_register_shift} {
+    $input disconnect
+    $input connect $feed
+    $buffer setLocation $x $y
+    estimate_parasitics -placement
+    utl::info FLW 957 [format "%s: step above %s taken back (lead %.1f to %.1f ps, setup %.1f ps, a register clock moved %.1f ps)" \
+      [$inst getName] [$passed getName] $old_lead $lead $setup $shift]
+    return 0
+  }
+  return 1
+}
+
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend srams $inst }
+}
+set blocked {}
+for {set pass 1} {$pass <= $::sram_max_passes} {incr pass} {
+  set moved 0
+  foreach inst $srams {
+    if {[lsearch -exact $blocked [$inst getName]] >= 0} continue
+    while {[lindex [sram_timing $inst] 0] < $::sram_lead} {
+      if {![climb $inst]} {
+        lappend blocked [$inst getName]
+        break
+      }
+      incr moved
+    }
+  }
+  if {$moved == 0} break
+}
+foreach inst $srams {
+  lassign [sram_timing $inst] lead setup
+  utl::info FLW 956 [format "%s: clock lead %.1f ps, setup slack at its inputs %.1f ps, fed from %s" \
+    [$inst getName] $lead $setup [[[sram_buffer_input $inst] getNet] getName]]
+}
