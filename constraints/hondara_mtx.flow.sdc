@@ -23,11 +23,14 @@ source constraints/hondara_mtx.streams.sdc
 set scan_budget 500
 source constraints/hondara_mtx.scan.sdc
 
-# Hold on the scan inputs is repaired before detailed routing and came out
-# 10 ps short of the flow's margin after it, at 0 ps in sign-off. The flow
-# gives these ports 15 ps more, so that they keep the margin of the others.
-set_input_delay {*}$core -min -15 $core_scan_in
-set_input_delay {*}$trace -min -15 [get_ports scan_in[7]]
+# Sign-off times the scan inputs from its own reference register at the
+# mean clock arrival, which lay 32 ps ahead of the first flip-flop of chain
+# 6 in run r19. That path came out 17 ps below the repair's view of it
+# (+0.8 ps at FF in shift mode) with 15 ps more margin here, and 24 ps below
+# in run r15. The flow gives these ports 30 ps more, so that they keep the
+# margin of the others.
+set_input_delay {*}$core -min -30 $core_scan_in
+set_input_delay {*}$trace -min -30 [get_ports scan_in[7]]
 
 # scan_en has a budget against each clock, and each holds only for the
 # registers of its own domain; the other pairing is no path in the chip
