@@ -292,3 +292,75 @@ for it.
      - The found term excludes uncertain entries; the idle state requires
        the scrub stopped.
      - bench runs ``wrap`` and ``workload`` (STATUS after the idle window)
+
+SRAM clocks and hold repair
+---------------------------
+
+The change that feeds each SRAM's clock from higher up its tree, with delay
+cells for hold repair and a smaller repair margin, was given with the
+requirements to one reader who had no part in it, before the layout was
+built. The reader found the SRAM pins, the read paths out of the SRAMs, the
+clock-gate enables and the idle state sound: every SRAM stays behind its
+root gate, and the read register still captures one cycle after the
+request. The faults below were worked through the change and hold for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - A margin of 5 ps: ``u_obs_fifo.input_data[7]/D`` lost 5.1 ps from
+       global routing's estimate to sign-off's extraction, so an end padded
+       to 5 ps would fail by 0.1 ps. Ends further from failing lost more,
+       up to 6.9 ps within 20 ps.
+     - serious
+     - The margin is 7 ps, above the worst loss of every end within 20 ps of
+       failing. The 10 ps hold uncertainty stays.
+     - sign-off ``slack``, hold at FF and SS in both modes (run r20)
+   * - 30
+     - The climbed buffer stood beside its SRAM and hung on the top nets of
+       the check and log trees with up to 148 um of wire, which moved 3,890
+       core clock pins by 15 ps or more and the registers' mean by 11 ps,
+       and narrowed the port skew and the integration figures.
+     - serious
+     - The SRAM's buffer (a BUFx8) stands beside the tree buffer that it
+       climbs past, so the upper net gains one pin. A step that moves any
+       register clock by more than 5 ps, or does not raise the lead, is taken
+       back. A bound of 2 ps blocked the steps in which registers came
+       earlier by 2 to 3 ps as the SRAM's load left their net.
+     - the tree step's log (FLW-0956 and FLW-0957); own check
+       ``clock_tree``; sign-off ``clocks`` and port budgets (run r20)
+   * - 31
+     - The constraints were read again before the climb, so the repair timed
+       the ports from a reference register chosen on a tree that the climb
+       then changed.
+     - minor
+     - The climb runs first, then the constraints are read again.
+     - sign-off ``slack`` on the ports (run r20)
+   * - 32
+     - Later climbs changed the leads of SRAMs that had already climbed, and
+       the log gave stale figures (``g_bank[0]`` at 10.9 ps, logged as 16.0
+       ps).
+     - minor
+     - The climb repeats until no SRAM moves, and the leads are logged once
+       every SRAM has finished.
+     - the tree step's log (FLW-0956)
+   * - 33
+     - The trial figure of 480 hold buffers came from a margin of 4 ps, and
+       no trial ran the flow's own repair, detailed placement or global
+       routing.
+     - minor
+     - Figures are quoted from the full layout run.
+     - runs r19 and r20
+   * - 34
+     - The floorplan plan and the integration notes gave the old margin, the
+       SRAM clock's place in the tree, the insertion delays, and a view
+       tolerance derived from the 10 ps margin.
+     - minor
+     - Both documents are updated from run r20.
+     - own checks ``view_lef`` and ``view_liberty`` (run r20)

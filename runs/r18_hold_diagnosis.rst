@@ -385,8 +385,8 @@ levels, to leads of 17 to 39 ps at FF. The log SRAMs ended on the first net
 below their root gate. Setup slack at the SRAM inputs stayed at 277 ps or
 more at SS.
 
-Changes for the next layout
----------------------------
+Changes proposed for the next layout
+------------------------------------
 
 1. Each SRAM's clock buffer is fed from higher up its tree until the SRAM's
    clock leads the mean launch into it by 15 ps at FF. It never climbs past
@@ -396,10 +396,14 @@ Changes for the next layout
    before the repair after the tree.
 3. Hold repair after the tree and at global routing may use the LVT delay
    cells. Setup repair and synthesis may not (``flow/scripts/hold_repair.tcl``).
-4. The repair's hold margin goes from 10 ps to 5 ps, above the worst
-   movement measured (4.8 ps). The 10 ps hold uncertainty and the 5% OCV
-   stay.
+4. The repair's hold margin goes from 10 ps to 5 ps. The 10 ps hold
+   uncertainty and the 5% OCV stay.
 5. The stitch is kept as it is.
+
+The review of this change (rows 29 to 34 of the design review) showed that
+5 ps left an observation input 0.1 ps short, and that the climbed buffers
+loaded the top nets of the trees. Runs r19 and r20 (record
+``runs/r20_hold_recovery.rst``) give the settings that were built.
 
 Not checked here: pin access of the delay cells (it shows only at detailed
 routing), and the global-route stage of the trials.
