@@ -48,9 +48,9 @@ height), and ``outline.py`` takes it from there. Synthesis of run r15 gives
 5,190.5 um2 in 33,566 cells, 52.5% of the frozen core together with the
 SRAMs.
 
-In run r15 the scan flip-flops raise the utilization at the floorplan to
+In run r20 the scan flip-flops raise the utilization at the floorplan to
 55.4%, tap cells aside. After placement and timing repair the standard cells
-take 5,988.8 um2 in 36,862 cells, with 3,288 tap and end cells (95.9 um2),
+take 5,987.7 um2 in 36,865 cells, with 3,288 tap and end cells (95.9 um2),
 which is 56.4% of the core together with the SRAMs.
 
 SRAMs
@@ -103,7 +103,9 @@ Units
 No region or fence is set. The pins and SRAMs pull the units into the planned
 arrangement, and the floorplan check holds the placed centroids to it. The
 centroids below are those of the placement of run r15, taken over the lower
-left corners of each unit's cells.
+left corners of each unit's cells. The floorplan check finds the FIFO, the
+generator, the lanes, the decoder and the bank pipelines at the same places
+in run r20.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +139,8 @@ Signal pins lie on M4 on the west edge and on M5 on the north and south
 edges, on every other track (0.096 um apart), and 2 um or more from the
 corners. Each bus is kept in order (``flow/scripts/place_pins.tcl``). The
 placer chooses the positions within each region, so they move with the
-netlist. Positions are those of run r15.
+netlist. Positions are those of run r15, and run r20 placed every pin at the
+same place.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +195,8 @@ The root gates (``ICGx2_ASAP7_75t_L``) are placed by
 ``flow/scripts/place_clock_gates.tcl`` on the free site nearest to a point
 3 um inside their clock pin, and are fixed before placement. The four core
 gates are set 2 um apart along the row above ``clk_core``, from 4 um west of
-the pin to 2 um east of it. Positions are lower left corners, from run r15.
+the pin to 2 um east of it. Positions are lower left corners, from runs r15
+and r20.
 Synthesis infers 615 more gates of the same cell below them. Every gate's
 test enable is ``scan_en``. Up to placement the clocks are ideal.
 
@@ -221,74 +225,125 @@ layers allow no width between the minimum and five times it.
    * - ``clk_core``
      - 7,477
      - 925
-     - 198.0 to 306.3 ps
-     - 108.3 ps
-     - 15,351 um
+     - 121.0 to 236.7 ps
+     - 115.7 ps
+     - 15,513 um
    * - ``clk_trace``
      - 1,180
      - 75
-     - 127.9 to 146.6 ps
-     - 18.6 ps
-     - 1,536 um
+     - 127.3 to 144.6 ps
+     - 17.3 ps
+     - 1,535 um
 
-Figures are those of the routed layout of run r15. Buffers and wire are
-counted along each tree in the routed DEF, and the buffers include the ten
-that drive the SRAMs. Latency and skew are those of the project's clock-tree
-check at the slow corner, on the extracted parasitics and without derates.
-That check takes the earliest arrival of the early analysis and the latest of
-the late one over every clock pin, the SRAMs' included, and the latest
-``clk_core`` pin is the clock of ``g_bank[3]``'s SRAM. Over the registers
-alone, sign-off at SS finds the arrivals of ``clk_core`` within 34.7 ps of
-each other and those of ``clk_trace`` within 5.1 ps. The tree builder's own
-estimate, with placement parasitics, was a skew of 14.8 ps for ``clk_core``
-and 3.3 ps for ``clk_trace``.
+Figures are those of the routed layout of run r20. Buffers and wire are
+counted along each tree in the routed database, and the buffers include the
+ten that drive the SRAMs. Latency and skew are those of the project's
+clock-tree check at the slow corner, on the extracted parasitics and without
+derates. That check takes the earliest arrival of the early analysis and the
+latest of the late one over every clock pin, the SRAMs' included, and the
+earliest ``clk_core`` pins are those of the SRAMs, which are clocked ahead of
+their registers. Over the registers alone, sign-off at SS finds the arrivals
+of ``clk_core`` within 20.0 ps of each other.
 
 The SRAMs' clock pins are taken off their nets before the tree is built
 (``flow/scripts/before_clock_tree.tcl``), because the builder would give them
 a tree of their own that reaches them well ahead of the flip-flops. Once the
-register tree exists, each SRAM gets a buffer of its own, fed from the same
-net as the leaf buffer of its former clock that is nearest to its clock pin
-(``flow/scripts/after_clock_tree.tcl``). An SRAM hung straight on that leaf
-net delayed the other sinks there by over 100 ps with its 25 fF pin, and the
-chains through them then missed hold by up to 125 ps.
+register tree exists, each SRAM gets a buffer of its own (a BUFx8), placed
+beside the leaf buffer of its former clock that is nearest to its clock pin
+and fed from the same net (``flow/scripts/after_clock_tree.tcl``). An SRAM
+hung straight on that leaf net delayed the other sinks there by over 100 ps
+with its 25 fF pin.
+
+At the leaf level the SRAM's clock came 22.5 ps after the registers that
+launch into it at FF (median, run r15), while an SRAM input holds for 50 ps
+and those registers give it about 43 ps. Each SRAM's buffer therefore climbs
+its tree one buffer level at a time, to the net that feeds the buffer it
+passes, and stands beside that buffer (``flow/scripts/sram_clocks.tcl``). It
+climbs until the SRAM's clock leads the mean launch into it by 15 ps at FF,
+with placement parasitics. It never passes an inverter or a clock gate, so
+the shadow SRAMs stay behind ``u_gate_check`` and the log SRAMs behind
+``u_gate_log``. A step is taken back if the lead does not grow, if setup
+slack at the SRAM's inputs would fall under 150 ps at SS, or if any
+register's clock would move by more than 5 ps. The climb repeats until no
+SRAM moves. The earlier clock takes setup slack from the SRAM's inputs, which
+had 277 ps or more at SS, and gives it to the paths out of the SRAM, which
+had 782 ps or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - fed from
+     - lead at FF
+   * - ``g_bank[0]``
+     - ``clknet_0__09300_``, the first net below ``u_gate_check``
+     - 29.8 ps
+   * - ``g_bank[1]``
+     - ``clknet_2_0__f__09300_``
+     - 21.3 ps
+   * - ``g_bank[2]``, ``g_bank[3]``
+     - ``clknet_3_1__f__09300_``
+     - 6.6, 1.7 ps
+   * - ``g_bank[4]``, ``g_bank[5]``
+     - ``clknet_3_0__f__09300_``
+     - 27.4, 29.5 ps
+   * - ``g_bank[6]``, ``g_bank[7]``
+     - ``clknet_3_2__f__09300_``
+     - 25.1, 18.7 ps
+   * - ``u_log.g_ram[0]``, ``u_log.g_ram[1]``
+     - ``clknet_2_0__f__09298_``, below ``u_gate_log``
+     - 15.2, 19.3 ps
+
+Leads are those of the tree step of run r20. ``g_bank[2]`` and ``g_bank[3]``
+stop short of the lead, since the next level lies far from them and its
+longer wire made their clocks later.
 
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets follow the registers' mean clock arrival. The
 port delays of the first reading are removed before that. The delays of
 ``scan_en`` are set with ``-add_delay`` and would otherwise stay beside the
 new ones, launching at the ideal clock edge into every SE pin and clock gate
-with the tree's whole latency as a hold miss. Timing is then repaired at the
-slow and the fast corner with a hold margin of 10 ps. The flow's constraints
-alone give the scan inputs a minimum input delay of -15 ps, so that repair
-builds 15 ps more hold margin on their paths. These paths run far from the
-south edge to the first flip-flop of each chain, their hold is last repaired
-before detailed routing, and routing took most of the 10 ps margin on them.
+with the tree's whole latency as a hold miss. The hold buffers of the
+placement's repair, which saw ideal clocks, are taken out first.
+
+Timing is then repaired at the slow and the fast corner, setup first and
+then hold, with a hold margin of 7 ps on top of the constraints' 10 ps hold
+uncertainty. Between global routing's estimate and sign-off's extraction of
+release 1.0, hold moved by up to 5.1 ps at the ends within 15 ps of failing
+and by up to 6.9 ps at those within 20 ps. Hold repair, and it alone, may use
+the LVT delay cells HB1xp67 to HB4xp67, which the platform's bar on
+fractional-drive cells would otherwise leave out
+(``flow/scripts/hold_repair.tcl``). It pads no end that meets the margin. The
+flow's constraints alone give the scan inputs a minimum input delay of
+-30 ps, so that repair builds 30 ps more hold margin on their paths. These
+paths run from the south edge to the first flip-flop of each chain, and
+sign-off times them from its own reference register at the registers' mean
+arrival, which in run r19 lay 32 ps ahead of the first flip-flop of chain 6.
 
 .. list-table::
    :header-rows: 1
 
-   * - tree
-     - ends missing hold before repair
-     - hold buffers
-   * - trial on the placement of run r9
-     - 4,119
-     - 5,231
-   * - chains by clock net, SRAMs on leaf nets, first reading kept
-     - 9,406
-     - 4,727
-   * - first reading removed, SRAMs on leaf nets
-     - 1,464
-     - 4,731
-   * - first reading removed, SRAMs on buffers of their own
-     - 1,444
-     - 3,116
+   * - layout
+     - ends missing the margin after the tree
+     - hold buffers after the tree
+     - at global routing
+     - routed
+   * - release 1.0 (run r15), margin 10 ps
+     - 1,316
+     - 3,629
+     - 4,372
+     - 4,372
+   * - run r20
+     - 445
+     - 511
+     - 575
+     - 575
 
-Most of the hold buffers that remain sit in front of the SRAMs, whose inputs
-need 60 ps of hold at every corner, and on shift hops between flip-flops of
-different clock gates, which come with the skew between the gates'
-subtrees. Repair at global routing pads more ends up to the margin. In run
-r15 the tree left 1,316 ends missing hold, repair after the tree inserted
-3,533 hold buffers and repair at global routing 743 more.
+The 575 hold buffers of run r20 serve 292 scan inputs, 150 D inputs, 104
+SRAM inputs and 29 logic gates. 510 of the 542 ends they serve have one in
+front of them, and none more than three. Shift hops between flip-flops of
+different clock gates bring most of the scan inputs among them, since the
+stitch runs before the tree and cannot see the gates' arrivals.
 
 Routing
 -------
@@ -404,7 +459,7 @@ wide-wire spacing of 0.072 um. On M7 that is 11 to 12 tracks of 0.064 um for
 each 0.544 um strap, so a VDD and VSS pair every 7.56 um takes about 19% of
 the tracks. On M6 a 0.288 um strap blocks 7 to 8 tracks, and a pair every
 10.8 um about 8.5%. The floorplan check measures the shares on the placed
-layout (run r15).
+layout (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +503,7 @@ SRAMs.
 The worst point of the estimate is the storage clock gate on the west edge,
 halfway between the north and south edges, which carries the switching of
 its whole unbuilt tree. Without it the worst point is the eastern log SRAM
-(``u_log.g_ram[1]``), at 2.10% on VDD and 2.14% on VSS. Sign-off of run r15
+(``u_log.g_ram[1]``), at 2.10% on VDD and 2.14% on VSS. Sign-off of run r20
 solves the routed grid at the workload's power with 4 mW added to each SRAM,
 and finds 1.79% on VDD at the SRAM of ``g_bank[1]`` and 1.90% on VSS at that
 of ``g_bank[2]``.

@@ -10,7 +10,7 @@ supplies enter only at the ends of its M7 straps on the north and south
 edges. What the ports carry is described in the interface document
 (Hondara-MTX interface).
 
-Figures come from run r15, the whole sign-off of its routed layout, and from
+Figures come from run r20, the whole sign-off of its routed layout, and from
 the project's own checks and the checks of the views written from that
 layout, unless a table names another run.
 
@@ -43,7 +43,7 @@ Signal pins are rectangles at the die edge, 0.084 um deep and 0.024 um wide,
 on M4 on the west edge and on M5 on the north and south edges. They sit on
 every other track, 0.096 um apart, and each bus runs in order with bit 0 at
 its south or west end. The east edge has no pins. Spans are those of the pin
-centres (run r15).
+centres (runs r15 and r20, which placed every pin alike).
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +213,8 @@ only at its north and south edges.
 
 The block's grid takes 18.8% of the M7 tracks and 7.9% of the M6 tracks.
 The block's signal and clock nets also use M6 and M7, and no track is
-reserved for the chip. In the layout of run r15, 1,116 of the 3,071 M7
-tracks and 272 of the 1,958 M6 tracks cross the die with no shape within
+reserved for the chip. In the layout of run r20, 1,142 of the 3,071 M7
+tracks and 301 of the 1,958 M6 tracks cross the die with no shape within
 spacing. The abstract obstructs M1 to M5 over the whole die, but on M6 and M7
 its obstructions are the block's own shapes, so every free track stays open
 to the chip's router and chip signals can cross a copy on these two layers.
@@ -224,7 +224,7 @@ must be checked again against each new abstract.
 The static drop of the block and of the chip's grid add up at every cell, and
 together they must stay within 3% of the supply. Sign-off solved the block's
 drop at 0.7 V with ideal sources at every strap end, with the power of the
-workload at the typical corner and 4 mW added to each SRAM (run r15). The
+workload at the typical corner and 4 mW added to each SRAM (run r20). The
 chip's grid may therefore drop at most the share below at the worst strap end
 of a copy.
 
@@ -245,13 +245,13 @@ Clocks and port timing
 ----------------------
 
 The insertion delay of each clock is given below for an ideal rising edge on
-the clock pin (run r15). The earliest and latest figures are the timing
+the clock pin (run r20). The earliest and latest figures are the timing
 models' clock tree paths, without the 5% OCV derates. The mean is that of the
-registers' clock pins, taken with the derates as sign-off takes it. At SS the
-latest path of ``clk_core`` ends at the clock pin of the shadow bank SRAM
-``g_bank[3].u_bank.u_sram.u_ram``. Sign-off reads a mean of 215.1 ps for
-``clk_core`` at SS, because it drives each clock pin through a
-``BUFx2_ASAP7_75t_L``.
+registers' clock pins, taken with the derates as sign-off takes it. The
+earliest paths of ``clk_core`` end at the SRAMs' clock pins, which are
+clocked ahead of the registers that drive them (Hondara-MTX floorplan, Clock
+tree). Sign-off reads a mean of 216.4 ps for ``clk_core`` at SS, because it
+drives each clock pin through a ``BUFx2_ASAP7_75t_L``.
 
 .. list-table::
    :header-rows: 1
@@ -263,34 +263,34 @@ latest path of ``clk_core`` ends at the clock pin of the shadow bank SRAM
      - latest (ps)
    * - ``clk_core``
      - SS
-     - 181.4
-     - 198.3
-     - 287.0
+     - 105.6
+     - 199.7
+     - 217.3
    * - ``clk_core``
      - TT
-     - 133.4
-     - 146.4
-     - 207.6
+     - 83.0
+     - 147.7
+     - 163.4
    * - ``clk_core``
      - FF
-     - 102.5
-     - 117.4
-     - 163.7
+     - 70.7
+     - 118.6
+     - 133.9
    * - ``clk_trace``
      - SS
-     - 116.3
-     - 125.6
-     - 132.7
+     - 115.9
+     - 123.9
+     - 130.9
    * - ``clk_trace``
      - TT
-     - 85.6
-     - 92.5
-     - 98.0
+     - 85.3
+     - 91.4
+     - 96.9
    * - ``clk_trace``
      - FF
-     - 67.3
-     - 74.1
-     - 79.0
+     - 67.0
+     - 73.3
+     - 78.0
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. ``stim_data``, for example, is valid at most 560 ps
@@ -300,7 +300,7 @@ arrival, so the chip's tree must reach them later than the copy's clock pin
 by the mean of the table, at every corner. Any difference is taken from the
 budgets below, whose minimum delays are 0. Inside the block, sign-off holds
 the registers on port paths within 5% of the period or 30 ps of the mean, and
-in functional mode they lie within 12.0 ps of it (run r15).
+in functional mode they lie within 12.9 ps of it (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +394,7 @@ Scan
      - 1,180
      - ``u_obs_fifo.u_trace_rst_sync.stage2``
 
-Lengths and last flip-flops are those of the stitch of run r15. ``scan_en``
+Lengths and last flip-flops are those of the stitch of run r20. ``scan_en``
 at 1 selects the scan input of every flip-flop and opens every clock gate,
 and it must be 0 in functional mode. Both clock pins carry the tester's scan
 clock, 100 MHz in the shift constraints. The kit's scan flip-flop drives only
@@ -408,7 +408,7 @@ the time base's cycle count to 0, which then counts every core cycle, so
 ``scan_out[0]`` to ``[6]`` are 1 when the core reset ends and then toggle,
 bit i every 2^i core cycles. ``scan_out[7]`` follows the trace reset pin
 through its synchronizer. It is 1 while ``trace_rst_n`` is low and 0 from the
-second trace edge after its release. In run r15 the reset check finds no scan
+second trace edge after its release. In run r20 the reset check finds no scan
 output unknown after reset in functional mode, in the final netlist or in the
 RTL.
 
@@ -436,27 +436,27 @@ stopped.
      - value
      - run
    * - power on the workload, typical corner
-     - 62.3 mW
-     - r15
+     - 62.1 mW
+     - r20
    * - of which in the SRAMs, with 4 mW added to each
      - 55.1 mW
      - r15
    * - standard-cell power under load
-     - 10.084 mW
-     - r15
+     - 9.792 mW, of which 53.4 uW leakage
+     - r20
    * - standard-cell power while draining into the idle state
-     - 2.492 mW, 24.7% of the load
-     - r15
+     - 2.447 mW, 25.0% of the load
+     - r20
    * - standard-cell power when idle
-     - 0.398 mW, 3.9% of the load (limit 15%)
-     - r15
+     - 0.390 mW, 4.0% of the load (limit 15%), of which 61.8 uW leakage
+     - r20
 
 The standard-cell figures are those of the project's idle power check, on the
 extracted parasitics at the typical corner, over three windows of the
 testbench's workload run: the load from 487 to 11,067 ns (8,464 core cycles),
 the drain from the pause to the idle state up to 12,592 ns (1,220 core
 cycles) and the idle state up to 15,091 ns (1,999 core cycles). When idle, the
-flip-flops take 0.167 mW and the clock tree 0.170 mW.
+flip-flops take 0.167 mW and the clock tree 0.169 mW (run r20).
 
 SRAM estimates
 --------------
@@ -469,9 +469,11 @@ shadow bank under the workload and 0.3 mW for a log SRAM). The following
 figures therefore rest on the typical view and are estimates: the static drop
 per rail and the share left for the chip's grid, the workload power and its
 SRAM part, and the block's timing at SS and FF on paths into and out of the
-SRAMs. The worst setup path at SS (run r15) runs from ``log_ready`` and meets
-no SRAM, but the next, into the chip enable of ``u_log.g_ram[0]``, has only
-2.3 ps more slack.
+SRAMs. The worst setup path at SS (run r20) runs from ``stim_ready`` to a
+clock gate's enable at +289.1 ps and meets no SRAM. The worst into an SRAM,
+the chip enable of ``u_log.g_ram[1]``, has +331.2 ps, since the SRAMs are
+clocked ahead of the registers that drive them (Hondara-MTX floorplan,
+Clock tree).
 
 Views
 -----
@@ -594,8 +596,8 @@ compares the model at the same conditions, with the output load plus the
 pin's own capacitance, as a timer counts it. Setup and hold times are held to
 the flat timing with the constraints' derates, and clock-to-output and
 insertion delays to the flat timing without them, as the models hold them.
-The tolerance is 2 ps, a fifth of the 10 ps hold margin that timing repair
-keeps.
+The tolerance is 2 ps, under a third of the 7 ps hold margin that timing
+repair keeps.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +632,7 @@ The paths default to the outputs of ``make handoff``. ``VIEW_DIR``,
 ``VIEW_DEF`` and the other ``VIEW_`` variables of ``checks/views.mk`` point
 the checks elsewhere.
 
-Results on the views of run r15:
+Results on the views of run r20:
 
 .. list-table::
    :header-rows: 1
@@ -640,15 +642,15 @@ Results on the views of run r15:
      - figure
    * - ``view_lef``
      - PASS
-     - size, ``SYMMETRY X Y``, 349 pins and 104 strap ends agree. M6 272 of
-       1,958 tracks open with 272 free in the layout, M7 1,116 of 3,071 open
-       with 1,116 free.
+     - size, ``SYMMETRY X Y``, 349 pins and 104 strap ends agree. M6 301 of
+       1,958 tracks open with 301 free in the layout, M7 1,142 of 3,071 open
+       with 1,142 free.
    * - ``view_liberty``
      - PASS
-     - within 0.4 ps at SS, 0.3 ps at TT and FF
+     - within 0.4 ps at SS, 0.3 ps at FF and 0.2 ps at TT
    * - ``gds_layers``
      - PASS
-     - no shape above M7 among 505,120
+     - no shape above M7 among 490,456
 
 The abstract writer leaves ``SYMMETRY`` out and closes every layer that the
 block uses over the whole die. The hand-off adds ``SYMMETRY X Y`` and

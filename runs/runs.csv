@@ -16,3 +16,7 @@ r14,"input register on accepted beats (55748ec)",sign-off,+285.4,+401.6,0,+21.7 
 r15,"scan input hold margin in the flow (b782269)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,0.0994,none (5 edges over the adjusted capacity),0,6463.6,42083,"Hold at FF +8.9 ps in both modes. Idle power 3.9% of load, every own and view check passes. Sign-off FAIL on the stale mutants row and record only; both then cleared."
 r16,"clean checkout of 829b804",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,0.0994,none (5 edges over the adjusted capacity),0,6463.6,42083,"make signoff from an empty build folder: SIGNOFF PASS, 29 checks, every own check and view check passes. Same figures as r15."
 r17,"release 1.0 (f7ef1df)",sign-off,+275.3,+377.1,0,+22.8 SS +8.9 FF,0.0994,none (5 edges over the adjusted capacity),0,6463.6,42083,"signoff --release on the clean checkout of r16 at the release commit: SIGNOFF PASS, 29 checks."
+r18,"unchanged (layout of r15, diagnosis)",trials after the tree,+266.9 (tree stage),not run,0,not run,not run,not run,not run,not measured,not measured,"Hold buffers of release 1.0 by kind, stage and cell; slack before repair; SRAM clocks 22.5 ps behind their launch at FF; hold movement up to 4.8 ps near the margin. Repair after the tree on the saved tree stage: 3625 hold buffers as released, 716 with delay cells, SRAM clocks ahead and a 5 ps margin."
+r19,"unchanged (168414e)",sign-off timing,+293.6,not read,0,+0.8 FF (SS not read),not recorded,none (7 edges over the adjusted capacity),0,not measured,not measured,"SRAM clocks ahead, delay cells for hold, margin 7 ps, no padding of ends that meet it: 591 hold buffers at global routing. Sign-off slack only: hold +0.8 ps at FF in shift mode on scan_in[6]."
+r20,"unchanged (9877a61)",sign-off,+289.1,+397.2,0,+11.7 SS +5.0 FF,0.0994,none (7 edges over the adjusted capacity),0,6148.7,38349,"Scan inputs 30 ps more hold margin in the flow. 575 hold buffers. Sign-off FAIL on record only (cell area 4.3% below the record); every own and view check passes."
+r21,"clean checkout of 171177a",sign-off,+289.1,+397.2,0,+11.7 SS +5.0 FF,0.0994,none (7 edges over the adjusted capacity),0,6148.7,38349,"make signoff from an empty build folder: same figures as r20, FAIL on record only; then signoff --record wrote runs/signoff.csv."

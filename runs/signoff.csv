@@ -7,16 +7,16 @@ hondara_mtx,bench_load_end_ns,11067
 hondara_mtx,bench_load_start_ns,487
 hondara_mtx,bench_peak_checks_per_kcycle,4000
 hondara_mtx,bench_sustained_checks_per_kcycle,1691
-hondara_mtx,cell_area_um2,6425.54
+hondara_mtx,cell_area_um2,6148.68
 hondara_mtx,core_area_um2,23253.4
 hondara_mtx,die_area_um2,24625
 hondara_mtx,excepted_endpoints,2476
 hondara_mtx,exceptions,18
-hondara_mtx,hold_slack_ns,0.008924
+hondara_mtx,hold_slack_ns,0.004975
 hondara_mtx,max_delays_ns,1.25
 hondara_mtx,period_ns,1.25
-hondara_mtx,power_mw,62.29
-hondara_mtx,setup_slack_ns,0.275255
-hondara_mtx,synth_cells,33523
-hondara_mtx,timed_endpoints,37662
-hondara_mtx,wire_length_um,284396
+hondara_mtx,power_mw,62.0894
+hondara_mtx,setup_slack_ns,0.289066
+hondara_mtx,synth_cells,33566
+hondara_mtx,timed_endpoints,37677
+hondara_mtx,wire_length_um,279888
