@@ -20,3 +20,4 @@ r18,"unchanged (layout of r15, diagnosis)",trials after the tree,+266.9 (tree st
 r19,"unchanged (168414e)",sign-off timing,+293.6,not read,0,+0.8 FF (SS not read),not recorded,none (7 edges over the adjusted capacity),0,not measured,not measured,"SRAM clocks ahead, delay cells for hold, margin 7 ps, no padding of ends that meet it: 591 hold buffers at global routing. Sign-off slack only: hold +0.8 ps at FF in shift mode on scan_in[6]."
 r20,"unchanged (9877a61)",sign-off,+289.1,+397.2,0,+11.7 SS +5.0 FF,0.0994,none (7 edges over the adjusted capacity),0,6148.7,38349,"Scan inputs 30 ps more hold margin in the flow. 575 hold buffers. Sign-off FAIL on record only (cell area 4.3% below the record); every own and view check passes."
 r21,"clean checkout of 171177a",sign-off,+289.1,+397.2,0,+11.7 SS +5.0 FF,0.0994,none (7 edges over the adjusted capacity),0,6148.7,38349,"make signoff from an empty build folder: same figures as r20, FAIL on record only; then signoff --record wrote runs/signoff.csv."
+r22,"release 1.1 (5d99460)",sign-off,+289.1,+397.2,0,+11.7 SS +5.0 FF,0.0994,none (7 edges over the adjusted capacity),0,6148.7,38349,"signoff --release on the clean checkout of r21 at the release commit: SIGNOFF PASS, 29 checks. 575 hold buffers."
