@@ -212,7 +212,10 @@ Registers
 
 Registers are reached only through configuration records in the
 observation stream. An address that is not listed reads 0 and ignores
-writes. Counters are 16 bits and wrap to 0. A write to a counter sets it.
+writes. Counters are 16 bits. A write to a counter sets it. In release 1.1
+a counter wraps to 0; in release 1.2 it saturates at 0xFFFF and sets a flag
+(see Counters). Addresses 0x0d to 0x0f are new in release 1.2 and read 0 in
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +291,24 @@ writes. Counters are 16 bits and wrap to 0. A write to a counter sets it.
      - rw
      - 0
      - cycles in which the lanes held a full group
+   * - 0x0d
+     - SATURATED_0
+     - ro
+     - 0
+     - release 1.2: flags of COUNT class 0 (bit ``a``) and class 1 (bit
+       8 + ``a``)
+   * - 0x0e
+     - SATURATED_1
+     - ro
+     - 0
+     - release 1.2: flags of COUNT class 2 (bit ``a``) and class 3 (bit
+       8 + ``a``)
+   * - 0x0f
+     - SATURATED_2
+     - ro
+     - 0
+     - release 1.2: flags of COUNT class 4 (bit ``a``); bits 12:8 flags of
+       DROPPED, LOGGED, DISCARDED, PEAK_CHECKS and PEAK_CYCLES
    * - 0x40 + 8a + c
      - COUNT
      - rw
@@ -321,6 +342,64 @@ Verdict classes:
    * - 4
      - false fault
      - a fault was reported and none was legal (mismatch)
+
+Counters
+~~~~~~~~
+
+The 45 counters are DROPPED, LOGGED, DISCARDED, PEAK_CHECKS, PEAK_CYCLES and
+the 40 COUNT registers. In each core cycle a counter adds a step: up to
+``LANES`` for a COUNT register, DROPPED and LOGGED, 0 or ``LANES`` for
+PEAK_CHECKS, up to 8 for DISCARDED and up to 1 for PEAK_CYCLES. A counter read returns the count of every
+record ahead of the read in the stream and of none behind it (see the table
+of meeting requests).
+
+In release 1.1 the sum is taken modulo 65,536. A count that has wrapped
+gives no sign of it.
+
+In release 1.2 no counter wraps. Each counter has a flag, and the flags are
+read in SATURATED_0 to SATURATED_2. A flag that is set means that at least
+one event was not counted since the counter was last written:
+
+- A step that would take a counter past 0xFFFF leaves it at 0xFFFF and sets
+  its flag in the same cycle. A step of more than 1 that crosses 0xFFFF
+  is counted in part: 0xFFFD plus 3 gives 0xFFFF with the flag set.
+- A step that ends exactly on 0xFFFF loses nothing and leaves the flag
+  clear. The next step that is not zero sets it.
+- A counter at 0xFFFF stays there until it is written.
+- A write to a counter sets its value and clears its flag. As in release
+  1.1, the write takes effect in the cycle that adds the records ahead of
+  it. Those records count first and the write then replaces the result, so
+  a step in the cycle of the write shows neither in the counter nor in its
+  flag. A write of 0xFFFF is allowed and leaves the flag clear.
+- Writes to SATURATED_0 to SATURATED_2 are ignored, and their answers hold
+  the flags unchanged. A flag is cleared only by a write to its counter or
+  by a core reset.
+- A read of a counter or of a flag register sees every record ahead of it
+  and none behind it. A counter that stops through records behind the read,
+  even in the cycle in which the read samples, reads its old value with its
+  old flag.
+- A core reset clears every counter and every flag. A trace reset alone
+  keeps them.
+
+PEAK_CHECKS and PEAK_CYCLES stop together, so that their ratio stays the
+peak rate over the cycles that both counted. They count only while both of
+their flags are clear. In the cycle in which the step of either would take
+it past 0xFFFF, that counter stops at 0xFFFF, the other takes its own step
+(and also stops at 0xFFFF if that step would take it past), and both flags
+are set. Both then hold their values until each has been written. A write
+to one clears only its own flag, and the pair counts again from the cycle
+after the second flag is cleared. Records ahead of a write to one of the
+pair count first, so if they stop the pair in the cycle of the write, the
+other counter's flag is set and the pair holds until that counter is
+written too. PEAK_CHECKS loses at most the records of the cycle in which
+the pair stopped, fewer than 0.01% of a full count, so the ratio reads low by
+no more than that.
+
+Software reads SATURATED_0 to SATURATED_2 at the end of a test. A count
+whose flag is clear is exact. A count whose flag is set is at least 0xFFFF
+and is not exact, except in the peak pair: there both flags mark the stop,
+the counter that carried reads 0xFFFF, and the other reads its exact count
+at the stop.
 
 Shadow and verdict
 ------------------
@@ -468,7 +547,11 @@ Where requests meet
      - applies to every record behind it in the stream and to none ahead
    * - counter read while counting
      - returns the count of every record ahead of the read in the stream and
-       of none behind it
+       of none behind it; in release 1.2 the same holds for the flags
+   * - counter write while counting (release 1.2)
+     - the records ahead of the write count first and the write then sets
+       the value and clears the flag, so the step of that cycle shows in
+       neither; for PEAK_CHECKS and PEAK_CYCLES it can still stop the pair
    * - several mismatches in one cycle
      - enter the mismatch queue in lane order; beyond its 16 free places
        they are dropped, youngest first, and counted in DROPPED
