@@ -28,8 +28,21 @@ if {[info exists ::env(FLOW_IMAGE_GRID)] && !$::env(FLOW_IMAGE_GRID)} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
 
+# cells of a change, picked out by name over the placed cells alone
+if {[info exists ::env(FLOW_IMAGE_HIGHLIGHT)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  foreach pattern $::env(FLOW_IMAGE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+
 # without an area the offscreen view has no size
 set die [[ord::get_db_block] getDieArea]
 set area [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $v }]
+if {[info exists ::env(FLOW_IMAGE_AREA)]} {
+  set area $::env(FLOW_IMAGE_AREA)
+}
 set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 0.3}]
 save_image -area $area -resolution $resolution $::env(FLOW_IMAGE)
