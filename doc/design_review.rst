@@ -364,3 +364,69 @@ request. The faults below were worked through the change and hold for it.
      - minor
      - Both documents are updated from run r20.
      - own checks ``view_lef`` and ``view_liberty`` (run r20)
+
+Saturating counters (release 1.2)
+---------------------------------
+
+The change of function in release 1.2 and the way it is made, as an ECO on
+release 1.1's routed database, were given with the requirements to one
+reader who had no part in them, before the first recorded layout run. The
+reader proved the ECO's flag, step-gate and read-merge equations equal to
+the patched decoder with all its registers paired (1,275 of 1,275 points,
+including reset, a write and the stopped pair) and found the clock gate's
+enable, the idle state, the read value nets, the register names, setup at
+SS on the decoder's paths and hold on the new scan hops sound. The faults
+below were worked through the change and hold for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - PEAK_CHECKS written to 0xFFFC and PEAK_CYCLES to 0x3FFF, then one
+       full group: PEAK_CHECKS carries, both flags set, and a decoder that
+       reads a flagged counter as 0xFFFF returns 0xFFFF for both, so the
+       ratio reads 1.0 where the specification gives 0xFFFF and 0x4000.
+     - serious
+     - Each counter of the pair gets a second flag that records its own
+       carry; a read returns 0xFFFF only for the one that carried. The two
+       stop flags still mark the stop in SATURATED_2.
+     - bench ``saturate``; model tests ``test_peak_pair_*``; sign-off
+       ``equiv`` and ``rtl`` on the ECO (run r26)
+   * - 36
+     - The goal of at most twice the cells that synthesis adds for the
+       change moves with the synthesis: three revisions of the decoder gave
+       +214, +108 and +360 cells, and the ECO added 253 cells against a goal
+       of 216 at the second.
+     - serious
+     - The goal stays as specified, on the synthesis of the RTL that is
+       signed off; the ECO's cells are counted by the [frozen] check and
+       recorded beside the synthesis difference in every run.
+     - sign-off ``goals`` on the ECO (run r26)
+   * - 37
+     - The 47 flags lengthen chains 2, 3 and 4 and change the inversion of
+       chain 3, while the integration notes gave 1,068 flip-flops a chain and
+       an inversion in chain 0 only, so a chip-level shift test would expect
+       the wrong polarity.
+     - serious
+     - The ECO rewrites the chain record from a trace of the new chains,
+       and the integration notes give release 1.2's lengths and
+       inversions.
+     - own check ``scan_shift`` on the ECO layout (run r26)
+   * - 38
+     - The method named the flags with the suffix of enabled registers, put
+       an AND gate on the step registers' outputs, which carry QN, so a
+       stopped pair would count 7 and 1 every cycle, and would have paired
+       five inferred clock gates whose numbers differ between the two
+       syntheses.
+     - minor
+     - The script takes the flags' names from the patched synthesis, gates
+       the inverted steps with OR2(QN, stopped), and the proofs treat clock
+       gates as enables.
+     - sign-off ``equiv`` on the ECO; the project's equivalence check
+       (run r26)

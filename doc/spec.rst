@@ -225,6 +225,31 @@ path; a beat with an update therefore follows the previous beat after one
 empty cycle. A beat without an update moves as soon as the output register
 is free.
 
+Counters in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps release 1.1's counters, adders and write paths and adds a
+flag to each of the 45 counters. A flag is set by a carry out of bit 15,
+where the step would take the count past 0xFFFF, and cleared by a write to
+its counter or by a core reset. The counter register itself runs on past the
+carry. A read of a counter whose flag is set returns 0xFFFF, which is what
+the interface document specifies, so the register's own value after a carry
+is seen only through scan.
+
+The peak pair differs in two ways. Its steps are cut off while either of its
+flags is set, so both registers hold what they had when the pair stopped. And
+each of the two has a second flag, set by its own carry, that alone makes its
+read return 0xFFFF: the counter that did not carry reads its exact count.
+The carries of the pair are taken from the register and its step whether or
+not a write to it follows in the same cycle, which gives the stream order of
+the interface document.
+
+The flag registers SATURATED_0 to SATURATED_2 join the read multiplexer of
+cycle 8. The 47 new flip-flops are clocked behind the decoder's root gate.
+Its enable needs no new term: a flag changes only on a step, a write or a
+reset, each of which already opens the gate, and with no step the sum equals
+the register and no carry can occur.
+
 Clocks
 ------
 
@@ -332,4 +357,5 @@ starting utilization of 53% the core needs (5,178.9 + 7,022.4) / 0.53 =
 to the M5 pitch, the core is 192.24 x 120.96 um (23,253.4 um2, 52.5%), and
 with a margin of 2.16 um the die is 196.56 x 125.28 um (24,625.0 um2). The
 floorplan keeps this outline from the freeze on; the floorplan, clock and
-power plan gives the rest.
+power plan gives the rest. Release 1.2 is an ECO on release 1.1's routed
+layout and keeps this outline, its pins and every placed cell.

@@ -52,7 +52,7 @@ ECO_HANDOFF_INPUTS := $(ECO_FINAL)/$(DESIGN).def flow/scripts/write_views.tcl fl
 # the same stages as release 1.1's, pointed at the ECO's folders
 ECO_VARIANT := FLOW_VARIANT=eco RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) FINAL=$(ECO_FINAL)
 
-.PHONY: eco do-eco eco-final eco-handoff eco-signoff
+.PHONY: eco do-eco eco-final eco-handoff eco-signoff eco-picture
 
 eco: final eco-synth
 	@if $(STAMP) check $(STAMPS)/eco $(ECO_INPUTS); then echo "eco: up to date"; \
@@ -94,3 +94,10 @@ eco-signoff: eco-handoff
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory views-checks $(ECO_VIEWS) $(ECO_CHECKS) || status=1; \
 	exit $$status
+
+# the changed region, new cells picked out
+eco-picture: eco-final
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(ECO_FINAL)/$(DESIGN).def \
+	  FLOW_IMAGE_AREA="$$(cat $(ECO_FLOW)/changed_region.txt)" FLOW_IMAGE_RESOLUTION=0.06 \
+	  FLOW_IMAGE_HIGHLIGHT="eco_* u_config.*_saturated* u_config.*_carried*" FLOW_IMAGE=$(ECO_FINAL)/changed_region.png \
+	  openroad -no_init -exit -gui flow/scripts/save_image.tcl > $(ECO_FINAL)/picture.log 2>&1

@@ -450,6 +450,26 @@ foreach inst $added {
 }
 puts $report [format "legalization: new cells moved %.2f um on average, %.2f um at most" \
   [expr {$travel / [llength $added]}] $farthest]
+
+# the changed region, with a margin, for its picture
+set margin [expr {5 * $units}]
+set region [list]
+foreach inst $added {
+  set box [$inst getBBox]
+  set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  if {[llength $region] == 0} {
+    set region $corners
+  } else {
+    set region [list [expr {min([lindex $region 0], [lindex $corners 0])}] [expr {min([lindex $region 1], [lindex $corners 1])}] \
+      [expr {max([lindex $region 2], [lindex $corners 2])}] [expr {max([lindex $region 3], [lindex $corners 3])}]]
+  }
+}
+set region [lmap value $region {format %.2f [expr {double($value) / $units}]}]
+puts $report "changed region: $region um"
+set out [open $::env(ECO_REPORT_DIR)/changed_region.txt w]
+puts $out $region
+close $out
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 filler_placement $::env(ECO_FILL_CELLS)

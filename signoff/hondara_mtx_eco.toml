@@ -90,8 +90,8 @@ workload = "test=workload"
 [frozen]
 start = "build/flow/final/hondara_mtx.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config.*_saturated*"]
-reason = "the 45 flags are new flip-flops on the decoder's clock leaves"
+except = ["u_config.*_saturated*", "u_config.*_carried*"]
+reason = "the 47 flags are new flip-flops on the decoder's clock leaves"
 
 # cells added at most twice the difference that synthesis gives for the
 # change; release 1.1's synthesis has 33,566 cells
