@@ -307,8 +307,9 @@ release 1.1.
      - SATURATED_2
      - ro
      - 0
-     - release 1.2: flags of COUNT class 4 (bit ``a``); bits 12:8 flags of
-       DROPPED, LOGGED, DISCARDED, PEAK_CHECKS and PEAK_CYCLES
+     - release 1.2: flags of COUNT class 4 (bit ``a``); flags of DROPPED
+       (bit 8), LOGGED (9), DISCARDED (10), PEAK_CHECKS (11) and
+       PEAK_CYCLES (12); bits 15:13 read 0
    * - 0x40 + 8a + c
      - COUNT
      - rw

@@ -68,6 +68,15 @@ grows. The model visits at the slowest rate that the specification allows.
 One of them records the same-tag update of the last section as an expected
 failure.
 
+Release 1.2 changes the model and its tests by the patch ``eco/model.patch``,
+which the build applies to a copy (``make eco-model-test``). The patched
+model saturates every counter at 0xFFFF with its flag, reads the flags in
+SATURATED_0 to SATURATED_2, and stops the peak pair as one; a full group adds
+its records to PEAK_CHECKS in its first cycle, as dispatch does. One release
+1.1 case that expected the wrap now expects the stop, and 20 cases are added
+for the counter rules, 66 in all. Run against the unpatched model, the new
+file fails 21 of them, on the wrap or on the missing flag registers.
+
 Verdict vectors
 ~~~~~~~~~~~~~~~
 

@@ -821,3 +821,66 @@ The same file list runs in the team's four-state simulator (see
      - change the tolerances
    * - ``+watchdog_us=T``
      - watchdog time in microseconds
+
+Release 1.2
+-----------
+
+Release 1.2's bench is the frozen bench with the patch ``eco/bench.patch``,
+which the build applies to a copy under ``build/eco/src``. The frozen bench
+still runs the frozen RTL unchanged in release 1.1's sign-off.
+
+The patched scoreboard stops every counter at 0xFFFF and checks every read of
+SATURATED_0 to SATURATED_2 bit by bit: a flag must be set where its counter
+surely passed 0xFFFF and clear where it surely did not. The ``config`` run's
+presets near 0xFFFF expect the stop with its flag, and the run fails if no
+counter surely stopped. The sign-off takes twelve runs at most, so the
+directed cases of the counters run at the start of ``stall`` (also alone as
+``+test=saturate``) and end in a core reset, from which ``stall`` goes on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what must hold
+   * - COUNT from 0xFFFD plus three records of one agent and class in one
+       group, and from 0xFFFC plus four
+     - 0xFFFF, flag set
+   * - COUNT from 0xFFFB plus four, then one more record
+     - 0xFFFF with the flag clear, then set
+   * - all 40 COUNT registers at 0xFFFF and one record of each agent and
+       class (class 2 by a race with a fresh update)
+     - all 40 flags set in their bits; each write clears its own bit alone
+   * - writes of 0x0000 and 0xFFFF to 0x0d to 0x0f
+     - answered with the flags unchanged
+   * - a trace reset with flags set
+     - flags kept
+   * - three records ahead of a write in its group, and three behind a write
+       of 0xFFFD
+     - 0xFFFF with the flag clear, and 0xFFFF with the flag set
+   * - a read followed in its beat by three records that take the counter
+       past 0xFFFF in the cycle in which the read samples
+     - the read returns 0xFFFE, and a flag register its old flag
+   * - PEAK_CHECKS stops the pair; PEAK_CYCLES stops it; both together;
+       PEAK_CHECKS ending on 0xFFFF, then the next group
+     - 0xFFFF over 0x4000 (ratio 3.999939), 0x0104 and 0xFFFF; the pair
+       holds after one write and counts after the second
+   * - a group that stops the pair one cycle before a write of PEAK_CHECKS
+     - PEAK_CYCLES stays flagged and the pair holds
+   * - LOGGED from 0xFFFD plus four mismatches; DROPPED from 0xFFFB and
+       LOGGED from 0xFE00 with ``log_ready`` low for 560 mismatches
+     - 0xFFFF with the flags set
+   * - DISCARDED from 0xFFF7 plus 8 while not armed, one more, and from
+       0xFFFA plus 8
+     - 0xFFFF with the flag clear, then set, then set
+   * - a core reset with 32 COUNT flags, DROPPED, LOGGED and the pair
+       flagged, and a second with DISCARDED flagged
+     - every counter and flag reads 0
+
+Against the frozen RTL the saturating cases fail on the wrap, for example
+``COUNT at 0xfffd after a step of 3: register 78 reads 0000, expected ffff``
+and ``SATURATED_0 answered 0000``, and the run stops after 31 errors.
+
+The cycle of a write or read against a step is placed by the pipeline of the
+specification (cycles 6 to 8), which the ports do not show. The stopping group
+of the peak pair lands one cycle before the write, not in its cycle, because
+whether a configuration record counts toward a full group is not specified.

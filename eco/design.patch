@@ -37,7 +37,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -26,17 +26,18 @@
+@@ -26,7 +26,7 @@
    "more_resets": [{"port": "trace_rst_n", "active": "low", "sync": false}],
    "bench": {
      "top": "hondara_mtx_tb",
@@ -46,12 +46,8 @@
      "inc": [],
      "data": ["tests/cases/verdict_vectors.hex"],
      "seconds": 40,
-     "timescale": "1ns/1ps",
-     "plusargs": ["+test=workload", "+test=races", "+test=forwarding", "+test=config",
-                  "+test=logfull", "+test=backpressure", "+test=reset_trace", "+test=reset_core",
--                 "+test=reset_both", "+test=wrap", "+test=pause", "+test=stall"]
-+                 "+test=reset_both", "+test=wrap", "+test=pause", "+test=stall",
-+                 "+test=saturate"]
+@@ -36,7 +36,7 @@
+                  "+test=reset_both", "+test=wrap", "+test=pause", "+test=stall"]
    },
    "spec": "doc/spec.rst",
 -  "model": "model/mtx_model.py",
