@@ -361,6 +361,36 @@ SRAMs have no layout and stay black boxes. ``flow/scripts/check_gds.py``
 fails the step on any shape above M7, and on a supply pin that is not at the
 end of an M7 strap on the north or south edge.
 
+ECO of release 1.2
+------------------
+
+Release 1.2 is made on a copy of release 1.1's routed database by
+``eco/saturating_counters.tcl`` (``make eco``). Before any edit the script
+measures the room around the decoder: in the box of the decoder's cells,
+34.2 to 162.0 um by 12.2 to 102.1 um, cells take 7,263.7 um2 and fill and
+decap cells 3,555.6 um2, which is the only room that new cells can take
+without moving a placed cell. The change needs 257 cells, of 45.1 um2
+together.
+
+Counters, nets and registers are found by their names in the RTL. The
+script builds the flag logic, the peak pair's step gates and the read merge,
+and inserts each flag into the scan chain just ahead of its counter's bit 15.
+The flags take their clock from the leaf net of that bit, below the
+decoder's root gate. Each new cell is set at the mean place of the cells
+that it connects to, and the fill and decap cells are removed. Every other
+cell is locked while the new cells are legalized, so no placed cell moves
+(the new cells moved 1.2 um on average and 10.4 um at most), and the fill
+and decap cells are put back in the remaining gaps. The edits are made
+inside an incremental session of the global router, which then routes the
+nets that they touched, and the detailed router wires those nets. The
+flow's own final steps fill, extract and stream the result as the flow
+variant ``eco``, and the views are written from it as for release 1.1.
+
+The reset gets an inverter of its own for the 45 write-or-reset terms: on a
+first trial the script used the inverter that already drives the block's
+reset tree, whose slew rose to 500 ps and cut setup slack at global routing
+from +271.7 to +125.3 ps (run r23).
+
 Outputs
 -------
 

@@ -14,6 +14,61 @@ Figures come from run r20, the whole sign-off of its routed layout, and from
 the project's own checks and the checks of the views written from that
 layout, unless a table names another run.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on release 1.1's routed layout, and its views
+replace release 1.1's (``make eco-handoff`` writes them under
+``build/eco/final``). Nothing changes at the pins: outline, pin shapes, pin
+order, supply straps and every placed cell are those of release 1.1, as the
+sign-off's [frozen] check of run r26 confirms. The block's function changes
+at its registers only. Counters saturate at 0xFFFF, and the flag registers
+SATURATED_0 to SATURATED_2 are new at 0x0d to 0x0f (Hondara-MTX interface,
+Registers). Software that read 0x0d to 0x0f expecting 0 must not rely on it.
+
+The ECO adds 257 cells, 47 of them scan flip-flops, to 38,606 placed cells.
+Three scan chains grow, and two chains invert, against one in release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.1
+     - release 1.2
+     - ``scan_out`` inverted
+   * - 0
+     - 1,069
+     - 1,069
+     - yes
+   * - 1, 5, 6
+     - 1,068
+     - 1,068
+     - no
+   * - 2
+     - 1,068
+     - 1,085
+     - yes
+   * - 3
+     - 1,068
+     - 1,088
+     - no
+   * - 4
+     - 1,068
+     - 1,078
+     - no
+   * - 7
+     - 1,180
+     - 1,180
+     - no
+
+First and last flip-flops of every chain are unchanged, and the longest
+chain is still chain 7. In run r26 the mean core clock arrival at SS is 216.5
+ps against release 1.1's 216.4 ps, the view checks find the timing models
+within 0.4 ps of the layout, and the abstract leaves 1,138 of 3,071 M7
+tracks and 299 of 1,958 M6 tracks open (1,142 and 301 in release 1.1). The
+remaining tables of this document give release 1.1's figures, which release
+1.2 keeps within those differences.
+
 Outline
 -------
 

@@ -52,7 +52,7 @@ ECO_HANDOFF_INPUTS := $(ECO_FINAL)/$(DESIGN).def flow/scripts/write_views.tcl fl
 # the same stages as release 1.1's, pointed at the ECO's folders
 ECO_VARIANT := FLOW_VARIANT=eco RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) FINAL=$(ECO_FINAL)
 
-.PHONY: eco do-eco eco-final eco-handoff eco-signoff eco-picture
+.PHONY: eco do-eco eco-final eco-handoff eco-signoff eco-checks eco-equiv eco-picture
 
 eco: final eco-synth
 	@if $(STAMP) check $(STAMPS)/eco $(ECO_INPUTS); then echo "eco: up to date"; \
@@ -91,12 +91,26 @@ ECO_VIEWS := VIEW_DIR=$(ECO_FINAL)/views VIEW_DEF=$(ECO_FINAL)/$(DESIGN).def
 eco-signoff: eco-handoff
 	status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# the ECO's netlist against the patched RTL, by the project's equivalence check
+eco-equiv: eco-final
+	EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_THREADS=$(THREADS) bash $(EQUIV_SCRIPT) $(ECO)/equiv $(ECO_FINAL)/$(DESIGN).v \
+	  $(ECO_SYNTH_DIR) "$(ECO_RTL)" "$(SYNTH_LIBS)"
+
+eco-checks: eco-handoff
+	status=0; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory views-checks $(ECO_VIEWS) $(ECO_CHECKS) || status=1; \
 	exit $$status
 
-# the changed region, new cells picked out
+# the routed layout as for release 1.1, and the changed region with the new
+# cells picked out
 eco-picture: eco-final
+	$(PICTURE_PYTHON) flow/scripts/plan_picture.py $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/plan.png \
+	  --platform $(PLATFORM_DIR) --width $(PICTURE_WIDTH)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(ECO_FINAL)/$(DESIGN).def \
 	  FLOW_IMAGE_AREA="$$(cat $(ECO_FLOW)/changed_region.txt)" FLOW_IMAGE_RESOLUTION=0.06 \
 	  FLOW_IMAGE_HIGHLIGHT="eco_* u_config.*_saturated* u_config.*_carried*" FLOW_IMAGE=$(ECO_FINAL)/changed_region.png \

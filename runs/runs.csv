@@ -21,3 +21,7 @@ r19,"unchanged (168414e)",sign-off timing,+293.6,not read,0,+0.8 FF (SS not read
 r20,"unchanged (9877a61)",sign-off,+289.1,+397.2,0,+11.7 SS +5.0 FF,0.0994,none (7 edges over the adjusted capacity),0,6148.7,38349,"Scan inputs 30 ps more hold margin in the flow. 575 hold buffers. Sign-off FAIL on record only (cell area 4.3% below the record); every own and view check passes."
 r21,"clean checkout of 171177a",sign-off,+289.1,+397.2,0,+11.7 SS +5.0 FF,0.0994,none (7 edges over the adjusted capacity),0,6148.7,38349,"make signoff from an empty build folder: same figures as r20, FAIL on record only; then signoff --record wrote runs/signoff.csv."
 r22,"release 1.1 (5d99460)",sign-off,+289.1,+397.2,0,+11.7 SS +5.0 FF,0.0994,none (7 edges over the adjusted capacity),0,6148.7,38349,"signoff --release on the clean checkout of r21 at the release commit: SIGNOFF PASS, 29 checks. 575 hold buffers."
+r23,"release 1.2, first revision (scratch)",ECO global route,+125.3 then +234.9 (global route),+367.2,0,+5.6 FF,not recorded,none,not run,not measured,"272, then 253 added","Trials of the ECO script on a scratch copy: the reset's own inverter drove 49 loads at 500 ps slew; an INVx6 of its own and a NAND3 read merge gave 253 added cells, proved equal to that RTL."
+r24,"release 1.2 (10c9e41)",ECO sign-off timing,+245.3,+397.2,0,+11.7 SS +5.3 FF,not recorded,none,0,6193.8,38606,"Carry flags of the peak pair after review row 35: 257 cells added. frozen failed on the clock tree's two new flip-flops; equiv, slack and clocks passed."
+r25,"release 1.2 sources (c4641e3)",sign-off of sources,not run,not run,not run,not run,not run,not run,not run,not run,not run,"13 bench runs failed design (at most 12); with the counter cases in stall: bench 16 of 16, coverage 100% and 99.7%, mutants 28/30 and 17/20."
+r26,"release 1.1 and release 1.2 (working tree)",sign-off,+245.3,+397.2,0,+11.7 SS +5.3 FF,0.0994,none (7 edges over the adjusted capacity),0,6193.8,38606,"signoff --record on both: SIGNOFF PASS 28 (release 1.1) and 29 (release 1.2, frozen held). Every own and view check of the ECO's layout passes; idle power passed when run again alone."
