@@ -884,3 +884,9 @@ The cycle of a write or read against a step is placed by the pipeline of the
 specification (cycles 6 to 8), which the ports do not show. The stopping group
 of the peak pair lands one cycle before the write, not in its cycle, because
 whether a configuration record counts toward a full group is not specified.
+
+In run r25 the patched bench passed all twelve runs in the sign-off bench
+check. Coverage of the patched RTL is 806 of 806 lines and 342 of 343
+branches (the uncovered branch is release 1.1's, in ``mtx_shadow_bank``),
+and the mutant draws caught 28 of 30 and 17 of 20. Every mutant drawn in
+``mtx_config`` was caught.
