@@ -25,3 +25,5 @@ r23,"release 1.2, first revision (scratch)",ECO global route,+125.3 then +234.9 
 r24,"release 1.2 (10c9e41)",ECO sign-off timing,+245.3,+397.2,0,+11.7 SS +5.3 FF,not recorded,none,0,6193.8,38606,"Carry flags of the peak pair after review row 35: 257 cells added. frozen failed on the clock tree's two new flip-flops; equiv, slack and clocks passed."
 r25,"release 1.2 sources (c4641e3)",sign-off of sources,not run,not run,not run,not run,not run,not run,not run,not run,not run,"13 bench runs failed design (at most 12); with the counter cases in stall: bench 16 of 16, coverage 100% and 99.7%, mutants 28/30 and 17/20."
 r26,"release 1.1 and release 1.2 (working tree)",sign-off,+245.3,+397.2,0,+11.7 SS +5.3 FF,0.0994,none (7 edges over the adjusted capacity),0,6193.8,38606,"signoff --record on both: SIGNOFF PASS 28 (release 1.1) and 29 (release 1.2, frozen held). Every own and view check of the ECO's layout passes; idle power passed when run again alone."
+r27,"clean checkout of bd292db",sign-off,+245.3,+397.2,0,+11.7 SS +5.3 FF,0.0994,none (7 edges over the adjusted capacity),0,6193.8,38606,"make signoff from an empty build folder: release 1.1 PASS 29, release 1.2 PASS 30, figures as r26; release 1.2's idle-power check timed out in its build beside the r28 runs, then passed alone."
+r28,"release 1.2 (working tree at 6b18014, build of r26)",release sign-off,+245.3,+397.2,0,+11.7 SS +5.3 FF,0.0994,none (7 edges over the adjusted capacity),0,6193.8,38606,"signoff --release on both configurations: SIGNOFF PASS 29 (release 1.1) and 30 (release 1.2)."
