@@ -242,8 +242,7 @@ clean:
 	rm -rf $(BUILD)
 
 # the whole sign-off from a clean checkout: every level is rebuilt where its
-# inputs changed, then the sign-off run and the project's own checks, first
-# for release 1.1's layout and then for the ECO of release 1.2 on it
+# inputs changed, then the sign-off run and the project's own checks
 FINAL_DEF := $(FINAL)/$(DESIGN).def
 FINAL_GDS := $(FINAL)/$(DESIGN).gds
 FINAL_NETLIST := $(FINAL)/$(DESIGN).v
@@ -260,14 +259,12 @@ CHECK_PLATFORM := $(PLATFORM_DIR)
 -include checks/checks.mk
 -include checks/views.mk
 include flow/pictures.mk
-include eco/eco.mk
 
 signoff: final handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # between layouts: slack and electrical rules alone

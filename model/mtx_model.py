@@ -15,6 +15,7 @@ PRESCALE_MIN = 8
 QUEUE_PLACES = 16
 RING_PLACES = 512
 SCRUB_WORDS_PER_TICK = 4
+COUNT_MAX = 0xFFFF
 
 KIND_EMPTY = 0
 KIND_COMPLETION = 1
@@ -45,6 +46,9 @@ REG_LOGGED = 0x09
 REG_DISCARDED = 0x0A
 REG_PEAK_CHECKS = 0x0B
 REG_PEAK_CYCLES = 0x0C
+REG_SATURATED_0 = 0x0D
+REG_SATURATED_1 = 0x0E
+REG_SATURATED_2 = 0x0F
 REG_COUNT_BASE = 0x40
 
 RESET_VALUES = {
@@ -60,6 +64,15 @@ RESET_VALUES = {
 
 def count_address(agent, cls):
     return REG_COUNT_BASE + 8 * agent + cls
+
+
+# counters flagged in the flag registers, lowest bit first
+SATURATED_BITS = {
+    REG_SATURATED_0: [count_address(agent, cls) for cls in (0, 1) for agent in range(AGENTS)],
+    REG_SATURATED_1: [count_address(agent, cls) for cls in (2, 3) for agent in range(AGENTS)],
+    REG_SATURATED_2: [count_address(agent, 4) for agent in range(AGENTS)]
+    + [REG_DROPPED, REG_LOGGED, REG_DISCARDED, REG_PEAK_CHECKS, REG_PEAK_CYCLES],
+}
 
 
 # shadow entry and the three rules
@@ -213,6 +226,7 @@ class MtxModel:
         self.discarded = 0
         self.peak_checks = 0
         self.peak_cycles = 0
+        self.saturated = set()
         self.armed = False
         self.shadow = [Entry()] * GRANULES
         self.scrubs = [Scrub() for _ in range(BANKS)]
@@ -408,7 +422,7 @@ class MtxModel:
             records = self.beats[slot]
             for record in records[:used[slot]]:
                 if kind_of(record) == KIND_COMPLETION and not self.armed:
-                    self.discarded = (self.discarded + 1) & 0xFFFF
+                    self.discarded = self._add(REG_DISCARDED, self.discarded, 1)
             self.beats[slot] = records[used[slot]:]
         while self.beats and not self.beats[0]:
             self.beats.popleft()
@@ -426,8 +440,9 @@ class MtxModel:
         span = max(slots) + 1
         start = self.cycle
         if len(group) == self.lanes:
-            self.peak_checks = (self.peak_checks + len(group)) & 0xFFFF
-            self.peak_cycles = (self.peak_cycles + span) & 0xFFFF
+            # PEAK_CHECKS takes the group's records in its first cycle, PEAK_CYCLES one in each
+            for step in range(span):
+                self._count_peak(len(group) if step == 0 else 0, 1)
         order = sorted(range(len(group)), key=lambda lane: (slots[lane], lane))
         for lane in order:
             record = group[lane]
@@ -444,7 +459,7 @@ class MtxModel:
         agent = field(record, 29, 27)
         entry = self.shadow[granule]
         cls = verdict(entry, self.tick, self.window, op, field(record, 23, 20), field(record, 24, 24))
-        self.counts[agent][cls] = (self.counts[agent][cls] + 1) & 0xFFFF
+        self.counts[agent][cls] = self._add(count_address(agent, cls), self.counts[agent][cls], 1)
         self.verdicts.append((record, cls))
         if is_mismatch(cls):
             self.mismatches += 1
@@ -456,6 +471,23 @@ class MtxModel:
         if field(record, 29, 29):
             self._write(address, field(record, 15, 0))
         self.answers.append((judged + 3, answer_beat(record, self._read(address))))
+
+    # counters
+
+    def _add(self, address, value, step):
+        if value + step > COUNT_MAX:
+            self.saturated.add(address)
+            return COUNT_MAX
+        return value + step
+
+    def _count_peak(self, checks, cycles):
+        if {REG_PEAK_CHECKS, REG_PEAK_CYCLES} & self.saturated:
+            return
+        stop = self.peak_checks + checks > COUNT_MAX or self.peak_cycles + cycles > COUNT_MAX
+        self.peak_checks = min(self.peak_checks + checks, COUNT_MAX)
+        self.peak_cycles = min(self.peak_cycles + cycles, COUNT_MAX)
+        if stop:
+            self.saturated |= {REG_PEAK_CHECKS, REG_PEAK_CYCLES}
 
     # registers
 
@@ -478,12 +510,17 @@ class MtxModel:
             return self.peak_checks
         if address == REG_PEAK_CYCLES:
             return self.peak_cycles
+        if address in SATURATED_BITS:
+            return sum(1 << bit for bit, counter in enumerate(SATURATED_BITS[address])
+                       if counter in self.saturated)
         offset = address - REG_COUNT_BASE
         if 0 <= offset < 8 * AGENTS and offset % 8 < CLASSES:
             return self.counts[offset // 8][offset % 8]
         return 0
 
     def _write(self, address, data):
+        # a counter write clears its flag, and no other address holds one
+        self.saturated.discard(address)
         if address == REG_CONTROL:
             self.registers[address] = data & 1
             if data & 1:
@@ -547,12 +584,12 @@ class MtxModel:
             arriving.append(self.arrivals.popleft()[1])
         if arriving and self.output is None and not self.ring and not self.queue:
             self.output = arriving.pop(0)
-            self.logged = (self.logged + 1) & 0xFFFF
+            self.logged = self._add(REG_LOGGED, self.logged, 1)
         free = QUEUE_PLACES - len(self.queue)
         for beat in arriving[:free]:
             self.queue.append(beat)
-            self.logged = (self.logged + 1) & 0xFFFF
-        self.dropped = (self.dropped + max(0, len(arriving) - free)) & 0xFFFF
+            self.logged = self._add(REG_LOGGED, self.logged, 1)
+        self.dropped = self._add(REG_DROPPED, self.dropped, max(0, len(arriving) - free))
 
         # queue to ring, two writes a cycle or one while the ring drains
         moves = 1 if drained else 2

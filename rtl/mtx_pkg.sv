@@ -74,6 +74,9 @@ package mtx_pkg;
   localparam logic [7:0] REG_DISCARDED = 8'h0a;
   localparam logic [7:0] REG_PEAK_CHECKS = 8'h0b;
   localparam logic [7:0] REG_PEAK_CYCLES = 8'h0c;
+  localparam logic [7:0] REG_SATURATED_0 = 8'h0d;
+  localparam logic [7:0] REG_SATURATED_1 = 8'h0e;
+  localparam logic [7:0] REG_SATURATED_2 = 8'h0f;
   localparam logic [7:0] REG_COUNT_BASE = 8'h40;
 
   localparam logic [6:0] WINDOW_MAX = 7'd48;

@@ -154,8 +154,33 @@ package mtx_tb_pkg;
     return 0;
   endfunction
 
+  function automatic bit is_flag_address(logic [7:0] address);
+    return address >= 8'h0d && address <= 8'h0f;
+  endfunction
+
   function automatic bit is_mapped_address(logic [7:0] address);
-    return address <= 8'h0c || is_counter_address(address);
+    return address <= 8'h0f || is_counter_address(address);
+  endfunction
+
+  // counter whose flag is the given bit of SATURATED_0 to SATURATED_2, 0 where there is none
+  function automatic logic [7:0] flag_counter(logic [7:0] address, int bit_index);
+    if (address == 8'h0f) begin
+      if (bit_index < 8) return 8'h40 + 8'(8 * bit_index + 4);
+      if (bit_index < 13) return 8'h08 + 8'(bit_index - 8);
+      return 8'h00;
+    end
+    return 8'h40 + 8'(8 * (bit_index % 8) + 2 * (address - 8'h0d) + bit_index / 8);
+  endfunction
+
+  // place of a counter's flag, as the flag register's offset from SATURATED_0 and the bit
+  function automatic int flag_register(logic [7:0] counter);
+    if (counter < 8'h40 || counter[2:0] == 3'd4) return 2;
+    return counter[2:0] / 2;
+  endfunction
+
+  function automatic int flag_bit(logic [7:0] counter);
+    if (counter < 8'h40) return 8 + (counter - 8'h08);
+    return counter[5:3] + ((counter[2:0] < 3'd4) ? 8 * (counter[2:0] % 2) : 0);
   endfunction
 
 endpackage

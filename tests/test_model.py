@@ -402,7 +402,7 @@ def test_register_writes_and_answers():
     model.configure(3, config_write(mtx.count_address(3, 0), 0xFFFF))
     model.dispatch(3, [mtx.completion(3, mtx.OP_RETAG, 0, word), config_read(mtx.count_address(3, 0)), 0, 0])
     model.drain()
-    assert model.log[-1] & 0xFFFFFFFF == 0
+    assert model.log[-1] & 0xFFFFFFFF == 0xFFFF
 
 
 def test_counter_read_sees_only_records_ahead():
@@ -473,3 +473,257 @@ def test_vector_file_is_current(tmp_path):
     subprocess.run([sys.executable, str(REPOSITORY / "model" / "make_verdict_vectors.py"),
                     "--output", str(output)], check=True, capture_output=True)
     assert output.read_text() == (REPOSITORY / "tests" / "cases" / "verdict_vectors.hex").read_text()
+
+
+# saturating counters
+
+def preset(model, address, value, tick=1):
+    model.configure(tick, config_write(address, value))
+
+
+def flags(model):
+    return [model.read_register(address)
+            for address in (mtx.REG_SATURATED_0, mtx.REG_SATURATED_1, mtx.REG_SATURATED_2)]
+
+
+def full_group(agent=0, row=0):
+    return [load(granule_at(row, bank, 0), 0, agent=agent) for bank in range(4)]
+
+
+def record_of_class(model, agent, cls, tick):
+    granule = granule_at(agent, cls, 0)
+    if cls == CLASS_RACE:
+        model.issue_update(tick, granule, 5)
+        return load(granule, 5, agent=agent)
+    tag, fault = {CLASS_NO_FAULT: (0, 0), CLASS_FAULT: (3, 1), CLASS_MISSED: (3, 0), CLASS_FALSE: (0, 1)}[cls]
+    return load(granule, tag, fault, agent)
+
+
+def peak(model):
+    return model.read_register(mtx.REG_PEAK_CHECKS), model.read_register(mtx.REG_PEAK_CYCLES)
+
+
+def test_count_stops_at_limit_within_a_group():
+    model = armed()
+    address = mtx.count_address(2, CLASS_NO_FAULT)
+    preset(model, address, 0xFFFD)
+    model.dispatch(2, full_group(agent=2))
+    assert model.read_register(address) == 0xFFFF
+    assert flags(model) == [1 << 2, 0, 0]
+
+
+def test_step_ending_on_limit_leaves_flag_clear():
+    model = armed()
+    address = mtx.count_address(5, CLASS_NO_FAULT)
+    preset(model, address, 0xFFFB)
+    model.dispatch(2, full_group(agent=5))
+    assert model.read_register(address) == 0xFFFF
+    assert flags(model) == [0, 0, 0]
+    model.dispatch(3, [load(granule_at(1, 0, 0), 0, agent=5), 0, 0, 0])
+    assert model.read_register(address) == 0xFFFF
+    assert flags(model) == [1 << 5, 0, 0]
+
+
+def test_dropped_stops_at_limit():
+    model = armed()
+    preset(model, mtx.REG_DROPPED, 0xFFFE, tick=5)
+    # the last two beats find the queue full and lose three mismatches each
+    for index in range(8):
+        model.dispatch(5, [load(granule_at(0, lane, 0), 0, fault=1, seq=4 * index + lane) for lane in range(4)])
+    assert model.read_register(mtx.REG_DROPPED) == 0xFFFF
+    assert model.read_register(mtx.REG_LOGGED) == 26
+    assert flags(model) == [0, 0, 1 << 8]
+
+
+def test_logged_stops_at_limit():
+    model = armed()
+    preset(model, mtx.REG_LOGGED, 0xFFFE)
+    model.dispatch(2, [load(granule_at(0, bank, 0), 0, fault=1, seq=bank) for bank in range(4)])
+    assert model.read_register(mtx.REG_LOGGED) == 0xFFFF
+    assert model.read_register(mtx.REG_DROPPED) == 0
+    assert flags(model) == [0, 0, 1 << 9]
+    model.drain()
+    assert len(model.mismatch_beats()) == 4
+
+
+def test_discarded_stops_at_limit():
+    model = MtxModel()
+    preset(model, mtx.REG_DISCARDED, 0xFFFA, tick=0)
+    # two beats of completions, discarded in one cycle
+    model.dispatch(0, full_group())
+    model.dispatch(0, full_group(row=1))
+    assert model.read_register(mtx.REG_DISCARDED) == 0xFFFF
+    assert flags(model) == [0, 0, 1 << 10]
+
+
+def test_peak_pair_stops_together_and_keeps_its_ratio():
+    model = armed()
+    preset(model, mtx.REG_PEAK_CHECKS, 0xFFF8)
+    preset(model, mtx.REG_PEAK_CYCLES, 0x3FFE)
+    for row in range(4):
+        model.dispatch(2, full_group(row=row))
+    checks, cycles = peak(model)
+    assert (checks, cycles) == (0xFFFF, 0x4000)
+    assert abs(checks / cycles - mtx.LANES) < 1e-4 * mtx.LANES
+    assert flags(model) == [0, 0, 3 << 11]
+
+
+def test_peak_pair_stops_on_cycles_and_restarts_after_both_writes():
+    model = armed()
+    preset(model, mtx.REG_PEAK_CHECKS, 0x0100)
+    preset(model, mtx.REG_PEAK_CYCLES, 0xFFFF)
+    model.dispatch(2, full_group())
+    model.dispatch(2, full_group(row=1))
+    assert peak(model) == (0x0104, 0xFFFF)
+    assert flags(model) == [0, 0, 3 << 11]
+
+    preset(model, mtx.REG_PEAK_CHECKS, 0, tick=3)
+    model.dispatch(3, full_group())
+    assert peak(model) == (0, 0xFFFF)
+    assert flags(model) == [0, 0, 1 << 12]
+
+    preset(model, mtx.REG_PEAK_CYCLES, 0, tick=4)
+    model.dispatch(4, full_group())
+    assert peak(model) == (4, 1)
+    assert flags(model) == [0, 0, 0]
+
+
+def test_peak_checks_stop_in_first_cycle_of_a_slow_group():
+    model = armed()
+    preset(model, mtx.REG_PEAK_CHECKS, 0xFFFC)
+    preset(model, mtx.REG_PEAK_CYCLES, 0x0010)
+    # four records on one bank keep the lanes for four cycles
+    model.dispatch(2, [load(granule_at(row, 5, 0), 0) for row in range(4)])
+    assert peak(model) == (0xFFFF, 0x0011)
+    assert flags(model) == [0, 0, 3 << 11]
+
+
+def test_peak_pair_stopped_by_records_ahead_of_a_write():
+    model = armed()
+    preset(model, mtx.REG_PEAK_CHECKS, 0xFFFC)
+    preset(model, mtx.REG_PEAK_CYCLES, 5)
+    write = config_write(mtx.REG_PEAK_CHECKS, 0x0010)
+    model.dispatch(2, full_group()[:3] + [write])
+    model.drain()
+    assert model.answer_beats()[-1] == mtx.answer_beat(write, 0x0010)
+    assert peak(model) == (0x0010, 6)
+    model.dispatch(3, full_group(row=1))
+    assert peak(model) == (0x0010, 6)
+    assert flags(model) == [0, 0, 1 << 12]
+
+    preset(model, mtx.REG_PEAK_CYCLES, 0, tick=4)
+    model.dispatch(4, full_group(row=2))
+    assert peak(model) == (0x0014, 1)
+    assert flags(model) == [0, 0, 0]
+
+
+@pytest.mark.parametrize("agent, cls, register, bit", [
+    (0, CLASS_NO_FAULT, 0, 0),
+    (7, CLASS_FAULT, 0, 15),
+    (3, CLASS_RACE, 1, 3),
+    (4, CLASS_MISSED, 1, 12),
+    (6, CLASS_FALSE, 2, 6),
+])
+def test_count_flag_position(agent, cls, register, bit):
+    model = armed()
+    address = mtx.count_address(agent, cls)
+    preset(model, address, 0xFFFF)
+    model.dispatch(2, [record_of_class(model, agent, cls, 2), 0, 0, 0])
+    assert classes(model) == [cls]
+    assert model.read_register(address) == 0xFFFF
+    expected = [0, 0, 0]
+    expected[register] = 1 << bit
+    assert flags(model) == expected
+
+
+def test_every_count_flag_reads_back():
+    model = armed()
+    for agent in range(mtx.AGENTS):
+        for cls in range(mtx.CLASSES):
+            preset(model, mtx.count_address(agent, cls), 0xFFFF, tick=2)
+            model.dispatch(2, [record_of_class(model, agent, cls, 2), 0, 0, 0])
+    assert model.class_totals() == [0xFFFF * mtx.AGENTS] * mtx.CLASSES
+    assert flags(model) == [0xFFFF, 0xFFFF, 0x00FF]
+
+
+def test_flag_read_sees_only_records_ahead():
+    model = armed()
+    address = mtx.count_address(1, CLASS_NO_FAULT)
+    preset(model, address, 0xFFFE)
+    read = config_read(mtx.REG_SATURATED_0)
+    model.dispatch(2, [load(granule_at(0, 0, 0), 0, agent=1), read, load(granule_at(0, 1, 0), 0, agent=1), read])
+    model.drain()
+    assert model.answer_beats()[-2:] == [mtx.answer_beat(read, 0), mtx.answer_beat(read, 1 << 1)]
+    assert model.read_register(address) == 0xFFFF
+
+
+def test_counter_write_clears_its_flag():
+    model = armed()
+    address = mtx.count_address(2, CLASS_NO_FAULT)
+    preset(model, address, 0xFFFF)
+    model.dispatch(2, [load(granule_at(0, 0, 0), 0, agent=2), 0, 0, 0])
+    assert model.read_register(address) == 0xFFFF
+    assert flags(model) == [1 << 2, 0, 0]
+
+    preset(model, address, 0x0020, tick=3)
+    assert flags(model) == [0, 0, 0]
+    model.dispatch(3, [load(granule_at(0, 1, 0), 0, agent=2), 0, 0, 0])
+    assert model.read_register(address) == 0x0021
+
+
+def test_counter_write_of_limit_leaves_flag_clear():
+    model = armed()
+    address = mtx.count_address(4, CLASS_NO_FAULT)
+    preset(model, address, 0xFFFF)
+    assert flags(model) == [0, 0, 0]
+
+    # the record ahead of the write would set the flag in the cycle of the write
+    write = config_write(address, 0xFFFF)
+    model.dispatch(2, [load(granule_at(0, 0, 0), 0, agent=4), write, 0, 0])
+    model.drain()
+    assert model.answer_beats()[-1] == mtx.answer_beat(write, 0xFFFF)
+    assert flags(model) == [0, 0, 0]
+
+    model.dispatch(3, [load(granule_at(0, 1, 0), 0, agent=4), 0, 0, 0])
+    assert model.read_register(address) == 0xFFFF
+    assert flags(model) == [1 << 4, 0, 0]
+
+
+def test_flag_register_writes_are_ignored():
+    model = armed()
+    address = mtx.count_address(1, CLASS_FAULT)
+    preset(model, address, 0xFFFF)
+    model.dispatch(2, [record_of_class(model, 1, CLASS_FAULT, 2), 0, 0, 0])
+    assert model.read_register(address) == 0xFFFF
+    writes = [config_write(mtx.REG_SATURATED_0, 0), config_write(mtx.REG_SATURATED_1, 0xFFFF),
+              config_write(mtx.REG_SATURATED_2, 0xFFFF)]
+    for write in writes:
+        model.configure(3, write)
+    model.drain()
+    assert model.answer_beats()[-3:] == [mtx.answer_beat(writes[0], 1 << 9), mtx.answer_beat(writes[1], 0),
+                                         mtx.answer_beat(writes[2], 0)]
+    assert flags(model) == [1 << 9, 0, 0]
+    assert model.read_register(address) == 0xFFFF
+
+
+def test_core_reset_clears_counters_and_flags():
+    model = armed()
+    for cls in (CLASS_NO_FAULT, CLASS_RACE, CLASS_FALSE):
+        preset(model, mtx.count_address(0, cls), 0xFFFF, tick=2)
+        model.dispatch(2, [record_of_class(model, 0, cls, 2), 0, 0, 0])
+    preset(model, mtx.REG_LOGGED, 0xFFFF, tick=2)
+    preset(model, mtx.REG_PEAK_CYCLES, 0xFFFF, tick=2)
+    model.dispatch(2, full_group(row=1))
+    model.dispatch(2, [load(granule_at(2, 0, 0), 0, fault=1), 0, 0, 0])
+    assert flags(model) == [1, 1, 1 | 1 << 9 | 3 << 11]
+
+    model.core_reset()
+    registers = [mtx.REG_DROPPED, mtx.REG_LOGGED, mtx.REG_DISCARDED, mtx.REG_PEAK_CHECKS, mtx.REG_PEAK_CYCLES]
+    assert [model.read_register(address) for address in registers] == [0] * 5
+    assert model.class_totals() == [0] * mtx.CLASSES
+    assert flags(model) == [0, 0, 0]
+
+    model.configure(0, config_write(mtx.REG_CONTROL, 1))
+    model.dispatch(1, full_group())
+    assert peak(model) == (4, 1)
+    assert model.count(0, CLASS_NO_FAULT) == 4
