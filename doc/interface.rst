@@ -212,10 +212,9 @@ Registers
 
 Registers are reached only through configuration records in the
 observation stream. An address that is not listed reads 0 and ignores
-writes. Counters are 16 bits. A write to a counter sets it. In release 1.1
-a counter wraps to 0; in release 1.2 it saturates at 0xFFFF and sets a flag
-(see Counters). Addresses 0x0d to 0x0f are new in release 1.2 and read 0 in
-release 1.1.
+writes. Counters are 16 bits and saturate at 0xFFFF, each with a flag that
+is read in SATURATED_0 to SATURATED_2 (see Counters). A write to a counter
+sets it.
 
 .. list-table::
    :header-rows: 1
@@ -295,21 +294,19 @@ release 1.1.
      - SATURATED_0
      - ro
      - 0
-     - release 1.2: flags of COUNT class 0 (bit ``a``) and class 1 (bit
-       8 + ``a``)
+     - flags of COUNT class 0 (bit ``a``) and class 1 (bit 8 + ``a``)
    * - 0x0e
      - SATURATED_1
      - ro
      - 0
-     - release 1.2: flags of COUNT class 2 (bit ``a``) and class 3 (bit
-       8 + ``a``)
+     - flags of COUNT class 2 (bit ``a``) and class 3 (bit 8 + ``a``)
    * - 0x0f
      - SATURATED_2
      - ro
      - 0
-     - release 1.2: flags of COUNT class 4 (bit ``a``); flags of DROPPED
-       (bit 8), LOGGED (9), DISCARDED (10), PEAK_CHECKS (11) and
-       PEAK_CYCLES (12); bits 15:13 read 0
+     - flags of COUNT class 4 (bit ``a``); flags of DROPPED (bit 8),
+       LOGGED (9), DISCARDED (10), PEAK_CHECKS (11) and PEAK_CYCLES (12);
+       bits 15:13 read 0
    * - 0x40 + 8a + c
      - COUNT
      - rw
@@ -350,16 +347,13 @@ Counters
 The 45 counters are DROPPED, LOGGED, DISCARDED, PEAK_CHECKS, PEAK_CYCLES and
 the 40 COUNT registers. In each core cycle a counter adds a step: up to
 ``LANES`` for a COUNT register, DROPPED and LOGGED, 0 or ``LANES`` for
-PEAK_CHECKS, up to 8 for DISCARDED and up to 1 for PEAK_CYCLES. A counter read returns the count of every
-record ahead of the read in the stream and of none behind it (see the table
-of meeting requests).
+PEAK_CHECKS, up to 8 for DISCARDED and up to 1 for PEAK_CYCLES. A counter
+read returns the count of every record ahead of the read in the stream and
+of none behind it (see the table of meeting requests).
 
-In release 1.1 the sum is taken modulo 65,536. A count that has wrapped
-gives no sign of it.
-
-In release 1.2 no counter wraps. Each counter has a flag, and the flags are
-read in SATURATED_0 to SATURATED_2. A flag that is set means that at least
-one event was not counted since the counter was last written:
+No counter wraps. Each counter has a flag, and the flags are read in
+SATURATED_0 to SATURATED_2. A flag that is set means that at least one event
+was not counted since the counter was last written:
 
 - A step that would take a counter past 0xFFFF leaves it at 0xFFFF and sets
   its flag in the same cycle. A step of more than 1 that crosses 0xFFFF
@@ -367,11 +361,11 @@ one event was not counted since the counter was last written:
 - A step that ends exactly on 0xFFFF loses nothing and leaves the flag
   clear. The next step that is not zero sets it.
 - A counter at 0xFFFF stays there until it is written.
-- A write to a counter sets its value and clears its flag. As in release
-  1.1, the write takes effect in the cycle that adds the records ahead of
-  it. Those records count first and the write then replaces the result, so
-  a step in the cycle of the write shows neither in the counter nor in its
-  flag. A write of 0xFFFF is allowed and leaves the flag clear.
+- A write to a counter sets its value and clears its flag. The write takes
+  effect in the cycle that adds the records ahead of it. Those records
+  count first and the write then replaces the result, so a step in the
+  cycle of the write shows neither in the counter nor in its flag. A write
+  of 0xFFFF is allowed and leaves the flag clear.
 - Writes to SATURATED_0 to SATURATED_2 are ignored, and their answers hold
   the flags unchanged. A flag is cleared only by a write to its counter or
   by a core reset.
@@ -401,6 +395,9 @@ whose flag is clear is exact. A count whose flag is set is at least 0xFFFF
 and is not exact, except in the peak pair: there both flags mark the stop,
 the counter that carried reads 0xFFFF, and the other reads its exact count
 at the stop.
+
+Releases up to 1.1 take every counter modulo 65,536 with no flag, and
+addresses 0x0d to 0x0f read 0 there.
 
 Shadow and verdict
 ------------------
@@ -548,8 +545,8 @@ Where requests meet
      - applies to every record behind it in the stream and to none ahead
    * - counter read while counting
      - returns the count of every record ahead of the read in the stream and
-       of none behind it; in release 1.2 the same holds for the flags
-   * - counter write while counting (release 1.2)
+       of none behind it; the same holds for the flags
+   * - counter write while counting
      - the records ahead of the write count first and the write then sets
        the value and clears the flag, so the step of that cycle shows in
        neither; for PEAK_CHECKS and PEAK_CYCLES it can still stop the pair

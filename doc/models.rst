@@ -43,7 +43,10 @@ records of a group in the order of their bank grants, then in lane order. The
 shadow takes every update when it is issued, and each bank has its own scrub
 with a pointer, the update and found flags, and four word visits a tick. The
 model keeps the 40 verdict counters, DROPPED, LOGGED, DISCARDED, PEAK_CHECKS
-and PEAK_CYCLES as 16-bit counters. Mismatches pass through the queue of 16,
+and PEAK_CYCLES as 16-bit counters that stop at 0xFFFF and set their flags,
+which it reads in SATURATED_0 to SATURATED_2. The peak pair stops as one,
+and a full group adds its records to PEAK_CHECKS in its first cycle, as
+dispatch does. Mismatches pass through the queue of 16,
 the ring of 512 and the output register, and configuration answers go ahead of
 queued mismatches.
 
@@ -64,18 +67,14 @@ Changing WINDOW can make a verdict depend on when the scrub visited an entry,
 because an entry closed under a short window stays closed when the window
 grows. The model visits at the slowest rate that the specification allows.
 
-``tests/test_model.py`` holds 46 pytest cases, which run in under a second.
-One of them records the same-tag update of the last section as an expected
-failure.
-
-Release 1.2 changes the model and its tests by the patch ``eco/model.patch``,
-which the build applies to a copy (``make eco-model-test``). The patched
-model saturates every counter at 0xFFFF with its flag, reads the flags in
-SATURATED_0 to SATURATED_2, and stops the peak pair as one; a full group adds
-its records to PEAK_CHECKS in its first cycle, as dispatch does. One release
-1.1 case that expected the wrap now expects the stop, and 20 cases are added
-for the counter rules, 66 in all. Run against the unpatched model, the new
-file fails 21 of them, on the wrap or on the missing flag registers.
+``tests/test_model.py`` holds 66 pytest cases, which run in under a second
+(``make model-test``, and the first step of CI). One of them,
+``test_same_tag_update_reordered``, repeats the same-tag update of the last
+section. Twenty cases cover the counter rules of Hondara-MTX interface,
+Counters: steps that cross or end on 0xFFFF, the flag positions, reads and
+writes among the records of a group, the peak pair, writes to the flag
+registers and the core reset. Release 1.2 added them and changed one case
+that expected the wrap, and release 1.1's model fails 21 of the 66.
 
 Verdict vectors
 ~~~~~~~~~~~~~~~

@@ -50,7 +50,7 @@ Units
    * - configuration decoder
      - ``mtx_config``
      - core
-     - registers, counters, answer buffer
+     - registers, counters and their flags, answer buffer
    * - log
      - ``mtx_log``
      - core
@@ -225,16 +225,16 @@ path; a beat with an update therefore follows the previous beat after one
 empty cycle. A beat without an update moves as soon as the output register
 is free.
 
-Counters in release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~
+Counters
+~~~~~~~~
 
-Release 1.2 keeps release 1.1's counters, adders and write paths and adds a
-flag to each of the 45 counters. A flag is set by a carry out of bit 15,
-where the step would take the count past 0xFFFF, and cleared by a write to
-its counter or by a core reset. The counter register itself runs on past the
-carry. A read of a counter whose flag is set returns 0xFFFF, which is what
-the interface document specifies, so the register's own value after a carry
-is seen only through scan.
+Each of the 45 counters is a 16-bit register with an adder for its step and
+a write path from the counter stage, and each has a flag. A carry out of bit
+15, where the step would take the count past 0xFFFF, sets the flag, and a
+write to its counter or a core reset clears it. The register itself runs on
+past the carry. A read of a counter whose flag is set returns 0xFFFF, which is
+what the interface document specifies, so the register's own value after a
+carry is seen only through scan.
 
 The peak pair differs in two ways. Its steps are cut off while either of its
 flags is set, so both registers hold what they had when the pair stopped. And
@@ -244,9 +244,10 @@ The carries of the pair are taken from the register and its step whether or
 not a write to it follows in the same cycle, which gives the stream order of
 the interface document.
 
-The flag registers SATURATED_0 to SATURATED_2 join the read multiplexer of
-cycle 8. The 47 new flip-flops are clocked behind the decoder's root gate.
-Its enable needs no new term: a flag changes only on a step, a write or a
+The flag registers SATURATED_0 to SATURATED_2 are inputs of the read
+multiplexer of cycle 8. The 47 flag flip-flops (one per counter and the two
+carry flags of the pair) are clocked behind the decoder's root gate. Its
+enable needs no term for them: a flag changes only on a step, a write or a
 reset, each of which already opens the gate, and with no step the sum equals
 the register and no carry can occur.
 
@@ -294,7 +295,7 @@ changes a result.
      - core
      - reset, a configuration record in the verdict, counter or read stage,
        a count or dispatch figure on its way, a seed load, an answer waiting
-     - configuration registers, counters and answer buffer
+     - configuration registers, counters, flags and answer buffer
    * - generator
      - core
      - reset, ``run``, a proposal or beat held, ``stim_valid``, a seed
@@ -357,5 +358,6 @@ starting utilization of 53% the core needs (5,178.9 + 7,022.4) / 0.53 =
 to the M5 pitch, the core is 192.24 x 120.96 um (23,253.4 um2, 52.5%), and
 with a margin of 2.16 um the die is 196.56 x 125.28 um (24,625.0 um2). The
 floorplan keeps this outline from the freeze on; the floorplan, clock and
-power plan gives the rest. Release 1.2 is an ECO on release 1.1's routed
-layout and keeps this outline, its pins and every placed cell.
+power plan gives the rest. Release 1.2 was built as an ECO on release 1.1's
+layout. Release 1.3 carries the saturating counters in its RTL and is laid
+out again from synthesis with the same outline, ports and pins.

@@ -100,8 +100,12 @@ The scoreboard follows the stream in the order in which the block received it.
   read order.
 * Counters. Each COUNT register is followed as a range, its lower end counting
   records with that class alone and its upper end every record that may have
-  it. A read must return a value inside the range (modulo 2^16), and a write
-  sets both ends. DISCARDED is exact.
+  it. A read must return a value inside the range, with both ends limited to
+  0xFFFF, and a write sets both ends. DISCARDED is exact. Every read of
+  SATURATED_0 to SATURATED_2 is checked bit by bit: a flag must be set where
+  its counter surely passed 0xFFFF and clear where it surely did not. Either
+  counter of the peak pair passing 0xFFFF counts for both flags, and a flag
+  of the pair that may be set stays so until its own counter is written.
 * Log. A mismatch beat must belong to a record whose class set holds class 3 or
   4. Its shadow fields must be an entry that the record could have read, with
   the same C, R and F (R and F also as after the scrub) and an age within the
@@ -117,9 +121,11 @@ The scoreboard follows the stream in the order in which the block received it.
   always, and bits 1 and 2 (generator busy, scrub running) wherever a
   directed case knows the block to be idle.
 * LOGGED and DROPPED. Once the log has drained, LOGGED must equal the mismatch
-  beats received since it was last written, and DROPPED must lie between the
+  beats received since it was last written, limited to 0xFFFF, with its flag
+  set exactly when that number passed 0xFFFF. DROPPED must lie between the
   records that surely mismatched but never came out and that number plus those
-  that only may have mismatched.
+  that only may have mismatched, and its flag must be set where the lower
+  number passed 0xFFFF and clear where the higher did not.
 
 Tolerances
 ~~~~~~~~~~
@@ -162,6 +168,9 @@ These checks apply in every run.
      - every COUNT read lies in the predicted range, every mismatch beat
        belongs to a record that may mismatch, and every record that must
        mismatch comes out or is counted in DROPPED
+   * - counter flags
+     - every read of SATURATED_0 to SATURATED_2 agrees bit by bit with the
+       counters' ranges, and bits 15:13 of SATURATED_2 read 0
    * - correct fabric
      - in the clean phases of ``workload`` and ``races`` no load or store is
        logged, because every outcome of the fabric is legal
@@ -259,6 +268,10 @@ the outcome at the ports differs from the rule.
      - after each event alone, with the block idle before it and at least 16
        quiet cycles after it, a read shows its effect exactly once (table
        below)
+   * - counter presets
+     - ``config``
+     - after presets just below 0xFFFF and traffic with reads, at least one
+       counter surely stopped at 0xFFFF with its flag set
    * - SEED while paused
      - ``config``
      - every agent's requests in the first 32 beats after SEED is written
@@ -288,6 +301,9 @@ the outcome at the ports differs from the rule.
      - the prior and current tags of a granule of bank 3 retagged while lanes
        take that bank in every cycle are certain mismatches from 112 to 200
        ticks after the retag
+   * - saturating counters
+     - ``stall``
+     - the cases of Saturating counters below
 
 Idle window
 ~~~~~~~~~~~
@@ -432,6 +448,63 @@ with the current tag of each such granule. The scrub closes the window about
 visit and at the same age after the wrap on every later one, and the records
 from 128 to 176 ticks would be races.
 
+Saturating counters
+~~~~~~~~~~~~~~~~~~~
+
+The counter cases run at the start of ``stall``, and alone with
+``+test=saturate``. The sign-off takes twelve runs at most, so they share a
+run, and they end in a core reset from which ``stall`` goes on. The block is
+armed with no agent enabled, so that the case's own records are the only
+ones counted. A short burst of tag updates later opens the windows for the
+class 2 races.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what must hold
+   * - COUNT from 0xFFFD plus three records of one agent and class in one
+       group, and from 0xFFFC plus four
+     - 0xFFFF, flag set
+   * - COUNT from 0xFFFB plus four, then one more record
+     - 0xFFFF with the flag clear, then set
+   * - all 40 COUNT registers at 0xFFFF and one record of each agent and
+       class (class 2 by a race with a fresh update)
+     - all 40 flags set in their bits; each write clears its own bit alone
+   * - writes of 0x0000 and 0xFFFF to 0x0d to 0x0f
+     - answered with the flags unchanged
+   * - a trace reset with flags set
+     - flags kept
+   * - three records ahead of a write in its group, and three behind a write
+       of 0xFFFD
+     - 0xFFFF with the flag clear, and 0xFFFF with the flag set
+   * - a read followed in its beat by three records that take the counter
+       past 0xFFFF in the cycle in which the read samples
+     - the read returns 0xFFFE, and a flag register its old flag
+   * - PEAK_CHECKS stops the pair; PEAK_CYCLES stops it; both together;
+       PEAK_CHECKS ending on 0xFFFF, then the next group
+     - 0xFFFF over 0x4000 (ratio 3.999939), 0x0104 and 0xFFFF; the pair
+       holds after one write and counts after the second
+   * - a group that stops the pair one cycle before a write of PEAK_CHECKS
+     - PEAK_CYCLES stays flagged and the pair holds
+   * - LOGGED from 0xFFFD plus four mismatches; DROPPED from 0xFFFB and
+       LOGGED from 0xFE00 with ``log_ready`` low for 560 mismatches
+     - 0xFFFF with the flags set
+   * - DISCARDED from 0xFFF7 plus 8 while not armed, one more, and from
+       0xFFFA plus 8
+     - 0xFFFF with the flag clear, then set, then set
+   * - a core reset with 32 COUNT flags, DROPPED, LOGGED and the pair
+       flagged, and a second with DISCARDED flagged
+     - every counter and flag reads 0
+
+The cycle of a write or read against a step is placed by the pipeline of the
+specification (cycles 6 to 8), which the ports do not show. The stopping group
+of the peak pair lands one cycle before the write, not in its cycle, because
+whether a configuration record counts toward a full group is not specified.
+On release 1.1's RTL, which wraps, the cases fail from the first one::
+
+    COUNT at 0xfffd after a step of 3: register 78 reads 0000, expected ffff
+
 Runs
 ----
 
@@ -467,8 +540,9 @@ rows of the design review (Hondara-MTX design review) that each run covers.
      - Checks the rule functions against the verdict vectors. Reads every
        register after reset and ten unmapped addresses before and after
        writes, writes the clamped and masked fields, presets every COUNT,
-       DISCARDED and the dispatch figures near the wrap, then runs traffic with COUNT and STATUS reads among the
-       records and narrows WINDOW from 40 to 8 while records are in flight.
+       DISCARDED and the dispatch figures just below 0xFFFF, then runs
+       traffic with COUNT and STATUS reads among the records and narrows
+       WINDOW from 40 to 8 while records are in flight.
        Ends with SEED written while paused, a core reset and the same SEED.
      - 2, 18, 25
    * - ``logfull``
@@ -502,7 +576,7 @@ rows of the design review (Hondara-MTX design review) that each run covers.
      - A short burst of tag updates on eight granules, then loads with the
        prior tag and stores with the current tag one, two and three wrap
        periods (128 ticks) later, which must be judged outside the window.
-       COUNT of agent 7 class 3 is preset to 65,533 and wraps. Then the lone
+       COUNT of agent 7 class 3 is preset to 0xFFFD and saturates. Then the lone
        entry and the bank under load.
      - 6, 17, 28
    * - ``pause``
@@ -513,10 +587,11 @@ rows of the design review (Hondara-MTX design review) that each run covers.
        cycles, a core reset while paused and a restart.
      - 7, 14, 15, 23, 24
    * - ``stall``
-     - The tick across 800 cycles of dispatch held behind answers. Then a
-       1,000-cycle ``log_ready`` stall with configuration reads waiting and
-       loads that race a fresh retag behind them.
-     - 9
+     - The saturating counters, ending in a core reset. Then the tick across
+       800 cycles of dispatch held behind answers, and a 1,000-cycle
+       ``log_ready`` stall with configuration reads waiting and loads that
+       race a fresh retag behind them.
+     - 9, 35
 
 Window rule
 ~~~~~~~~~~~
@@ -602,11 +677,14 @@ Verilator as the sign-off bench check builds it.
 Results
 -------
 
-All twelve runs pass on the RTL in Verilator with seeds 1 to 7 and with seed
-7 and a quarter of all outcomes inverted, and in the team's four-state
-simulator with seed 1, from the four-state start and from two random starts
-of the design's registers. In the sign-off bench check the twelve runs take
-7.0 s of simulation together, and a single run takes 0.06 to 1.4 s of wall
+The current RTL and bench, which are release 1.2's sources, passed all
+twelve runs of the sign-off bench check in runs r25 to r27. The seed sweep
+and the four-state runs were made on release 1.1's sources, before the
+counter cases were added. There all twelve runs passed in Verilator with seeds 1 to 7 and with seed 7 and a
+quarter of all outcomes inverted, and in the team's four-state simulator
+with seed 1, from the four-state start and from two random starts of the
+design's registers. In release 1.1's sign-off bench check the twelve runs
+took 7.0 s of simulation together, and a single run 0.06 to 1.4 s of wall
 time. The counts below are from that check (seed 1).
 
 .. list-table::
@@ -683,7 +761,9 @@ full groups over 1,392 cycles), ``sustained_checks_per_kcycle`` 1,691 over
 6,000 racing cycles including the beacons, load window 487 to 11,067 ns,
 drain 11,067 to 12,592 ns and idle window 12,592 to 15,091 ns. The last beat
 with a tag update was taken at 11,081.9 ns, so the scrub's bound of 1,208
-cycles at W 10 and PRESCALE 16 set the idle start.
+cycles at W 10 and PRESCALE 16 set the idle start. In release 1.2's check
+(run r26) ``workload`` took 12,509 core cycles, and these figures were the
+same.
 
 The sustained figure is set by the bench's observation driver, not by the
 block. In the racing phase the driver fills a beat with 1 to 4 records, 2.5
@@ -702,8 +782,8 @@ after its acceptance, 0.553 ns inside the bound at the closest (``logfull``).
 In ``forwarding`` no read lands three cycles after an update of its bank,
 because that is the update's write cycle.
 
-The directed cases gave the following over seeds 1 to 7 and in the four-state
-simulator.
+On release 1.1's sources the directed cases gave the following over seeds 1
+to 7 and in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -732,16 +812,21 @@ simulator.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Line and branch coverage of the twelve runs, as the sign-off coverage check
-measures it, is 100% of lines (759 of 759) and 99.7% of branches (325 of
-326). The branch not taken is the clamp of the scrub's due count at 8, which
-the urgent visits keep the count from reaching (Hondara-MTX specification,
-Scrub).
+Coverage and the mutant draw are from release 1.2's sign-off (runs r26 and
+r27, the same as in run r25), on release 1.2's sources, which are the
+current files. Line and branch coverage of the twelve runs, as the sign-off coverage check
+measures it, is 100% of lines (806 of 806) and 99.7% of branches (342 of
+343). The branch not taken is the clamp of the scrub's due count at 8 in
+``mtx_shadow_bank``, which the urgent visits keep the count from reaching
+(Hondara-MTX specification, Scrub).
 
 The mutation analysis of the sign-off command catches 28 of 30 mutants drawn
-over all modules and 16 of 20 in control logic, and every caught mutant fails
-its run rather than running into the time limit. Two survivors of the draw
-over all modules change no output under any input, which the proof left
+over all modules and 17 of 20 in control logic. Every mutant drawn in
+``mtx_config`` is caught, and the five survivors lie in the bank, agent and
+clock-gate logic. The survivors were analysed on release 1.1's draw, which
+caught 28 of 30 and 16 of 20, with every caught mutant failing its run rather
+than running into the time limit. Two survivors of the draw over all modules
+change no output under any input, which the proof left
 undecided. One inverts bit 6 of the row of bank 5's SRAM in every access
 outside the initialization sweep. The sweep writes zeros to all 256 words,
 and every later read and write-back of the bank uses the same inverted row,
@@ -793,15 +878,20 @@ Running
 ``tb/sim.f`` lists the RTL in the order of ``design.json``, the two kit models
 of the local runs (``tb/models/icgx2.sv`` for the clock gate cell and
 ``tb/models/fakeram_256x64.sv`` for the SRAM macro, whose write replaces the
-word) and the bench. The sign-off bench check brings its own models. A local
-build with the options of that check::
+word) and the bench. The sign-off bench check brings its own models. CI runs
+it with the coverage and mutant checks on the sources alone::
+
+    signoff run signoff/hondara_mtx.toml --only lock,design,bench,coverage,mutants
+
+A local build with the options of that check::
 
     verilator --binary --timing --top-module hondara_mtx_tb --timescale 1ns/1ps \
       -Wno-fatal --x-initial unique --x-assign unique -f tb/sim.f
     obj_dir/Vhondara_mtx_tb +test=races +period_ns=1.25
 
-The same file list runs in the team's four-state simulator (see
-``tools/README.rst``). Besides ``+test=NAME`` a run takes these plusargs.
+The same file list runs in the team's four-state simulator (Tools, Steps).
+``+test=NAME`` selects one of the twelve runs, or ``saturate`` for the
+counter cases alone. A run also takes these plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -821,72 +911,3 @@ The same file list runs in the team's four-state simulator (see
      - change the tolerances
    * - ``+watchdog_us=T``
      - watchdog time in microseconds
-
-Release 1.2
------------
-
-Release 1.2's bench is the frozen bench with the patch ``eco/bench.patch``,
-which the build applies to a copy under ``build/eco/src``. The frozen bench
-still runs the frozen RTL unchanged in release 1.1's sign-off.
-
-The patched scoreboard stops every counter at 0xFFFF and checks every read of
-SATURATED_0 to SATURATED_2 bit by bit: a flag must be set where its counter
-surely passed 0xFFFF and clear where it surely did not. The ``config`` run's
-presets near 0xFFFF expect the stop with its flag, and the run fails if no
-counter surely stopped. The sign-off takes twelve runs at most, so the
-directed cases of the counters run at the start of ``stall`` (also alone as
-``+test=saturate``) and end in a core reset, from which ``stall`` goes on:
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - what must hold
-   * - COUNT from 0xFFFD plus three records of one agent and class in one
-       group, and from 0xFFFC plus four
-     - 0xFFFF, flag set
-   * - COUNT from 0xFFFB plus four, then one more record
-     - 0xFFFF with the flag clear, then set
-   * - all 40 COUNT registers at 0xFFFF and one record of each agent and
-       class (class 2 by a race with a fresh update)
-     - all 40 flags set in their bits; each write clears its own bit alone
-   * - writes of 0x0000 and 0xFFFF to 0x0d to 0x0f
-     - answered with the flags unchanged
-   * - a trace reset with flags set
-     - flags kept
-   * - three records ahead of a write in its group, and three behind a write
-       of 0xFFFD
-     - 0xFFFF with the flag clear, and 0xFFFF with the flag set
-   * - a read followed in its beat by three records that take the counter
-       past 0xFFFF in the cycle in which the read samples
-     - the read returns 0xFFFE, and a flag register its old flag
-   * - PEAK_CHECKS stops the pair; PEAK_CYCLES stops it; both together;
-       PEAK_CHECKS ending on 0xFFFF, then the next group
-     - 0xFFFF over 0x4000 (ratio 3.999939), 0x0104 and 0xFFFF; the pair
-       holds after one write and counts after the second
-   * - a group that stops the pair one cycle before a write of PEAK_CHECKS
-     - PEAK_CYCLES stays flagged and the pair holds
-   * - LOGGED from 0xFFFD plus four mismatches; DROPPED from 0xFFFB and
-       LOGGED from 0xFE00 with ``log_ready`` low for 560 mismatches
-     - 0xFFFF with the flags set
-   * - DISCARDED from 0xFFF7 plus 8 while not armed, one more, and from
-       0xFFFA plus 8
-     - 0xFFFF with the flag clear, then set, then set
-   * - a core reset with 32 COUNT flags, DROPPED, LOGGED and the pair
-       flagged, and a second with DISCARDED flagged
-     - every counter and flag reads 0
-
-Against the frozen RTL the saturating cases fail on the wrap, for example
-``COUNT at 0xfffd after a step of 3: register 78 reads 0000, expected ffff``
-and ``SATURATED_0 answered 0000``, and the run stops after 31 errors.
-
-The cycle of a write or read against a step is placed by the pipeline of the
-specification (cycles 6 to 8), which the ports do not show. The stopping group
-of the peak pair lands one cycle before the write, not in its cycle, because
-whether a configuration record counts toward a full group is not specified.
-
-In run r25 the patched bench passed all twelve runs in the sign-off bench
-check. Coverage of the patched RTL is 806 of 806 lines and 342 of 343
-branches (the uncovered branch is release 1.1's, in ``mtx_shadow_bank``),
-and the mutant draws caught 28 of 30 and 17 of 20. Every mutant drawn in
-``mtx_config`` was caught.
