@@ -33,7 +33,7 @@ CHECK_PNR = $(PNR_BATCH)
 CHECK_LEFS = $(addprefix $(CHECK_PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
 
-CHECK_NAMES := scan_shift reset_xprop vt_mix idle_power clock_tree grid_share gds_layers hold_buffers
+CHECK_NAMES := scan_shift reset_xprop vt_mix idle_power clock_tree grid_share gds_layers hold_buffers spare_cells
 
 # $(call run_check,NAME,COMMAND): a check that stops before it writes its line fails
 define run_check
@@ -83,6 +83,10 @@ check-hold-buffers:
 	$(call run_check,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py --netlist $(CHECK_NETLIST) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(CHECK_RESULTS))
 
+check-spare-cells:
+	$(call run_check,spare_cells,$(CHECK_PYTHON) checks/spare_cells.py --def $(CHECK_DEF) \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(CHECK_RESULTS))
+
 # every check, whatever the others give
 own-checks:
 	@status=0; for name in $(subst _,-,$(CHECK_NAMES)); do \
@@ -107,7 +111,7 @@ define expect_fail
 endef
 
 SELFTESTS := scan-shift reset-xprop vt-mix idle-power-load idle-power-figures clock-tree grid-share gds-layers \
-  hold-buffers
+  hold-buffers hold-buffers-hops spare-cells spare-cells-far
 .PHONY: $(addprefix selftest-,$(SELFTESTS))
 
 selftest-scan-shift:
@@ -145,7 +149,25 @@ selftest-gds-layers:
 
 selftest-hold-buffers:
 	$(call expect_fail,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py --netlist $(CASES)/hold_buffers_many.v \
-	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(SELFTEST_RESULTS),2103 hold buffers (limit 2000))
+	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(SELFTEST_RESULTS),351 hold buffers (limit 350))
+
+selftest-hold-buffers-hops:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(CHECK_PYTHON) $(CASES)/hold_buffers_many.py --holds 300 --between 50 $(SELFTEST_DIR)/hold_buffers_hops.v
+	$(call expect_fail,hold_buffers,$(CHECK_PYTHON) checks/hold_buffers.py --netlist $(SELFTEST_DIR)/hold_buffers_hops.v \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(SELFTEST_RESULTS),(50 between gate subtrees, limit 49))
+
+# the layout's own DEF less the group that leaves the largest distance
+selftest-spare-cells:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(CHECK_PYTHON) $(CASES)/spare_group_removed.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --out $(SELFTEST_DIR)/spare_group_removed.def
+	$(call expect_fail,spare_cells,$(CHECK_PYTHON) checks/spare_cells.py --def $(SELFTEST_DIR)/spare_group_removed.def \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(SELFTEST_RESULTS),largest distance)
+
+selftest-spare-cells-far:
+	$(call expect_fail,spare_cells,$(CHECK_PYTHON) checks/spare_cells.py --def $(CASES)/spare_group_far.def \
+	  $(addprefix --lef ,$(CHECK_LEFS)) --results $(SELFTEST_RESULTS),largest distance 36.2 um (limit 25))
 
 checks-selftest:
 	@status=0; for name in $(SELFTESTS); do \

@@ -11,13 +11,16 @@ import netlist  # noqa: E402
 import result  # noqa: E402
 
 NAME = "hold_buffers"
-LIMIT = 2000
+LIMIT = 350
+BETWEEN_LIMIT = 49
 HOLD_NAME = re.compile(r"^hold[0-9]+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(L|SL|R)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV)")
+PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 SRAM = re.compile(r"^fakeram_256x64$")
 CONSTANT = re.compile(r"^\d*'")
 KINDS = ("SI", "D", "SE", "SRAM", "gate", "logic", "port")
@@ -135,7 +138,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--results", required=True)
-    parser.add_argument("--list", help="file for one line per hold buffer: name, cell, kinds, place in its string")
+    parser.add_argument("--list", help="file for one line per hold buffer: name, cell, kinds, place in its string, scan hop")
     args = parser.parse_args()
 
     macros = {}
@@ -166,6 +169,7 @@ def main():
 
     # connectivity from the pin directions of the LEF
     cells = {}
+    input_pins = {}
     holds = {}
     cell_count = 0
     cell_area = 0.0
@@ -186,6 +190,7 @@ def main():
                 cell_area += macro.area
 
         inputs, outputs = [], []
+        input_pins[instance.name] = {}
         for pin, connection in instance.pins.items():
             try:
                 bits = pin_bits(pin, connection)
@@ -201,6 +206,8 @@ def main():
                 if net is not None and not CONSTANT.match(net):
                     net = alias.get(net, net)
                 (inputs if direction == "INPUT" else outputs).append(net)
+                if direction == "INPUT":
+                    input_pins[instance.name][bit] = net
                 if net is None or CONSTANT.match(net):
                     continue
                 if direction == "OUTPUT":
@@ -247,13 +254,16 @@ def main():
 
     # ends of every string, from the last hold buffers back
     kinds = {}
+    captures = {}
     lengths = Counter()
     longest = (0, None, None)
     for name in sorted(holds, key=lambda item: -depth[item]):
         reached = set()
+        captured = set()
         for load in loads.get(holds[name][1], []):
             if load[0] in holds:
                 reached |= kinds.get(load[0], set())
+                captured |= captures.get(load[0], set())
                 continue
             if load[0] == "port":
                 kind, end = "port", load[1]
@@ -263,11 +273,91 @@ def main():
                 if kind is None:
                     errors.append(f"{name} reaches {end} of {cell}, which is no kind of end")
                     continue
+                if kind == "SI":
+                    captured.add(instance)
             reached.add(kind)
             lengths[depth[name]] += 1
             if depth[name] > longest[0]:
                 longest = (depth[name], name, end)
         kinds[name] = reached
+        captures[name] = captured
+
+    # the first clock gate above a clock pin, or the clock port where no gate is
+    subtree_of = {}
+
+    def subtree(flop):
+        net = input_pins.get(flop, {}).get("CLK")
+        path = []
+        while net not in subtree_of:
+            if net is None or CONSTANT.match(net):
+                raise ValueError(f"the clock of {flop} is not connected to a clock")
+            if net in path:
+                raise ValueError(f"the clock of {flop} runs in a loop through {net}")
+            path.append(net)
+            source = drivers.get(net)
+            if not source:
+                raise ValueError(f"the clock of {flop} reaches net {net}, which has no driver")
+            source = source[0]
+            cell = cells.get(source)
+            if source.startswith("input "):
+                found = f"port {source[6:]}"
+            elif cell is None:
+                raise ValueError(f"the clock of {flop} passes {source}, whose cell is in no LEF")
+            elif CLOCK_GATE.match(cell):
+                found = source
+            elif CLOCK_CELL.match(cell) and len(input_pins[source]) == 1:
+                net = next(iter(input_pins[source].values()))
+                continue
+            else:
+                raise ValueError(f"the clock of {flop} passes {source}, a {cell}, which is no buffer, inverter or clock gate")
+            subtree_of[net] = found
+            break
+        for step in path:
+            subtree_of[step] = subtree_of[net]
+        return subtree_of[net]
+
+    def launch(name):
+        net = holds[name][0]
+        for _ in range(len(cells) + 1):
+            source = drivers.get(net)
+            if not source:
+                raise ValueError(f"the scan hop through {name} starts at net {net}, which has no driver")
+            source = source[0]
+            cell = cells.get(source)
+            if source.startswith("input "):
+                return None
+            if cell is None:
+                raise ValueError(f"the scan hop through {name} passes {source}, whose cell is in no LEF")
+            if FLOP.match(cell):
+                return source
+            if not (PASS_CELL.match(cell) and len(input_pins[source]) == 1):
+                raise ValueError(f"the scan hop through {name} starts at {source}, a {cell}, not at a register or a port")
+            net = next(iter(input_pins[source].values()))
+        raise ValueError(f"the scan hop through {name} runs in a loop")
+
+    # shift hops of the SI strings, within or between gate subtrees
+    hops = {}
+    pairs = Counter()
+    for name in sorted(holds):
+        if kinds.get(name) != {"SI"}:
+            continue
+        try:
+            flop = launch(name)
+            if flop is None:
+                hops[name] = "port"
+                continue
+            start = subtree(flop)
+            ends = {subtree(capture) for capture in captures[name]}
+        except ValueError as error:
+            errors.append(str(error))
+            continue
+        if ends == {start}:
+            hops[name] = "within"
+        else:
+            hops[name] = "between"
+            for end in sorted(ends - {start}):
+                pairs[(start, end)] += 1
+    hop_counts = Counter(hops.values())
 
     by_kind = Counter()
     mixes = Counter()
@@ -281,7 +371,7 @@ def main():
         with open(args.list, "w") as handle:
             for name in sorted(holds):
                 reached = "+".join(kind for kind in KINDS if kind in kinds.get(name, ()))
-                handle.write(f"{name}\t{cells[name]}\t{reached}\t{depth[name]}\n")
+                handle.write(f"{name}\t{cells[name]}\t{reached}\t{depth[name]}\t{hops.get(name, '-')}\n")
     by_cell = Counter(cells[name] for name in holds)
     hold_area = sum(macros[cells[name]].area or 0.0 for name in holds)
 
@@ -294,6 +384,17 @@ def main():
         print(f"  {kind:6s} {by_kind[kind]:6d}")
     for mix, count in mixes.most_common():
         print(f"  mixed {mix}: {count}")
+    print(f"SI by shift hop: {hop_counts['within']} within a gate subtree, {hop_counts['between']} between gate subtrees, "
+          f"{hop_counts['port']} from a scan_in port")
+    mixed_scan = sum(1 for name in holds if "SI" in kinds.get(name, ()) and len(kinds[name]) > 1)
+    if mixed_scan:
+        print(f"  {mixed_scan} mixed hold buffers with SI ends are not split by hop")
+    if pairs:
+        print("between subtrees, by launching and capturing subtree:")
+        for (start, end), count in pairs.most_common(20):
+            print(f"  {count:6d}  {start} -> {end}")
+        if len(pairs) > 20:
+            print(f"  and {len(pairs) - 20} more pairs")
     print("by cell:")
     for cell, count in sorted(by_cell.items(), key=lambda item: (-item[1], item[0])):
         print(f"  {cell:22s} {count:6d}")
@@ -317,9 +418,11 @@ def main():
     if not holds:
         return result.record(args.results, NAME, False, f"no hold buffer (hold<N>) in {args.netlist}")
 
-    counts = ", ".join(f"{by_kind[kind]} {kind}" for kind in KINDS + ("mixed",) if by_kind[kind])
-    figure = f"{len(holds)} hold buffers (limit {LIMIT}): {counts}"
-    return result.record(args.results, NAME, len(holds) <= LIMIT, figure)
+    counts = [f"{by_kind['SI']} SI ({hop_counts['between']} between gate subtrees, limit {BETWEEN_LIMIT})"]
+    counts += [f"{by_kind[kind]} {kind}" for kind in KINDS[1:] + ("mixed",) if by_kind[kind]]
+    figure = f"{len(holds)} hold buffers (limit {LIMIT}): {', '.join(counts)}"
+    passed = len(holds) <= LIMIT and hop_counts["between"] <= BETWEEN_LIMIT
+    return result.record(args.results, NAME, passed, figure)
 
 
 if __name__ == "__main__":
