@@ -45,15 +45,15 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) OR_SEED=1 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOORPLAN_INPUTS := $(NETLIST) $(SYNTH_DIR)/cell_mix.txt flow/scripts/outline.py flow/config.mk tools/tools.mk $(SDC) \
-	flow/scripts/place_pins.tcl flow/scripts/place_macros.tcl flow/scripts/power_grid.tcl \
+	flow/scripts/place_pins.tcl signoff/hondara_mtx.release_1_2.def flow/scripts/place_macros.tcl flow/scripts/power_grid.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/place_clock_gates.tcl flow/scripts/floorplan_plan.tcl \
 	flow/scripts/supply_pins.tcl flow/scripts/after_power_grid.tcl
-PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scripts/scan_stitch.tcl \
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl \
 	flow/scripts/report_timing.tcl $(SDC)
 PLACED_DEF := $(BUILD)/place/$(DESIGN).place.def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).place.v
 CTS_INPUTS := $(RESULTS)/3_6_place_repair_timing.odb flow/config.mk tools/tools.mk \
-	flow/scripts/before_clock_tree.tcl flow/scripts/after_clock_tree.tcl flow/scripts/sram_clocks.tcl \
+	flow/scripts/before_clock_tree.tcl flow/scripts/after_clock_tree.tcl flow/scripts/sram_clocks.tcl flow/scripts/scan_restitch.tcl \
 	flow/scripts/hold_repair.tcl flow/scripts/report_timing.tcl $(SDC)
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk tools/tools.mk flow/scripts/hold_repair.tcl \
 	flow/scripts/report_timing.tcl $(SDC)
@@ -105,8 +105,10 @@ floorplan: synth
 	@if $(STAMP) check $(STAMPS)/floorplan $(FLOORPLAN_INPUTS) $(PLATFORM_DIR); then echo "floorplan: up to date"; \
 	else $(MAKE) --no-print-directory do-floorplan && $(STAMP) write $(STAMPS)/floorplan $(FLOORPLAN_INPUTS) $(PLATFORM_DIR); fi
 
+# The flow's results go with the floorplan, so the later stages are redone.
 do-floorplan:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(BUILD)/floorplan && mkdir -p $(BUILD)/floorplan
+	rm -f $(addprefix $(STAMPS)/,place cts grt route final handoff)
 	$(PYTHON) flow/scripts/outline.py --cell-mix $(SYNTH_DIR)/cell_mix.txt \
 	  --out $(BUILD)/floorplan/outline.mk --record $(BUILD)/floorplan/outline.txt
 	$(ORFS) do-yosys do-1_synth

@@ -38,6 +38,7 @@ export OUTLINE_FROZEN = 192.240 120.960
 -include build/flow/floorplan/outline.mk
 export MACRO_PLACEMENT_TCL = flow/scripts/place_macros.tcl
 export FOOTPRINT_TCL = flow/scripts/place_pins.tcl
+export PIN_FRAME_DEF = signoff/hondara_mtx.release_1_2.def
 export MACRO_ROWS_HALO_X = 1.95
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/scripts/power_grid.tcl
@@ -49,6 +50,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/spare_cells.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 # Hold moved by up to 5.1 ps between global routing's estimate and

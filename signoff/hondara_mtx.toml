@@ -72,7 +72,16 @@ reason = "the core reads a word only after the write pointer that follows it has
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "scan chains are stitched after the first global placement and again in clock-tree order after the tree"
+
+# Release 1.3 is laid out again from synthesis inside release 1.2's frame:
+# its die and core, and its signal and supply pins, which chip integration
+# has wired to. The start is that frame, written from release 1.2's final
+# DEF by flow/scripts/pin_frame.py. Cells, wiring and the clock tree are new,
+# so only the kinds that the level above sees are kept.
+[frozen]
+start = "signoff/hondara_mtx.release_1_2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [power]
 workload = "test=workload"

@@ -128,6 +128,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/scripts/sram_clocks.tcl
 
+# chains in the tree's order, from the clock arrivals of the built tree
+source flow/scripts/scan_restitch.tcl
+
 # Port budgets follow the registers' mean clock arrival once the tree exists,
 # so the constraints are read again before the repair. The port delays of
 # the first reading are removed before that, because those of scan_en carry
@@ -141,7 +144,18 @@ foreach clock {clk_core clk_trace} {
 read_sdc $::env(HONDARA_SDC)
 set_propagated_clock [all_clocks]
 
+# scan inputs short of the hold margin before repair, to choose between
+# delay cells and lock-up latches
 source flow/scripts/hold_repair.tcl
 estimate_parasitics -placement
+set short {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] {
+  set slack [get_property $pin slack_min]
+  # unconstrained pins give no number
+  if {[catch {expr {$slack < $::env(HOLD_SLACK_MARGIN)}} below] || !$below} continue
+  lappend short $slack
+}
+set short [lsort -real $short]
+utl::info FLW 978 "scan inputs below the hold margin before repair: [llength $short], worst [lindex $short 0] ps"
 repair_timing_helper
 detailed_placement

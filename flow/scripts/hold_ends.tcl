@@ -36,7 +36,7 @@ set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
   # as in report_timing.tcl: shift selected at the flops, clock gates free
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && name !~ spare_*"] -filter "lib_pin_name == SE"]
 }
 source $platform/setRC.tcl
 if {[info exists ::env(FLOW_SPEF_SLOW)]} {

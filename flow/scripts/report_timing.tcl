@@ -27,7 +27,7 @@ if {$mode eq "shift"} {
   # which would leave every gated register untimed. The shift mode is
   # therefore applied at the flip-flops' SE pins and the gates stay free.
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && name !~ spare_*"] -filter "lib_pin_name == SE"]
 }
 source $platform/setRC.tcl
 set parasitics placement

@@ -54,7 +54,8 @@ proc net_driver {net} {
 # clock arrival at every register, late at the slow corner and early at the fast
 set ::register_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  # spare flip-flops have their clock tied low
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend ::register_clocks [[sta::db_inst_to_sta $inst] find_pin CLK]
   }
 }

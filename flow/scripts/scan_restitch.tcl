@@ -1,0 +1,350 @@
+set block [ord::get_db_block]
+set core_chains 7
+
+# The chains of the placement follow the flip-flops' places. Once the tree
+# exists they are stitched again in its order, depth first from each clock
+# pin, so that each shift hop joins flip-flops whose clock paths part as late
+# as possible. Hold at a hop loses the derate on the part of both clock paths
+# that is not shared, and a hop between subtrees that part near the root lost
+# about 10 ps there in release 1.1, which hold repair then padded.
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+# what a clock net drives: flip-flops, and the nets behind its buffers,
+# inverters and clock gates
+proc clock_loads {net} {
+  set flops {}
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {![is_spare $inst]} { lappend flops $inst }
+    } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return [list $flops $nets]
+}
+
+# clock arrival of a flip-flop, early at the fast corner, in ps
+proc arrival {inst} {
+  return [get_property [[sta::db_inst_to_sta $inst] find_pin CLK] arrival_min_rise]
+}
+
+# centre and mean clock arrival of the flip-flops below each clock net
+proc measure {net} {
+  global below
+  lassign [clock_loads $net] flops nets
+  set x 0.0
+  set y 0.0
+  set time 0.0
+  set count 0
+  foreach inst $flops {
+    lassign [location $inst] fx fy
+    set x [expr {$x + $fx}]
+    set y [expr {$y + $fy}]
+    set time [expr {$time + [arrival $inst]}]
+    incr count
+  }
+  foreach child $nets {
+    lassign [measure $child] cx cy ctime ccount
+    set x [expr {$x + $cx * $ccount}]
+    set y [expr {$y + $cy * $ccount}]
+    set time [expr {$time + $ctime * $ccount}]
+    incr count $ccount
+  }
+  if {$count == 0} {
+    dict set below [$net getName] {0 0 0 0}
+    return {0 0 0 0}
+  }
+  set summary [list [expr {$x / $count}] [expr {$y / $count}] [expr {$time / $count}] $count]
+  dict set below [$net getName] $summary
+  return $summary
+}
+
+# Depth first. At each net its own flip-flops form one item and each subtree
+# another, and the items are taken latest clock first, so that a hop between
+# them launches on the later clock and gains hold from the skew. The net's
+# own flip-flops follow each other nearest first from the last one placed.
+proc walk {net} {
+  global below order here
+  lassign [clock_loads $net] flops nets
+  set items {}
+  if {[llength $flops] > 0} {
+    set time 0.0
+    foreach inst $flops { set time [expr {$time + [arrival $inst]}] }
+    lappend items [list flops $flops [expr {$time / [llength $flops]}]]
+  }
+  foreach child $nets {
+    set summary [dict get $below [$child getName]]
+    if {[lindex $summary 3] > 0} { lappend items [list net $child [lindex $summary 2]] }
+  }
+  foreach item [lsort -real -decreasing -index 2 $items] {
+    if {[lindex $item 0] eq "net"} {
+      walk [lindex $item 1]
+      continue
+    }
+    set left [lindex $item 1]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance -1
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        set gap [distance $here [location [lindex $left $index]]]
+        if {$best_distance < 0 || $gap < $best_distance} {
+          set best $index
+          set best_distance $gap
+        }
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order $inst
+      set here [location $inst]
+    }
+  }
+}
+
+proc tree_order {port} {
+  global below order here
+  set below {}
+  set order {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set here [lrange [measure $net] 0 1]
+  walk $net
+  return $order
+}
+
+# units: a synchronizer's first stage is always followed by its second, so
+# that it feeds nothing but that stage and never ends a chain
+proc units_of {order} {
+  set names {}
+  foreach inst $order { dict set names [$inst getName] $inst }
+  set units {}
+  set taken {}
+  foreach inst $order {
+    set name [$inst getName]
+    if {[dict exists $taken $name]} continue
+    if {[string first .stage1 $name] >= 0} {
+      set second [string map {.stage1 .stage2} $name]
+      if {![dict exists $names $second]} { utl::error FLW 970 "synchronizer $name has no second stage on its clock" }
+      lappend units [list $inst [dict get $names $second]]
+      dict set taken $second 1
+    } elseif {[string first .stage2 $name] >= 0 && [dict exists $names [string map {.stage2 .stage1} $name]]} {
+      continue
+    } else {
+      lappend units [list $inst]
+    }
+    dict set taken $name 1
+  }
+  return $units
+}
+
+proc flop_count {units} {
+  set count 0
+  foreach unit $units { incr count [llength $unit] }
+  return $count
+}
+
+set core_units [units_of [tree_order clk_core]]
+set trace_units [units_of [tree_order clk_trace]]
+
+set reached [expr {[flop_count $core_units] + [flop_count $trace_units]}]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr scan_flops }
+}
+if {$reached != $scan_flops} {
+  utl::error FLW 971 "the clock trees reach $reached of $scan_flops scan flip-flops"
+}
+
+# Each core chain still ends on a bit of the cycle count and the trace chain
+# on the trace reset synchronizer, as at placement, so scan_out stays known
+# in functional mode.
+set tails {}
+set kept {}
+foreach unit $core_units {
+  set name [[lindex $unit 0] getName]
+  if {[string match u_timebase.cycle_count* $name] && [regexp {\[(\d+)\\?\]} $name -> bit] && $bit < $core_chains} {
+    dict set tails $bit $unit
+  } else {
+    lappend kept $unit
+  }
+}
+if {[dict size $tails] != $core_chains} {
+  utl::error FLW 972 "found [dict size $tails] of $core_chains cycle count bits to end the core chains"
+}
+set core_units $kept
+set kept {}
+set trace_tail ""
+foreach unit $trace_units {
+  if {[string match u_obs_fifo.u_trace_rst_sync.stage2* [[lindex $unit end] getName]]} {
+    set trace_tail $unit
+  } else {
+    lappend kept $unit
+  }
+}
+if {$trace_tail eq ""} { utl::error FLW 973 "no trace reset synchronizer to end the trace chain" }
+set trace_units $kept
+
+# the core order cut into seven chains of equal length
+set chains {}
+set per_chain [expr {double([flop_count $core_units]) / $core_chains}]
+set chain {}
+set filled 0
+foreach unit $core_units {
+  lappend chain $unit
+  incr filled [llength $unit]
+  if {[llength $chains] < $core_chains - 1 && $filled >= $per_chain * ([llength $chains] + 1)} {
+    lappend chains $chain
+    set chain {}
+  }
+}
+lappend chains $chain
+for {set index 0} {$index < $core_chains} {incr index} {
+  lset chains $index [concat [lindex $chains $index] [list [dict get $tails $index]]]
+}
+lappend chains [concat $trace_units [list $trace_tail]]
+
+# head of each chain: the net behind the port and its input buffers and
+# inverter pairs
+proc head_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} { return $net }
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+    }
+    if {$next eq "" || $next eq "NULL"} break
+    set net $next
+  }
+  set loads {}
+  foreach iterm [$net getITerms] { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  utl::error FLW 974 "no scan flip-flop behind $port: [$net getName] reaches [join $loads {, }]"
+}
+
+proc output_net {inst} {
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_qn"]
+    $qn connect $net
+  }
+  return $net
+}
+
+set heads {}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lappend heads [head_net "scan_in\[$index\]"]
+}
+
+# stitch, keeping the nets that fed the scan inputs before
+set old_nets {}
+foreach chain $chains {
+  foreach unit $chain {
+    foreach inst $unit {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        dict set old_nets [[$si getNet] getName] [$si getNet]
+        $si disconnect
+      }
+    }
+  }
+}
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "# written by flow/scripts/scan_restitch.tcl in clock-tree order: chain, domain, flip-flops, first, last"
+set index 0
+foreach chain $chains {
+  set domain [expr {$index < $core_chains ? "clk_core" : "clk_trace"}]
+  set previous [lindex $heads $index]
+  set count 0
+  foreach unit $chain {
+    foreach inst $unit {
+      [$inst findITerm SI] connect $previous
+      if {$count == 0} { set first [$inst getName] }
+      set last [$inst getName]
+      set previous [output_net $inst]
+      incr count
+    }
+  }
+  puts $report "$index $domain $count $first $last"
+  utl::info FLW 975 "scan chain $index on $domain in tree order: $count flip-flops, $first to $last"
+  incr index
+}
+close $report
+
+# The scan outputs are driven as before, since the last flip-flop of each
+# chain has not changed. Buffers and inverters that served only the old
+# scan inputs go.
+set removed 0
+set dropped 1
+while {$dropped > 0} {
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr dropped
+    }
+  }
+  incr removed $dropped
+}
+dict for {name net} $old_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+utl::info FLW 976 "$removed buffers and inverters of the placement's scan nets taken out"
+
+# first clock gate above a clock pin, for the hop count
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set hops 0
+set across_gates 0
+set across_leaves 0
+foreach chain $chains {
+  set previous ""
+  foreach unit $chain {
+    foreach inst $unit {
+      if {$previous ne ""} {
+        incr hops
+        if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr across_leaves }
+        if {[gate_of $inst] ne [gate_of $previous]} { incr across_gates }
+      }
+      set previous $inst
+    }
+  }
+}
+utl::info FLW 977 "shift hops $hops: $across_gates between clock-gate subtrees, $across_leaves between leaf nets"
