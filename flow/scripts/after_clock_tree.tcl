@@ -157,5 +157,12 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filte
 }
 set short [lsort -real $short]
 utl::info FLW 978 "scan inputs below the hold margin before repair: [llength $short], worst [lindex $short 0] ps"
+# Delay cells mend a hop short by up to about two HB4 cells at the fast
+# corner. A hop short by more would take a lock-up latch on its launch
+# clock, which the flow does not insert, so it stops there.
+set lockup_limit -40.0
+if {[llength $short] > 0 && [lindex $short 0] < $lockup_limit} {
+  utl::error FLW 985 "a scan input misses hold by [lindex $short 0] ps before repair, beyond $lockup_limit ps: it needs a lock-up latch"
+}
 repair_timing_helper
 detailed_placement

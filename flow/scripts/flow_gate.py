@@ -8,6 +8,31 @@ from pathlib import Path
 
 # the timer's words for a constraint whose objects are missing
 UNMATCHED = re.compile(r"not found|matches nothing|names nothing|does nothing|is dropped|no objects", re.I)
+# Spare flip-flops have their clock tied low, so the timer lists them as
+# unclocked. The floorplan check holds each one's clock to its group's tie.
+SPARE_CLOCK = re.compile(r"^spare_g\d+_flop\d+/CLK$")
+
+
+def findings(text):
+    """The check's sections, less the spare flip-flops' tied clocks."""
+    left = []
+    heading, pins = None, []
+    for line in text.splitlines() + ["Warning: end"]:
+        if line.startswith("Warning:") or line.startswith("Error:"):
+            if heading is not None:
+                if "unclocked register/latch pins" in heading:
+                    pins = [pin for pin in pins if not SPARE_CLOCK.match(pin)]
+                    if pins:
+                        left.append(f"{len(pins)} unclocked register/latch pins, {pins[0]} first")
+                else:
+                    left.append(heading)
+            heading, pins = line, []
+        elif line.strip():
+            if heading is None:
+                left.append(line.strip())
+            else:
+                pins.append(line.strip())
+    return left
 
 
 def main():
@@ -22,9 +47,8 @@ def main():
         text = check.read_text() if check.is_file() else None
         if text is None:
             failures.append(f"{check}: missing")
-        elif text.strip():
-            first = text.strip().splitlines()[0]
-            failures.append(f"{check}: {first}")
+        else:
+            failures.extend(f"{check}: {finding}" for finding in findings(text))
         for line in Path(log).read_text().splitlines():
             if "WARNING" in line and UNMATCHED.search(line):
                 failures.append(f"{log}: {line[:200]}")

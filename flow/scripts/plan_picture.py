@@ -7,6 +7,7 @@ import math
 import os
 import re
 import struct
+import sys
 import zlib
 
 import klayout.db as db
@@ -35,6 +36,8 @@ SRAM_FILL = "#f2e2b0"
 SRAM_EDGE = "#7a5a12"
 PIN_COLOUR = "#b0187c"
 SIGNAL_GREY = "#606060"
+SPARE_COLOUR = "#f0b400"
+SPARE = re.compile(r"^spare_g(\d+)_(?!tie)")
 
 WIRE = re.compile(r"(?:ROUTED|NEW) (M\d+)(?: TAPER| TAPERRULE \S+)?((?: \( [^)]*\))+)")
 POINT = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
@@ -344,7 +347,7 @@ def blur(values, radius):
     return np.apply_along_axis(lambda v: np.convolve(v, kernel, mode="same"), 1, values)
 
 
-def plan_picture(design, macros, width):
+def plan_picture(design, macros, width, spares=False):
     groups = pin_groups(design)
     size, gap, margins = frame(groups, width)
     canvas = Canvas(design["die"], width, margins)
@@ -360,7 +363,7 @@ def plan_picture(design, macros, width):
 
     # power straps, one colour for each layer
     strap_layers = sorted({layer for layer, *_ in design["straps"]}, key=lambda name: int(name[1:]))
-    keys = [("signal wires", SIGNAL_GREY)]
+    keys = [("signals", SIGNAL_GREY)]
     for index, layer in enumerate(strap_layers[-len(STRAP_COLOURS):]):
         code = STRAP_COLOURS[index]
         boxes = [line(canvas, box, 1.0) for name, *box in design["straps"] if name == layer]
@@ -368,10 +371,35 @@ def plan_picture(design, macros, width):
         keys.append((layer + " straps", code))
 
     draw_srams(canvas, srams(design, macros), size, 0.75)
+    if spares:
+        draw_spares(canvas, design, macros)
+        keys.append(("spares", SPARE_COLOUR))
     draw_pins(canvas, design, groups, size, gap)
     draw_outline(canvas, design["die"])
     draw_footer(canvas, design, size, gap, keys)
     return canvas
+
+
+# a square at the centre of each spare group
+def draw_spares(canvas, design, macros):
+    scale = design["scale"]
+    centres = {}
+    for name, (macro, x, y, orient) in design["components"].items():
+        found = SPARE.match(name)
+        if found:
+            left, bottom, right, top = instance_box(macros, scale, macro, x, y, orient)
+            centres.setdefault(found.group(1), []).append(((left + right) / 2, (bottom + top) / 2))
+    if not centres:
+        sys.exit("no spare cells in the layout")
+    half = canvas.um(4)
+    marks = []
+    for points in centres.values():
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        marks.append(db.Box(int(x - half), int(y - half), int(x + half), int(y + half)))
+    canvas.fill(db.Region(marks), INK)
+    inner = [box.enlarged(-canvas.um(1.5), -canvas.um(1.5)) for box in marks]
+    canvas.fill(db.Region(inner), SPARE_COLOUR)
 
 
 def clock_tree(design, macros):
@@ -460,11 +488,12 @@ def main():
     parser.add_argument("--platform", required=True, help="platform folder with lef/")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--clock", action="store_true", help="draw the clock tree over the placement")
+    parser.add_argument("--spares", action="store_true", help="mark the spare groups on the plan")
     args = parser.parse_args()
 
     macros, widths = read_lefs(args.platform)
     design = read_def(args.def_file, widths)
-    canvas = clock_picture(design, macros, args.width) if args.clock else plan_picture(design, macros, args.width)
+    canvas = clock_picture(design, macros, args.width) if args.clock else plan_picture(design, macros, args.width, args.spares)
     canvas.save(args.png)
 
 

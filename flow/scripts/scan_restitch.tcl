@@ -219,24 +219,68 @@ for {set index 0} {$index < $core_chains} {incr index} {
 }
 lappend chains [concat $trace_units [list $trace_tail]]
 
-# head of each chain: the net behind the port and its input buffers and
-# inverter pairs
-proc head_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+# Head of each chain. The port's input buffer, and the inverter pairs that
+# repair added after it, were placed for the first flip-flop of the
+# placement's chain. The pairs go, and the input buffer moves to its pin and
+# drives the new first flip-flop, which repair then buffers as its wire needs.
+proc clean_head {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set net $port_net
+  set path {}
   for {set depth 0} {$depth < 8} {incr depth} {
     set next ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
+      incr loads
       set inst [$iterm getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]]} { return $net }
-      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+      if {[string match SDFH* [[$inst getMaster] getName]]} { set next done }
+      if {$next ne "done" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { set next $inst }
     }
-    if {$next eq "" || $next eq "NULL"} break
-    set net $next
+    if {$next eq "done"} break
+    if {$next eq "" || $loads != 1} {
+      set names {}
+      foreach iterm [$net getITerms] { lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+      utl::error FLW 974 "no scan flip-flop behind $port: [$net getName] reaches [join $names {, }]"
+    }
+    lappend path $next
+    set net [[$next findITerm Y] getNet]
   }
-  set loads {}
-  foreach iterm [$net getITerms] { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  utl::error FLW 974 "no scan flip-flop behind $port: [$net getName] reaches [join $loads {, }]"
+  set keep ""
+  set inverters 0
+  foreach inst $path {
+    if {[string match input* [$inst getName]]} { set keep $inst }
+    if {[string match INV* [[$inst getMaster] getName]]} { incr inverters }
+  }
+  if {$keep eq "" || $inverters % 2 != 0} { return $net }
+
+  set head $net
+  set between {}
+  foreach inst $path {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne $head} { lappend between [$output getName] }
+  }
+  foreach pin {A Y} { [$keep findITerm $pin] disconnect }
+  foreach inst $path {
+    if {$inst ne $keep} { odb::dbInst_destroy $inst }
+  }
+  [$keep findITerm A] connect $port_net
+  [$keep findITerm Y] connect $head
+  foreach name $between {
+    set unused [$block findNet $name]
+    if {$unused ne "NULL" && [llength [$unused getITerms]] == 0 && [llength [$unused getBTerms]] == 0} {
+      odb::dbNet_destroy $unused
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $keep setLocation [$box xMin] [$box yMin]
+  $keep setPlacementStatus PLACED
+  if {[llength $path] > 1} {
+    utl::info FLW 979 "$port: [expr {[llength $path] - 1}] cells after the input buffer taken out, [$keep getName] moved to the pin"
+  }
+  return $head
 }
 
 proc output_net {inst} {
@@ -251,7 +295,7 @@ proc output_net {inst} {
 
 set heads {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
-  lappend heads [head_net "scan_in\[$index\]"]
+  lappend heads [clean_head "scan_in\[$index\]"]
 }
 
 # stitch, keeping the nets that fed the scan inputs before
@@ -331,9 +375,27 @@ proc gate_of {inst} {
   return ""
 }
 
+# root gate or clock pin above a clock pin
+proc root_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set root ""
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} { return [expr {$root eq "" ? [[lindex [$net getBTerms] 0] getName] : $root}] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return $root }
+    if {[string match u_gate_* [$driver getName]]} { set root [$driver getName] }
+    set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return $root
+}
+
 set hops 0
 set across_gates 0
 set across_leaves 0
+set across_roots 0
 foreach chain $chains {
   set previous ""
   foreach unit $chain {
@@ -342,9 +404,10 @@ foreach chain $chains {
         incr hops
         if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr across_leaves }
         if {[gate_of $inst] ne [gate_of $previous]} { incr across_gates }
+        if {[root_of $inst] ne [root_of $previous]} { incr across_roots }
       }
       set previous $inst
     }
   }
 }
-utl::info FLW 977 "shift hops $hops: $across_gates between clock-gate subtrees, $across_leaves between leaf nets"
+utl::info FLW 977 "shift hops $hops: $across_gates between clock-gate subtrees, $across_leaves between leaf nets, $across_roots between root gates"
