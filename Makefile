@@ -201,7 +201,7 @@ check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(BUILD)/floorplan/$(DESIGN).floorplan.def \
 	  --config flow/config.mk --outline $(BUILD)/floorplan/outline.mk --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef | tee $(BUILD)/place/check_floorplan.txt
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --frame signoff/$(DESIGN).release_1_2.def | tee $(BUILD)/place/check_floorplan.txt
 
 # what CI runs: the flow through placement, then its checks
 ci-flow: check-floorplan
@@ -288,7 +288,7 @@ check-floorplan-selftest: platform
 	if $(PYTHON) flow/check_floorplan.py --def $$case_dir/placed.def --floorplan-def $$case_dir/placed.def \
 	  --config $$case_dir/config.mk --outline $$case_dir/outline.mk \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-	  > $(BUILD)/check_floorplan_selftest.txt 2>&1; then \
+	  --frame $$case_dir/frame.def > $(BUILD)/check_floorplan_selftest.txt 2>&1; then \
 	  echo "floorplan check passed a bad layout"; exit 1; \
 	elif grep -q FAIL $(BUILD)/check_floorplan_selftest.txt; then \
 	  echo "floorplan check failed the bad layout with $$(grep -c FAIL $(BUILD)/check_floorplan_selftest.txt) findings, as it must"; \

@@ -44,17 +44,20 @@ class Def:
         self.pins = {}
         for m in re.finditer(r"- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.S):
             body = m.group(3)
-            layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
-            where = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", body)
-            shapes = []
-            for layer, x0, y0, x1, y1 in layers:
-                shapes.append((layer, int(x0), int(y0), int(x1), int(y1)))
+            ports = [read_port(chunk) for chunk in re.split(r"\+ PORT\b", body)]
+            ports = [port for port in ports if port["rects"] or port["other"] or port["place"]]
+            first = ports[0]["place"] if ports else None
+            direction = re.search(r"\+ DIRECTION (\S+)", body)
+            use = re.search(r"\+ USE (\S+)", body)
             self.pins[m.group(1)] = {
                 "net": m.group(2),
                 "special": "+ SPECIAL" in body,
-                "shapes": shapes,
-                "at": (int(where.group(1)) / self.units, int(where.group(2)) / self.units) if where else None,
-                "orient": where.group(3) if where else None,
+                "direction": direction.group(1) if direction else None,
+                "use": use.group(1) if use else None,
+                "ports": ports,
+                "shapes": [rect for port in ports for rect in port["rects"]],
+                "at": (first[0] / self.units, first[1] / self.units) if first else None,
+                "orient": first[2] if first else None,
             }
         self.special_wires = []
         for m in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
@@ -68,6 +71,35 @@ class Def:
         self.nets = {}
         for m in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.S | re.M):
             self.nets[m.group(1)] = re.findall(r"\( (\S+) (\S+) \)", m.group(2))
+
+
+def read_port(text):
+    rects = [(layer, int(x0), int(y0), int(x1), int(y1)) for layer, x0, y0, x1, y1 in
+             re.findall(r"\+ LAYER (\S+)(?: \+ \S+ \d+)* \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
+    # polygons and vias are not measured, but they still take part in the frame comparison
+    other = [" ".join(m.group(0).split()) for m in
+             re.finditer(r"\+ (?:POLYGON|VIA) \S+(?: \+ \S+ \d+)*(?: \( -?\d+ -?\d+ \))+", text)]
+    place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+    return {
+        "rects": rects,
+        "other": other,
+        "place": (int(place.group(1)), int(place.group(2)), place.group(3)) if place else None,
+    }
+
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def port_box(port, rect):
+    x, y, orient = port["place"]
+    turn = ORIENTATIONS.get(orient, ORIENTATIONS["N"])
+    corners = [turn(rect[1], rect[2]), turn(rect[3], rect[4])]
+    xs = [x + c[0] for c in corners]
+    ys = [y + c[1] for c in corners]
+    return min(xs), min(ys), max(xs), max(ys)
 
 
 def section(text, name):
@@ -275,16 +307,79 @@ def check_pins(report, placed, macros, sizes):
             report.check(False, f"{name} has a pin")
             continue
         _, dy0, _, dy1 = [v * placed.units for v in placed.die]
-        ax, ay = (v * placed.units for v in (pin["at"] or (0, 0)))
         layers = {s[0] for s in pin["shapes"]}
         edges = []
-        for _, sx0, sy0, sx1, sy1 in pin["shapes"]:
-            lo, hi = ay + min(sy0, sy1), ay + max(sy0, sy1)
-            edges.append("S" if abs(lo - dy0) < 1 else "N" if abs(hi - dy1) < 1 else "inside")
-            if hi - lo > 0.1 * (dy1 - dy0):
-                edges[-1] = "along the strap"
+        for port in pin["ports"]:
+            if port["place"] is None or port["other"]:
+                edges.append("unplaced" if port["place"] is None else "not a rectangle")
+                continue
+            for rect in port["rects"]:
+                _, lo, _, hi = port_box(port, rect)
+                edges.append("S" if abs(lo - dy0) < 1 else "N" if abs(hi - dy1) < 1 else "inside")
+                if hi - lo > 0.1 * (dy1 - dy0):
+                    edges[-1] = "along the strap"
         report.check(layers == {"M7"} and set(edges) <= {"N", "S"},
                      f"{name} pins only on M7 at the north and south edges ({len(edges)} shapes: {sorted(set(edges))})")
+
+
+def port_key(port):
+    # the flow fixes every pin it takes from the frame, so PLACED and FIXED are the same place here
+    return tuple(sorted(port["rects"])), tuple(sorted(port["other"])), port["place"]
+
+
+def describe_port(key, units):
+    rects, other, place = key
+    layers = "/".join(sorted({r[0] for r in rects})) or " ".join(other) or "no shape"
+    if place is None:
+        return f"{layers} unplaced"
+    return f"{layers} at ({place[0] / units:.3f} {place[1] / units:.3f}) {place[2]}"
+
+
+def first_few(names, count=4):
+    listed = ", ".join(names[:count])
+    return listed + (", ..." if len(names) > count else "")
+
+
+def pin_difference(want, have, units):
+    changes = []
+    for field in ("net", "direction", "use"):
+        if want[field] != have[field]:
+            changes.append(f"{field} {have[field]} against {want[field]} in the frame")
+    wanted = [port_key(p) for p in want["ports"]]
+    found = [port_key(p) for p in have["ports"]]
+    lost = [k for k in wanted if k not in found]
+    added = [k for k in found if k not in wanted]
+    if len(wanted) == 1 and len(found) == 1 and lost:
+        changes.append(f"{describe_port(found[0], units)} against {describe_port(wanted[0], units)} in the frame")
+    elif lost or added or len(wanted) != len(found):
+        if lost:
+            changes.append(f"{len(lost)} of {len(wanted)} frame ports missing (first {describe_port(lost[0], units)})")
+        if added:
+            changes.append(f"{len(added)} not in the frame (first {describe_port(added[0], units)})")
+        if not lost and not added:
+            changes.append(f"{len(found)} ports against {len(wanted)} in the frame")
+    return " and ".join(changes)
+
+
+def check_frame(report, frame, floorplan):
+    supply = [n for n, p in frame.pins.items() if p["special"]]
+    ports = sum(len(frame.pins[n]["ports"]) for n in supply)
+    report.check(bool(frame.pins), f"pin frame holds {len(frame.pins)} pins, {len(supply)} supply pins with {ports} ports")
+    if not frame.pins:
+        return
+    if frame.units != floorplan.units:
+        report.check(False, f"pin frame and floorplan in the same DEF units ({frame.units}, {floorplan.units})")
+        return
+    missing = sorted(set(frame.pins) - set(floorplan.pins))
+    extra = sorted(set(floorplan.pins) - set(frame.pins))
+    report.check(not missing, f"every pin of the frame is in the floorplan ({len(missing)} missing{': ' if missing else ''}{first_few(missing)})")
+    report.check(not extra, f"no floorplan pin beyond the frame ({len(extra)} extra{': ' if extra else ''}{first_few(extra)})")
+    changed = []
+    for name in sorted(set(frame.pins) & set(floorplan.pins), key=lambda n: (not frame.pins[n]["special"], n)):
+        difference = pin_difference(frame.pins[name], floorplan.pins[name], frame.units)
+        if difference:
+            changed.append(f"{name} {difference}")
+    report.check(not changed, f"floorplan pins match the frame in net, layer, shape and place ({len(changed)} differ{': ' if changed else ''}{first_few(changed)})")
 
 
 def track_share(placed, layer, direction):
@@ -365,6 +460,8 @@ def check_scan(report, placed, output_pins):
                 loads[net].append((inst, pin))
     port_net = {name: pin["net"] for name, pin in placed.pins.items()}
     flops = {n for n, c in placed.components.items() if c["master"].startswith("SDFH")}
+    spares = {n for n in flops if n.startswith("spare_g")}
+    flops -= spares
     plain = [n for n, c in placed.components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
     report.check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} are not)")
     def reach(net):
@@ -384,6 +481,7 @@ def check_scan(report, placed, output_pins):
         return found, nets
 
     visited = set()
+    chain_of = {}
     for index in range(8):
         net = port_net.get(f"scan_in[{index}]")
         chain = []
@@ -414,7 +512,40 @@ def check_scan(report, placed, output_pins):
             if ".stage1" in a and b != a.replace(".stage1", ".stage2"):
                 report.check(False, f"chain {index}: {a} is followed by {b}, not by its second stage")
         visited.update(chain)
-    report.check(visited == flops, f"every scan flip-flop is on a chain ({len(flops - visited)} left out)")
+        chain_of.update((inst, index) for inst in chain)
+    report.check(not flops - visited, f"every scan flip-flop is on a chain ({len(flops - visited)} left out, spares aside)")
+    check_spares(report, placed, drivers, port_net, spares, chain_of, reach)
+
+
+def check_spares(report, placed, drivers, port_net, spares, chain_of, reach):
+    tie_group = {}
+    for net, conns in placed.nets.items():
+        for inst, _ in conns:
+            m = re.match(r"spare_g(\d+)_tie\d+$", inst)
+            if m and placed.components.get(inst, {}).get("master", "").startswith("TIELO"):
+                tie_group[net] = m.group(1)
+    enable = reach(port_net["scan_en"])[1] if "scan_en" in port_net else set()
+    untied, misused = [], []
+    for inst in sorted(spares):
+        m = re.match(r"spare_g(\d+)_", inst)
+        group = m.group(1) if m else None
+        nets = {pin: placed.pin_index.get((inst, pin)) for pin in ("D", "SI", "SE", "CLK")}
+        loose = [pin for pin, net in nets.items() if group is None or tie_group.get(net) != group]
+        if loose:
+            untied.append(f"{inst} {'/'.join(loose)}")
+        uses = []
+        if inst in chain_of:
+            uses.append(f"chain {chain_of[inst]}")
+        if enable & set(nets.values()):
+            uses.append("scan_en")
+        domain = clock_domain(placed, drivers, inst)
+        if domain:
+            uses.append(domain)
+        if uses:
+            misused.append(f"{inst} on {' and '.join(uses)}")
+    report.check(bool(spares), f"spare flip-flops placed ({len(spares)})")
+    report.check(not untied, f"spare flip-flops tie D, SI, SE and CLK to their own group ({len(untied)} do not{': ' if untied else ''}{first_few(untied)})")
+    report.check(not misused, f"spare flip-flops off the chains, scan_en and the clocks ({len(misused)} on them{': ' if misused else ''}{first_few(misused)})")
 
 
 def check_utilization(report, floorplan, sizes, config, core):
@@ -453,6 +584,7 @@ def main():
     parser.add_argument("--outline", default="build/flow/floorplan/outline.mk", help="the flow's CORE_AREA")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEFs")
+    parser.add_argument("--frame", help="pin frame DEF whose pins the floorplan must keep")
     args = parser.parse_args()
 
     config = open(args.config).read()
@@ -482,6 +614,8 @@ def main():
     check_keepouts(report, placed, sizes, macros)
     check_units(report, placed, sizes, macros, core)
     check_pins(report, placed, macros, sizes)
+    if args.frame:
+        check_frame(report, Def(args.frame), floorplan)
     check_grid(report, placed)
     check_scan(report, placed, output_pins)
     check_layers(report, placed, config, args.tech_lef)
