@@ -410,7 +410,7 @@ below were worked through the change and hold for it.
      - sign-off ``goals`` on the ECO (run r26)
    * - 37
      - The 47 flags lengthen chains 2, 3 and 4 and change the inversion of
-       chain 3, while the integration notes gave 1,068 flip-flops a chain and
+       chain 2 (1,085 flip-flops, odd), while the integration notes gave 1,068 flip-flops a chain and
        an inversion in chain 0 only, so a chip-level shift test would expect
        the wrong polarity.
      - serious
@@ -430,3 +430,108 @@ below were worked through the change and hold for it.
        gates as enables.
      - sign-off ``equiv`` on the ECO; the project's equivalence check
        (run r26)
+
+Release 1.3: fold, scan order and spare cells
+---------------------------------------------
+
+One reader who had no part in the change got the requirements, the plan
+(specification, floorplan and integration documents) and the change: the
+fold of release 1.2's sources, the re-stitch in clock-tree order, the spare
+cells, the pin frame and the lower hold-buffer limit. It ran the clock-tree
+and global-routing steps on a scratch copy and read the scripts, checks and
+constraints. Its findings, each shown on that copy or the build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 39
+     - The flow's timing check lists the 72 spare flip-flops' clock pins as
+       unclocked register pins, and the flow gate fails on any finding, so
+       the CI flow fails on every landing.
+     - serious
+     - The flow gate leaves out only the spare flip-flops' clock pins and
+       still fails on any other unclocked pin; the floorplan check holds
+       each spare clock to its group's tie net.
+     - CI ``make ci-flow``; the flow gate fails on a check file with one
+       other unclocked pin
+   * - 40
+     - The floorplan check requires every scan flip-flop on a chain and
+       fails on the 72 spare flip-flops (``72 left out``).
+     - serious
+     - Spare flip-flops are left out of the chain set, and their D, SI, SE
+       and CLK must sit on a tie net of their own group.
+     - CI ``make check-floorplan`` and its bad layout
+   * - 41
+     - The integration notes give release 1.2's chains (lengths 1,068 to
+       1,088, chains 0 and 2 inverted). Release 1.3's chains hold 1,075,
+       1,074 and 1,180 flip-flops in a new order, and a chip test built from
+       the old table fails by length on chains 0 to 6 and by polarity on
+       four of them.
+     - serious
+     - The integration notes give release 1.3's chain table: length, first
+       and last flip-flop and inversion of each ``scan_out``.
+     - own check ``scan_shift`` (run r31)
+   * - 42
+     - The SRAM clock step compares the clock arrivals of every scan
+       flip-flop before and after each move; the spare flip-flops have
+       none, and the step stopped with a domain error.
+     - serious
+     - The step takes the arrivals of the chained flip-flops alone; so do
+       the flow's shift-mode case analysis and the re-stitch.
+     - clock-tree stage of run r29
+   * - 43
+     - Spare group centres were chosen from global placement, where 9 of 36
+       lay over an SRAM or its halo, and legalization moved three groups by
+       10.5 to 15.9 um, against the 5 um that the plan allows. One group sat
+       on the trace root gate and one in the open rows beside the core root
+       gates.
+     - minor
+     - Not adopted. Centres kept off the SRAMs' halos (2.5 um) and the root
+       gates (4 um) gave 31 groups and a new placement, whose routed layout
+       missed hold at FF by 1.5 ps on a shift hop and held 367 hold buffers
+       (run r30). The release keeps run r29's groups, whose reach the own
+       check measures after legalization (19.2 um of 25 um).
+     - own check ``spare_cells`` (run r31)
+   * - 44
+     - Eleven shift hops cross between root-gate subtrees, so the plan's
+       statement that hops between subtrees part below the root gates is
+       wrong; the worst scan input was 10.4 ps short before repair, and
+       nothing chose between a lock-up latch and delay cells hop by hop.
+     - minor
+     - The plan states the crossings; the flow logs them and stops on any
+       scan input behind a flip-flop more than 40 ps short before repair,
+       which would take a lock-up latch.
+     - flow log of run r29 (11 crossings, worst -10.4 ps)
+   * - 45
+     - Each chain's head keeps the input buffer and inverter pairs that
+       placement put beside the old first flip-flop: ``scan_in[6]`` ran
+       about 285 um through them to a head 42 um from its pin.
+     - minor
+     - Not adopted, for the same reason as row 43: removing the pairs and
+       moving the input buffer to its pin was part of run r30. The heads
+       keep their buffers, and repair at global routing mends their slew.
+       Listed as open in the README.
+     - sign-off ``electrical`` (run r31)
+   * - 46
+     - The supply pins are held by nothing: the pin script places signal
+       pins from the frame, the sign-off's frozen check compares signal
+       ports, and the floorplan check looks only at layers and edges, so a
+       grid change would move them unseen.
+     - minor
+     - The floorplan check compares every pin of the frame, supplies
+       included, with the floorplan.
+     - CI ``make check-floorplan`` and its bad layout
+   * - 47
+     - The floorplan document described the walk as nearest first, while
+       the script takes the latest clock first, and pointed to figures that
+       it did not give.
+     - minor
+     - The document describes the order as built and gives the figures of
+       the release layout.
+     - this document set

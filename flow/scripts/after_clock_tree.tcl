@@ -149,20 +149,26 @@ set_propagated_clock [all_clocks]
 source flow/scripts/hold_repair.tcl
 estimate_parasitics -placement
 set short {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] {
+set heads_short {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && name !~ spare_*"] -filter "lib_pin_name == SI"] {
   set slack [get_property $pin slack_min]
   # unconstrained pins give no number
   if {[catch {expr {$slack < $::env(HOLD_SLACK_MARGIN)}} below] || !$below} continue
-  lappend short $slack
+  if {[lsearch -exact $::scan_heads [get_full_name [get_property $pin instance]]] >= 0} {
+    lappend heads_short $slack
+  } else {
+    lappend short [list $slack [get_full_name $pin]]
+  }
 }
-set short [lsort -real $short]
-utl::info FLW 978 "scan inputs below the hold margin before repair: [llength $short], worst [lindex $short 0] ps"
+set short [lsort -real -index 0 $short]
+utl::info FLW 978 "scan inputs below the hold margin before repair: [llength $short] behind a flip-flop, worst [lindex $short 0], and [llength $heads_short] of the chains' first flip-flops behind their ports"
 # Delay cells mend a hop short by up to about two HB4 cells at the fast
 # corner. A hop short by more would take a lock-up latch on its launch
-# clock, which the flow does not insert, so it stops there.
+# clock, which the flow does not insert, so it stops there. A chain's first
+# flip-flop shifts from its port, where repair pads the port's margin.
 set lockup_limit -40.0
-if {[llength $short] > 0 && [lindex $short 0] < $lockup_limit} {
-  utl::error FLW 985 "a scan input misses hold by [lindex $short 0] ps before repair, beyond $lockup_limit ps: it needs a lock-up latch"
+if {[llength $short] > 0 && [lindex $short 0 0] < $lockup_limit} {
+  utl::error FLW 985 "[lindex $short 0 1] misses hold by [lindex $short 0 0] ps before repair, beyond $lockup_limit ps: it needs a lock-up latch"
 }
 repair_timing_helper
 detailed_placement

@@ -219,68 +219,24 @@ for {set index 0} {$index < $core_chains} {incr index} {
 }
 lappend chains [concat $trace_units [list $trace_tail]]
 
-# Head of each chain. The port's input buffer, and the inverter pairs that
-# repair added after it, were placed for the first flip-flop of the
-# placement's chain. The pairs go, and the input buffer moves to its pin and
-# drives the new first flip-flop, which repair then buffers as its wire needs.
-proc clean_head {port} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
-  set net $port_net
-  set path {}
+# head of each chain: the net behind the port and its input buffers and
+# inverter pairs
+proc head_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
   for {set depth 0} {$depth < 8} {incr depth} {
     set next ""
-    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      incr loads
       set inst [$iterm getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]]} { set next done }
-      if {$next ne "done" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { set next $inst }
+      if {[string match SDFH* [[$inst getMaster] getName]]} { return $net }
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
     }
-    if {$next eq "done"} break
-    if {$next eq "" || $loads != 1} {
-      set names {}
-      foreach iterm [$net getITerms] { lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-      utl::error FLW 974 "no scan flip-flop behind $port: [$net getName] reaches [join $names {, }]"
-    }
-    lappend path $next
-    set net [[$next findITerm Y] getNet]
+    if {$next eq "" || $next eq "NULL"} break
+    set net $next
   }
-  set keep ""
-  set inverters 0
-  foreach inst $path {
-    if {[string match input* [$inst getName]]} { set keep $inst }
-    if {[string match INV* [[$inst getMaster] getName]]} { incr inverters }
-  }
-  if {$keep eq "" || $inverters % 2 != 0} { return $net }
-
-  set head $net
-  set between {}
-  foreach inst $path {
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne $head} { lappend between [$output getName] }
-  }
-  foreach pin {A Y} { [$keep findITerm $pin] disconnect }
-  foreach inst $path {
-    if {$inst ne $keep} { odb::dbInst_destroy $inst }
-  }
-  [$keep findITerm A] connect $port_net
-  [$keep findITerm Y] connect $head
-  foreach name $between {
-    set unused [$block findNet $name]
-    if {$unused ne "NULL" && [llength [$unused getITerms]] == 0 && [llength [$unused getBTerms]] == 0} {
-      odb::dbNet_destroy $unused
-    }
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $keep setLocation [$box xMin] [$box yMin]
-  $keep setPlacementStatus PLACED
-  if {[llength $path] > 1} {
-    utl::info FLW 979 "$port: [expr {[llength $path] - 1}] cells after the input buffer taken out, [$keep getName] moved to the pin"
-  }
-  return $head
+  set loads {}
+  foreach iterm [$net getITerms] { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  utl::error FLW 974 "no scan flip-flop behind $port: [$net getName] reaches [join $loads {, }]"
 }
 
 proc output_net {inst} {
@@ -295,7 +251,7 @@ proc output_net {inst} {
 
 set heads {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
-  lappend heads [clean_head "scan_in\[$index\]"]
+  lappend heads [head_net "scan_in\[$index\]"]
 }
 
 # stitch, keeping the nets that fed the scan inputs before
@@ -311,6 +267,7 @@ foreach chain $chains {
     }
   }
 }
+set ::scan_heads {}
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# written by flow/scripts/scan_restitch.tcl in clock-tree order: chain, domain, flip-flops, first, last"
 set index 0
@@ -321,7 +278,10 @@ foreach chain $chains {
   foreach unit $chain {
     foreach inst $unit {
       [$inst findITerm SI] connect $previous
-      if {$count == 0} { set first [$inst getName] }
+      if {$count == 0} {
+        set first [$inst getName]
+        lappend ::scan_heads [string map {\\ ""} $first]
+      }
       set last [$inst getName]
       set previous [output_net $inst]
       incr count

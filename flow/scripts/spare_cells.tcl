@@ -25,31 +25,6 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 # inputs on one tie cell
 set tie_loads 13
 
-# Global placement leaves some cells over the SRAMs and their halos, which
-# legalization moves by up to 16 um. Bins there are left out, and so are the
-# rows round the root clock gates, which keep their open sites.
-set ::spare_blocked {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock]} {
-    set margin [expr {2.5 * $dbu}]
-  } elseif {[string match u_gate_* [$inst getName]]} {
-    set margin [expr {4.0 * $dbu}]
-  } else {
-    continue
-  }
-  lappend ::spare_blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-
-proc is_blocked {x y} {
-  foreach box $::spare_blocked {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
-  }
-  return 0
-}
-
 # occupied bins of the standard-cell area
 set points {}
 foreach inst [$block getInsts] {
@@ -59,9 +34,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {int((([$box xMin] + [$box xMax]) / 2) / $bin)}]
   set y [expr {int((([$box yMin] + [$box yMax]) / 2) / $bin)}]
-  set centre_x [expr {($x + 0.5) * $bin}]
-  set centre_y [expr {($y + 0.5) * $bin}]
-  if {![is_blocked $centre_x $centre_y]} { dict set points "$x,$y" [list $centre_x $centre_y] }
+  dict set points "$x,$y" [list [expr {($x + 0.5) * $bin}] [expr {($y + 0.5) * $bin}]]
 }
 set points [dict values $points]
 if {[llength $points] == 0} { utl::error FLW 980 "no placed standard cell for the spare groups" }
