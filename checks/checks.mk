@@ -7,7 +7,14 @@ endif
 CHECK_DIR := build/checks
 CHECK_RESULTS := $(CHECK_DIR)/results.txt
 CHECK_THREADS ?= 3
-CHECK_TIMEOUT ?= 1700
+# Each check's limit is three times its time in run r31, alone on the
+# machine with three threads, rounded up to a whole minute. The idle-power
+# check took 1,410 s, 858 s of them in its simulator build, which also has a
+# step limit of its own; every other check took 41 s or less.
+CHECK_TIMEOUT ?= 60
+CHECK_LIMIT_idle_power ?= 4260
+CHECK_LIMIT_view_lef ?= 180
+IDLE_POWER_STEP_LIMIT ?= 2580
 CHECK_PYTHON ?= python3
 CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -40,7 +47,7 @@ define run_check
 @mkdir -p $(CHECK_DIR)
 @$(CHECK_PYTHON) checks/result.py clear $(CHECK_RESULTS) $(1)
 @echo "$(1): log in $(CHECK_DIR)/$(1).log"
-@timeout $(CHECK_TIMEOUT) $(2) > $(CHECK_DIR)/$(1).log 2>&1 || { status=$$?; \
+@timeout $(or $(CHECK_LIMIT_$(1)),$(CHECK_TIMEOUT)) $(2) > $(CHECK_DIR)/$(1).log 2>&1 || { status=$$?; \
   $(CHECK_PYTHON) checks/result.py missing $(CHECK_RESULTS) $(1) "stopped with exit $$status"; \
   grep "^$(1) " $(CHECK_RESULTS); exit $$status; }
 @grep "^$(1) " $(CHECK_RESULTS)
@@ -64,7 +71,7 @@ check-vt-mix:
 check-idle-power:
 	$(call run_check,idle_power,$(CHECK_PYTHON) checks/idle_power.py --netlist $(CHECK_NETLIST) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--def $(CHECK_DEF)) --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) \
-	  --bench $(CHECK_BENCH) --model $(CHECK_SRAM_MODEL) --threads $(CHECK_THREADS) \
+	  --bench $(CHECK_BENCH) --model $(CHECK_SRAM_MODEL) --threads $(CHECK_THREADS) --timeout $(IDLE_POWER_STEP_LIMIT) \
 	  --work $(CHECK_DIR)/idle_power --results $(CHECK_RESULTS))
 
 check-clock-tree:
@@ -103,7 +110,7 @@ CASES := tests/cases/checks
 define expect_fail
 @mkdir -p $(SELFTEST_DIR)
 @$(CHECK_PYTHON) checks/result.py clear $(SELFTEST_RESULTS) $(1)
-@if timeout $(CHECK_TIMEOUT) $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+@if timeout $(or $(CHECK_LIMIT_$(1)),$(CHECK_TIMEOUT)) $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
   echo "$(1): passed a bad input"; exit 1; fi; \
   if ! grep "^$(1) FAIL" $(SELFTEST_RESULTS) | grep -qF "$(3)"; then \
   echo "$(1): did not fail for '$(3)'"; grep "^$(1) " $(SELFTEST_RESULTS); exit 1; fi; \
