@@ -137,10 +137,17 @@ Pins
 
 Signal pins lie on M4 on the west edge and on M5 on the north and south
 edges, on every other track (0.096 um apart), and 2 um or more from the
-corners. Each bus is kept in order (``flow/scripts/place_pins.tcl``). The
-placer chooses the positions within each region, so they move with the
-netlist. Positions are those of run r15, and run r20 placed every pin at the
-same place.
+corners. Up to release 1.2 the pin placer chose the positions within the
+regions below, keeping each bus in order, so they moved with the netlist.
+Chip integration has wired to release 1.2's pins, so from release 1.3 on
+every signal pin is placed where release 1.2 has it, with the same layer and
+shape (``flow/scripts/place_pins.tcl``). The places come from the pin frame
+``signoff/hondara_mtx.release_1_2.def``, which holds release 1.2's die, rows,
+SRAMs and pins and nothing else. It is written by
+``flow/scripts/pin_frame.py`` from the final DEF of release 1.2 (commit
+c4fb319, ``make eco-final``). The sign-off compares the layout with the same
+frame (ports, pins, pin order and outline). A netlist whose ports differ
+from the frame stops the floorplan. Positions are those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +371,8 @@ end of an M7 strap on the north or south edge.
 ECO of release 1.2
 ------------------
 
-Release 1.2 is made on a copy of release 1.1's routed database by
-``eco/saturating_counters.tcl`` (``make eco``). Before any edit the script
+Release 1.2 was made on a copy of release 1.1's routed database by an ECO
+script of its commit (c4fb319, ``make eco``). Before any edit the script
 measures the room around the decoder: in the box of the decoder's cells,
 34.2 to 162.0 um by 12.2 to 102.1 um, cells take 7,263.7 um2 and fill and
 decap cells 3,555.6 um2, which is the only room that new cells can take
@@ -390,6 +397,73 @@ The reset gets an inverter of its own for the 45 write-or-reset terms: on a
 first trial the script used the inverter that already drives the block's
 reset tree, whose slew rose to 500 ps and cut setup slack at global routing
 from +271.7 to +125.3 ps (run r23).
+
+Release 1.3
+-----------
+
+Release 1.3 is laid out again from synthesis of the RTL that holds release
+1.2's counters, in release 1.2's outline and pins, with the chains stitched
+in tree order and the spare groups placed (run r29, rebuilt unchanged by
+the committed flow in run r31). The before column is release 1.2's layout,
+the ECO of run r26 on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run r26)
+     - release 1.3 (run r29)
+   * - hold buffers in the routed block
+     - 575
+     - 317
+   * - on scan inputs, of them between clock-gate subtrees
+     - 292, nearly all
+     - 32, 22
+   * - on D inputs, SRAM inputs, logic gates
+     - 150, 104, 29
+     - 141, 114, 30
+   * - scan inputs short of the hold margin before repair
+     - not logged
+     - 16, worst at -10.4 ps
+   * - shift hops between clock-gate subtrees, leaf nets, root gates
+     - 820 of 8,649 between gates in release 1.0 (run r18), others not
+       counted
+     - 652, 816 and 11 of 8,696
+   * - placed standard cells, of them spares and their ties
+     - 38,606, none
+     - 38,668, 396 and 72
+   * - standard-cell area
+     - 6,193.8 um2
+     - 6,212.3 um2 (6,154.0 without spares)
+   * - wire length
+     - 283,656 um
+     - 291,431 um
+   * - setup at SS, func and shift
+     - +245.3, +397.2 ps
+     - +265.7, +437.1 ps
+   * - hold at FF and SS, worst of both modes
+     - +5.3, +11.7 ps
+     - +3.7, +17.9 ps (shift alone +5.3, +21.6 ps)
+   * - SRAM clock lead of ``g_bank[2]``, ``g_bank[3]`` at FF
+     - 6.6, 1.7 ps
+     - 8.2, 3.2 ps
+   * - static drop, VDD and VSS
+     - 1.79%, 1.90%
+     - 1.80%, 1.90%
+
+The hold buffers on scan inputs fell from 292 to 32 with the tree order, and
+the whole count from 575 to 317, against the target of 350. The new
+synthesis and placement took 9 fewer on D inputs and 10 more on SRAM inputs.
+Of the SRAMs, ``g_bank[2]`` and ``g_bank[3]`` still lead their launch by
+less than 15 ps, since a step up their tree lengthens the buffer's wire more
+than it saves (lead 7.8 to -17.4 ps and 3.0 to -11.1 ps for the steps taken
+back). Hold at FF is 1.6 ps closer than in release 1.2 and stays positive
+in every mode and corner.
+
+Global routing ended with 42 gcell edges over the adjusted capacity and
+none short of tracks (6 with release 1.1's flow on the same RTL), around the
+west end of the band between the bank rows, and detailed routing ended
+with no violation. Two spare groups sit in that area.
 
 Outputs
 -------
@@ -544,41 +618,140 @@ Scan
 Every flip-flop is replaced by its scan twin (``SDFHx1`` to ``SDFHx3``, same
 drive) after the floorplan, and ``scan_en`` is connected to every SE pin and
 every clock gate's test enable (``flow/scripts/scan_swap.tcl``). The chains
-are stitched by location after a first global placement
-(``flow/scripts/scan_stitch.tcl``).
+are stitched twice. After a first global placement they are stitched by
+location (``flow/scripts/scan_stitch.tcl``), so that placement and its repair
+see shift nets of about their final length. Once the clock tree is built
+they are stitched again in the tree's order
+(``flow/scripts/scan_restitch.tcl``), and that order is the one delivered.
+
+Stitching in tree order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold check of a shift hop compares the launch clock's earliest arrival
+with the capture clock's latest, and the 5% derate applies to the part of
+the two clock paths that they do not share. Two flip-flops on one leaf net
+share all but their last wire. Two flip-flops below different clock gates
+that part near the root differ by over 100 ps of path each, which costs
+about 10 ps of hold at the fast corner. The nominal skew of such hops was
+only -10 to +10 ps in release 1.1, yet hold repair padded 292 of them, so it
+is the unshared path and not the skew that needs the buffers.
+
+The chains therefore follow the tree. Starting at each clock pin, the
+restitch walks the tree depth first. At every clock net the net's own
+flip-flops form one item and each subtree behind a buffer, inverter or clock
+gate another, and the items are taken latest clock first, by their mean
+early arrival at the fast corner. A hop from one item to the next then
+launches on the later clock, so the skew adds to its hold slack rather than
+taking from it. The net's own flip-flops follow each other nearest first
+from the last one placed. Consecutive flip-flops share a leaf net wherever
+the leaf has more than one, and otherwise the deepest common net that the
+tree allows. A hop crosses between clock-gate subtrees only where the walk
+leaves one subtree for its sibling, and between root-gate subtrees only
+where it leaves one root gate for the next (11 hops in run r29).
+
+The core order is cut into seven chains of equal length, and the trace order
+forms chain 7. As at placement, chains 0 to 6 end on bits 0 to 6 of the
+cycle count and chain 7 on the trace reset synchronizer, and a
+synchronizer's first stage is always followed by its second. Spare
+flip-flops are in no chain. The input buffer of each ``scan_in`` port, and
+the inverter pairs that placement's repair put behind it, stay beside the
+old first flip-flop, and the new first flip-flop is wired to them.
+
+Lock-up latch or delay cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lock-up latch (a ``DLLx1`` on the launch clock) gives a hop half a shift
+period of hold, at the cost of a cell, a latch that the sign-off must allow,
+and an extra half cycle in the chain's timing. A delay cell costs only its
+own area. The choice is made from the hold slack that each scan input has
+before repair, which holds the skew, the derate on the unshared clock path
+and the wire. A scan input short by up to 40 ps, about what two HB4 delay
+cells give at the fast corner, takes delay cells. One short by more would
+take a lock-up latch, and the flow stops there with an error, since no such
+hop has occurred. In run r29, 16 scan inputs were short of the 7 ps margin
+before repair, the worst at a slack of -10.4 ps, against 47 and -40.3 ps
+with a nearest-first walk, so every hop takes delay cells and no lock-up
+latch is used.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flip-flops each
      - order
    * - 0 to 6
      - ``clk_core``
-     - 1,068 or 1,069
-     - seven vertical stripes of equal count, and in each stripe the
-       flip-flops of one clock net after each other
+     - the core flip-flops in tree order, cut into seven equal parts
    * - 7
      - ``clk_trace``
-     - 1,180
-     - the same over the trace flip-flops
+     - the trace flip-flops in tree order
 
-Within a stripe the flip-flops are grouped by the net at their clock pin, so
-that a shift hop mostly joins two sinks of the same gate and the tree adds
-little skew to its hold check. The groups follow each other up the west half
-of the stripe and down the east half, by their centre, and each group is
-ordered the same way. A stripe then has about as many hops between gates as
-it has gates.
+Every core chain ends on a register that reset sets, so every scan output is
+known after reset in functional mode. No chain ends on a first stage and no
+first stage feeds anything but its second stage. The kit's scan flip-flop
+has only an inverted output, so each chain inverts at every stage, and a
+chain of odd length inverts from ``scan_in`` to ``scan_out``. ``scan_en``
+gets its buffer tree from the flow's fan-out limit of 24.
 
-Chains 0 to 6 end on bits 0 to 6 of ``u_timebase.cycle_count`` and chain 7
-on the second stage of the trace reset synchronizer. Reset sets all of these,
-so every scan output is known after reset in functional mode. A
-synchronizer's first stage is always followed in its chain by its second
-stage, so no chain ends on a first stage and no first stage feeds anything
-but its second stage. The kit's scan flip-flop has only an inverted output,
-so each chain inverts at every stage. ``scan_en`` gets its buffer tree from
-the flow's fan-out limit of 24.
+Spare cells
+-----------
+
+Groups of spare cells are placed after global placement, before the tree
+(``flow/scripts/spare_cells.tcl``), so that a later fix of a few gates can
+be made in the metal layers alone. Group centres are chosen among the placed
+standard cells, farthest first, until every standard cell lies within 20 um
+of a centre. That leaves 5 um of the 25 um reach for the spread of a group
+once it is legalized, and for cells that the tree and repair add later.
+
+The mix follows what the ECO of release 1.2 used and what a timing fix
+needs. That ECO took scan flip-flops for its flags, AND, OR, AO, OA and AOI
+gates and inverters for the flag and gating logic, and a timing fix takes
+buffers. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+   * - AND, OR
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+   * - AND-OR, OR-AND
+     - ``AO21x1_ASAP7_75t_L``, ``OA21x2_ASAP7_75t_L``
+     - 1 each
+   * - AND-OR-invert
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - buffer
+     - ``BUFx4_ASAP7_75t_L``
+     - 2
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2, one for every 13 inputs
+
+With about 36 groups that is some 400 spares and 70 tie cells, about 1% of
+the placed cells. A group serves a fix of a few gates near it, and the ECO of
+release 1.2 (47 flip-flops and 210 gates in one unit) would not fit in the
+groups within its reach: a change of that size stays an all-layer change.
+
+Every spare is named ``spare_g<NN>_<kind><i>`` (for example
+``spare_g07_aoi0``) and its group's tie cells ``spare_g<NN>_tie<i>``, on
+nets ``spare_g<NN>_low<i>``, so that an ECO script finds them by query. All
+inputs are tied low through the group's tie cells, outputs are left open,
+and the spare flip-flops have D, SI, SE and CLK tied low, outside the chains
+and off the clock. The spare gates, buffers and tie cells are marked
+do-not-touch, so that repair neither sizes nor removes them. The
+flip-flops are left free, since a do-not-touch flip-flop stops the tree
+builder, and repair has no reason to touch a flip-flop that drives nothing.
+``make check-spare-cells`` lists the groups and measures the largest
+distance from a placed cell to its nearest group.
 
 Layer stack
 -----------
@@ -598,8 +771,11 @@ Checks
 and the floorplan DEF. It holds them to every rule above: the utilization at
 the floorplan within 5 points of 53%, the SRAM rows, pairs, orientations,
 channels and keep-outs, the unit centroids, the pin edges and the supply
-pins, the strap track shares, the eight chains with their clocks, last
-flip-flops and synchronizer order, and the routing layers. ``make ci-flow``
+pins, every pin of release 1.2's frame (supply ports included) at its
+place, layer and shape, the strap track shares, the eight chains with their
+clocks, last flip-flops and synchronizer order, the spare flip-flops off the
+chains with D, SI, SE and CLK on their group's tie net, and the routing
+layers. ``make ci-flow``
 adds the legality of the placement, the macros and the supply connections,
 and fails on an unconstrained endpoint or a constraint that matches nothing
 in either mode.

@@ -12,14 +12,122 @@ edges. What the ports carry is described in the interface document
 
 Figures come from run r20, the whole sign-off of its routed layout, and from
 the project's own checks and the checks of the views written from that
-layout, unless a table names another run.
+layout, unless a table names another run. Release 1.3 changes the figures
+that its section below gives.
+
+Release 1.3
+-----------
+
+Release 1.3 is laid out again from synthesis, with release 1.2's saturating
+counters in its RTL, and its views replace release 1.2's (``make handoff``
+writes them under ``build/flow/final``). Nothing changes at the pins: die,
+core, signal pins and their order are release 1.2's, as the sign-off's
+[frozen] check of run r29 confirms, and the floorplan check finds every
+supply port of release 1.2 in place. The registers and their function are
+those of release 1.2.
+
+The scan chains are stitched again after the clock tree, in its order, so
+every chain holds other flip-flops in another order than in release 1.2. The
+core chains are balanced within one flip-flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock pin
+     - flip-flops
+     - first flip-flop
+     - last flip-flop
+     - ``scan_out`` inverted
+   * - 0
+     - ``clk_core``
+     - 1,075
+     - ``g_bank[6].u_bank.read_word[15]``
+     - ``u_timebase.cycle_count[0]``
+     - yes
+   * - 1
+     - ``clk_core``
+     - 1,075
+     - ``g_bank[0].u_bank.post_word[26]``
+     - ``u_timebase.cycle_count[1]``
+     - yes
+   * - 2
+     - ``clk_core``
+     - 1,075
+     - ``g_bank[5].u_bank.merge_word[21]``
+     - ``u_timebase.cycle_count[2]``
+     - yes
+   * - 3
+     - ``clk_core``
+     - 1,075
+     - ``g_lane[2].u_verdict.stage4_record[2]``
+     - ``u_timebase.cycle_count[3]``
+     - yes
+   * - 4
+     - ``clk_core``
+     - 1,075
+     - ``u_log.queue[11][2]``
+     - ``u_timebase.cycle_count[4]``
+     - yes
+   * - 5
+     - ``clk_core``
+     - 1,075
+     - ``u_config.verdict_counter[279]``
+     - ``u_timebase.cycle_count[5]``
+     - yes
+   * - 6
+     - ``clk_core``
+     - 1,074
+     - ``u_generator.g_agent[5].u_agent.proposal_granule[7]``
+     - ``u_timebase.cycle_count[6]``
+     - no
+   * - 7
+     - ``clk_trace``
+     - 1,180
+     - ``u_obs_fifo.storage[7][50]``
+     - ``u_obs_fifo.u_trace_rst_sync.stage2``
+     - no
+
+Names are those of the final netlist, where synthesis appends the register
+kind (for example ``$_DFFE_PP_``). The own scan-shift check of run r31 shifts
+64 bits through every chain with these lengths and inversions. A tester
+pattern built for release 1.2 fails on every chain, by length on chains 0 to
+6 and by polarity on chains 1, 3, 4 and 5.
+
+The block holds 36 groups of spare cells for metal-only fixes (Hondara-MTX
+floorplan, Spare cells): 396 spares and 72 tie cells, 58.2 um2, beside
+38,200 other standard cells of 6,154.0 um2 (run r29). Every spare input is
+tied low through its group's tie cells, every output is open, and the spare
+gates, buffers and tie cells are marked do-not-touch in the database. A
+metal-only ECO uses them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - to use it
+   * - AND, OR, AO, OA, AOI gate
+     - take each used input off the tie net and onto its signal, and join the
+       output to its loads. An unused input must hold the value that passes
+       the others: low on an OR input as tied, high on an AND input, which
+       the group's spare inverter gives from the tie net.
+   * - inverter, buffer
+     - input off the tie net onto the signal, output to the loads
+   * - scan flip-flop
+     - D onto the new data, CLK off the tie net onto the nearest leaf net of
+       its clock domain, SE onto ``scan_en``, and SI and QN into a chain
+       between two neighbours (the chain grows by one and changes its
+       inversion) or SI left tied, which leaves the flip-flop out of the
+       chains. Every new sink changes its leaf's skew, so the block is timed
+       again.
+   * - tie cell
+     - keeps driving the inputs that remain tied
 
 Release 1.2
 -----------
 
-Release 1.2 is an ECO on release 1.1's routed layout, and its views
-replace release 1.1's (``make eco-handoff`` writes them under
-``build/eco/final``). Nothing changes at the pins: outline, pin shapes, pin
+Release 1.2 was an ECO on release 1.1's routed layout, and its views
+replaced release 1.1's. Nothing changes at the pins: outline, pin shapes, pin
 order, supply straps and every placed cell are those of release 1.1, as the
 sign-off's [frozen] check of run r26 confirms. The block's function changes
 at its registers only. Counters saturate at 0xFFFF, and the flag registers
@@ -449,7 +557,8 @@ Scan
      - 1,180
      - ``u_obs_fifo.u_trace_rst_sync.stage2``
 
-Lengths and last flip-flops are those of the stitch of run r20. ``scan_en``
+Lengths and last flip-flops are those of the stitch of run r20, for release
+1.1; release 1.3's are in its section above. ``scan_en``
 at 1 selects the scan input of every flip-flop and opens every clock gate,
 and it must be 0 in functional mode. Both clock pins carry the tester's scan
 clock, 100 MHz in the shift constraints. The kit's scan flip-flop drives only
