@@ -814,7 +814,7 @@ Coverage and mutants
 
 Coverage and the mutant draw are from release 1.2's sign-off (runs r26 and
 r27, the same as in run r25), on release 1.2's sources, which are the
-current files. Line and branch coverage of the twelve runs, as the sign-off coverage check
+current files; release 1.3's sign-off (run r29) gave the same figures. Line and branch coverage of the twelve runs, as the sign-off coverage check
 measures it, is 100% of lines (806 of 806) and 99.7% of branches (342 of
 343). The branch not taken is the clamp of the scrub's due count at 8 in
 ``mtx_shadow_bank``, which the urgent visits keep the count from reaching

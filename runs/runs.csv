@@ -27,3 +27,6 @@ r25,"release 1.2 sources (c4641e3)",sign-off of sources,not run,not run,not run,
 r26,"release 1.1 and release 1.2 (working tree)",sign-off,+245.3,+397.2,0,+11.7 SS +5.3 FF,0.0994,none (7 edges over the adjusted capacity),0,6193.8,38606,"signoff --record on both: SIGNOFF PASS 28 (release 1.1) and 29 (release 1.2, frozen held). Every own and view check of the ECO's layout passes; idle power passed when run again alone."
 r27,"clean checkout of bd292db",sign-off,+245.3,+397.2,0,+11.7 SS +5.3 FF,0.0994,none (7 edges over the adjusted capacity),0,6193.8,38606,"make signoff from an empty build folder: release 1.1 PASS 29, release 1.2 PASS 30, figures as r26; release 1.2's idle-power check timed out in its build beside the r28 runs, then passed alone."
 r28,"release 1.2 (working tree at 6b18014, build of r26)",release sign-off,+245.3,+397.2,0,+11.7 SS +5.3 FF,0.0994,none (7 edges over the adjusted capacity),0,6193.8,38606,"signoff --release on both configurations: SIGNOFF PASS 29 (release 1.1) and 30 (release 1.2)."
+r29,"release 1.3 (c1617d5)",sign-off,+265.7,+437.1,0,+17.9 SS +3.7 FF,0.0987,none (42 edges over the adjusted capacity),0,6212.3,38668,"Folded RTL, tree-order re-stitch, 36 spare groups, pins from release 1.2's frame: 317 hold buffers (22 on hops between gate subtrees). Sign-off passed all but record (wire length 291,431 against 279,890 um recorded)."
+r30,"release 1.3 with review rows 43 and 45 (scratch worktree)",route,+262.6,+407.7,0,+8.6 SS -1.5 FF,0.0987,none (46 edges over the adjusted capacity),0,6183.9,38512,"Spare groups kept off SRAM halos and root gates (31 groups) and cleaned chain heads: hold at FF -1.5 ps on a shift hop and 367 hold buffers; both changes taken back."
+r31,"release 1.3 (working tree at 8da3393, layout of r29)",sign-off record,+265.7,+437.1,0,+17.9 SS +3.7 FF,0.0987,none (42 edges over the adjusted capacity),0,6212.3,38668,"Committed flow rebuilt r29's layout unchanged; every own and view check passed alone (idle power 1,410 s); check limits set from these times; signoff --record."
