@@ -75,10 +75,11 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement and again in clock-tree order after the tree"
 
 # Release 1.3 is laid out again from synthesis inside release 1.2's frame:
-# its die and core, and its signal and supply pins, which chip integration
-# has wired to. The start is that frame, written from release 1.2's final
-# DEF by flow/scripts/pin_frame.py. Cells, wiring and the clock tree are new,
-# so only the kinds that the level above sees are kept.
+# its die and core and its signal pins, which chip integration has wired to.
+# The start is that frame, written from release 1.2's final DEF by
+# flow/scripts/pin_frame.py. Cells, wiring and the clock tree are new, so
+# only the kinds that the level above sees are kept. This check compares the
+# signal ports; the floorplan check holds the supply pins to the same frame.
 [frozen]
 start = "signoff/hondara_mtx.release_1_2.def"
 keep = ["ports", "pins", "pin_order", "outline"]
