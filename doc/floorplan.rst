@@ -444,6 +444,9 @@ the ECO of run r26 on release 1.1.
    * - hold at FF and SS, worst of both modes
      - +5.3, +11.7 ps
      - +3.7, +17.9 ps (shift alone +5.3, +21.6 ps)
+   * - ``clk_core`` skew at SS, at the registers (own check)
+     - 115.7 ps
+     - 80 ps (run r31)
    * - SRAM clock lead of ``g_bank[2]``, ``g_bank[3]`` at FF
      - 6.6, 1.7 ps
      - 8.2, 3.2 ps

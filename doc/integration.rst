@@ -94,6 +94,16 @@ kind (for example ``$_DFFE_PP_``). The own scan-shift check of run r31 shifts
 pattern built for release 1.2 fails on every chain, by length on chains 0 to
 6 and by polarity on chains 1, 3, 4 and 5.
 
+The new layout changes the figures that the chip sees beyond the pins.
+In run r29 the mean core clock arrival at SS is 217.0 ps (216.5 ps in
+release 1.2), the trace clock's 130.9 ps, and the view checks of run r31
+find the timing models within 0.5 ps of the layout. The abstract leaves
+1,086 of 3,071 M7 tracks and 267 of 1,958 M6 tracks open (1,138 and 299 in
+release 1.2), so routes of the chip over the block must be checked against
+the new abstract. Full-load standard-cell power is 10.028 mW and idle
+0.375 mW at the typical corner (run r31), and static drop is 1.80% on VDD
+and 1.90% on VSS (run r29).
+
 The block holds 36 groups of spare cells for metal-only fixes (Hondara-MTX
 floorplan, Spare cells): 396 spares and 72 tie cells, 58.2 um2, beside
 38,200 other standard cells of 6,154.0 um2 (run r29). Every spare input is
