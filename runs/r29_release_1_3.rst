@@ -81,6 +81,29 @@ hold-buffer check at 351 buffers and at 50 on hops between subtrees, and the
 spare check on the release layout with one group removed (41.1 um).
 ``signoff run --record`` then wrote the record of this layout.
 
+Runs r32 and r33: the clean checkout and the release run
+--------------------------------------------------------
+
+Run r32 is ``make signoff`` on a clean clone of commit 6d91fb5, with an
+empty build folder, an empty home folder and nothing else running on the
+machine. It rebuilt every stage, wrote a final DEF and netlist byte-equal
+to those of run r29, and ended with exit 0 after 48 minutes 19 seconds::
+
+    SIGNOFF PASS hondara_mtx: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    idle_power PASS idle 0.375 mW is 3.7% of 10.028 mW under load (limit 15%, typical corner, SPEF); ...
+    hold_buffers PASS 317 hold buffers (limit 350): 32 SI (22 between gate subtrees, limit 49), 141 D, 114 SRAM, 30 logic
+    view_liberty PASS FF within 0.3 ps, SS within 0.5 ps, TT within 0.3 ps (limit 2 ps; ...)
+
+Every own check and both view checks passed, ``record`` among the sign-off
+checks. Run r33 is ``signoff run --release`` in the same clone on the build
+of run r32::
+
+    SIGNOFF PASS hondara_mtx: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``bash .ci/run`` passed its seven steps in a fresh clone of commit 8da3393
+with an empty home folder and four threads, in 13 minutes 31 seconds,
+beside the record run of r31.
+
 Before and after
 ----------------
 

@@ -30,3 +30,5 @@ r28,"release 1.2 (working tree at 6b18014, build of r26)",release sign-off,+245.
 r29,"release 1.3 (c1617d5)",sign-off,+265.7,+437.1,0,+17.9 SS +3.7 FF,0.0987,none (42 edges over the adjusted capacity),0,6212.3,38668,"Folded RTL, tree-order re-stitch, 36 spare groups, pins from release 1.2's frame: 317 hold buffers (22 on hops between gate subtrees). Sign-off passed all but record (wire length 291,431 against 279,890 um recorded)."
 r30,"release 1.3 with review rows 43 and 45 (scratch worktree)",route,+262.6,+407.7,0,+8.6 SS -1.5 FF,0.0987,none (46 edges over the adjusted capacity),0,6183.9,38512,"Spare groups kept off SRAM halos and root gates (31 groups) and cleaned chain heads: hold at FF -1.5 ps on a shift hop and 367 hold buffers; both changes taken back."
 r31,"release 1.3 (working tree at 8da3393, layout of r29)",sign-off record,+265.7,+437.1,0,+17.9 SS +3.7 FF,0.0987,none (42 edges over the adjusted capacity),0,6212.3,38668,"Committed flow rebuilt r29's layout unchanged; every own and view check passed alone (idle power 1,410 s); check limits set from these times; signoff --record."
+r32,"clean checkout of 6d91fb5",sign-off,+265.7,+437.1,0,+17.9 SS +3.7 FF,0.0987,none (42 edges over the adjusted capacity),0,6212.3,38668,"make signoff from an empty build folder with nothing else running: SIGNOFF PASS 30, every own and view check passed, exit 0 in 48 min 19 s; layout byte-equal to r29."
+r33,"release 1.3 (clean clone at 6d91fb5, build of r32)",release sign-off,+265.7,+437.1,0,+17.9 SS +3.7 FF,0.0987,none (42 edges over the adjusted capacity),0,6212.3,38668,"signoff --release: SIGNOFF PASS 30."
