@@ -228,7 +228,9 @@ sets it.
      - CONTROL
      - rw
      - 0x0000
-     - bit 0 ``run``: the generator issues while 1
+     - bit 0 ``run``: the generator issues while 1; bit 1
+       ``stop_on_mismatch``: a mismatch clears ``run`` (see Stopping on a
+       mismatch)
    * - 0x01
      - WINDOW
      - rw
@@ -316,6 +318,77 @@ sets it.
 The write that sets ``run`` also arms the block (STATUS bit 3), and the
 block stays armed until the next core reset. The register reset values apply
 at every core reset.
+
+Stopping on a mismatch
+~~~~~~~~~~~~~~~~~~~~~~
+
+While CONTROL bit 1 (``stop_on_mismatch``) is 1, every mismatch that enters
+the mismatch queue clears ``run``, whether it is logged or dropped because
+the queue is full. The generator then stops exactly as after a write of
+``run`` = 0 (see Generator). The block stays armed. Beats already issued
+complete, and their completions are checked, counted and logged as usual, so
+later mismatches still reach the log. The shadow, the counters and the log
+therefore hold the state around the first mismatch. The host restarts the
+generator by writing ``run`` = 1.
+
+The stop acts at the clock edge that adds the mismatch to LOGGED or DROPPED,
+and ``run`` is 0 from the next cycle. With the mismatch queue and ring empty
+and ``log_ready`` high, that is the cycle in which the mismatch is first on
+``log_data``. The mismatch is judged against bit 1 as the register holds it
+before that edge.
+
+A write of CONTROL acts at the edge at the end of the cycle in which its
+slot leaves the verdict stage. If a mismatch is counted at the same edge,
+the stop wins: bit 1 takes the written value and ``run`` is 0 whatever the
+write's bit 0. The outcome at one edge is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the edge
+     - bit 1 before the edge
+     - ``run`` after the edge
+     - bit 1 after the edge
+   * - a mismatch is counted, no write of CONTROL
+     - 1
+     - 0
+     - 1
+   * - a mismatch is counted, no write of CONTROL
+     - 0
+     - unchanged
+     - 0
+   * - a write of CONTROL with value ``v``, no mismatch
+     - 0 or 1
+     - ``v[0]``
+     - ``v[1]``
+   * - a write of CONTROL with value ``v`` and a mismatch
+     - 1
+     - 0
+     - ``v[1]``
+   * - a write of CONTROL with value ``v`` and a mismatch
+     - 0
+     - ``v[0]``
+     - ``v[1]``
+   * - core reset
+     - 0 or 1
+     - 0
+     - 0
+
+A mismatch is counted one edge after its record leaves the verdict stage,
+while a configuration write acts in the cycle in which its own slot leaves.
+The mismatches counted at the edge of a write therefore come from records
+that are ahead of the write in the stream. The records checked in the same
+cycle as the write's slot, which are also ahead of it, are counted one edge
+later and are judged against the written bit 1. This is the one exception
+to the rule that a configuration write applies only to the records behind
+it: a write of bit 1 = 1 can stop the generator on a mismatch of its own
+group.
+
+A read of CONTROL returns bit 1 beside ``run``. It samples the register in
+the second cycle after its slot leaves the verdict stage, so it sees the
+stops of every mismatch ahead of it in the stream and of none behind it.
+Release 1.3 and earlier have no bit 1: it reads 0 and a write to it is
+ignored.
 
 Verdict classes:
 
@@ -645,6 +718,9 @@ latest of these cycles:
      - idle no later than
      - part that drains
    * - the configuration write of ``run`` = 0 leaves the verdict stage
+     - 8 core cycles later
+     - generator
+   * - a mismatch that stops the generator is counted
      - 8 core cycles later
      - generator
    * - the last observation beat is accepted
