@@ -331,16 +331,17 @@ later mismatches still reach the log. The shadow, the counters and the log
 therefore hold the state around the first mismatch. The host restarts the
 generator by writing ``run`` = 1.
 
-The stop acts at the clock edge that adds the mismatch to LOGGED or DROPPED,
-and ``run`` is 0 from the next cycle. With the mismatch queue and ring empty
-and ``log_ready`` high, that is the cycle in which the mismatch is first on
-``log_data``. The mismatch is judged against bit 1 as the register holds it
-before that edge.
+The stop acts at the clock edge at which the mismatch enters the mismatch
+queue or is dropped, which is the edge whose step LOGGED or DROPPED counts,
+and ``run`` is 0 from the next cycle. With the mismatch queue and ring
+empty, no configuration answer waiting and ``log_ready`` high, that is the
+cycle in which the mismatch is first on ``log_data``. The mismatch is
+judged against bit 1 as the register holds it before that edge.
 
 A write of CONTROL acts at the edge at the end of the cycle in which its
-slot leaves the verdict stage. If a mismatch is counted at the same edge,
-the stop wins: bit 1 takes the written value and ``run`` is 0 whatever the
-write's bit 0. The outcome at one edge is:
+slot leaves the verdict stage, and it wins over a stop at the same edge:
+``run`` takes the written bit 0 and bit 1 the written bit 1. The outcome at
+one edge is:
 
 .. list-table::
    :header-rows: 1
@@ -357,16 +358,8 @@ write's bit 0. The outcome at one edge is:
      - 0
      - unchanged
      - 0
-   * - a write of CONTROL with value ``v``, no mismatch
+   * - a write of CONTROL with value ``v``, with or without a mismatch
      - 0 or 1
-     - ``v[0]``
-     - ``v[1]``
-   * - a write of CONTROL with value ``v`` and a mismatch
-     - 1
-     - 0
-     - ``v[1]``
-   * - a write of CONTROL with value ``v`` and a mismatch
-     - 0
      - ``v[0]``
      - ``v[1]``
    * - core reset
@@ -376,13 +369,15 @@ write's bit 0. The outcome at one edge is:
 
 A mismatch is counted one edge after its record leaves the verdict stage,
 while a configuration write acts in the cycle in which its own slot leaves.
-The mismatches counted at the edge of a write therefore come from records
-that are ahead of the write in the stream. The records checked in the same
-cycle as the write's slot, which are also ahead of it, are counted one edge
-later and are judged against the written bit 1. This is the one exception
-to the rule that a configuration write applies only to the records behind
-it: a write of bit 1 = 1 can stop the generator on a mismatch of its own
-group.
+The mismatches counted at the edge of a write, or earlier, come from records
+that are ahead of the write in the stream, so the write applies after them,
+as the stream order gives: a write of ``run`` = 1 restarts the generator
+whatever those records did. The records checked in the same cycle as the
+write's slot, which are also ahead of it, are counted one edge later and
+are judged against the written bit 1. This is the one exception to the rule
+that a configuration write applies only to the records behind it: with bit
+1 written as 1, a mismatch of the write's own group stops the generator one
+cycle after the write.
 
 A read of CONTROL returns bit 1 beside ``run``. It samples the register in
 the second cycle after its slot leaves the verdict stage, so it sees the
@@ -615,7 +610,9 @@ Where requests meet
        record reads the entry before or after the scrub's write; both give
        the same verdict, because the scrub changes only closed windows
    * - configuration write between records
-     - applies to every record behind it in the stream and to none ahead
+     - applies to every record behind it in the stream and to none ahead,
+       except that a write of CONTROL bit 1 also judges the mismatches of
+       its own group (see Stopping on a mismatch)
    * - counter read while counting
      - returns the count of every record ahead of the read in the stream and
        of none behind it; the same holds for the flags

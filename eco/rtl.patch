@@ -17,7 +17,15 @@
        armed <= 1'b0;
        window <= 7'h10;
        prescale <= 8'h10;
-@@ -98,6 +105,7 @@
+@@ -94,10 +101,15 @@
+       seed_load <= 1'b0;
+     end else begin
+       seed_load <= 1'b0;
++      // a write of CONTROL in the same cycle wins over the stop
++      if (stop_on_mismatch && mismatch_counted) begin
++        run <= 1'b0;
++      end
+       if (write_enable) begin
          case (write_address)
            REG_CONTROL: begin
              run <= write_data[0];
@@ -25,17 +33,6 @@
              if (write_data[0]) begin
                armed <= 1'b1;
              end
-@@ -117,6 +125,10 @@
-           default: ;
-         endcase
-       end
-+      // the stop wins over a write of CONTROL in the same cycle
-+      if (stop_on_mismatch && mismatch_counted) begin
-+        run <= 1'b0;
-+      end
-     end
-   end
- 
 @@ -339,7 +351,7 @@
    always_comb begin
      read_value = '0;
