@@ -172,6 +172,16 @@ def spares_of(components, macros):
     return spares, ties, errors
 
 
+def is_used(name, component, macro, nets):
+    """A spare whose output drives a load has been taken into the logic."""
+    for pin, direction in macro.pins.items():
+        net = component.pins.get(pin)
+        if direction == "OUTPUT" and net is not None:
+            if any((owner, bit) != (name, pin) for owner, bit in nets[net]):
+                return True
+    return False
+
+
 def connection_errors(name, group, component, macro, components, macros, nets):
     """Every input on a tie net of its own group, every output open."""
     errors = []
@@ -292,10 +302,24 @@ def main():
         for error in errors[:SHOWN_ERRORS]:
             print(f"error: {error}")
         return result.record(args.results, NAME, False, f"no spare (spare_g<NN>_<kind><i>) in {args.def_file}")
+    # A used spare is logic now and no longer counts as a spare. One that
+    # drives nothing must still be tied and open in full.
+    used = []
     for group in sorted(spares):
         for name in sorted(spares[group]):
             component = components[name]
+            if is_used(name, component, macros[component.cell], nets):
+                used.append(name)
+                continue
             errors += connection_errors(name, group, component, macros[component.cell], components, macros, nets)
+    for name in used:
+        group = SPARE.match(name).group(1)
+        spares[group].remove(name)
+        if not spares[group]:
+            del spares[group]
+    if used:
+        print(f"used spares, no longer counted: {len(used)}: {', '.join(used)}")
+    total = sum(len(names) for names in spares.values())
     for group in sorted(set(ties) - set(spares)):
         print(f"note: tie cells of group {group}, which has no spare: {', '.join(sorted(ties[group]))}")
 
@@ -331,7 +355,8 @@ def main():
     counts = ", ".join(f"{by_kind[kind]} {kind}" for kind in KINDS if by_kind[kind])
     largest = max(distances)[0]
     groups = f"{len(spares)} group" + ("s" if len(spares) > 1 else "")
-    figure = (f"{total} spares in {groups} ({counts}); "
+    taken = f", {len(used)} used and not counted" if used else ""
+    figure = (f"{total} spares in {groups} ({counts}){taken}; "
               f"largest distance {largest:.1f} um (limit {args.limit:g})")
     return result.record(args.results, NAME, largest <= args.limit, figure)
 
