@@ -37,6 +37,7 @@ SRAM_EDGE = "#7a5a12"
 PIN_COLOUR = "#b0187c"
 SIGNAL_GREY = "#606060"
 SPARE_COLOUR = "#f0b400"
+USED_COLOUR = "#d00000"
 SPARE = re.compile(r"^spare_g(\d+)_(?!tie)")
 
 WIRE = re.compile(r"(?:ROUTED|NEW) (M\d+)(?: TAPER| TAPERRULE \S+)?((?: \( [^)]*\))+)")
@@ -321,15 +322,21 @@ def draw_footer(canvas, design, size, gap, keys):
     scale = design["scale"]
     row = bottom - canvas.um(gap * 4 + size * 1.5)
 
-    # scale bar
+    # legend width, from the east edge
+    swatch = canvas.um(size)
+    legend = sum(canvas.um(size * 0.75 * len(label) + gap) + swatch + canvas.um(gap * 2) for label, _ in keys)
+
+    # scale bar, above the die where the legend needs the whole row
     length = 20 * scale
     bar = canvas.um(size * 0.35)
-    canvas.fill(db.Region(db.Box(left, row - bar // 2, left + length, row + bar // 2)), INK)
-    canvas.text("20 um", left + length + canvas.um(gap), row, size, anchor="left")
+    bar_row = row
+    if legend > right - left - length - canvas.um(size * 0.75 * 5 + gap * 3):
+        bar_row = top + canvas.um(gap * 1.5 + size / 2)
+    canvas.fill(db.Region(db.Box(left, bar_row - bar // 2, left + length, bar_row + bar // 2)), INK)
+    canvas.text("20 um", left + length + canvas.um(gap), bar_row, size, anchor="left")
 
-    # legend, from the east edge
+    # legend
     x = right
-    swatch = canvas.um(size)
     for label, code in reversed(keys):
         canvas.text(label, x, row, size, anchor="right")
         x -= canvas.um(size * 0.75 * len(label) + gap)
@@ -347,7 +354,7 @@ def blur(values, radius):
     return np.apply_along_axis(lambda v: np.convolve(v, kernel, mode="same"), 1, values)
 
 
-def plan_picture(design, macros, width, spares=False):
+def plan_picture(design, macros, width, spares=False, used=False):
     groups = pin_groups(design)
     size, gap, margins = frame(groups, width)
     canvas = Canvas(design["die"], width, margins)
@@ -374,6 +381,9 @@ def plan_picture(design, macros, width, spares=False):
     if spares:
         draw_spares(canvas, design, macros)
         keys.append(("spares", SPARE_COLOUR))
+    if used:
+        draw_used_spares(canvas, design, macros)
+        keys.append(("used", USED_COLOUR))
     draw_pins(canvas, design, groups, size, gap)
     draw_outline(canvas, design["die"])
     draw_footer(canvas, design, size, gap, keys)
@@ -400,6 +410,31 @@ def draw_spares(canvas, design, macros):
     canvas.fill(db.Region(marks), INK)
     inner = [box.enlarged(-canvas.um(1.5), -canvas.um(1.5)) for box in marks]
     canvas.fill(db.Region(inner), SPARE_COLOUR)
+
+
+# a ring around each spare whose output drives a load
+def draw_used_spares(canvas, design, macros):
+    scale = design["scale"]
+    driving = set()
+    for _, connections, _ in design["nets"].values():
+        if len(connections) < 2:
+            continue
+        for inst, pin in connections:
+            macro = design["components"].get(inst, ("",))[0]
+            if SPARE.match(inst) and pin in macros.get(macro, NO_MACRO).outputs:
+                driving.add(inst)
+    if not driving:
+        sys.exit("no used spare in the layout")
+    half = canvas.um(3)
+    marks = []
+    for name in sorted(driving):
+        macro, x, y, orient = design["components"][name]
+        left, bottom, right, top = instance_box(macros, scale, macro, x, y, orient)
+        x, y = (left + right) / 2, (bottom + top) / 2
+        marks.append(db.Box(int(x - half), int(y - half), int(x + half), int(y + half)))
+    outer = db.Region(marks)
+    inner = db.Region([box.enlarged(-canvas.um(1.2), -canvas.um(1.2)) for box in marks])
+    canvas.fill(outer - inner, USED_COLOUR)
 
 
 def clock_tree(design, macros):
@@ -489,11 +524,12 @@ def main():
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--clock", action="store_true", help="draw the clock tree over the placement")
     parser.add_argument("--spares", action="store_true", help="mark the spare groups on the plan")
+    parser.add_argument("--used-spares", action="store_true", help="ring the spares whose outputs drive a load")
     args = parser.parse_args()
 
     macros, widths = read_lefs(args.platform)
     design = read_def(args.def_file, widths)
-    canvas = clock_picture(design, macros, args.width) if args.clock else plan_picture(design, macros, args.width, args.spares)
+    canvas = clock_picture(design, macros, args.width) if args.clock else plan_picture(design, macros, args.width, args.spares, args.used_spares)
     canvas.save(args.png)
 
 
