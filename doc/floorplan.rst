@@ -468,6 +468,121 @@ none short of tracks (6 with release 1.1's flow on the same RTL), around the
 west end of the band between the bank rows, and detailed routing ended
 with no violation. Two spare groups sit in that area.
 
+ECO of release 1.4
+------------------
+
+Release 1.4 adds CONTROL bit 1 (``stop_on_mismatch``, see the interface's
+Stopping on a mismatch) to release 1.3's routed database by a metal-only
+ECO, ``eco/stop_on_mismatch.tcl`` (``make eco``). No cell is added, removed,
+moved or resized, and the fill stays: the change is built from the spare
+cells that release 1.3 placed, and only metal and vias change.
+
+The script finds every object by query. The registers are taken by their
+RTL names (``u_config.run``, ``u_config.counter_stage_record``,
+``u_config.spare_data``, the four ``mismatch_valid`` registers), and the
+nets by tracing from them: run's D multiplexer gives the two factors of the
+CONTROL write strobe, the write data bit 0 and the hold term, which is low
+under a write or a reset. Bit 0 of the write data must be the net that the
+counter stage loads as record bit 0, and bit 1 is the net that it loads as
+record bit 1. Run's term in the read multiplexer sits beside the two halves
+of the read address compare, and the script checks that both depend on
+nothing but ``read_record[23:16]``. The script stops on any structure that
+differs from what it expects.
+
+With W the write strobe, H the hold term, D1 the write data bit 1, S the new
+register and M1 to M4 the inverted ``mismatch_valid`` outputs, the change
+is::
+
+    S    <= W & D1 | S & H
+    run  <= W & D0 | run & H & (~S | M1 & M2 & M3 & M4)
+    read_bit_1_low = read_bit_1_low & (~S | address != 0)
+
+so that a mismatch clears ``run`` only where no write of the same edge
+sets it, and bit 1 keeps its value except under a write or a reset. The
+stop term enters run's multiplexer on its hold input alone. The reset is
+already inside W and H. The register keeps the true value of bit 1, and its
+QN output serves every use as ~S.
+
+Each gate takes the nearest spare group, seen from the centre of the cells
+that it joins, that still has a free cell of a kind able to make it, in the
+order of the table below. A spare whose output already drives a load counts
+as taken. The spare mix has no NAND, NOR or three-input AND, so the script
+makes an AND from an AOI21 with B left on its tie and an inverter behind
+it, a NOR from an AOI21 with A1 and A2 joined, and an AND from an OA21 with
+A2 left on its tie. This costs one cell (the inverter of the lane pair's
+AND) and the group's OA21, which the CONTROL write strobe takes as an AND,
+so the read gate goes to group 0, 24 um from the read multiplexer. An
+XOR, MUX, NAND or NOR spare was not needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare
+     - group and distance (run r34)
+   * - bit 1 register
+     - SDFHx1
+     - 20, 13.8 um from run
+   * - no mismatch in lanes 0 and 1
+     - AND2x2
+     - 0, 4.5 um from the verdict registers
+   * - no mismatch in lanes 2 and 3
+     - AOI21x1 as NAND2 and INVx2
+     - 0, 4.5 um
+   * - stop term ``~S | M1 & M2 & M3 & M4``
+     - AO21x1
+     - 0, 4.5 um
+   * - run hold term
+     - AND2x2
+     - 20, 13.1 um from run's D multiplexer
+   * - CONTROL write strobe
+     - OA21x2 as AND2
+     - 20, 13.1 um
+   * - write or reset ``~H``
+     - INVx2
+     - 20, 13.1 um
+   * - bit 1 hold ``S & H``
+     - AOI21x1 as NOR2
+     - 20, 0.6 um from the register
+   * - bit 1 next
+     - AO21x1
+     - 20, 0.6 um
+   * - read address not 0
+     - OR2x2
+     - 0, 18.2 um from the address compare
+   * - read value bit 1
+     - OA21x2
+     - 0, 24.0 um from the read multiplexer
+
+The register takes the decoder's gated clock (``u_gate_config``), which
+the RTL gives bit 1: the script finds the root gate from run's clock net
+and takes the leaf of its tree that is nearest to the spare and has a chain
+hop between two of its own flops (the nearest leaf has none). The register
+enters that hop, on SE from the hop's own scan enable and with its SI from
+the hop's net, and drives the next flop's SI from QN. Chain 4 grows from
+1,075 to 1,076 flops and changes its polarity. The decoder's root gate is
+open whenever a mismatch is counted or a configuration record is in
+flight, so the register needs no change to any enable.
+
+The edits are made inside an incremental session of the global router.
+The wires of every touched net are destroyed: the spares' tie nets, the
+nets whose loads moved, the clock leaf and the new nets. The incremental
+session then routes them, and the detailed router wires them. The router
+may also rewire a few untouched nets that cross the same gcells (five in
+run r34, among them a clock trunk and the decoder gate's enable), which the
+sign-off's ``nets_rerouted`` counts. The flow's
+own final steps extract and stream the result as the flow variant ``eco``,
+and the views are written from it as for release 1.3. Release 1.3's results
+stay where they are.
+
+The ECO's sign-off configuration reads the patched sources, keeps the base
+layers, ports, pins, pin order and outline of release 1.3's routed database
+under ``[frozen]``, and asks for no added, removed, moved or resized cell.
+Equivalence runs three ways: sign-off ``equiv`` against the patched RTL as
+synthesized, sign-off ``rtl`` against the patched RTL, and the project's own
+equivalence check (``make eco-equiv``). The used spares are no longer
+counted as spares by the spare-cell check.
+
 Outputs
 -------
 

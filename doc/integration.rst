@@ -12,11 +12,59 @@ edges. What the ports carry is described in the interface document
 
 Figures come from run r20, the whole sign-off of its routed layout, and from
 the project's own checks and the checks of the views written from that
-layout, unless a table names another run. Release 1.3 changes the figures
-that its section below gives.
+layout, unless a table names another run. Releases 1.3 and 1.4 change the
+figures that their sections below give.
 
-Release 1.3
+Release 1.4
 -----------
+
+Release 1.4 is a metal-only ECO on release 1.3's routed database, and its
+views replace release 1.3's (``make eco-handoff`` writes them under
+``build/eco/final``). Every cell, fill included, keeps its master and place,
+and die, core, pins and pin order are release 1.3's, as the sign-off's
+[frozen] check confirms. Only these mask layers differ from release 1.3's
+GDS: M1 to M7 and the vias V1 to V6 (``make eco-layers``). The base layers,
+from the wells to V0, are unchanged.
+
+The block's function changes at one register. CONTROL bit 1,
+``stop_on_mismatch``, stops the generator at the first mismatch
+(Hondara-MTX interface, Stopping on a mismatch). Software that wrote 1 to
+CONTROL bit 1 before, where it was ignored, must write 0 there. The bit
+resets to 0, so a block that is never told otherwise behaves as release 1.3.
+
+The new register is a spare scan flip-flop of release 1.3, clocked below
+the decoder's root gate, and it joins chain 4 between two flip-flops of its
+clock leaf. Chain 4 grows by one and no longer inverts. Every other chain,
+and every first and last flip-flop, is release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 1.3
+     - release 1.4
+     - ``scan_out`` inverted in release 1.4
+   * - 0 to 3, 5
+     - 1,075
+     - 1,075
+     - yes
+   * - 4
+     - 1,075
+     - 1,076
+     - no
+   * - 6
+     - 1,074
+     - 1,074
+     - no
+   * - 7
+     - 1,180
+     - 1,180
+     - no
+
+The ECO used 12 of the 396 spares, in groups 0 and 20 (Hondara-MTX
+floorplan, ECO of release 1.4). They are logic now, and 384 spares remain
+in 36 groups. Their tie cells still drive the inputs that stay tied.
+
 
 Release 1.3 is laid out again from synthesis, with release 1.2's saturating
 counters in its RTL, and its views replace release 1.2's (``make handoff``
