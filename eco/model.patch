@@ -52,14 +52,16 @@
          if arriving and self.output is None and not self.ring and not self.queue:
              self.output = arriving.pop(0)
              self.logged = self._add(REG_LOGGED, self.logged, 1)
-@@ -591,6 +604,13 @@
+@@ -591,6 +604,15 @@
              self.logged = self._add(REG_LOGGED, self.logged, 1)
          self.dropped = self._add(REG_DROPPED, self.dropped, max(0, len(arriving) - free))
  
-+        # stop on mismatch, judged against bit 1 before this edge and ahead of a write of run
++        # stop on mismatch, judged against bit 1 before this edge
 +        if control is not None:
++            # the write wins over a stop at this edge, because the mismatches counted here
++            # come from records ahead of it in the stream
 +            self._write(REG_CONTROL, control)
-+        if stop:
++        elif stop:
 +            # the model has no generator, so the stop clears run and nothing more
 +            self.registers[REG_CONTROL] &= ~1
 +
@@ -80,7 +82,7 @@
      model.drain()
      model.log.clear()
      return model
-@@ -727,3 +727,145 @@
+@@ -727,3 +727,165 @@
      model.dispatch(1, full_group())
      assert peak(model) == (4, 1)
      assert model.count(0, CLASS_NO_FAULT) == 4
@@ -167,31 +169,51 @@
 +    assert model.read_register(mtx.REG_DROPPED) > 0
 +
 +
-+# the mismatch is counted at the edge of the write, one edge later from its own group, or behind it
-+@pytest.mark.parametrize("before, written, place, answer, after", [
-+    (3, 1, "edge", 0, 0),
-+    (3, 3, "edge", 2, 2),
++# mismatches counted at the edge of the write, one edge later from its own group, or behind it
++@pytest.mark.parametrize("before, written, places, answer, after", [
++    (3, 0, "edge", 0, 0),
++    (3, 1, "edge", 1, 1),
++    (3, 2, "edge", 2, 2),
++    (3, 3, "edge", 3, 3),
 +    (1, 3, "edge", 3, 3),
++    (3, 3, "edge+group", 2, 2),
++    (3, 1, "edge+group", 1, 1),
 +    (1, 3, "group", 2, 2),
 +    (3, 1, "group", 1, 1),
 +    (1, 3, "behind", 3, 2),
 +    (3, 1, "behind", 1, 1),
 +])
-+def test_control_write_and_mismatch(before, written, place, answer, after):
++def test_control_write_and_mismatch(before, written, places, answer, after):
++    places = places.split("+")
 +    model = armed(control=before)
 +    assert control(model) == before
 +    write = config_write(mtx.REG_CONTROL, written)
-+    if place == "edge":
++    if "edge" in places:
 +        model.dispatch(1, [load(granule_at(0, bank, 0), 0, fault=int(bank == 3)) for bank in range(4)])
-+        model.dispatch(1, [write, 0, 0, 0])
-+    elif place == "group":
-+        model.dispatch(1, [false_fault(), write, 0, 0])
-+    else:
-+        model.dispatch(1, [write, false_fault(), 0, 0])
++    group = [false_fault()] if "group" in places else []
++    group.append(write)
++    if "behind" in places:
++        group.append(false_fault(bank=1))
++    model.dispatch(1, group + [0] * (4 - len(group)))
 +    model.drain()
 +    assert model.answer_beats() == [mtx.answer_beat(write, answer)]
 +    assert control(model) == after
-+    assert model.read_register(mtx.REG_LOGGED) == 1
++    assert model.read_register(mtx.REG_LOGGED) == len(places)
++
++
++def test_restart_among_mismatches():
++    model = armed(control=3)
++    restart = config_write(mtx.REG_CONTROL, 3)
++    model.dispatch(1, [false_fault(bank=lane, seq=lane) for lane in range(4)])
++    model.dispatch(1, [false_fault(bank=lane, seq=4 + lane) for lane in range(4)])
++    model.dispatch(1, [restart, 0, 0, 0])
++    model.drain()
++    assert model.answer_beats() == [mtx.answer_beat(restart, 3)]
++    assert control(model) == 3
++
++    model.dispatch(2, [false_fault(seq=8), 0, 0, 0])
++    assert control(model) == 2
++    assert model.read_register(mtx.REG_LOGGED) == 9
 +
 +
 +def test_core_reset_clears_stop_bit():
