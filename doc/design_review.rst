@@ -535,3 +535,88 @@ constraints. Its findings, each shown on that copy or the build:
      - The document describes the order as built and gives the figures of
        the release layout.
      - this document set
+
+Release 1.4: stop on mismatch as a metal-only ECO
+-------------------------------------------------
+
+One reader who had no part in the change got the function specification
+(Hondara-MTX interface, Stopping on a mismatch) and the ECO plan
+(Hondara-MTX floorplan, ECO of release 1.4) with the RTL patch, the ECO
+script and the output of its trial run (run r34). It worked the cases by
+hand and with scripts of its own on the netlists: the next state of run and
+of the new register over 200,000 random states, the read path at all 256
+addresses, the clock gate's enable and the scan hop. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 48
+     - The integration notes give release 1.3's chain table. The ECO puts
+       the new register into chain 4, which holds 1,076 flip-flops and no
+       longer inverts, so a tester pattern built from the table fails on
+       chain 4 by length and polarity. The notes also count 396 spares.
+     - serious
+     - The integration notes gain a release 1.4 section: changed mask
+       layers, the new register, chain 4's length and polarity, and the
+       384 spares left.
+     - own check ``scan_shift`` on the ECO's netlist (run r35)
+   * - 49
+     - The ECO's [frozen] start was the router's database, which the
+       sign-off's layout reader refuses (schema revision 0.139 against
+       0.129), so the check that proves the change metal-only could not
+       run and the cell goals had no figures.
+     - serious
+     - The start is the DEF that the flow writes from release 1.3's
+       routed database.
+     - sign-off ``frozen`` and ``goals`` on the ECO (run r35)
+   * - 50
+     - With a stop winning over a write at the same edge, a restart
+       written behind a mismatch is lost or kept by timing alone: the
+       mismatch counted at the write's edge clears run, one counted an
+       edge earlier does not.
+     - minor
+     - A write of CONTROL wins at its edge. The stop term enters run's
+       hold input alone, and the interface states the write's own group as
+       the one exception to stream order.
+     - model tests of the same edge and of a restart among mismatches;
+       bench run ``pause``, case ``edge``
+   * - 51
+     - The interface put the stop in the cycle in which the mismatch is
+       first on ``log_data``; a configuration answer pushed two cycles
+       earlier goes ahead of it, and the mismatch shows one cycle after
+       the stop. It also tied the stop to LOGGED's step, which a write of
+       LOGGED in that cycle drops.
+     - minor
+     - The interface ties the stop to the edge at which the mismatch
+       enters the queue or is dropped, and names the answer in the way.
+     - bench run ``pause``, cases ``logged`` and ``edge``
+   * - 52
+     - The script took any spare that it had not used itself, so a second
+       ECO on release 1.4's database would rewire the new register's
+       spares.
+     - minor
+     - A spare whose output drives a load counts as taken, as in the
+       spare-cell check.
+     - ECO report of run r35 (no spare taken before the change)
+   * - 53
+     - The flow's shift-mode report shows 2.8 ps of hold at FF on the new
+       register's SE pin, against 6.0 ps anywhere in release 1.3.
+     - minor
+     - None needed in the design: the flow's report holds the SE pins at 1
+       by case analysis and leaves spares out, so the new register's SE is
+       timed from the ``scan_en`` port. The sign-off holds ``scan_en`` by
+       case analysis in both modes. Recorded with the run.
+     - sign-off ``slack`` in both modes (run r35)
+   * - 54
+     - The router rewired five nets that the edits did not touch, among
+       them a clock trunk and the decoder gate's enable, while the plan
+       said that only touched nets change.
+     - minor
+     - The plan says so, and the timing is taken from the routed result.
+     - sign-off ``frozen`` figure ``nets_rerouted`` (run r35)

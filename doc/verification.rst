@@ -505,6 +505,44 @@ On release 1.1's RTL, which wraps, the cases fail from the first one::
 
     COUNT at 0xfffd after a step of 3: register 78 reads 0000, expected ffff
 
+Stop on mismatch (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's bench comes from the patch in ``eco/`` and adds six cases for
+CONTROL bit 1 (Hondara-MTX interface, Stopping on a mismatch). They run at
+the end of the ``pause`` run, since the sign-off takes twelve runs at most,
+and alone with ``+test=stop +stop_case=NAME``. A mismatch is made certain by
+reporting a tag update's completion as faulting, which needs no bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - checks
+   * - ``readback``
+     - CONTROL returns bit 1 beside run for writes of 0 to 3, and reads see
+       the stops of mismatches ahead of them and none behind
+   * - ``edge``
+     - four mismatches of the group right ahead of a write of CONTROL are
+       counted at the write's edge, and the write wins; a mismatch of the
+       write's own group is judged against the written bit 1 and stops the
+       generator one cycle after the write
+   * - ``logged``
+     - a logged mismatch stops the generator: the last stimulus beat against
+       the cycle in which the mismatch is first on ``log_data``, the block
+       stays armed, and the completions still out are judged and logged
+   * - ``dropped``
+     - a mismatch dropped with the queue full stops the generator too
+   * - ``clear``
+     - with bit 1 clear, mismatches leave run as it is, as in release 1.3,
+       after bit 1 has been read back as 1 and written 0
+   * - ``reset``
+     - a core reset clears bit 1 and run, and no beat follows
+
+Each case fails on release 1.3's RTL with the patched bench, five of them
+at the first CONTROL answer that lacks bit 1 and ``dropped`` by the
+generator running past the idle bound of the stopping mismatch.
+
 Runs
 ----
 
