@@ -20,3 +20,24 @@ hondara_mtx,setup_slack_ns,0.265654
 hondara_mtx,synth_cells,33926
 hondara_mtx,timed_endpoints,37864
 hondara_mtx,wire_length_um,291431
+hondara_mtx-eco,bench_cycles,12509
+hondara_mtx-eco,bench_drain_start_ns,11067
+hondara_mtx-eco,bench_idle_end_ns,15091
+hondara_mtx-eco,bench_idle_start_ns,12592
+hondara_mtx-eco,bench_load_end_ns,11067
+hondara_mtx-eco,bench_load_start_ns,487
+hondara_mtx-eco,bench_peak_checks_per_kcycle,4000
+hondara_mtx-eco,bench_sustained_checks_per_kcycle,1691
+hondara_mtx-eco,cell_area_um2,6212.3
+hondara_mtx-eco,core_area_um2,23253.4
+hondara_mtx-eco,die_area_um2,24625
+hondara_mtx-eco,excepted_endpoints,2474
+hondara_mtx-eco,exceptions,18
+hondara_mtx-eco,hold_slack_ns,0.003667
+hondara_mtx-eco,max_delays_ns,1.25
+hondara_mtx-eco,period_ns,1.25
+hondara_mtx-eco,power_mw,62.2328
+hondara_mtx-eco,setup_slack_ns,0.266354
+hondara_mtx-eco,synth_cells,34429
+hondara_mtx-eco,timed_endpoints,37868
+hondara_mtx-eco,wire_length_um,291668
