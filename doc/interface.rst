@@ -382,6 +382,9 @@ cycle after the write.
 A read of CONTROL returns bit 1 beside ``run``. It samples the register in
 the second cycle after its slot leaves the verdict stage, so it sees the
 stops of every mismatch ahead of it in the stream and of none behind it.
+The answer to a write of CONTROL samples the register in the same way, so
+it shows a stop by a mismatch of the write's own group (a write of 0x0003
+beside such a mismatch answers 0x0002).
 Release 1.3 and earlier have no bit 1: it reads 0 and a write to it is
 ignored.
 

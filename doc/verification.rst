@@ -539,9 +539,25 @@ reporting a tag update's completion as faulting, which needs no bank.
    * - ``reset``
      - a core reset clears bit 1 and run, and no beat follows
 
-Each case fails on release 1.3's RTL with the patched bench, five of them
-at the first CONTROL answer that lacks bit 1 and ``dropped`` by the
-generator running past the idle bound of the stopping mismatch.
+Each case fails on release 1.3's RTL with the patched bench, run alone:
+``readback``, ``edge``, ``clear`` and ``reset`` at the first CONTROL answer
+that lacks bit 1, ``logged`` and ``dropped`` by ``stim_valid`` staying high
+about 40 cycles past the idle bound of the stopping mismatch. Of the
+sign-off's twelve runs on release 1.3's RTL, ``pause`` fails at its first
+stop case and ``config`` at its write of 0xfffe to CONTROL, which now reads
+back as 0x0002.
+
+The cycle in which run falls is not visible at the ports. The bench checks
+it against a write of ``run`` = 0 in a mismatch's group, which stops the
+generator exactly one cycle earlier, and against the idle bound of 8 cycles
+after the count. The stop cases switch off any ``+inject`` setting, since
+injected outcomes would stop the generator at random, and the ``logged``
+and ``dropped`` cases set WINDOW to 32 while the fabric holds completions.
+With bit 1 at 0, the workload run prints the same figures as release 1.3
+(peak 4,000, sustained 1,691). On the patched copy coverage is 100% of lines
+and 99.7% of branches, and 28 of 30 mutants and 17 of 20 in control logic
+are caught; every mutant in the decoder, the stop logic included, is
+caught.
 
 Runs
 ----
@@ -622,8 +638,9 @@ rows of the design review (Hondara-MTX design review) that each run covers.
        Pause while a beat waits on ``stim_ready``, eight pauses of update
        traffic on one bank, the pause at the full beat rate, the reads behind
        a pause and the lone events, an answer waiting through 400 idle
-       cycles, a core reset while paused and a restart.
-     - 7, 14, 15, 23, 24
+       cycles, a core reset while paused and a restart. In release 1.4 the
+       six stop-on-mismatch cases follow.
+     - 7, 14, 15, 23, 24, 50, 51
    * - ``stall``
      - The saturating counters, ending in a core reset. Then the tick across
        800 cycles of dispatch held behind answers, and a 1,000-cycle
