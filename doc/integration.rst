@@ -61,6 +61,13 @@ and every first and last flip-flop, is release 1.3's:
      - 1,180
      - no
 
+Beyond the pins the chip sees release 1.3's figures within rounding (run
+r36): the mean core clock arrival at SS is 217.0 ps, the view checks find
+the timing models within 0.5 ps of the layout, the abstract leaves 1,086 of
+3,071 M7 tracks and 267 of 1,958 M6 tracks open, full-load standard-cell
+power is 10.029 mW and idle 0.375 mW at the typical corner, and static drop
+is 1.80% on VDD and 1.90% on VSS.
+
 The ECO used 12 of the 396 spares, in groups 0 and 20 (Hondara-MTX
 floorplan, ECO of release 1.4). They are logic now, and 384 spares remain
 in 36 groups. Their tie cells still drive the inputs that stay tied.

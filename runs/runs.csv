@@ -34,3 +34,4 @@ r32,"clean checkout of 6d91fb5",sign-off,+265.7,+437.1,0,+17.9 SS +3.7 FF,0.0987
 r33,"release 1.3 (clean clone at 6d91fb5, build of r32)",release sign-off,+265.7,+437.1,0,+17.9 SS +3.7 FF,0.0987,none (42 edges over the adjusted capacity),0,6212.3,38668,"signoff --release: SIGNOFF PASS 30."
 r34,"release 1.4 trial ECO, stop winning over a write (working tree)","ECO route, partial sign-off",+266.3,+437.1,0,+17.9 SS +3.7 FF,not run (ECO),none,0,6212.3,38668,"Metal-only ECO on release 1.3's routed database with 12 spares; equiv, timing and frozen (after its start was moved to the DEF) passed. Reviewed: a stop winning made a restart depend on group timing."
 r35,release 1.4 (working tree at a7c2523),sign-off record,+266.4,+437.1,0,+17.9 SS +3.7 FF,not run (ECO),none,0,6212.3,38668,"Write wins at the same edge; 30 touched and 5 more nets rerouted, no cell added, removed, moved or resized; only M1-M7 and V1-V6 differ. signoff --record on the ECO: SIGNOFF PASS 29; release 1.3's record run gave unchanged figures and --release PASS 30."
+r36,clean checkout of b0612e4,"sign-off, both configurations",+266.4,+437.1,0,+17.9 SS +3.7 FF,0.0987 (base),none,0,6212.3,38668,"make signoff from an empty build and home folder: release 1.3 rebuilt byte-equal to r29 (SIGNOFF PASS 30), then the ECO (SIGNOFF PASS 30), eqcheck equivalent, 13 metal and via layers changed and no base layer, every own and view check passed on both; exit 0 in 6,972 s."
