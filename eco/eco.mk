@@ -110,7 +110,7 @@ eco-picture: eco-final
 
 # the ECO's sign-off run and the project's own checks on its layout
 ECO_SIGNOFF_OUT := build/signoff/eco
-ECO_CHECKS := CHECK_DIR=$(ECO)/checks CHECK_NETLIST=$(ECO_FINAL)/$(DESIGN).v CHECK_DEF=$(ECO_FINAL)/$(DESIGN).def \
+ECO_CHECKS = CHECK_DIR=$(ECO)/checks CHECK_NETLIST=$(ECO_FINAL)/$(DESIGN).v CHECK_DEF=$(ECO_FINAL)/$(DESIGN).def \
 	CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_GDS=$(ECO_FINAL)/$(DESIGN).gds \
 	CHECK_SCAN_RECORD=$(ECO_SCAN_RECORD) CHECK_RTL="$(ECO_RTL)" \
 	CHECK_BENCH="$(ECO_SRC)/tb/mtx_tb_pkg.sv $(ECO_SRC)/tb/hondara_mtx_tb.sv"
