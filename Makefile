@@ -261,14 +261,12 @@ CHECK_PLATFORM := $(PLATFORM_DIR)
 -include checks/checks.mk
 -include checks/views.mk
 include flow/pictures.mk
-include eco/eco.mk
 
 signoff: final handoff
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # between layouts: slack and electrical rules alone

@@ -466,10 +466,22 @@ class MtxModel:
             self.arrivals.append((judged + 1, mismatch_beat(record, entry, self.tick, judged)))
 
     def _serve_config(self, record, judged):
-        self._run_log(judged + 2)
         address = field(record, 23, 16)
-        if field(record, 29, 29):
-            self._write(address, field(record, 15, 0))
+        write = field(record, 29, 29)
+        if write and address == REG_CONTROL:
+            # CONTROL is written one edge before the counters, at the edge that counts the
+            # mismatches of the cycle ahead. Dispatch holds a configuration record while
+            # another is in flight and the model does not, so a write that finds the log
+            # past its edge takes the next one.
+            edge = max(judged, self.log_cycle)
+            self._run_log(edge)
+            self._log_step(edge, control=field(record, 15, 0))
+            self.log_cycle = edge + 1
+            self._run_log(edge + 2)
+        else:
+            self._run_log(judged + 2)
+            if write:
+                self._write(address, field(record, 15, 0))
         self.answers.append((judged + 3, answer_beat(record, self._read(address))))
 
     # counters
@@ -522,7 +534,7 @@ class MtxModel:
         # a counter write clears its flag, and no other address holds one
         self.saturated.discard(address)
         if address == REG_CONTROL:
-            self.registers[address] = data & 1
+            self.registers[address] = data & 3
             if data & 1:
                 self.armed = True
         elif address == REG_WINDOW:
@@ -563,7 +575,7 @@ class MtxModel:
             self._log_step(self.log_cycle)
             self.log_cycle += 1
 
-    def _log_step(self, cycle):
+    def _log_step(self, cycle, control=None):
         if self.output is not None and self.log_ready:
             self.log.append(self.output)
             self.output = None
@@ -582,6 +594,7 @@ class MtxModel:
         arriving = []
         while self.arrivals and self.arrivals[0][0] <= cycle:
             arriving.append(self.arrivals.popleft()[1])
+        stop = bool(arriving) and bool(self.registers[REG_CONTROL] & 2)
         if arriving and self.output is None and not self.ring and not self.queue:
             self.output = arriving.pop(0)
             self.logged = self._add(REG_LOGGED, self.logged, 1)
@@ -590,6 +603,15 @@ class MtxModel:
             self.queue.append(beat)
             self.logged = self._add(REG_LOGGED, self.logged, 1)
         self.dropped = self._add(REG_DROPPED, self.dropped, max(0, len(arriving) - free))
+
+        # stop on mismatch, judged against bit 1 before this edge
+        if control is not None:
+            # the write wins over a stop at this edge, because the mismatches counted here
+            # come from records ahead of it in the stream
+            self._write(REG_CONTROL, control)
+        elif stop:
+            # the model has no generator, so the stop clears run and nothing more
+            self.registers[REG_CONTROL] &= ~1
 
         # queue to ring, two writes a cycle or one while the ring drains
         moves = 1 if drained else 2

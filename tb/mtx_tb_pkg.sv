@@ -133,7 +133,7 @@ package mtx_tb_pkg;
   // register write as stored
   function automatic logic [15:0] register_store(logic [7:0] address, logic [15:0] data);
     case (address)
-      8'h00: return {15'd0, data[0]};
+      8'h00: return {14'd0, data[1:0]};
       8'h01: begin
         if (data[6:0] == 7'd0) return 16'd1;
         if (data[6:0] > 7'd48) return 16'd48;
