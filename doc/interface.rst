@@ -675,25 +675,204 @@ backlog in the FIFO drains. PEAK_CHECKS and PEAK_CYCLES measure it.
 Generator
 ---------
 
-Each agent holds a 16-bit LFSR and a pool of eight pointers, each a granule
-and a tag. At reset and at every write of SEED, agent ``a`` loads its LFSR
-with SEED XOR ``(a+1) * 0x1357`` (a zero result loads 1), its pointers with
-tag 0 and granules drawn from the LFSR under the GRANULES mask, and its
-sequence number with 0. While ``run`` is 1, each agent proposes one request at
-a time: a pointer from its pool, and an op drawn from the LFSR. With update
-weight U and store weight V, a draw below U of 16 is a tag update (retag or
-tag-store write with equal chance) and otherwise a store when a second draw is
-below V of 16, else a load. A retag gives the pointer a new random tag and, in
-one case of two, a new granule; a tag-store write changes only the tag in
-memory, so that agent's later accesses through that pointer fault. Loads and
-stores use the pointer's tag. An agent's sequence number counts its requests.
+Each of the eight agents holds a 16-bit LFSR, a pool of eight pointers (each
+a 13-bit granule and a 4-bit tag), a 7-bit sequence number and at most one
+proposal, which is the request that it offers to the next beat. The stream
+on ``stim_data`` follows from the configuration writes and from the number
+of beats packed so far. Back-pressure on ``stim_ready`` delays beats and
+never changes them.
 
-Each beat packs the proposals of up to AGENTS bits 9:8 plus 1 enabled agents,
-taken in rotating order, with at most one tag update. An agent whose update
-did not fit keeps its proposal for a later beat.
+LFSR
+~~~~
 
-Pausing the generator (``run`` to 0) stops new beats. A beat that has been
-built is still sent, and its update still written into the shadow.
+The LFSR shifts left by one bit at a time, and bit 0 takes bit 15 XOR bit 13
+XOR bit 12 XOR bit 10 of the word before the shift (x^16 + x^14 + x^13 +
+x^11 + 1, maximum length). A word step is 16 such shifts. Below, N(x) is the
+word that follows x after one word step.
+
+Loading
+~~~~~~~
+
+An agent loads in every cycle of a core reset and in the cycle after a write
+of SEED takes effect. Agent ``a`` sets its LFSR to L0 = SEED XOR K(a), or to
+1 where that gives 0, clears its proposal and sets its sequence number to 0.
+At a core reset SEED holds its reset value 0x0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - agent
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - K(a) = (a + 1) x 0x1357
+     - 0x1357
+     - 0x26ae
+     - 0x3a05
+     - 0x4d5c
+     - 0x60b3
+     - 0x740a
+     - 0x8761
+     - 0x9ab8
+
+At the eight edges that follow the load, the agent fills pool entries 0 to 7
+in turn. Entry ``i`` takes the granule Li[12:0] AND GRANULES and tag 0, where
+L(i+1) = N(Li), so the LFSR holds L8 after the fill. GRANULES is applied as
+it stands in each fill cycle. The fill runs whether or not ``run`` is 1, initialization is done or the
+agent is enabled. Its first draw can come at the ninth edge after the load,
+and the first beat is packed one edge later. With the reset values, agent 0
+starts from 0x1356.
+
+Drawing a proposal
+~~~~~~~~~~~~~~~~~~
+
+An agent draws a proposal at a clock edge while ``run`` is 1, initialization
+is done, its bit of AGENTS is 1, its pool is filled, and it has no proposal
+or its proposal is packed at that edge. A draw takes the LFSR word D as it
+stands, moves the LFSR on to N(N(D)) and sets the fields below, with E =
+N(D) and MIX and GRANULES as they stand at the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - pointer ``p``
+     - D[2:0], the pool entry used
+   * - tag update
+     - when D[6:3] is below MIX[3:0]
+   * - op of a tag update
+     - retag when D[7] is 1, tag-store write when it is 0
+   * - op otherwise
+     - store when D[11:8] is below MIX[7:4], load otherwise
+   * - tag
+     - D[15:12] for a tag update, the pointer's tag otherwise
+   * - granule
+     - E[12:0] AND GRANULES for a retag with E[13] = 1, the pointer's granule
+       otherwise
+
+The pointer is pool entry ``p``, except when the proposal packed at the same
+edge is a retag of entry ``p``. The draw then takes that retag's granule and
+tag, which is the entry as the retag leaves it.
+
+A request carries kind 1, the agent, op, tag and granule of its proposal,
+fault bit 0, and the agent's sequence number at the edge at which it is
+packed. The sequence number counts the agent's packed requests since its
+last load, modulo 128.
+
+The pool
+~~~~~~~~
+
+A packed retag writes its granule and tag into entry ``p``. Loads, stores
+and tag-store writes leave the pool as it is. After a tag-store write, the
+agent's loads and stores through that pointer keep the old tag, so they
+fault until a retag of the entry. A retag whose granule bit E[13] is 1 moves
+the pointer to a new granule and tags that granule; the old granule keeps
+its tag.
+
+Packing a beat
+~~~~~~~~~~~~~~
+
+A beat is packed at an edge while ``run`` is 1, initialization is done, at
+least one enabled agent has a proposal, and the issue register is empty or
+its beat moves on at that edge. The agents are ranked from the first agent
+F: F, F+1, and so on to F+7, modulo 8. F is 0 after a core reset and steps by
+one at every packed beat, however many requests the beat holds. SEED does
+not change it.
+
+Among the enabled agents with a proposal, an agent whose proposal is a tag
+update is left out when an agent ranked before it also offers one. The
+others fill slots 0, 1 and onward in rank order, up to AGENTS bits 9:8 plus
+1 slots. Every slot beyond them is 0 (kind 0, empty). An agent that is left
+out, or that finds no slot, keeps its proposal, and every packed agent draws
+its next one at the same edge. Every enabled agent therefore holds a
+proposal at each pack, except in the cases of When a change takes effect.
+
+A packed beat waits in the issue register and then moves to ``stim_data``.
+A beat with a tag update moves only when the output register is empty and
+its update is granted into the shadow. Beats leave in the order in which
+they were packed, and only a core reset removes one.
+
+Pause, stop, restart and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on the agents and beats
+   * - ``stim_ready`` low
+     - the beat on ``stim_data`` is held. One more beat can be packed into
+       the issue register, with the draws of its agents. Once both
+       registers are full, no agent draws and proposals stay as they are.
+   * - ``run`` to 0, by a write or by a stop on a mismatch
+     - no beat is packed from the next cycle on. Every agent drops its
+       proposal in the first cycle in which ``run`` is 0. Its LFSR stays
+       where the dropped draw left it, so those words are not drawn again.
+       Beats already packed are still sent and their updates written.
+   * - ``run`` back to 1
+     - every enabled agent draws at the first edge, and the first beat is
+       packed at the edge after it
+   * - an agent's bit of AGENTS to 0
+     - that agent drops its proposal and is not ranked
+   * - write of SEED while running
+     - the beats packed up to the edge of the load are sent, including one
+       packed at that edge from the proposals held then. Every agent loads
+       and fills its pool, then draws, and packing resumes with sequence
+       numbers from 0 and F where it stood
+   * - core reset
+     - ``stim_valid`` falls, the beats in the issue and output registers are
+       lost, and F returns to 0. Every agent loads from SEED 0x0001. ``run``
+       is 0, so the first beat after the reset follows the write that sets it
+
+A pause or a stop therefore does not continue the stream where it broke off.
+The first beat after a restart holds the draws that every agent makes from
+the LFSR word after its dropped proposal.
+
+When a change takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write takes effect at the edge at the end of the cycle in
+which its slot leaves the verdict stage, and draws, fills and packs at the
+later edges use the new value. A write of SEED loads the agents at the next
+edge, and a write of ``run`` = 0 drops the proposals at the next edge, so a
+draw at the edge of the write is still made and then dropped. A proposal that was drawn earlier keeps its op, tag and
+granule. The beat in which a write of MIX, GRANULES or AGENTS first shows is
+therefore set by the timing of the observation stream and is not fixed at
+the ports. So is the first beat in which an agent enabled during a run
+appears, because it draws one cycle after the others are ranked. The stream
+is predictable from the ports when these registers are written with the
+generator paused and empty (STATUS bit 1 at 0). A write of SEED while
+running is predictable, because the new stream begins with every sequence
+number at 0.
+
+Where requests meet on one pointer or granule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - an agent's retag of entry ``p`` and its draw of ``p`` at the same edge
+     - the draw uses the entry as the retag leaves it
+   * - two retags of one entry by one agent
+     - in different beats, applied to the pool and the shadow in beat order
+   * - two tag updates on one granule
+     - always in different beats, because a beat carries one update, and
+       written into the shadow in beat order
+   * - requests of different agents on one granule
+     - pools are drawn independently and can share granules. The stream
+       order (beat, then slot) is the order in which the shadow takes
+       updates. The fabric may complete the requests in any order, and the
+       window decides which outcomes are legal (see Rules for the window)
+   * - a tag-store write on a granule that another agent's pointer holds
+     - that agent's later accesses to it keep their tag and fault as well
 
 Idle state
 ~~~~~~~~~~

@@ -55,8 +55,8 @@ cycle, each tick adds PRESCALE cycles, and beats given at one tick are taken
 as a backlog in the FIFO. The cycle count in bits 7:0 of a mismatch beat is
 therefore an estimate and must be masked in comparisons. DROPPED and LOGGED
 are exact when the ring and queue fill because ``log_ready`` is low, and
-estimated in a burst that outruns the ring's writes. The generator, the
-tick stalls and the answer buffer are not modelled. For the completion of a
+estimated in a burst that outruns the ring's writes. The tick stalls and
+the answer buffer are not modelled. For the completion of a
 tag update, the shadow fields of its mismatch beat hold the granule's current
 entry, which the RTL does not promise. The scrub takes the finding of every
 visit into its pass decision. A completion directly behind the CONTROL write
@@ -67,14 +67,41 @@ Changing WINDOW can make a verdict depend on when the scrub visited an entry,
 because an entry closed under a short window stays closed when the window
 grows. The model visits at the slowest rate that the specification allows.
 
-``tests/test_model.py`` holds 66 pytest cases, which run in under a second
-(``make model-test``, and the first step of CI). One of them,
+``tests/test_model.py`` holds 163 pytest cases, which run in about two
+seconds (``make model-test``, and the first step of CI). One of them,
 ``test_same_tag_update_reordered``, repeats the same-tag update of the last
 section. Twenty cases cover the counter rules of Hondara-MTX interface,
 Counters: steps that cross or end on 0xFFFF, the flag positions, reads and
 writes among the records of a group, the peak pair, writes to the flag
 registers and the core reset. Release 1.2 added them and changed one case
-that expected the wrap, and release 1.1's model fails 21 of the 66.
+that expected the wrap, and release 1.1's model fails 21 of them. Release
+1.4 added 21 cases for CONTROL bit 1 (Hondara-MTX interface, Stopping on a
+mismatch).
+
+Generator
+~~~~~~~~~
+
+``Generator`` in the model is cycle-accurate at the generator's ports. It
+takes ``run``, initialization done, MIX, GRANULES, AGENTS, writes of SEED,
+``stim_ready``, the shadow update grant and the core reset at each clock
+edge, and gives ``stim_valid`` and ``stim_data`` with every agent's LFSR,
+pool, sequence number and proposal. It follows Hondara-MTX interface,
+Generator, and was written from that text alone. ``beats`` drives it beat by
+beat where timing does not matter.
+
+Its 76 cases check the LFSR taps, the word step and the period of 65,535,
+the seed keys and the load of 1 for a zero word, the fill under GRANULES,
+every field of a draw for chosen words and MIX values, the draw beside a
+packed retag of the same entry, the pool after each op, the rotation of the
+first agent, the exclusion of a second update, beat sizes 1 to 4, disabled
+agents, sequence numbers, back-pressure, the update beat's wait for an
+empty output register, pause and restart, SEED while paused and while
+running, and the core reset. Twelve broken copies of the model (a wrong
+tap, a word step of 15 shifts, no draw beside a retag, no rotation, no
+update exclusion, the wrong word for a retag's granule, sequence numbers
+kept across a load, proposals kept over a pause, an update beat that moves
+as the output's beat leaves, the grant ignored, a fill without GRANULES and
+a zero start word) each failed at least one of them.
 
 Verdict vectors
 ~~~~~~~~~~~~~~~

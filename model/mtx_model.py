@@ -1,4 +1,4 @@
-"""Record-level reference model of Hondara-MTX."""
+"""Reference model of Hondara-MTX."""
 
 from collections import deque
 from typing import NamedTuple
@@ -618,3 +618,219 @@ class MtxModel:
         while moves and self.queue and len(self.ring) < RING_PLACES:
             self.ring.append(self.queue.popleft())
             moves -= 1
+
+
+# generator
+
+POOL_ENTRIES = 8
+SEED_KEY = 0x1357
+
+
+def lfsr_shift(word):
+    feedback = (word >> 15 ^ word >> 13 ^ word >> 12 ^ word >> 10) & 1
+    return (word << 1 & 0xFFFF) | feedback
+
+
+def lfsr_step(word):
+    for _ in range(16):
+        word = lfsr_shift(word)
+    return word
+
+
+def seed_key(agent):
+    return (agent + 1) * SEED_KEY & 0xFFFF
+
+
+def start_word(seed, agent):
+    return (seed ^ seed_key(agent)) & 0xFFFF or 1
+
+
+class Proposal(NamedTuple):
+    op: int
+    pointer: int
+    tag: int
+    granule: int
+
+    @property
+    def is_update(self):
+        return self.op in (OP_TAG_WRITE, OP_RETAG)
+
+
+def draw(word, pool, mix, granules):
+    pointer = word & 7
+    granule, tag = pool[pointer]
+    following = lfsr_step(word)
+    if field(word, 6, 3) < field(mix, 3, 0):
+        op = OP_RETAG if word >> 7 & 1 else OP_TAG_WRITE
+        tag = field(word, 15, 12)
+        if op == OP_RETAG and following >> 13 & 1:
+            granule = following & granules & 0x1FFF
+    else:
+        op = OP_STORE if field(word, 11, 8) < field(mix, 7, 4) else OP_LOAD
+    return Proposal(op, pointer, tag, granule)
+
+
+def choose_slots(offers, first, size):
+    """Agents packed into one beat, in slot order.
+
+    offers maps every enabled agent that holds a proposal to whether it is a tag update.
+    """
+    slots = []
+    update_offered = False
+    for rank in range(AGENTS):
+        agent = (first + rank) % AGENTS
+        if agent not in offers:
+            continue
+        if offers[agent]:
+            if update_offered:
+                continue
+            update_offered = True
+        if len(slots) < size:
+            slots.append(agent)
+    return slots
+
+
+class Agent:
+    def __init__(self, index, seed):
+        self.index = index
+        self.pool = [(0, 0)] * POOL_ENTRIES
+        self.load(seed)
+
+    def load(self, seed):
+        self.lfsr = start_word(seed, self.index)
+        self.proposal = None
+        self.seq = 0
+        self.filled = 0
+
+    @property
+    def ready(self):
+        return self.filled == POOL_ENTRIES
+
+
+class Beat(NamedTuple):
+    data: int
+    update: bool
+
+
+class Generator:
+    """Stimulus generator, stepped once per core clock edge.
+
+    Inputs are attributes that hold their value for the cycle that ends at the next
+    step. write() is a configuration write that took effect at the last edge.
+    """
+
+    def __init__(self):
+        self.stim_ready = True
+        self.update_grant = True
+        self.packed = []
+        self.sent = []
+        self.core_reset()
+
+    def core_reset(self):
+        self.registers = {address: RESET_VALUES[address]
+                          for address in (REG_MIX, REG_GRANULES, REG_AGENTS, REG_SEED)}
+        self.run = False
+        self.init_done = False
+        self.first = 0
+        self.issue = None
+        self.output = None
+        self.load_next = False
+        self.agents = [Agent(index, self.registers[REG_SEED]) for index in range(AGENTS)]
+
+    def write(self, address, data):
+        if address == REG_CONTROL:
+            self.run = bool(data & 1)
+        elif address == REG_MIX:
+            self.registers[address] = data & 0xFF
+        elif address == REG_GRANULES:
+            self.registers[address] = data & 0x1FFF
+        elif address == REG_AGENTS:
+            self.registers[address] = data & 0x3FF
+        elif address == REG_SEED:
+            self.registers[address] = data & 0xFFFF
+            self.load_next = True
+
+    @property
+    def stim_valid(self):
+        return self.output is not None
+
+    @property
+    def stim_data(self):
+        return self.output.data if self.output is not None else 0
+
+    def enabled(self, agent):
+        return bool(self.registers[REG_AGENTS] >> agent & 1)
+
+    def step(self):
+        mix = self.registers[REG_MIX]
+        granules = self.registers[REG_GRANULES]
+        size = field(self.registers[REG_AGENTS], 9, 8) + 1
+        loading = self.load_next
+        self.load_next = False
+
+        # issue and output registers
+        transfer = self.output is not None and self.stim_ready
+        if self.issue is None:
+            moves = False
+        elif self.issue.update:
+            moves = self.output is None and self.update_grant
+        else:
+            moves = self.output is None or transfer
+
+        # pack
+        offers = {agent.index: agent.proposal.is_update for agent in self.agents
+                  if agent.proposal is not None and self.enabled(agent.index)}
+        packing = self.run and self.init_done and bool(offers) and (self.issue is None or moves)
+        slots = choose_slots(offers, self.first, size) if packing else []
+        records = []
+        for index in slots:
+            agent = self.agents[index]
+            proposal = agent.proposal
+            records.append(completion(index, proposal.op, proposal.tag, proposal.granule, agent.seq))
+
+        # agents
+        for agent in self.agents:
+            packed = agent.index in slots
+            proposal = agent.proposal
+            if loading:
+                # the load wins over the draw of an agent packed at this edge
+                agent.load(self.registers[REG_SEED])
+                continue
+            if packed:
+                agent.seq = (agent.seq + 1) % 128
+                if proposal.op == OP_RETAG:
+                    agent.pool[proposal.pointer] = (proposal.granule, proposal.tag)
+            if not agent.ready:
+                agent.pool[agent.filled] = (agent.lfsr & granules, 0)
+                agent.lfsr = lfsr_step(agent.lfsr)
+                agent.filled += 1
+            elif not self.run or not self.enabled(agent.index):
+                agent.proposal = None
+            elif self.init_done and (proposal is None or packed):
+                # the pool already holds a retag packed at this edge, which the draw must see
+                agent.proposal = draw(agent.lfsr, agent.pool, mix, granules)
+                agent.lfsr = lfsr_step(lfsr_step(agent.lfsr))
+
+        # registers move
+        if transfer:
+            self.sent.append(self.output.data)
+            self.output = None
+        if moves:
+            self.output = self.issue
+            self.issue = None
+        if packing:
+            update = any(offers[index] for index in slots)
+            self.issue = Beat(pack_beat(records), update)
+            self.packed.append(self.issue.data)
+            self.first = (self.first + 1) % AGENTS
+
+    def next_beat(self, limit=64):
+        count = len(self.packed)
+        for _ in range(limit):
+            self.step()
+            if len(self.packed) > count:
+                return self.packed[count]
+        raise RuntimeError(f"no beat packed in {limit} cycles")
+
+    def beats(self, count):
+        return [self.next_beat() for _ in range(count)]

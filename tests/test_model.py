@@ -15,8 +15,14 @@ from mtx_model import (  # noqa: E402
     CLASS_MISSED,
     CLASS_NO_FAULT,
     CLASS_RACE,
+    OP_LOAD,
+    OP_RETAG,
+    OP_STORE,
+    OP_TAG_WRITE,
     Entry,
+    Generator,
     MtxModel,
+    Proposal,
     config_read,
     config_write,
     granule_at,
@@ -889,3 +895,550 @@ def test_control_read_sees_only_stops_ahead():
     model.dispatch(1, [read, false_fault(), read, 0])
     model.drain()
     assert model.answer_beats() == [mtx.answer_beat(read, 3), mtx.answer_beat(read, 2)]
+
+
+# generator
+
+RESET_START = 0x1356
+
+
+def generator(mix=None, granules=None, agents=None, seed=None, run=True):
+    model = Generator()
+    model.init_done = True
+    for address, value in ((mtx.REG_MIX, mix), (mtx.REG_GRANULES, granules),
+                           (mtx.REG_AGENTS, agents), (mtx.REG_SEED, seed)):
+        if value is not None:
+            model.write(address, value)
+    model.run = run
+    return model
+
+
+def requests(beat):
+    return [(mtx.field(record, 29, 27), mtx.field(record, 26, 25), mtx.field(record, 23, 20),
+             mtx.field(record, 19, 7), mtx.field(record, 6, 0))
+            for record in mtx.split_beat(beat) if mtx.kind_of(record) == mtx.KIND_COMPLETION]
+
+
+def beat_agents(beat):
+    return [request[0] for request in requests(beat)]
+
+
+def word_step_by_bits(word):
+    # the bit sequence s(t+16) = s(t) ^ s(t+2) ^ s(t+3) ^ s(t+5), bit 15 holding the oldest bit
+    bits = [word >> (15 - index) & 1 for index in range(16)]
+    for time in range(16):
+        bits.append(bits[time] ^ bits[time + 2] ^ bits[time + 3] ^ bits[time + 5])
+    return sum(bit << (15 - index) for index, bit in enumerate(bits[16:]))
+
+
+def filled_word(start):
+    word = start
+    for _ in range(mtx.POOL_ENTRIES):
+        word = word_step_by_bits(word)
+    return word
+
+
+def step_until_packed(model, limit=64):
+    count = len(model.packed)
+    for cycle in range(1, limit + 1):
+        model.step()
+        if len(model.packed) > count:
+            return cycle
+    raise AssertionError("no beat packed")
+
+
+# lfsr and loading
+
+@pytest.mark.parametrize("word, shifted", [
+    (0x0001, 0x0002),
+    (0x8000, 0x0001),
+    (0x4000, 0x8000),
+    (0x2000, 0x4001),
+    (0x1000, 0x2001),
+    (0x0800, 0x1000),
+    (0x0400, 0x0801),
+    (0xB400, 0x6800),
+    (0xFFFF, 0xFFFE),
+])
+def test_lfsr_shift_and_taps(word, shifted):
+    assert mtx.lfsr_shift(word) == shifted
+
+
+def test_word_step_is_sixteen_shifts():
+    assert mtx.lfsr_step(0x0001) == 0x002D
+    assert mtx.lfsr_step(0x0080) == 0x1682
+    assert mtx.lfsr_step(0x0180) == 0x3B86
+    for word in (RESET_START, 0x5A3B, 0x9185, 0xBEEF, 0xFFFF):
+        shifted = word
+        for _ in range(16):
+            shifted = mtx.lfsr_shift(shifted)
+        assert mtx.lfsr_step(word) == shifted == word_step_by_bits(word)
+
+
+def test_lfsr_period_is_maximum():
+    word = 1
+    seen = set()
+    for _ in range(65535):
+        seen.add(word)
+        word = mtx.lfsr_shift(word)
+    assert word == 1
+    assert len(seen) == 65535 and 0 not in seen
+
+
+def test_seed_keys():
+    assert [mtx.seed_key(agent) for agent in range(8)] == \
+        [0x1357, 0x26AE, 0x3A05, 0x4D5C, 0x60B3, 0x740A, 0x8761, 0x9AB8]
+    assert mtx.start_word(0x0001, 0) == RESET_START
+    assert mtx.start_word(0x0000, 7) == 0x9AB8
+
+
+@pytest.mark.parametrize("agent", range(8))
+def test_start_word_of_zero_loads_one(agent):
+    key = mtx.seed_key(agent)
+    assert mtx.start_word(key, agent) == 1
+    assert mtx.start_word(key, (agent + 1) % 8) != 1
+    model = generator(seed=key, run=False)
+    model.step()
+    assert model.agents[agent].lfsr == 1
+
+
+def test_core_reset_loads_every_agent():
+    model = Generator()
+    for agent in model.agents:
+        assert agent.lfsr == 0x0001 ^ mtx.seed_key(agent.index)
+        assert (agent.proposal, agent.seq, agent.filled) == (None, 0, 0)
+    assert model.first == 0 and not model.stim_valid
+
+
+def test_fill_applies_granules_of_each_cycle():
+    # run stays 0 and initialization is not done: the fill runs all the same
+    model = Generator()
+    masks = [0x1FFF, 0x00FF, 0x1F00, 0x0001, 0x1555, 0x0AAA, 0x0000, 0x1FFF]
+    word = RESET_START
+    expected = []
+    for mask in masks:
+        model.write(mtx.REG_GRANULES, mask)
+        assert model.agents[0].lfsr == word
+        expected.append((word & mask, 0))
+        word = word_step_by_bits(word)
+        model.step()
+    assert expected[0] == (0x1356, 0)
+    assert model.agents[0].pool == expected
+    assert model.agents[0].lfsr == word == filled_word(RESET_START)
+    assert all(agent.ready and agent.proposal is None for agent in model.agents)
+    model.step()
+    assert model.agents[0].lfsr == word
+
+
+# draws
+
+POOL = [(0x1000 | index * 0x111, index + 1) for index in range(8)]
+
+
+@pytest.mark.parametrize("word, mix, granules, expected", [
+    (0x5A3B, 0x82, 0x1FFF, Proposal(OP_LOAD, 3, 4, 0x1333)),
+    (0x5A3B, 0xB2, 0x1FFF, Proposal(OP_STORE, 3, 4, 0x1333)),
+    (0x5A3B, 0x07, 0x1FFF, Proposal(OP_LOAD, 3, 4, 0x1333)),
+    (0x5A3B, 0x08, 0x1FFF, Proposal(OP_TAG_WRITE, 3, 5, 0x1333)),
+    (0x5A3B, 0xA8, 0x0000, Proposal(OP_TAG_WRITE, 3, 5, 0x1333)),
+    (0x0080, 0x01, 0x1FFF, Proposal(OP_RETAG, 0, 0, 0x1000)),
+    (0x0180, 0x01, 0x1FFF, Proposal(OP_RETAG, 0, 0, 0x1B86)),
+    (0x0180, 0x01, 0x00F0, Proposal(OP_RETAG, 0, 0, 0x0080)),
+    (0x0180, 0x10, 0x1FFF, Proposal(OP_LOAD, 0, 1, 0x1000)),
+    (0x0180, 0x20, 0x1FFF, Proposal(OP_STORE, 0, 1, 0x1000)),
+    (0x9185, 0x31, 0x1FFF, Proposal(OP_RETAG, 5, 9, 0x0B16)),
+    (0x9185, 0x31, 0x0F0F, Proposal(OP_RETAG, 5, 9, 0x0B06)),
+    (0x0F78, 0xFF, 0x1FFF, Proposal(OP_LOAD, 0, 1, 0x1000)),
+    (0x0F7E, 0x00, 0x0000, Proposal(OP_LOAD, 6, 7, 0x1666)),
+])
+def test_draw_fields(word, mix, granules, expected):
+    # E = N(D): 0x0080 gives 0x1682 and 0x0180 gives 0x3B86, and E[13] is D[13]^D[11]^D[10]^D[8]
+    assert mtx.draw(word, POOL, mix, granules) == expected
+
+
+def test_draw_moves_lfsr_two_words():
+    model = generator(mix=0x80, agents=0x0001)
+    for _ in range(mtx.POOL_ENTRIES):
+        model.step()
+    word = filled_word(RESET_START)
+    assert model.agents[0].lfsr == word and model.agents[0].proposal is None
+    model.step()
+    assert model.agents[0].proposal == mtx.draw(word, model.agents[0].pool, 0x80, 0x1FFF)
+    assert model.agents[0].lfsr == word_step_by_bits(word_step_by_bits(word))
+    assert not model.packed
+
+
+@pytest.mark.parametrize("packed, drawn, entries", [
+    (Proposal(OP_RETAG, 3, 9, 0x0ABC), Proposal(OP_STORE, 3, 9, 0x0ABC), {3: (0x0ABC, 9)}),
+    (Proposal(OP_RETAG, 2, 9, 0x0ABC), Proposal(OP_STORE, 3, 2, 0x0123), {2: (0x0ABC, 9), 3: (0x0123, 2)}),
+    (Proposal(OP_TAG_WRITE, 3, 9, 0x0123), Proposal(OP_STORE, 3, 2, 0x0123), {3: (0x0123, 2)}),
+    (Proposal(OP_STORE, 3, 2, 0x0123), Proposal(OP_STORE, 3, 2, 0x0123), {3: (0x0123, 2)}),
+    (Proposal(OP_LOAD, 3, 2, 0x0123), Proposal(OP_STORE, 3, 2, 0x0123), {3: (0x0123, 2)}),
+])
+def test_draw_and_pool_at_the_edge_of_a_pack(packed, drawn, entries):
+    model = generator(mix=0x80, agents=0x0001)
+    model.next_beat()
+    agent = model.agents[0]
+    agent.pool[2] = (0x0042, 1)
+    agent.pool[3] = (0x0123, 2)
+    before = list(agent.pool)
+    agent.proposal = packed
+    # D[2:0] = 3 and a store under MIX 0x80
+    agent.lfsr = 0x0003
+    seq = agent.seq
+    assert step_until_packed(model, limit=1) == 1
+    assert requests(model.packed[-1]) == [(0, packed.op, packed.tag, packed.granule, seq)]
+    assert agent.proposal == drawn
+    for index in range(8):
+        assert agent.pool[index] == entries.get(index, before[index])
+
+
+def test_pool_changes_only_on_packed_retags():
+    model = generator(mix=0x48, agents=0x3FF)
+    retags = moves = tag_writes = 0
+    for _ in range(400):
+        pools = [list(agent.pool) for agent in model.agents]
+        ready = [agent.ready for agent in model.agents]
+        proposals = [agent.proposal for agent in model.agents]
+        count = len(model.packed)
+        model.step()
+        packed = beat_agents(model.packed[-1]) if len(model.packed) > count else []
+        for agent in model.agents:
+            expected = pools[agent.index]
+            proposal = proposals[agent.index]
+            if agent.index in packed and proposal.op == OP_RETAG:
+                retags += 1
+                moves += proposal.granule != expected[proposal.pointer][0]
+                expected[proposal.pointer] = (proposal.granule, proposal.tag)
+            elif agent.index in packed and proposal.op == OP_TAG_WRITE:
+                tag_writes += 1
+            if ready[agent.index]:
+                assert agent.pool == expected
+    assert retags > 20 and moves > 5 and tag_writes > 20
+
+
+# packing
+
+@pytest.mark.parametrize("offers, first, size, slots", [
+    ({agent: False for agent in range(8)}, 0, 4, [0, 1, 2, 3]),
+    ({agent: False for agent in range(8)}, 6, 4, [6, 7, 0, 1]),
+    ({agent: False for agent in range(8)}, 5, 1, [5]),
+    ({6: False, 7: True, 0: True, 1: False}, 6, 4, [6, 7, 1]),
+    ({6: False, 7: True, 0: True, 1: False}, 0, 4, [0, 1, 6]),
+    ({2: True, 5: True}, 3, 4, [5]),
+    ({1: False, 2: False, 3: True}, 1, 2, [1, 2]),
+    ({1: True, 2: True, 3: False}, 1, 1, [1]),
+    ({1: False, 2: True, 3: True, 4: False}, 1, 3, [1, 2, 4]),
+    ({7: False}, 0, 4, [7]),
+    ({}, 0, 4, []),
+])
+def test_choose_slots(offers, first, size, slots):
+    assert mtx.choose_slots(offers, first, size) == slots
+
+
+def test_first_agent_steps_once_per_beat():
+    # agent 3 alone fills every beat, and F still steps
+    model = generator(agents=0x0008)
+    for count in range(1, 21):
+        assert beat_agents(model.next_beat()) == [3]
+        assert model.first == count % 8
+
+    model = generator(mix=0x80, agents=0x00FF)
+    assert [beat_agents(beat) for beat in model.beats(20)] == [[count % 8] for count in range(20)]
+
+
+@pytest.mark.parametrize("size", [1, 2, 3, 4])
+def test_beat_size(size):
+    model = generator(mix=0x80, agents=(size - 1) << 8 | 0xFF)
+    for count, beat in enumerate(model.beats(16)):
+        assert beat_agents(beat) == [(count + slot) % 8 for slot in range(size)]
+        assert mtx.split_beat(beat)[size:] == [0] * (4 - size)
+
+
+def test_disabled_agents_are_not_ranked():
+    enabled = [0, 2, 5, 7]
+    model = generator(mix=0x80, agents=0x3A5)
+    for count, beat in enumerate(model.beats(24)):
+        ranked = sorted(enabled, key=lambda agent: (agent - count) % 8)
+        assert beat_agents(beat) == ranked
+    for agent in model.agents:
+        if agent.index not in enabled:
+            assert agent.proposal is None and agent.lfsr == filled_word(mtx.start_word(1, agent.index))
+
+
+def test_empty_slots_are_zero():
+    model = generator(agents=0x311)
+    for beat in model.beats(8):
+        assert len(requests(beat)) == 2 and beat >> 64 == 0
+
+
+def test_one_update_per_beat_and_left_out_agents_wait():
+    model = generator(mix=0x0F, agents=0x3FF)
+    left_out = 0
+    for _ in range(200):
+        proposals = [agent.proposal for agent in model.agents]
+        count = len(model.packed)
+        model.step()
+        if len(model.packed) == count:
+            continue
+        packed = requests(model.packed[-1])
+        assert sum(op in (OP_TAG_WRITE, OP_RETAG) for _, op, _, _, _ in packed) <= 1
+        for agent, op, tag, granule, _ in packed:
+            proposal = proposals[agent]
+            assert (proposal.op, proposal.tag, proposal.granule) == (op, tag, granule)
+        for agent in model.agents:
+            if agent.index not in [request[0] for request in packed] and proposals[agent.index]:
+                assert agent.proposal is proposals[agent.index]
+                left_out += proposals[agent.index].is_update
+    assert left_out > 50
+
+
+def test_held_proposals_keep_their_fields_after_a_mix_write():
+    model = generator(mix=0x80, agents=0x00FF)
+    model.beats(3)
+    held = [agent.proposal for agent in model.agents]
+    word = model.agents[model.first].lfsr
+    model.write(mtx.REG_MIX, 0x0F)
+    packed = model.first
+    step_until_packed(model, limit=1)
+    assert beat_agents(model.packed[-1]) == [packed]
+    for agent in model.agents:
+        if agent.index != packed:
+            assert agent.proposal == held[agent.index]
+    assert model.agents[packed].proposal == mtx.draw(word, model.agents[packed].pool, 0x0F, 0x1FFF)
+
+
+# sequence numbers
+
+def test_sequence_numbers_count_per_agent():
+    model = generator(agents=0x0001)
+    assert [requests(beat)[0][4] for beat in model.beats(300)] == [count % 128 for count in range(300)]
+
+    model = generator(mix=0x4A, agents=0x1FF)
+    seqs = {agent: [] for agent in range(8)}
+    for beat in model.beats(1000):
+        for agent, _, _, _, seq in requests(beat):
+            seqs[agent].append(seq)
+    for agent in range(8):
+        assert len(seqs[agent]) > 128
+        assert seqs[agent] == [count % 128 for count in range(len(seqs[agent]))]
+
+
+def test_sequence_numbers_restart_on_a_load():
+    model = generator(mix=0x80, agents=0x3FF)
+    model.beats(12)
+    model.write(mtx.REG_SEED, 0x2468)
+    model.step()
+    assert all(agent.seq == 0 and agent.proposal is None for agent in model.agents)
+    seqs = {}
+    for beat in model.beats(8):
+        for agent, _, _, _, seq in requests(beat):
+            seqs.setdefault(agent, []).append(seq)
+    assert sorted(seqs) == list(range(8))
+    assert all(values == list(range(len(values))) for values in seqs.values())
+
+
+# timing, back-pressure and grant
+
+def test_first_beat_after_core_reset():
+    model = generator()
+    for _ in range(mtx.POOL_ENTRIES):
+        model.step()
+    assert not model.packed and all(agent.proposal is None for agent in model.agents)
+    model.step()
+    assert not model.packed and all(agent.proposal is not None for agent in model.agents)
+    model.step()
+    assert len(model.packed) == 1 and not model.stim_valid
+    model.step()
+    assert model.stim_valid and model.stim_data == model.packed[0]
+
+
+def test_no_draw_or_pack_before_initialization():
+    model = generator()
+    model.init_done = False
+    for _ in range(30):
+        model.step()
+    assert not model.packed and all(agent.proposal is None for agent in model.agents)
+    model.init_done = True
+    assert step_until_packed(model) == 2
+
+
+def stream(ready, grant, count, mix=0x4A, agents=0x2FF):
+    model = generator(mix=mix, agents=agents)
+    cycle = 0
+    while len(model.sent) < count:
+        model.stim_ready = ready(cycle)
+        model.update_grant = grant(cycle)
+        valid, data = model.stim_valid, model.stim_data
+        model.step()
+        if valid and not model.stim_ready:
+            assert model.stim_valid and model.stim_data == data
+        cycle += 1
+        assert cycle < 20 * count
+    assert model.sent == model.packed[:len(model.sent)]
+    return model.sent[:count], cycle
+
+
+def test_back_pressure_does_not_change_the_stream():
+    reference, cycles = stream(lambda cycle: True, lambda cycle: True, 200)
+    rng = random.Random(5)
+    ready = [rng.random() < 0.6 for _ in range(4000)]
+    grant = [rng.random() < 0.5 for _ in range(4000)]
+    slowed, slow_cycles = stream(lambda cycle: ready[cycle], lambda cycle: True, 200)
+    granted, grant_cycles = stream(lambda cycle: True, lambda cycle: grant[cycle], 200)
+    both, _ = stream(lambda cycle: ready[cycle], lambda cycle: grant[cycle], 200)
+    assert slowed == granted == both == reference
+    assert slow_cycles > cycles and grant_cycles > cycles
+
+
+def test_update_beat_moves_only_into_an_empty_output():
+    model = generator(run=False)
+    plain = mtx.Beat(mtx.pack_beat([load(1, 1)]), False)
+    update = mtx.Beat(mtx.pack_beat([mtx.completion(0, OP_RETAG, 2, 1)]), True)
+
+    model.output, model.issue = plain, plain
+    model.step()
+    assert model.output is plain and model.issue is None
+
+    model.output, model.issue = plain, update
+    model.step()
+    assert model.output is None and model.issue is update
+    model.update_grant = False
+    model.step()
+    assert model.output is None and model.issue is update
+    model.update_grant = True
+    model.step()
+    assert model.output is update and model.issue is None
+
+
+def test_stall_with_both_registers_full_changes_no_agent():
+    model = generator(agents=0x3FF)
+    model.beats(4)
+    model.stim_ready = False
+    model.step()
+    model.step()
+    assert model.issue is not None and model.output is not None
+    state = [(agent.lfsr, agent.proposal, agent.seq, list(agent.pool)) for agent in model.agents]
+    first, count = model.first, len(model.packed)
+    for _ in range(10):
+        model.step()
+    assert [(agent.lfsr, agent.proposal, agent.seq, list(agent.pool)) for agent in model.agents] == state
+    assert (model.first, len(model.packed)) == (first, count)
+
+
+# pause, seed and reset
+
+def test_pause_drops_proposals_and_restart_draws_the_next_word():
+    model = generator(mix=0x80, agents=0x0001)
+    agent = model.agents[0]
+    words = [filled_word(RESET_START)]
+    for _ in range(8):
+        words.append(word_step_by_bits(word_step_by_bits(words[-1])))
+
+    def request(index, seq):
+        proposal = mtx.draw(words[index], agent.pool, 0x80, 0x1FFF)
+        return (0, proposal.op, proposal.tag, proposal.granule, seq)
+
+    assert [requests(beat)[0] for beat in model.beats(5)] == [request(index, index) for index in range(5)]
+    assert agent.proposal == mtx.draw(words[5], agent.pool, 0x80, 0x1FFF)
+
+    model.write(mtx.REG_CONTROL, 0)
+    model.step()
+    assert agent.proposal is None and agent.lfsr == words[6]
+    for _ in range(5):
+        model.step()
+    assert len(model.packed) == 5 and model.sent == model.packed
+
+    model.write(mtx.REG_CONTROL, 1)
+    model.step()
+    assert len(model.packed) == 5 and agent.proposal == mtx.draw(words[6], agent.pool, 0x80, 0x1FFF)
+    model.step()
+    assert requests(model.packed[5]) == [request(6, 5)]
+
+
+def test_agent_disabled_and_enabled_during_a_run():
+    model = generator(mix=0x80, agents=0x3FF)
+    model.beats(3)
+    lfsr = model.agents[1].lfsr
+    model.write(mtx.REG_AGENTS, 0x3FD)
+    model.step()
+    assert model.agents[1].proposal is None
+    beats = model.beats(10)
+    while model.first != 0:
+        beats.append(model.next_beat())
+    assert 1 not in [agent for beat in beats for agent in beat_agents(beat)]
+    assert model.agents[1].lfsr == lfsr
+
+    # agent 1 draws at the first edge and is ranked from the next
+    model.write(mtx.REG_AGENTS, 0x3FF)
+    step_until_packed(model, limit=1)
+    assert beat_agents(model.packed[-1]) == [0, 2, 3, 4]
+    assert model.agents[1].proposal == mtx.draw(lfsr, model.agents[1].pool, 0x80, 0x1FFF)
+    step_until_packed(model, limit=1)
+    assert beat_agents(model.packed[-1]) == [1, 2, 3, 4]
+
+
+def test_seed_load_one_cycle_after_the_write():
+    model = generator(mix=0x80, agents=0x3FF)
+    model.beats(6)
+    old = [(agent.lfsr, agent.seq) for agent in model.agents]
+    model.write(mtx.REG_SEED, 0xBEEF)
+    assert [(agent.lfsr, agent.seq) for agent in model.agents] == old
+    count = len(model.packed)
+    model.step()
+    # a beat is still packed from the proposals held at the load edge
+    assert len(model.packed) == count + 1
+    assert [request[4] for request in requests(model.packed[-1])] == \
+        [old[agent][1] for agent in beat_agents(model.packed[-1])]
+    for agent in model.agents:
+        assert agent.lfsr == mtx.start_word(0xBEEF, agent.index)
+        assert (agent.proposal, agent.seq, agent.filled) == (None, 0, 0)
+    assert step_until_packed(model) == mtx.POOL_ENTRIES + 2
+
+
+@pytest.mark.parametrize("stall", [0, 3])
+def test_seed_while_running(stall):
+    model = generator(mix=0x4A, agents=0x2FF)
+    model.beats(7)
+    model.stim_ready = not stall
+    for _ in range(stall):
+        model.step()
+    model.write(mtx.REG_SEED, 0xBEEF)
+    model.step()
+    old = len(model.packed)
+    first = model.first
+    model.stim_ready = True
+    model.beats(12)
+    assert model.first == (first + 12) % 8
+    while len(model.sent) < old + 12:
+        model.step()
+
+    fresh = generator(mix=0x4A, agents=0x2FF, seed=0xBEEF)
+    fresh.first = first
+    assert model.sent == model.packed[:old + 12]
+    assert model.packed[old:old + 12] == fresh.beats(12)
+    assert all(request[4] == 0 for request in requests(model.packed[old]))
+
+
+def test_core_reset_loses_beats_and_restarts_the_stream():
+    model = generator(mix=0x4A, agents=0x1FF, seed=0x1234)
+    model.beats(9)
+    model.stim_ready = False
+    model.step()
+    model.step()
+    assert model.issue is not None and model.output is not None and model.first != 0
+    model.core_reset()
+    assert not model.stim_valid and model.issue is None and model.first == 0
+    assert not model.run and model.registers[mtx.REG_SEED] == 0x0001
+    assert [agent.lfsr for agent in model.agents] == [mtx.start_word(1, agent) for agent in range(8)]
+    sent = len(model.sent)
+    packed = len(model.packed)
+    assert packed - sent == 2
+
+    model.stim_ready = True
+    model.init_done = True
+    model.run = True
+    assert model.beats(12) == generator().beats(12)
+    while len(model.sent) < sent + 12:
+        model.step()
+    assert model.sent[sent:] == model.packed[packed:len(model.sent) - sent + packed]
