@@ -679,8 +679,13 @@ Each of the eight agents holds a 16-bit LFSR, a pool of eight pointers (each
 a 13-bit granule and a 4-bit tag), a 7-bit sequence number and at most one
 proposal, which is the request that it offers to the next beat. The stream
 on ``stim_data`` follows from the configuration writes and from the number
-of beats packed so far. Back-pressure on ``stim_ready`` delays beats and
-never changes them.
+of beats packed so far. While ``run`` stays 1, back-pressure on
+``stim_ready`` and the wait of a tag update for the shadow delay beats and
+never change them. How many beats are packed before a pause or a stop
+takes effect does depend on that timing, and so do the draws that the
+pause drops. Every beat packed before a pause leaves ahead of every beat
+packed after the restart, so the beats sent up to a restart give the state
+from which the stream continues.
 
 LFSR
 ~~~~
@@ -728,6 +733,11 @@ agent is enabled. Its first draw can come at the ninth edge after the load,
 and the first beat is packed one edge later. With the reset values, agent 0
 starts from 0x1356.
 
+Every agent steps along the same maximum-length sequence from its own
+point, so for some SEED values two agents start a few word steps apart and
+then draw the same words, shifted. With SEED 0x1e34, agent 0 starts one
+word step after agent 1, and their pools share seven of eight granules.
+
 Drawing a proposal
 ~~~~~~~~~~~~~~~~~~
 
@@ -771,7 +781,9 @@ The pool
 A packed retag writes its granule and tag into entry ``p``. Loads, stores
 and tag-store writes leave the pool as it is. After a tag-store write, the
 agent's loads and stores through that pointer keep the old tag, so they
-fault until a retag of the entry. A retag whose granule bit E[13] is 1 moves
+fault while the granule's tag in memory differs from the pointer's tag: a
+tag-store write that draws the pointer's own tag, or a later update of the
+granule by any agent, can end that. A retag whose granule bit E[13] is 1 moves
 the pointer to a new granule and tags that granule; the old granule keeps
 its tag.
 
@@ -780,10 +792,11 @@ Packing a beat
 
 A beat is packed at an edge while ``run`` is 1, initialization is done, at
 least one enabled agent has a proposal, and the issue register is empty or
-its beat moves on at that edge. The agents are ranked from the first agent
-F: F, F+1, and so on to F+7, modulo 8. F is 0 after a core reset and steps by
-one at every packed beat, however many requests the beat holds. SEED does
-not change it.
+its beat moves on at that edge. The agents are ranked in rotating order
+starting four places after the first agent F: F+4, F+5, F+6, F+7, F, F+1,
+F+2 and F+3, modulo 8. F is 0 after a core reset and steps by one at every
+packed beat, however many requests the beat holds, so the first beat after
+a reset begins with agent 4. SEED does not change F.
 
 Among the enabled agents with a proposal, an agent whose proposal is a tag
 update is left out when an agent ranked before it also offers one. The
@@ -849,7 +862,17 @@ appears, because it draws one cycle after the others are ranked. The stream
 is predictable from the ports when these registers are written with the
 generator paused and empty (STATUS bit 1 at 0). A write of SEED while
 running is predictable, because the new stream begins with every sequence
-number at 0.
+number at 0. A write of GRANULES that takes effect during the fill after a
+SEED applies only to the entries filled after it, so GRANULES is written
+ahead of SEED.
+
+A write of SEED does not reproduce the stream that followed an earlier load
+of the same value. F keeps counting, and the pool's tags restart at 0 while
+memory keeps the tags that earlier updates wrote. Sequence numbers restart
+at 0, so while requests of the old stream are outstanding, an old and a new
+request can carry the same agent and sequence number. A core reset followed
+by the same writes reproduces the stream. Its completions match only where
+the fabric's tags were cleared as the shadow's are.
 
 Where requests meet on one pointer or granule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -872,7 +895,8 @@ Where requests meet on one pointer or granule
        updates. The fabric may complete the requests in any order, and the
        window decides which outcomes are legal (see Rules for the window)
    * - a tag-store write on a granule that another agent's pointer holds
-     - that agent's later accesses to it keep their tag and fault as well
+     - that agent's later accesses to it keep their tag and fault as well,
+       while the tags differ
 
 Idle state
 ~~~~~~~~~~

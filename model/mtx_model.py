@@ -670,6 +670,10 @@ def draw(word, pool, mix, granules):
     return Proposal(op, pointer, tag, granule)
 
 
+# ranking begins four places after the first agent
+RANK_START = 4
+
+
 def choose_slots(offers, first, size):
     """Agents packed into one beat, in slot order.
 
@@ -678,7 +682,7 @@ def choose_slots(offers, first, size):
     slots = []
     update_offered = False
     for rank in range(AGENTS):
-        agent = (first + rank) % AGENTS
+        agent = (first + RANK_START + rank) % AGENTS
         if agent not in offers:
             continue
         if offers[agent]:

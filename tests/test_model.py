@@ -1120,12 +1120,14 @@ def test_pool_changes_only_on_packed_retags():
 # packing
 
 @pytest.mark.parametrize("offers, first, size, slots", [
-    ({agent: False for agent in range(8)}, 0, 4, [0, 1, 2, 3]),
-    ({agent: False for agent in range(8)}, 6, 4, [6, 7, 0, 1]),
-    ({agent: False for agent in range(8)}, 5, 1, [5]),
+    ({agent: False for agent in range(8)}, 0, 4, [4, 5, 6, 7]),
+    ({agent: False for agent in range(8)}, 6, 4, [2, 3, 4, 5]),
+    ({agent: False for agent in range(8)}, 5, 1, [1]),
     ({6: False, 7: True, 0: True, 1: False}, 6, 4, [6, 7, 1]),
-    ({6: False, 7: True, 0: True, 1: False}, 0, 4, [0, 1, 6]),
-    ({2: True, 5: True}, 3, 4, [5]),
+    ({6: False, 7: True, 0: True, 1: False}, 4, 4, [0, 1, 6]),
+    ({6: False, 7: True, 0: True, 1: False}, 0, 4, [6, 7, 1]),
+    ({2: True, 5: True}, 3, 4, [2]),
+    ({2: True, 5: True}, 7, 4, [5]),
     ({1: False, 2: False, 3: True}, 1, 2, [1, 2]),
     ({1: True, 2: True, 3: False}, 1, 1, [1]),
     ({1: False, 2: True, 3: True, 4: False}, 1, 3, [1, 2, 4]),
@@ -1143,15 +1145,16 @@ def test_first_agent_steps_once_per_beat():
         assert beat_agents(model.next_beat()) == [3]
         assert model.first == count % 8
 
+    # ranking starts four places after F
     model = generator(mix=0x80, agents=0x00FF)
-    assert [beat_agents(beat) for beat in model.beats(20)] == [[count % 8] for count in range(20)]
+    assert [beat_agents(beat) for beat in model.beats(20)] == [[(count + 4) % 8] for count in range(20)]
 
 
 @pytest.mark.parametrize("size", [1, 2, 3, 4])
 def test_beat_size(size):
     model = generator(mix=0x80, agents=(size - 1) << 8 | 0xFF)
     for count, beat in enumerate(model.beats(16)):
-        assert beat_agents(beat) == [(count + slot) % 8 for slot in range(size)]
+        assert beat_agents(beat) == [(count + 4 + slot) % 8 for slot in range(size)]
         assert mtx.split_beat(beat)[size:] == [0] * (4 - size)
 
 
@@ -1159,7 +1162,7 @@ def test_disabled_agents_are_not_ranked():
     enabled = [0, 2, 5, 7]
     model = generator(mix=0x80, agents=0x3A5)
     for count, beat in enumerate(model.beats(24)):
-        ranked = sorted(enabled, key=lambda agent: (agent - count) % 8)
+        ranked = sorted(enabled, key=lambda agent: (agent - count - 4) % 8)
         assert beat_agents(beat) == ranked
     for agent in model.agents:
         if agent.index not in enabled:
@@ -1197,9 +1200,9 @@ def test_held_proposals_keep_their_fields_after_a_mix_write():
     model = generator(mix=0x80, agents=0x00FF)
     model.beats(3)
     held = [agent.proposal for agent in model.agents]
-    word = model.agents[model.first].lfsr
+    packed = (model.first + 4) % 8
+    word = model.agents[packed].lfsr
     model.write(mtx.REG_MIX, 0x0F)
-    packed = model.first
     step_until_packed(model, limit=1)
     assert beat_agents(model.packed[-1]) == [packed]
     for agent in model.agents:
@@ -1364,7 +1367,7 @@ def test_agent_disabled_and_enabled_during_a_run():
     model.step()
     assert model.agents[1].proposal is None
     beats = model.beats(10)
-    while model.first != 0:
+    while model.first != 4:
         beats.append(model.next_beat())
     assert 1 not in [agent for beat in beats for agent in beat_agents(beat)]
     assert model.agents[1].lfsr == lfsr
