@@ -15,9 +15,14 @@ LIMIT_UM = 25.0
 SPARE = re.compile(r"^spare_g(\d{2,})_([a-z]+)(\d+)$")
 TIE = re.compile(r"^spare_g(\d{2,})_tie(\d+)$")
 TIE_NET = re.compile(r"^spare_g(\d{2,})_low(\d+)$")
-KINDS = ("flop", "and", "or", "ao", "oa", "aoi", "inv", "buf")
+KINDS = ("flop", "and", "or", "ao", "oa", "aoi", "inv", "buf", "nand", "nor", "xor", "mux")
+# AO22 is the multiplexer's cell, so it is matched ahead of the other AO cells
 FAMILIES = (
     ("flop", re.compile(r"^(SDF|DFF)")),
+    ("mux", re.compile(r"^AO22x")),
+    ("nand", re.compile(r"^NAND\d")),
+    ("nor", re.compile(r"^NOR\d")),
+    ("xor", re.compile(r"^X(N)?OR\d")),
     ("and", re.compile(r"^AND\d")),
     ("or", re.compile(r"^OR\d")),
     ("ao", re.compile(r"^AO\d")),

@@ -20,10 +20,40 @@ set group_mix {
   aoi AOI21x1_ASAP7_75t_L 1
   inv INVx2_ASAP7_75t_L 2
   buf BUFx4_ASAP7_75t_L 2
+  nand NAND2x1_ASAP7_75t_L 1
+  nor NOR2x1_ASAP7_75t_L 1
+  xor XOR2x1_ASAP7_75t_L 1
+  mux AO22x1_ASAP7_75t_L 1
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 # inputs on one tie cell
 set tie_loads 13
+
+# Centres stay off the SRAMs with their halos and off the root clock gates,
+# because a group stacked there was moved by up to 16 um in legalization.
+set macro_margin [expr {2.5 * $dbu}]
+set gate_margin [expr {4.0 * $dbu}]
+set ::keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set margin $macro_margin
+  } elseif {[string match u_gate_* [$inst getName]]} {
+    set margin $gate_margin
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend ::keep_out [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc allowed {point} {
+  lassign $point x y
+  foreach box $::keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 0 }
+  }
+  return 1
+}
 
 # occupied bins of the standard-cell area
 set points {}
@@ -38,6 +68,24 @@ foreach inst [$block getInsts] {
 }
 set points [dict values $points]
 if {[llength $points] == 0} { utl::error FLW 980 "no placed standard cell for the spare groups" }
+set ::sites {}
+foreach point $points {
+  if {[allowed $point]} { lappend ::sites $point }
+}
+
+# the allowed bin nearest a point
+proc nearest_site {point} {
+  set best ""
+  set best_gap -1
+  foreach site $::sites {
+    set gap [expr {hypot([lindex $site 0] - [lindex $point 0], [lindex $site 1] - [lindex $point 1])}]
+    if {$best_gap < 0 || $gap < $best_gap} {
+      set best $site
+      set best_gap $gap
+    }
+  }
+  return $best
+}
 
 # first centre nearest the cells' mean, then the farthest cell each time
 set sum_x 0.0
@@ -49,7 +97,7 @@ foreach point $points {
 set mean [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 set first ""
 set best -1
-foreach point $points {
+foreach point $::sites {
   set gap [expr {hypot([lindex $point 0] - [lindex $mean 0], [lindex $point 1] - [lindex $mean 1])}]
   if {$best < 0 || $gap < $best} {
     set best $gap
@@ -71,7 +119,10 @@ while 1 {
     }
   }
   if {$far <= $radius} break
-  set centre [lindex $points $far_index]
+  set centre [nearest_site [lindex $points $far_index]]
+  if {[lsearch -exact $centres $centre] >= 0} {
+    utl::error FLW 983 "bin [lindex $points $far_index] lies [expr {$far / $dbu}] um from every centre, and its nearest allowed bin is one already"
+  }
   lappend centres $centre
   for {set index 0} {$index < [llength $points]} {incr index} {
     set point [lindex $points $index]
