@@ -95,21 +95,31 @@ proc climb {inst} {
   set before [register_arrivals]
   $input disconnect
   $input connect $upper
+  # Beside the passed buffer, the SRAM's buffer drives a long wire back to
+  # the SRAM, which cost g_bank[2] and g_bank[3] more than the level gained
+  # in release 1.3. Where that happens, the buffer stays beside the SRAM, or
+  # goes halfway, and the upper net carries the wire.
   lassign [$passed getLocation] px py
-  $buffer setLocation $px $py
-  estimate_parasitics -placement
-  lassign [sram_timing $inst] lead setup
-  set shift [largest_shift $before [register_arrivals]]
-  if {$lead <= $old_lead || $setup < $::sram_setup_floor || $shift > $::sram_register_shift} {
-    $input disconnect
-    $input connect $feed
-    $buffer setLocation $x $y
+  set places [list [list $px $py] [list $x $y] \
+    [list [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]]]
+  set tried {}
+  foreach place $places {
+    $buffer setLocation {*}$place
     estimate_parasitics -placement
-    utl::info FLW 957 [format "%s: step above %s taken back (lead %.1f to %.1f ps, setup %.1f ps, a register clock moved %.1f ps)" \
-      [$inst getName] [$passed getName] $old_lead $lead $setup $shift]
-    return 0
+    lassign [sram_timing $inst] lead setup
+    set shift [largest_shift $before [register_arrivals]]
+    if {$lead > $old_lead && $setup >= $::sram_setup_floor && $shift <= $::sram_register_shift} {
+      return 1
+    }
+    lappend tried [format "lead %.1f to %.1f ps, setup %.1f ps, a register clock moved %.1f ps" $old_lead $lead $setup $shift]
   }
-  return 1
+  $input disconnect
+  $input connect $feed
+  $buffer setLocation $x $y
+  estimate_parasitics -placement
+  utl::info FLW 957 [format "%s: step above %s taken back (beside it, beside the SRAM and halfway: %s)" \
+    [$inst getName] [$passed getName] [join $tried "; "]]
+  return 0
 }
 
 set srams {}
