@@ -200,58 +200,137 @@ foreach unit $trace_units {
 if {$trace_tail eq ""} { utl::error FLW 973 "no trace reset synchronizer to end the trace chain" }
 set trace_units $kept
 
-# the core order cut into seven chains of equal length
-set chains {}
+# The core order is cut into seven segments of about equal length. Each cut
+# may move by up to head_window units of the order, and the segments go to
+# the scan inputs by the assignment that keeps the heads nearest their pins:
+# the largest distance first, then the sum. The first segment starts with
+# the order.
+set head_window 16
+
+proc pin_location {port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ideal_cuts {}
 set per_chain [expr {double([flop_count $core_units]) / $core_chains}]
-set chain {}
 set filled 0
-foreach unit $core_units {
-  lappend chain $unit
-  incr filled [llength $unit]
-  if {[llength $chains] < $core_chains - 1 && $filled >= $per_chain * ([llength $chains] + 1)} {
-    lappend chains $chain
-    set chain {}
+for {set index 0} {$index < [llength $core_units]} {incr index} {
+  incr filled [llength [lindex $core_units $index]]
+  if {[llength $ideal_cuts] < $core_chains - 1 && $filled >= $per_chain * ([llength $ideal_cuts] + 1)} {
+    lappend ideal_cuts [expr {$index + 1}]
   }
 }
-lappend chains $chain
-for {set index 0} {$index < $core_chains} {incr index} {
-  lset chains $index [concat [lindex $chains $index] [list [dict get $tails $index]]]
+
+# best start of each segment for each pin, in units and in dbu
+set pins {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend pins [pin_location "scan_in\[$chain\]"]
+}
+set options {}
+for {set segment 0} {$segment < $core_chains} {incr segment} {
+  set row {}
+  foreach pin $pins {
+    if {$segment == 0} {
+      lappend row [list 0 [distance $pin [location [lindex $core_units 0 0]]]]
+      continue
+    }
+    set ideal [lindex $ideal_cuts [expr {$segment - 1}]]
+    set best_start $ideal
+    set best_gap -1
+    for {set start [expr {$ideal - $head_window}]} {$start <= $ideal + $head_window} {incr start} {
+      set gap [distance $pin [location [lindex $core_units $start 0]]]
+      if {$best_gap < 0 || $gap < $best_gap} {
+        set best_start $start
+        set best_gap $gap
+      }
+    }
+    lappend row [list $best_start $best_gap]
+  }
+  lappend options $row
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} { return [list $items] }
+  set all {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+      lappend all [concat [list $item] $rest]
+    }
+  }
+  return $all
+}
+
+# assignment: chain index to segment
+set best_assignment {}
+set best_score {}
+foreach assignment [permutations {0 1 2 3 4 5 6}] {
+  set largest 0
+  set sum 0
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set gap [lindex $options [lindex $assignment $chain] $chain 1]
+    set largest [expr {max($largest, $gap)}]
+    incr sum $gap
+  }
+  if {$best_score eq "" || $largest < [lindex $best_score 0] ||
+      ($largest == [lindex $best_score 0] && $sum < [lindex $best_score 1])} {
+    set best_score [list $largest $sum]
+    set best_assignment $assignment
+  }
+}
+
+# segment starts from the chosen pins, then the segments
+set starts {}
+for {set segment 0} {$segment < $core_chains} {incr segment} {
+  set chain [lsearch -exact $best_assignment $segment]
+  lappend starts [lindex $options $segment $chain 0]
+}
+lappend starts [llength $core_units]
+set segments {}
+for {set segment 0} {$segment < $core_chains} {incr segment} {
+  lappend segments [lrange $core_units [lindex $starts $segment] [expr {[lindex $starts [expr {$segment + 1}]] - 1}]]
+}
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend chains [concat [lindex $segments [lindex $best_assignment $chain]] [list [dict get $tails $chain]]]
 }
 lappend chains [concat $trace_units [list $trace_tail]]
 
-# head of each chain: the net behind the port and its input buffers and
-# inverter pairs
-proc head_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]]} { return $net }
-      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
-    }
-    if {$next eq "" || $next eq "NULL"} break
-    set net $next
-  }
-  set loads {}
-  foreach iterm [$net getITerms] { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  utl::error FLW 974 "no scan flip-flop behind $port: [$net getName] reaches [join $loads {, }]"
+# head distances, against the equal cut in index order
+set dbu [[ord::get_db_block] getDefUnits]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set equal_start [expr {$chain == 0 ? 0 : [lindex $ideal_cuts [expr {$chain - 1}]]}]
+  set equal_gap [distance [lindex $pins $chain] [location [lindex $core_units $equal_start 0]]]
+  set gap [distance [lindex $pins $chain] [location [lindex $chains $chain 0 0]]]
+  utl::info FLW 979 [format "scan_in\[%d\]: head %.1f um from its pin (equal cut in index order %.1f um)" \
+    $chain [expr {double($gap) / $dbu}] [expr {double($equal_gap) / $dbu}]]
 }
 
-proc output_net {inst} {
-  set qn [$inst findITerm QN]
-  set net [$qn getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_qn"]
-    $qn connect $net
-  }
+# Head of each chain: a new input buffer beside the port, in place of the
+# string of buffers, inverter pairs and delay cells that placement and its
+# repair put between the port and the placement's first flip-flop. That
+# string loses its load below and goes with the clean-up, and repair pads
+# the new head's hold where the port needs it.
+proc head_net {port index} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master scan_in_buffer$index]
+  set net [odb::dbNet_create $block scan_in_head$index]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  lassign [pin_location $port] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   return $net
 }
 
 set heads {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
-  lappend heads [head_net "scan_in\[$index\]"]
+  lappend heads [head_net "scan_in\[$index\]" $index]
 }
 
 # stitch, keeping the nets that fed the scan inputs before
@@ -318,6 +397,7 @@ dict for {name net} $old_nets {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
 }
 utl::info FLW 976 "$removed buffers and inverters of the placement's scan nets taken out"
+global_connect
 
 # first clock gate above a clock pin, for the hop count
 proc gate_of {inst} {
