@@ -203,8 +203,8 @@ set trace_units $kept
 # The core order is cut into seven segments of about equal length. Each cut
 # may move by up to head_window units of the order, and the segments go to
 # the scan inputs by the assignment that keeps the heads nearest their pins:
-# the largest distance first, then the sum. The first segment starts with
-# the order.
+# the least sum of distances, then the least largest one. The first segment
+# starts with the order.
 set head_window 16
 
 proc pin_location {port} {
@@ -272,9 +272,9 @@ foreach assignment [permutations {0 1 2 3 4 5 6}] {
     set largest [expr {max($largest, $gap)}]
     incr sum $gap
   }
-  if {$best_score eq "" || $largest < [lindex $best_score 0] ||
-      ($largest == [lindex $best_score 0] && $sum < [lindex $best_score 1])} {
-    set best_score [list $largest $sum]
+  if {$best_score eq "" || $sum < [lindex $best_score 0] ||
+      ($sum == [lindex $best_score 0] && $largest < [lindex $best_score 1])} {
+    set best_score [list $sum $largest]
     set best_assignment $assignment
   }
 }
@@ -325,6 +325,16 @@ proc head_net {port index} {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc output_net {inst} {
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_qn"]
+    $qn connect $net
+  }
   return $net
 }
 
