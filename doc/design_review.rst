@@ -620,3 +620,79 @@ addresses, the clock gate's enable and the scan hop. Its findings:
      - minor
      - The plan says so, and the timing is taken from the routed result.
      - sign-off ``frozen`` figure ``nets_rerouted`` (run r35)
+   * - 55
+     - The generator's text ranked the agents from the first agent F, while
+       the RTL casts the rank offsets to three signed bits, so offsets 4 to
+       7 rank first: the first beat after a reset holds agents 4 to 7, and
+       the bench's predictor written from the text failed at beat 1 of
+       ``workload``.
+     - serious
+     - The specification states the RTL's order (F+4 first), since the
+       rotation is as fair and the sources stay equal to release 1.4's.
+       A ranking from F would have been the natural choice.
+     - model case ``test_choose_slots``; the bench's predictor, with the
+       order from the text (not yet committed)
+   * - 56
+     - The text said that back-pressure never changes beats. With a pause,
+       the number of beats packed before it depends on ``stim_ready`` and
+       on the shadow update grant, and the draws that the pause drops
+       follow from it.
+     - serious
+     - The text states it and that every beat packed before a pause leaves
+       ahead of those packed after the restart, so the beats sent give the
+       state. Keeping proposals over a pause would remove the dependence;
+       it is an RTL change and was not taken.
+     - model case ``test_pause_drops_proposals_and_restart_draws_the_next_word``
+   * - 57
+     - A write of GRANULES right behind SEED lands during the fill, so the
+       pool's granules depend on ``log_ready``.
+     - minor
+     - The text states it and asks for GRANULES ahead of SEED.
+     - none run; derived from the configuration path's timing
+   * - 58
+     - A write of SEED does not reproduce a stream: F keeps counting, pool
+       tags restart at 0, and sequence numbers repeat while old requests
+       are outstanding.
+     - minor
+     - The text states all three and that a core reset with the same
+       writes reproduces the stream.
+     - model case ``test_seed_while_running``
+   * - 59
+     - "They fault until a retag" is wrong when a tag-store write draws the
+       pointer's own tag (about one in sixteen) or another update restores
+       the tag.
+     - minor
+     - The text says they fault while the tags differ.
+     - none needed beyond the bench's fabric model, which judges by tags
+   * - 60
+     - For some SEED values two agents start a few word steps apart on the
+       one LFSR sequence and share most of their pool.
+     - minor
+     - The text states it, with SEED 0x1e34 as the case (agent 0 one word
+       step after agent 1, checked on the model).
+     - model start words for SEED 0x1e34
+   * - 61
+     - The layout plan's chain-head change first read as permuting whole
+       chains with their tails, which would pair a scan input with another
+       chain's scan output; its bound on chain lengths (32) was too small.
+     - serious (plan text)
+     - The re-stitch permutes only the tree-order bodies and keeps tail bit
+       ``i`` with ``scan_in[i]``; cuts move by up to 16 units, so lengths
+       can differ by 66 or more (1,059 to 1,095 in run r39).
+     - flow log of run r39 (chains), own check ``scan_shift`` (not yet run
+       on the new layout)
+   * - 62
+     - The plan gave four more cells per spare group; with the ten new tied
+       inputs each group also takes a third tie cell.
+     - minor
+     - Counted in the run record.
+     - flow log of run r39 (558 spare and tie cells in 31 groups)
+   * - 63
+     - The SRAM clock change could load the upper buffer with the long wire
+       and move registers, and its acceptance bounds do not hold clock slew,
+       capacitance or hold on the SRAM outputs.
+     - minor
+     - Open: the step keeps the 5 ps register-shift bound and logs every
+       position tried; slew, capacitance and SRAM-output hold are judged
+       by the sign-off on the routed layout, which has not run.
+     - flow log of run r39 (leads of 25.2 and 28.9 ps)

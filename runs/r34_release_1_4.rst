@@ -164,6 +164,21 @@ this record was written; its verdict is not recorded here. The layout picture
 with the used spares ringed is ``runs/r35_layout.png`` (``make
 eco-picture``).
 
+Run r37: the ECO's release run
+------------------------------
+
+``signoff run signoff/hondara_mtx_eco.toml --release`` ran on a clean clone
+of commit f631b85, with the build of run r36 (every stage up to date, no
+stage rebuilt), alone on the machine apart from one source edit::
+
+    SIGNOFF PASS hondara_mtx-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    exit 0 seconds 1068
+
+CI of commit f631b85, with release 1.4's steps (patched sources, model tests
+and lock, design and bench of the patched copy), passed on its landing in
+727 s, against 13 minutes 31 seconds before those steps were added. The
+time of each step was not measured.
+
 What failed or went unchecked
 -----------------------------
 

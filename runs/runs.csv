@@ -35,3 +35,8 @@ r33,"release 1.3 (clean clone at 6d91fb5, build of r32)",release sign-off,+265.7
 r34,"release 1.4 trial ECO, stop winning over a write (working tree)","ECO route, partial sign-off",+266.3,+437.1,0,+17.9 SS +3.7 FF,not run (ECO),none,0,6212.3,38668,"Metal-only ECO on release 1.3's routed database with 12 spares; equiv, timing and frozen (after its start was moved to the DEF) passed. Reviewed: a stop winning made a restart depend on group timing."
 r35,release 1.4 (working tree at a7c2523),sign-off record,+266.4,+437.1,0,+17.9 SS +3.7 FF,not run (ECO),none,0,6212.3,38668,"Write wins at the same edge; 30 touched and 5 more nets rerouted, no cell added, removed, moved or resized; only M1-M7 and V1-V6 differ. signoff --record on the ECO: SIGNOFF PASS 29; release 1.3's record run gave unchanged figures and --release PASS 30."
 r36,clean checkout of b0612e4,"sign-off, both configurations",+266.4,+437.1,0,+17.9 SS +3.7 FF,0.0987 (base),none,0,6212.3,38668,"make signoff from an empty build and home folder: release 1.3 rebuilt byte-equal to r29 (SIGNOFF PASS 30), then the ECO (SIGNOFF PASS 30), eqcheck equivalent, 13 metal and via layers changed and no base layer, every own and view check passed on both; exit 0 in 6,972 s."
+r37,release 1.4 (clean clone at f631b85 with the build of r36),release sign-off (ECO),+266.4,+437.1,0,+17.9 SS +3.7 FF,not run (ECO),none,0,6212.3,38668,"signoff --release on the ECO configuration: SIGNOFF PASS 30 in 1,068 s."
+r38,release 1.5 sources (5164c62) with release 1.3's flow,global route,+206.9,+382.5,0,"+20.8 SS +6.0 FF func, -2.3 FF shift (SE pin)",not recorded,56 gcell edges over the adjusted capacity,not run,not recorded,34429 synthesized,"Baseline of the trials: 329 hold buffers at global route; the shift figure is a clock gate's SE pin, which sign-off holds by case analysis."
+r39b,r38 with spare groups off the halos and four new kinds (591aee6),global route,+178.1,+364.9,0,"+15.7 SS +5.8 FF func, +4.0 FF shift",not recorded,49 gcell edges over the adjusted capacity,not run,not recorded,34429 synthesized,"31 groups, 558 spare and tie cells; 302 hold buffers."
+r39a,r38 with new chain heads (7cf9201 and fe889ff),global route,+241.6,+403.4,0,"+21.8 SS +4.6 FF func, -2.6 FF shift (SE pin)",not recorded,52 gcell edges over the adjusted capacity,not run,not recorded,34429 synthesized,"Head distances 58 to 223 um (index-order cuts 62 to 223 um); chains 1,059 to 1,095 flops; 326 hold buffers."
+r39c,r38 with the SRAM clock step beside the SRAM or halfway (94ae8c2),global route,+222.3,+402.4,0,"+22.2 SS +6.2 FF func, -0.5 FF shift (SE pin)",not recorded,48 gcell edges over the adjusted capacity,not run,not recorded,34429 synthesized,"g_bank[2] and [3] leads 9.6 to 25.2 and 6.7 to 28.9 ps; 267 hold buffers."
