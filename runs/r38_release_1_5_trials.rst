@@ -105,12 +105,28 @@ Six of the eight heads were short of the hold margin before repair, which
 pads them. Head wire lengths and the shift-mode hold on the head hops need
 a routed layout and were not measured.
 
+Run r40: the three together
+---------------------------
+
+The committed flow, with all three changes, reached global routing with
+setup at +237.4 ps (func) and +380.4 ps (shift), hold at FF +2.0 ps (func)
+and +4.5 ps (shift), 264 hold buffers and 35 gcell edges over the adjusted
+capacity. Every SRAM bank leads its launch by 16.3 to 34.0 ps; the log
+SRAMs by 7.4 and 9.6 ps. The placement differs from r39a's, so the heads
+moved too (5.7 to 218.8 um, sum 690 um, against 718 um with the cuts in
+index order on this placement); the head of ``scan_in[6]`` is again the
+farthest. The two worst FF hold endpoints in func mode are the D inputs of
+``u_log.log_valid`` (+2.0 ps) and ``u_generator.stim_valid`` (+4.7 ps), the
+registers that take ``log_ready`` and ``stim_ready``, whose port budgets
+follow the registers' mean clock arrival. Global routing's estimate is
+below the 7 ps margin there; whether extraction at sign-off agrees was not
+seen, because the layout was not routed.
+
 What failed or went unchecked
 -----------------------------
 
 - The first trial of the chain heads stopped in the tree stage: the edit
   had removed the helper that connects each flip-flop's scan output.
-- None of these runs was routed or signed off, and the three changes have
-  not run together. Own checks (scan shift, spares, hold buffers) were not
+- None of these runs was routed or signed off. Own checks (scan shift, spares, hold buffers) were not
   run on them.
 - Hold at FF was not classified by path class on these layouts.
