@@ -19,11 +19,11 @@ Release 1.4
 -----------
 
 Release 1.4 is a metal-only ECO on release 1.3's routed database, and its
-views replace release 1.3's (``make eco-handoff`` writes them under
+views replace release 1.3's (``make eco-handoff`` on a checkout of f631b85 writes them under
 ``build/eco/final``). Every cell, fill included, keeps its master and place,
 and die, core, pins and pin order are release 1.3's, as the sign-off's
 [frozen] check confirms. Only these mask layers differ from release 1.3's
-GDS: M1 to M7 and the vias V1 to V6 (``make eco-layers``). The base layers,
+GDS: M1 to M7 and the vias V1 to V6 (``make eco-layers`` on the same checkout). The base layers,
 from the wells to V0, are unchanged.
 
 The block's function changes at one register. CONTROL bit 1,
