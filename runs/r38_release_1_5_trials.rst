@@ -119,14 +119,25 @@ farthest. The two worst FF hold endpoints in func mode are the D inputs of
 ``u_log.log_valid`` (+2.0 ps) and ``u_generator.stim_valid`` (+4.7 ps), the
 registers that take ``log_ready`` and ``stim_ready``, whose port budgets
 follow the registers' mean clock arrival. Global routing's estimate is
-below the 7 ps margin there; whether extraction at sign-off agrees was not
-seen, because the layout was not routed.
+below the 7 ps margin there.
+
+The same layout then routed with no violations (wire length 288,281 um)
+and went through the flow's final stage. Its own report after extraction
+gives::
+
+    setup wns 251.4 tns 0.0 hold wns 9.1 slow 2.0 fast
+    setup wns 383.8 tns 0.0 hold wns 22.8 slow 4.5 fast
+    u_generator.stim_valid$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  148.13  150.10    1.97 (MET)
+
+Hold at FF is +2.0 ps on the register behind ``stim_ready``, below release
+1.4's +3.7 ps, so the layout does not yet meet the release's aim. The
+sign-off was not run on it.
 
 What failed or went unchecked
 -----------------------------
 
 - The first trial of the chain heads stopped in the tree stage: the edit
   had removed the helper that connects each flip-flop's scan output.
-- None of these runs was routed or signed off. Own checks (scan shift, spares, hold buffers) were not
+- Only run r40 was routed, and no run was signed off. Own checks (scan shift, spares, hold buffers) were not
   run on them.
 - Hold at FF was not classified by path class on these layouts.
