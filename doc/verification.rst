@@ -127,6 +127,76 @@ The scoreboard follows the stream in the order in which the block received it.
   that only may have mismatched, and its flag must be set where the lower
   number passed 0xFFFF and clear where the higher did not.
 
+Generator predictor
+~~~~~~~~~~~~~~~~~~~
+
+The bench predicts every beat on ``stim_data``, empty slots included, from
+Hondara-MTX interface, Generator. ``tb/mtx_tb_pkg.sv`` holds a model of the
+generator: each agent's LFSR, pool, sequence number and proposal, the
+rotating rank, the packing of a beat and the issue register. The model steps
+at every core edge from the configuration writes that the bench sent, the
+handshake on ``stim`` and the bench's own resets. It starts from the reset
+state at power on and again at every core reset, once the bench has flushed
+its pipeline model.
+
+Some edges are not fixed at the ports, so the predictor keeps a set of
+candidate states and branches at every edge at which one of these effects
+may land.
+
+* A write of CONTROL, MIX, GRANULES, AGENTS or SEED acts at one edge between
+  6 cycles after its record is accepted and the cycle in which its answer is
+  first on ``log_data``. Candidates that have not applied it by then are
+  dropped.
+* A stop on a mismatch may act while CONTROL bit 1 is set and either a
+  record accepted on ``obs`` is not yet judged or a record that may mismatch
+  was judged in the last 32 cycles. A write at the same edge wins over it.
+
+Candidates that are equal are merged. A new beat on ``stim_data`` must equal
+the issue register of a candidate, and every candidate that differs is
+dropped. A candidate is also dropped when ``stim_data`` was free and its
+beat without a tag update did not move, and when its beat with a tag update
+moved while ``stim_data`` still held a beat. A beat with a tag update may
+wait any number of cycles, because its grant is not visible. From the fall
+of the core reset pin until the bench's flush, a beat that does not move is
+not an error.
+
+The run fails through the bench's error count at the first beat that no
+candidate explains, naming the run, the beat, the slot and the field with
+its expected and actual value, for example::
+
+    run races: generator prediction, beat 10, slot 1, tag: expected 1, actual 0 (...) (1 candidates)
+
+It also fails when more than 256 candidates are needed, and when a run of the
+sign-off predicts no beat. Every run prints its beats and requests
+predicted and its largest candidate set (``PREDICT beats=7428
+requests=21953 candidates_max=28`` in ``races``).
+
+The runs reach the cases of the Generator section as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - runs
+   * - back-pressure while running, one beat packed behind a held beat
+     - every run but ``stall``, most in ``backpressure`` (``stim_ready``
+       high 20 to 80% of cycles)
+   * - pause and restart
+     - ``pause`` (eight pauses of update traffic and a pause with a beat
+       held), ``forwarding`` (twelve bursts), ``wrap``, ``races``
+   * - stop on a mismatch and restart
+     - ``pause``, in the stop cases ``edge`` (twice) and ``logged``, and in
+       ``clear``, which restarts the generator that ``dropped`` stopped
+   * - SEED while paused
+     - every run through its configuration, ``config`` and ``forwarding``
+       most often
+   * - SEED while running
+     - ``config``, three writes of SEED during the traffic with COUNT reads,
+       each followed by 100 to 200 cycles of traffic
+   * - core reset in traffic, and the first beat after it
+     - ``reset_core`` and ``reset_both``, eight each, with beats still
+       moving onto ``stim_data`` in or after the cycle in which the pin falls
+
 Tolerances
 ~~~~~~~~~~
 
@@ -189,6 +259,10 @@ These checks apply in every run.
        AGENTS bits 9:8 plus 1 requests a beat, enabled agents only, sequence
        numbers counting up by one per agent, granules inside GRANULES where a
        run sets ``mask_check``
+   * - stimulus prediction
+     - every beat on ``stim_data`` equals the beat of a candidate of the
+       generator predictor, and a beat moves when the Generator section
+       requires it
    * - latency
      - with the pipeline idle and ``log_ready`` high, the k-th mismatch of a
        beat is taken on ``log_data`` no later than two trace cycles plus
@@ -867,39 +941,57 @@ to 7 and in the four-state simulator.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Coverage and the mutant draw are from release 1.2's sign-off (runs r26 and
-r27, the same as in run r25), on release 1.2's sources, which are the
-current files; release 1.3's sign-off (run r29) gave the same figures. Line and branch coverage of the twelve runs, as the sign-off coverage check
-measures it, is 100% of lines (806 of 806) and 99.7% of branches (342 of
-343). The branch not taken is the clamp of the scrub's due count at 8 in
-``mtx_shadow_bank``, which the urgent visits keep the count from reaching
-(Hondara-MTX specification, Scrub).
+The figures below come from a run of the sign-off's lock, design, bench,
+coverage and mutant groups on the working tree with the generator predictor
+in the bench, not from a release sign-off. Line and branch coverage of the
+twelve runs, as the sign-off coverage check measures it, is 100% of lines
+(810 of 810) and 99.71% of branches (344 of 345). The branch not taken is the
+clamp of the scrub's due count at 8 in ``mtx_shadow_bank``, which the urgent
+visits keep the count from reaching (Hondara-MTX specification, Scrub).
 
-The mutation analysis of the sign-off command catches 28 of 30 mutants drawn
-over all modules and 17 of 20 in control logic. Every mutant drawn in
-``mtx_config`` is caught, and the five survivors lie in the bank, agent and
-clock-gate logic. The survivors were analysed on release 1.1's draw, which
-caught 28 of 30 and 16 of 20, with every caught mutant failing its run rather
-than running into the time limit. Two survivors of the draw over all modules
-change no output under any input, which the proof left
-undecided. One inverts bit 6 of the row of bank 5's SRAM in every access
-outside the initialization sweep. The sweep writes zeros to all 256 words,
-and every later read and write-back of the bank uses the same inverted row,
-so the memory holds the same words under other addresses. The other holds
-bank 3's term of the check-path gate enable at 1, which only keeps that gate
-open. While the original enable is low, every register below the gate would
-load its own value or one that nothing reads before it is loaded again.
+The mutation analysis catches 28 of 30 mutants drawn over all modules and 19
+of 20 in control logic. Seven mutants in the agents and the generator are
+caught by the generator predictor at the first beat that differs. Among them
+are the three that survived release 1.2's draw and are drawn again: agent 6
+keeps one tag in every request, one bit of a pool pointer of agent 4 is not
+loaded by a seed load, and agent 1's draw right after a retag picks the
+pointer as it was before the retag. The first two fail at the first beat of
+``reset_trace`` and the third at its beat 502::
 
-Of the four survivors in control logic, one loads bank 6's read row in every
-cycle instead of only behind a request. The issue stage's row changes only
-with a request, so the read row takes the value that it already holds, and
-the proof was again left undecided. The other three change what the agents
-issue. Agent 6 keeps one tag in every request, one bit of a pool pointer of
-agent 4 is not loaded by a seed load, and agent 1's draw right after a retag
-picks the pointer as it was before the retag. Each of them gives a
-well-formed stream that the fabric answers and the bench judges correctly.
-The bench has no model of the agents' LFSRs, and the SEED case compares two
-recordings that carry the same fault.
+    run reset_trace: generator prediction, beat 1, slot 0, granule: expected c0, actual e0 (...)
+
+Two mutants are caught by the time limit rather than by a failed run: a
+lane grant held at 0, which stalls dispatch, and an inverted clock at the
+decoder's root gate, which garbles the first answers. With the same two
+changes made by hand, both runs report errors in the team's simulator and go
+on to the watchdog at 400 us, and the sign-off's build is stopped at its time
+limit before that.
+
+None of the three survivors changes a port, and the proof left each
+undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no port shows it
+   * - bit 6 of bank 5's SRAM row inverted in every access outside the
+       initialization sweep
+     - the sweep writes zeros to all 256 words, and every later read and
+       write-back of the bank uses the same inverted row, so the memory holds
+       the same words under other addresses. The twelve runs also pass with
+       this inversion in all eight banks
+   * - bank 3's term of the check-path gate enable held at 1
+     - it only keeps that gate open. While the original enable is low, every
+       register below the gate loads its own value or one that nothing reads
+       before it is loaded again. The closed gates of the idle state are not
+       visible at the ports
+   * - bank 6's read row loaded in every cycle instead of only behind a
+       request
+     - the issue stage's row changes only with a request, so the read row
+       takes the value that it already holds. Where a core reset falls
+       between the two, the row differs only until the next read, and it is
+       compared only for forwarding from the write stage, which is empty then
 
 Not covered
 ~~~~~~~~~~~
@@ -922,10 +1014,19 @@ tick while ``stim_ready`` stays high. The table of Hondara-MTX interface,
 Where requests meet, does not state this case, and the bench does not check
 it.
 
-The order of the agents within a beat is checked only as far as the interface
-fixes it (enabled agents, at most one tag update, AGENTS bits 9:8 plus 1
-requests). The contents of the requests are not predicted, since the bench
-has no model of the agents' LFSRs, and only the SEED case compares them.
+The generator predictor accepts a range of edges wherever the ports leave
+one open, so a design that is consistently a cycle early or late at one of
+those edges passes. This holds for the edge at which a write of CONTROL,
+MIX, GRANULES, AGENTS or SEED acts, and with it for the load and fill after
+SEED and the first draw after ``run`` rises, and for the edge of a stop on a
+mismatch. A beat with a tag update may wait in the issue register for any
+number of cycles, so a grant that comes late, or a beat that waits although
+``stim_data`` is empty and its grant has come, is not seen. Only its move
+while ``stim_data`` holds a beat is an error. The initialization sweep is not
+modelled, since every run writes ``run`` after it. A write of GRANULES or a
+second SEED during the fill after a SEED, and SEED written while both
+registers hold a beat, are predicted by the model but no run produces them
+on purpose.
 
 Running
 -------

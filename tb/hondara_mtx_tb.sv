@@ -359,6 +359,28 @@ module hondara_mtx_tb;
   bit  monitors_on = 0;
   int  epoch = 0;
 
+  // generator predictor, candidate states pruned by the beats on stim_data
+  localparam int PREDICT_LIMIT = 256;
+  localparam int WRITE_EARLIEST = 6;
+  localparam int STOP_LINGER = 32;
+  generator_t  predict_state [PREDICT_LIMIT];
+  generator_t  predict_next [PREDICT_LIMIT];
+  logic [31:0] predict_next_hash [PREDICT_LIMIT];
+  int          predict_count = 1;
+  int          predict_next_count = 0;
+  logic [7:0]  predict_write_address [$];
+  logic [15:0] predict_write_data [$];
+  int          predict_write_earliest [$];
+  int          predict_write_ordinal [$];
+  int          predict_configs = 0;
+  int          predict_answers = 0;
+  int          predict_due = 0;
+  bit          predict_failed = 0;
+  int          predict_beats = 0;
+  int          predict_requests = 0;
+  int          predict_candidates_max = 1;
+  int          last_mismatch_consumed = -1000;
+
   // small functions
 
   function automatic int ring(int index);
@@ -1369,11 +1391,170 @@ module hondara_mtx_tb;
         if (stream_classes[slot][3] || stream_classes[slot][4]) begin
           if ((stream_classes[slot] & 5'b00111) == 0) mismatch_must++;
           else mismatch_may++;
+          last_mismatch_consumed = cycle;
           control_mismatch(consume_head);
         end
       end
       stream_state[slot] = CONSUMED;
       consume_head++;
+    end
+  endfunction
+
+  // generator predictor
+
+  function automatic void predict_reset();
+    predict_state[0] = generator_reset();
+    predict_count = 1;
+    predict_write_address.delete();
+    predict_write_data.delete();
+    predict_write_earliest.delete();
+    predict_write_ordinal.delete();
+    predict_configs = 0;
+    predict_answers = 0;
+    predict_due = 0;
+  endfunction
+
+  // configuration records in stream order, the generator's writes kept with the earliest edge
+  // at which they can act
+  function automatic void predict_config(logic [31:0] record);
+    if (record[29] && is_generator_address(record[23:16])) begin
+      predict_write_address.push_back(record[23:16]);
+      predict_write_data.push_back(record[15:0]);
+      predict_write_earliest.push_back(cycle + WRITE_EARLIEST);
+      predict_write_ordinal.push_back(predict_configs);
+    end
+    predict_configs++;
+  endfunction
+
+  function automatic void predict_add(generator_t state);
+    logic [31:0] hash;
+    hash = generator_hash(state);
+    for (int index = 0; index < predict_next_count; index++)
+      if (predict_next_hash[index] == hash && predict_next[index] == state) return;
+    if (predict_next_count == PREDICT_LIMIT) begin
+      fail($sformatf("run %s: the generator predictor needs more than %0d candidate states", test_name,
+                     PREDICT_LIMIT));
+      predict_failed = 1;
+      return;
+    end
+    predict_next[predict_next_count] = state;
+    predict_next_hash[predict_next_count] = hash;
+    predict_next_count++;
+  endfunction
+
+  // first field in which two beats differ, as a message
+  function automatic string beat_difference(logic [127:0] expected, logic [127:0] actual);
+    for (int slot = 0; slot < 4; slot++)
+      for (int field = 0; field < 7; field++)
+        if (record_field(expected[32 * slot +: 32], field) !== record_field(actual[32 * slot +: 32], field))
+          return $sformatf("slot %0d, %s: expected %0h, actual %0h (expected beat %032h, actual %032h)", slot,
+                           record_field_name(field), record_field(expected[32 * slot +: 32], field),
+                           record_field(actual[32 * slot +: 32], field), expected, actual);
+    return "no field differs";
+  endfunction
+
+  // one core edge of every candidate. moved tells that the issue register's beat went to
+  // stim_data at this edge, output_free that stim_data was empty or taken at it, and
+  // output_empty that it was empty
+  function automatic void predict_edge(bit moved, logic [127:0] data, bit output_free, bit output_empty,
+                                       bit relaxed);
+    int    edge_cycle;
+    bit    stop_possible;
+    int    reason;
+    string message;
+
+    edge_cycle = cycle - 1;
+    stop_possible = consume_head < stream_tail || cycle - last_mismatch_consumed <= STOP_LINGER;
+    while (predict_due < predict_write_ordinal.size() && predict_write_ordinal[predict_due] < predict_answers)
+      predict_due++;
+    predict_next_count = 0;
+    reason = 0;
+    message = "";
+
+    for (int index = 0; index < predict_count && !predict_failed; index++) begin
+      generator_t state;
+      generator_t base;
+      int         write;
+      state = predict_state[index];
+
+      // the beat on stim_data against the candidate's issue register
+      if (moved && !state.issue_valid) begin
+        if (reason < 1) begin
+          reason = 1;
+          message = $sformatf("beat %0d, %s (no beat was due)", predict_beats + 1,
+                              beat_difference('0, data));
+        end
+        continue;
+      end
+      if (moved && state.issue !== data) begin
+        if (reason < 3) begin
+          reason = 3;
+          message = $sformatf("beat %0d, %s", predict_beats + 1, beat_difference(state.issue, data));
+        end
+        continue;
+      end
+      if (moved && state.issue_update && !output_empty) begin
+        if (reason < 2) begin
+          reason = 2;
+          message = $sformatf("beat %0d, a beat with a tag update moved while stim_data held a beat (%032h)",
+                              predict_beats + 1, data);
+        end
+        continue;
+      end
+      if (!moved && output_free && state.issue_valid && !state.issue_update && !relaxed) begin
+        if (reason < 2) begin
+          reason = 2;
+          message = $sformatf("beat %0d, %s (stim_data free and no beat came)", predict_beats + 1,
+                              beat_difference(state.issue, '0));
+        end
+        continue;
+      end
+
+      // branches at this edge: a stop on a mismatch, the next write of the generator's registers
+      base = generator_edge(state, moved);
+      write = state.writes_applied;
+      predict_add(base);
+      if (stop_possible && state.run && state.stop_enable) begin
+        generator_t stopped;
+        stopped = base;
+        stopped.run = 1'b0;
+        predict_add(stopped);
+        if (write < predict_write_address.size() && edge_cycle >= predict_write_earliest[write])
+          predict_add(generator_write(stopped, predict_write_address[write], predict_write_data[write]));
+      end
+      if (write < predict_write_address.size() && edge_cycle >= predict_write_earliest[write])
+        predict_add(generator_write(base, predict_write_address[write], predict_write_data[write]));
+    end
+
+    // a write whose answer is on log_data has acted in every candidate
+    for (int index = 0; index < predict_next_count; index++) begin
+      int write;
+      write = predict_next[index].writes_applied;
+      if (write >= predict_due) continue;
+      if (reason < 1) begin
+        reason = 1;
+        message = $sformatf("write of %04h to register %02h answered before it could act",
+                            predict_write_data[write], predict_write_address[write]);
+      end
+      predict_next[index] = predict_next[predict_next_count - 1];
+      predict_next_hash[index] = predict_next_hash[predict_next_count - 1];
+      predict_next_count--;
+      index--;
+    end
+
+    if (predict_failed) return;
+    if (predict_next_count == 0) begin
+      fail($sformatf("run %s: generator prediction, %s (%0d candidates)", test_name, message, predict_count));
+      predict_failed = 1;
+      return;
+    end
+    for (int index = 0; index < predict_next_count; index++) predict_state[index] = predict_next[index];
+    predict_count = predict_next_count;
+    if (predict_count > predict_candidates_max) predict_candidates_max = predict_count;
+    if (moved) begin
+      predict_beats++;
+      for (int slot = 0; slot < 4; slot++)
+        if (record_kind(data[32 * slot +: 32]) == 2'd1) predict_requests++;
     end
   endfunction
 
@@ -1423,6 +1604,7 @@ module hondara_mtx_tb;
     mismatches_epoch_start = mismatches_received;
     log_count_first = stream_tail;
     for (int agent = 0; agent < 8; agent++) agent_seq_known[agent] = 0;
+    predict_reset();
     core_epoch_flushed = 1;
   endtask
 
@@ -1602,6 +1784,15 @@ module hondara_mtx_tb;
     if (monitors_on) stim_monitor(valid, ready, data);
     if (monitors_on && valid) last_stim_cycle = cycle;
 
+    // the predictor steps one edge behind, once the beat of that edge is on stim_data. while the
+    // core reset pin is low and before the block has reset, a beat may still be due
+    if (monitors_on && log_valid_now && (!log_valid_last || log_ready_last) && log_data_now[63:62] == 2'd2)
+      predict_answers++;
+    if (monitors_on && !predict_failed && !(core_reset_pin_low && core_epoch_flushed))
+      predict_edge(valid && (!stim_valid_last || stim_ready_last), data, !stim_valid_last || stim_ready_last,
+                   !stim_valid_last, core_reset_pin_low);
+    if (predict_failed) finish_test();
+
     held = 0;
     if (!core_reset_pin_low && cycle - 1 >= model_live_from) held = model_step(cycle - 1);
     if (held) held_cycles++;
@@ -1693,6 +1884,7 @@ module hondara_mtx_tb;
       stream_discard[ring(index)] = record_kind(record) == 2'd1 && !stream_armed;
       if (record_kind(record) == 2'd2 && record[29] && record[23:16] == 8'h00 && record[0])
         stream_armed = 1;
+      if (record_kind(record) == 2'd2) predict_config(record);
       if (record_kind(record) == 2'd2 && record == pause_record) pause_accept_time = $realtime;
       if (record == marked_record) marked_accept_time = $realtime;
       if (record_kind(record) == 2'd1 && !stream_discard[ring(index)]) begin
@@ -2127,6 +2319,7 @@ module hondara_mtx_tb;
     shadow_clear();
     for (int granule = 0; granule < GRANULE_COUNT; granule++) fabric_tag[granule] = 4'd0;
     for (int slot = 0; slot < 16; slot++) update_bank_cycle[slot] = -1;
+    predict_reset();
     core_reset_pin_low = 1;
     core_epoch_flushed = 1;
     core_rst_n = 1'b0;
@@ -2186,6 +2379,10 @@ module hondara_mtx_tb;
     if (resets_trace + resets_core > 0)
       $display("resets: %0d trace, %0d core, %0d with a beat waiting at the release, %0d completions discarded",
                resets_trace, resets_core, resets_with_beat, discarded_total);
+    $display("PREDICT beats=%0d requests=%0d candidates_max=%0d", predict_beats, predict_requests,
+             predict_candidates_max);
+    if (predict_beats == 0 && !predict_failed && test_name != "saturate" && test_name != "stop")
+      fail($sformatf("run %s: no stimulus beat was predicted", test_name));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
@@ -2636,6 +2833,13 @@ module hondara_mtx_tb;
     for (int step = 0; step < 40; step++) begin
       read_register(8'h40 + 8 * test_random(8) + test_random(5));
       wait_cycles(40 + test_random(60));
+    end
+
+    // SEED written while running, so the stream starts again from sequence number 0
+    for (int step = 0; step < 3; step++) begin
+      write_register(8'h06, 16'(seed * 41 + 9 * step));
+      wait_answers();
+      wait_cycles(100 + test_random(100));
     end
     drain();
     read_all_counters();

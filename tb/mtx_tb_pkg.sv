@@ -183,4 +183,228 @@ package mtx_tb_pkg;
     return counter[5:3] + ((counter[2:0] < 3'd4) ? 8 * (counter[2:0] % 2) : 0);
   endfunction
 
+  // generator predictor state, one candidate of the block's generator
+
+  typedef struct packed {
+    logic        valid;
+    logic [2:0]  pointer;
+    logic [1:0]  op;
+    logic [3:0]  tag;
+    logic [12:0] granule;
+  } proposal_t;
+
+  typedef struct packed {
+    logic [7:0][16:0] pool;
+    logic [15:0]      lfsr;
+    logic [6:0]       seq;
+    logic [3:0]       fill;
+    proposal_t        proposal;
+  } agent_t;
+
+  typedef struct packed {
+    agent_t [7:0] agents;
+    logic [127:0] issue;
+    logic         issue_valid;
+    logic         issue_update;
+    logic [2:0]   first;
+    logic         run;
+    logic         stop_enable;
+    logic [7:0]   mix;
+    logic [12:0]  granules;
+    logic [9:0]   enables;
+    logic [15:0]  seed;
+    logic         load_due;
+    logic [15:0]  writes_applied;
+  } generator_t;
+
+  // one word step, sixteen shifts of x^16 + x^14 + x^13 + x^11 + 1
+  function automatic logic [15:0] lfsr_word(logic [15:0] word);
+    for (int shift = 0; shift < 16; shift++)
+      word = {word[14:0], word[15] ^ word[13] ^ word[12] ^ word[10]};
+    return word;
+  endfunction
+
+  function automatic logic [15:0] lfsr_load(logic [15:0] seed_value, int agent);
+    logic [15:0] word;
+    word = seed_value ^ 16'((agent + 1) * 16'h1357);
+    return (word == 16'd0) ? 16'd1 : word;
+  endfunction
+
+  function automatic agent_t agent_load(logic [15:0] seed_value, int agent);
+    agent_t loaded;
+    loaded = '0;
+    loaded.lfsr = lfsr_load(seed_value, agent);
+    return loaded;
+  endfunction
+
+  function automatic generator_t generator_reset();
+    generator_t state;
+    state = '0;
+    state.mix = 8'h82;
+    state.granules = 13'h1fff;
+    state.enables = 10'h3ff;
+    state.seed = 16'h0001;
+    for (int agent = 0; agent < 8; agent++) begin
+      state.agents[agent] = agent_load(16'h0001, agent);
+      for (int entry = 0; entry < 8; entry++) begin
+        state.agents[agent].pool[entry] = {state.agents[agent].lfsr[12:0] & state.granules, 4'd0};
+        state.agents[agent].lfsr = lfsr_word(state.agents[agent].lfsr);
+      end
+      state.agents[agent].fill = 4'd8;
+    end
+    return state;
+  endfunction
+
+  // one clock edge, from the registers as they stand before it
+  function automatic generator_t generator_edge(generator_t state, bit moving);
+    generator_t next;
+    logic [7:0] packed_agents;
+    bit         offered;
+    next = state;
+    packed_agents = '0;
+    if (moving) begin
+      next.issue = '0;
+      next.issue_valid = 1'b0;
+      next.issue_update = 1'b0;
+    end
+
+    // pack a beat
+    offered = 0;
+    for (int agent = 0; agent < 8; agent++)
+      if (state.enables[agent] && state.agents[agent].proposal.valid) offered = 1;
+    if (state.run && offered && (!state.issue_valid || moving)) begin
+      logic [127:0] beat;
+      int           used;
+      bit           update_seen;
+      beat = '0;
+      used = 0;
+      update_seen = 0;
+      next.issue_update = 1'b0;
+      // ranks run from four places after the first agent
+      for (int rank = 0; rank < 8; rank++) begin
+        logic [2:0] agent;
+        proposal_t  proposal;
+        bit         update;
+        agent = state.first + 3'd4 + 3'(rank);
+        proposal = state.agents[agent].proposal;
+        if (!state.enables[agent] || !proposal.valid) continue;
+        update = proposal.op >= 2'd2;
+        if (update && update_seen) continue;
+        if (update) update_seen = 1;
+        if (used > int'(state.enables[9:8])) continue;
+        beat[32 * used +: 32] = {2'd1, agent, proposal.op, 1'b0, proposal.tag, proposal.granule,
+                                 state.agents[agent].seq};
+        used++;
+        packed_agents[agent] = 1'b1;
+        if (update) next.issue_update = 1'b1;
+        next.agents[agent].seq = state.agents[agent].seq + 7'd1;
+        if (proposal.op == 2'd3) next.agents[agent].pool[proposal.pointer] = {proposal.granule, proposal.tag};
+        next.agents[agent].proposal = '0;
+      end
+      next.issue = beat;
+      next.issue_valid = 1'b1;
+      next.first = state.first + 3'd1;
+    end
+
+    // draws, with the pool as a retag packed at this edge leaves it
+    for (int agent = 0; agent < 8; agent++) begin
+      logic [15:0] word;
+      logic [15:0] after;
+      logic [16:0] entry;
+      proposal_t   proposal;
+      if (!state.run || !state.enables[agent] || state.agents[agent].fill != 4'd8) continue;
+      if (state.agents[agent].proposal.valid && !packed_agents[agent]) continue;
+      word = state.agents[agent].lfsr;
+      after = lfsr_word(word);
+      entry = next.agents[agent].pool[word[2:0]];
+      proposal.valid = 1'b1;
+      proposal.pointer = word[2:0];
+      if (word[6:3] < state.mix[3:0]) proposal.op = word[7] ? 2'd3 : 2'd2;
+      else proposal.op = (word[11:8] < state.mix[7:4]) ? 2'd1 : 2'd0;
+      proposal.tag = (proposal.op >= 2'd2) ? word[15:12] : entry[3:0];
+      proposal.granule = (proposal.op == 2'd3 && after[13]) ? after[12:0] & state.granules : entry[16:4];
+      next.agents[agent].proposal = proposal;
+      next.agents[agent].lfsr = lfsr_word(after);
+    end
+
+    // proposals dropped while paused or disabled
+    for (int agent = 0; agent < 8; agent++)
+      if (!state.run || !state.enables[agent]) next.agents[agent].proposal = '0;
+
+    // a load in the cycle after SEED, then eight fill cycles
+    if (state.load_due) begin
+      for (int agent = 0; agent < 8; agent++) begin
+        next.agents[agent].lfsr = lfsr_load(state.seed, agent);
+        next.agents[agent].proposal = '0;
+        next.agents[agent].seq = 7'd0;
+        next.agents[agent].fill = 4'd0;
+      end
+      next.load_due = 1'b0;
+    end else begin
+      for (int agent = 0; agent < 8; agent++) begin
+        if (state.agents[agent].fill == 4'd8) continue;
+        next.agents[agent].pool[state.agents[agent].fill[2:0]] =
+          {state.agents[agent].lfsr[12:0] & state.granules, 4'd0};
+        next.agents[agent].lfsr = lfsr_word(state.agents[agent].lfsr);
+        next.agents[agent].fill = state.agents[agent].fill + 4'd1;
+      end
+    end
+    return next;
+  endfunction
+
+  function automatic generator_t generator_write(generator_t state, logic [7:0] address,
+                                                 logic [15:0] data);
+    case (address)
+      8'h00: begin
+        state.run = data[0];
+        state.stop_enable = data[1];
+      end
+      8'h03: state.mix = data[7:0];
+      8'h04: state.granules = data[12:0];
+      8'h05: state.enables = data[9:0];
+      8'h06: begin
+        state.seed = data;
+        state.load_due = 1'b1;
+      end
+      default: ;
+    endcase
+    state.writes_applied++;
+    return state;
+  endfunction
+
+  function automatic bit is_generator_address(logic [7:0] address);
+    return address == 8'h00 || (address >= 8'h03 && address <= 8'h06);
+  endfunction
+
+  function automatic logic [31:0] generator_hash(generator_t state);
+    logic [31:0] hash;
+    hash = '0;
+    for (int word = 0; word < $bits(generator_t); word += 32) hash = {hash[26:0], hash[31:27]} ^ 32'(state >> word);
+    return hash;
+  endfunction
+
+  function automatic string record_field_name(int field);
+    case (field)
+      0: return "kind";
+      1: return "agent";
+      2: return "op";
+      3: return "fault";
+      4: return "tag";
+      5: return "granule";
+      default: return "seq";
+    endcase
+  endfunction
+
+  function automatic logic [12:0] record_field(logic [31:0] record, int field);
+    case (field)
+      0: return 13'(record_kind(record));
+      1: return 13'(record_agent(record));
+      2: return 13'(record_op(record));
+      3: return 13'(record_fault(record));
+      4: return 13'(record_tag(record));
+      5: return record_granule(record);
+      default: return 13'(record_seq(record));
+    endcase
+  endfunction
+
 endpackage
