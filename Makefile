@@ -58,6 +58,13 @@ CTS_INPUTS := $(RESULTS)/3_6_place_repair_timing.odb flow/config.mk tools/tools.
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/config.mk tools/tools.mk flow/scripts/hold_repair.tcl \
 	flow/scripts/report_timing.tcl $(SDC)
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk flow/scripts/report_timing.tcl $(SDC)
+# Sign-off read the worst hold ends of run r40 about 2 ps below the flow's
+# own extraction at FF (2.8 against 4.7 ps, 3.0 against 5.2 ps), so every end
+# below 7 ps gets a delay cell, to stay above release 1.3's 3.7 ps.
+HOLD_ECO_MARGIN := 7
+HOLD_ECO_BUFFER := HB1xp67_ASAP7_75t_L
+ECO_VARS := MARGIN=$(HOLD_ECO_MARGIN) BUFFER=$(HOLD_ECO_BUFFER)
+ECO_INPUTS := $(RESULTS)/5_3_fillcell.odb flow/config.mk tools/tools.mk flow/scripts/hold_eco.tcl $(SDC)
 FINAL := $(BUILD)/final
 FINAL_INPUTS := $(RESULTS)/5_route.odb flow/config.mk tools/tools.mk flow/scripts/write_def.tcl \
 	flow/scripts/report_timing.tcl flow/scripts/check_gds.py $(SDC)
@@ -77,8 +84,8 @@ define timing
 	grep -h "^hold buffers" $(2)/timing.func.log
 endef
 
-.PHONY: all platform synth floorplan place cts grt route final handoff signoff ci-flow equiv early check-floorplan report
-.PHONY: signoff-timing equiv-final picture-final pictures ir-estimate clean do-platform do-synth do-floorplan do-place do-cts do-grt do-route do-final do-handoff
+.PHONY: all platform synth floorplan place cts grt route eco do-eco final handoff signoff ci-flow equiv early check-floorplan report
+.PHONY: signoff-timing equiv-final picture-final layout-figures pictures ir-estimate clean do-platform do-synth do-floorplan do-place do-cts do-grt do-route do-final do-handoff
 
 all: final
 
@@ -160,8 +167,24 @@ do-route:
 	cp $(BUILD)/grt/congestion.txt $(BUILD)/route/congestion.txt
 	grep -h "Total wire length =\|Total number of vias\|Number of violations" $(LOGS)/5_2_route.log | tail -3 | tee $(BUILD)/route/route.txt
 
+# hold at the fast corner alone on the routed database; the routed and
+# filled database stays as the router left it, and the round writes the
+# one that the last stage reads
+eco: route
+	@if $(STAMP) check $(STAMPS)/eco --var '$(ECO_VARS)' $(ECO_INPUTS); then echo "eco: up to date"; \
+	else $(MAKE) --no-print-directory do-eco && $(STAMP) write $(STAMPS)/eco --var '$(ECO_VARS)' $(ECO_INPUTS); fi
+
+do-eco:
+	rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
+	FLOW_DB=$(RESULTS)/5_3_fillcell.odb FLOW_ECO_DB=$(RESULTS)/5_route.odb FLOW_SDC=constraints/hondara_mtx.func.sdc \
+	  FLOW_ECO_REPORT=$(BUILD)/eco/hold_eco.txt FLOW_ECO_SPEF=$(BUILD)/eco/routed.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HOLD_SLACK_MARGIN=$(HOLD_ECO_MARGIN) HOLD_ECO_BUFFER=$(HOLD_ECO_BUFFER) \
+	  $(PNR_BATCH) -threads $(THREADS) flow/scripts/hold_eco.tcl > $(BUILD)/eco/hold_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco/hold_eco.log; exit 1; }
+	cat $(BUILD)/eco/hold_eco.txt
+
 # extraction, GDS and the files that sign-off reads
-final: route
+final: eco
 	@if $(STAMP) check $(STAMPS)/final $(FINAL_INPUTS); then echo "final: up to date"; \
 	else $(MAKE) --no-print-directory do-final && $(STAMP) write $(STAMPS)/final $(FINAL_INPUTS); fi
 
@@ -226,6 +249,14 @@ pictures: place
 picture-final: final
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE_WIRES=1 FLOW_IMAGE_RESOLUTION=0.4 \
 	  FLOW_IMAGE=$(FINAL)/layout.png openroad -no_init -exit -gui flow/scripts/save_image.tcl > $(FINAL)/picture.log 2>&1
+
+# chain heads (distance, wire, shift hold at FF) and what the spares cost
+layout-figures: final
+	FLOW_DB=$(FINAL_ODB) FLOW_SPEF=$(FINAL_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HEADS=$(FINAL)/chain_heads.txt \
+	  $(PNR_BATCH) flow/scripts/chain_heads.tcl > $(FINAL)/chain_heads.log 2>&1 || { tail -5 $(FINAL)/chain_heads.log; exit 1; }
+	FLOW_DB=$(FINAL_ODB) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SPARE_COST=$(FINAL)/spare_cost.txt \
+	  $(PNR_BATCH) flow/scripts/spare_cost.tcl > $(FINAL)/spare_cost.log 2>&1 || { tail -5 $(FINAL)/spare_cost.log; exit 1; }
+	cat $(FINAL)/chain_heads.txt $(FINAL)/spare_cost.txt
 
 # the placed netlist against the RTL in functional mode; only a proof passes
 equiv: place

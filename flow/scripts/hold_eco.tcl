@@ -1,0 +1,106 @@
+read_db $::env(FLOW_DB)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set platform $::env(PLATFORM_DIR)
+set margin $::env(HOLD_SLACK_MARGIN)
+set buffer_cell $::env(HOLD_ECO_BUFFER)
+set report [open $::env(FLOW_ECO_REPORT) w]
+
+# The flow's repair works at global routing with both corners in one
+# session. Hold is judged here as sign-off judges it, at the fast corner
+# alone on the extracted routing, and every end still below the margin gets
+# one delay cell in front of its pin. The cells take the repair's names, so
+# that they are counted with its buffers.
+foreach vt {LVT SLVT} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_FF_nldm_2*.lib*] { read_liberty $lib }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_ECO_SPEF)
+read_spef $::env(FLOW_ECO_SPEF)
+
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {$slack >= $margin} continue
+  set name [get_full_name [$path_end pin]]
+  if {[$block findITerm $name] eq "NULL"} {
+    utl::warn FLW 970 "port $name is below the margin at [format %.1f $slack] ps and is left as it is"
+    continue
+  }
+  lappend ends [list $name $slack]
+}
+puts $report "ends below [format %.1f $margin] ps at FF before the round: [llength $ends]"
+
+# routing as the flow set it, finished at the end of the edits
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# fill comes out and goes back after the new cells are legalized
+set fill_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill_masters [[$inst getMaster] getName]
+  }
+}
+set fill_masters [lsort -unique $fill_masters]
+remove_fillers
+
+set status {}
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+}
+
+set touched {}
+set index 0
+foreach end $ends {
+  lassign $end name slack
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set iterm [$block findITerm $name]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name hold -net_name hold_net]
+  lappend touched [get_full_name $net]
+  puts $report [format "%s\t%.1f ps\t%s" $name $slack [get_full_name $buffer]]
+  incr index
+}
+
+# only the new cells move
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+  }
+}
+check_placement
+filler_placement $fill_masters
+
+# the nets whose loads changed are routed again, the new ones for the first time
+foreach name [lsort -unique $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file [file dirname $::env(FLOW_ECO_REPORT)]/hold_eco_congestion.rpt
+detailed_route -output_drc [file dirname $::env(FLOW_ECO_REPORT)]/hold_eco_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 0
+global_connect
+
+puts $report "delay cells added: $index ($buffer_cell)"
+close $report
+write_db $::env(FLOW_ECO_DB)
