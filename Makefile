@@ -250,13 +250,18 @@ picture-final: final
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE_WIRES=1 FLOW_IMAGE_RESOLUTION=0.4 \
 	  FLOW_IMAGE=$(FINAL)/layout.png openroad -no_init -exit -gui flow/scripts/save_image.tcl > $(FINAL)/picture.log 2>&1
 
-# chain heads (distance, wire, shift hold at FF) and what the spares cost
+# chain heads (distance, wire, shift hold at FF), what the spares cost, and
+# the worst 50 FF hold ends of each clock by class
 layout-figures: final
 	FLOW_DB=$(FINAL_ODB) FLOW_SPEF=$(FINAL_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HEADS=$(FINAL)/chain_heads.txt \
 	  $(PNR_BATCH) flow/scripts/chain_heads.tcl > $(FINAL)/chain_heads.log 2>&1 || { tail -5 $(FINAL)/chain_heads.log; exit 1; }
 	FLOW_DB=$(FINAL_ODB) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SPARE_COST=$(FINAL)/spare_cost.txt \
 	  $(PNR_BATCH) flow/scripts/spare_cost.tcl > $(FINAL)/spare_cost.log 2>&1 || { tail -5 $(FINAL)/spare_cost.log; exit 1; }
+	FLOW_DB=$(FINAL_ODB) FLOW_SPEF=$(FINAL_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOLD_ENDS=50 \
+	  FLOW_HOLD_CLASSES=$(FINAL)/hold_classes.txt $(PNR_BATCH) flow/scripts/hold_classes.tcl > $(FINAL)/hold_classes.log 2>&1 \
+	  || { tail -5 $(FINAL)/hold_classes.log; exit 1; }
 	cat $(FINAL)/chain_heads.txt $(FINAL)/spare_cost.txt
+	sed -n '/^$$/,$$p' $(FINAL)/hold_classes.txt
 
 # the placed netlist against the RTL in functional mode; only a proof passes
 equiv: place
