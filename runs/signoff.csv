@@ -7,19 +7,19 @@ hondara_mtx,bench_load_end_ns,11067
 hondara_mtx,bench_load_start_ns,487
 hondara_mtx,bench_peak_checks_per_kcycle,4000
 hondara_mtx,bench_sustained_checks_per_kcycle,1691
-hondara_mtx,cell_area_um2,6212.3
+hondara_mtx,cell_area_um2,6232.99
 hondara_mtx,core_area_um2,23253.4
 hondara_mtx,die_area_um2,24625
 hondara_mtx,excepted_endpoints,2474
 hondara_mtx,exceptions,18
-hondara_mtx,hold_slack_ns,0.003667
+hondara_mtx,hold_slack_ns,0.005503
 hondara_mtx,max_delays_ns,1.25
 hondara_mtx,period_ns,1.25
-hondara_mtx,power_mw,62.2318
-hondara_mtx,setup_slack_ns,0.265654
-hondara_mtx,synth_cells,33926
-hondara_mtx,timed_endpoints,37864
-hondara_mtx,wire_length_um,291431
+hondara_mtx,power_mw,62.1144
+hondara_mtx,setup_slack_ns,0.270769
+hondara_mtx,synth_cells,34429
+hondara_mtx,timed_endpoints,37868
+hondara_mtx,wire_length_um,288283
 hondara_mtx-eco,bench_cycles,12509
 hondara_mtx-eco,bench_drain_start_ns,11067
 hondara_mtx-eco,bench_idle_end_ns,15091
