@@ -265,16 +265,24 @@ At the leaf level the SRAM's clock came 22.5 ps after the registers that
 launch into it at FF (median, run r15), while an SRAM input holds for 50 ps
 and those registers give it about 43 ps. Each SRAM's buffer therefore climbs
 its tree one buffer level at a time, to the net that feeds the buffer it
-passes, and stands beside that buffer (``flow/scripts/sram_clocks.tcl``). It
-climbs until the SRAM's clock leads the mean launch into it by 15 ps at FF,
-with placement parasitics. It never passes an inverter or a clock gate, so
-the shadow SRAMs stay behind ``u_gate_check`` and the log SRAMs behind
-``u_gate_log``. A step is taken back if the lead does not grow, if setup
-slack at the SRAM's inputs would fall under 150 ps at SS, or if any
-register's clock would move by more than 5 ps. The climb repeats until no
-SRAM moves. The earlier clock takes setup slack from the SRAM's inputs, which
-had 277 ps or more at SS, and gives it to the paths out of the SRAM, which
-had 782 ps or more.
+passes (``flow/scripts/sram_clocks.tcl``). It climbs until the SRAM's clock
+leads the mean launch into it by 15 ps at FF, with placement parasitics. It
+never passes an inverter or a clock gate, so the shadow SRAMs stay behind
+``u_gate_check`` and the log SRAMs behind ``u_gate_log``.
+
+A step is tried with the buffer in three places, in this order: beside the
+buffer it passes, where it stood before the step (beside the SRAM, unless an
+earlier step moved it), and halfway between the two. The first place that
+meets every bound is kept. The bounds are that the lead grows, that setup
+slack at the SRAM's inputs stays at 150 ps or more at SS, and that no
+register's clock moves by more than 5 ps. If no place meets them, the step
+is taken back and that SRAM climbs no further. Beside the passed buffer the
+SRAM's buffer drives a long wire back to the SRAM, which in release 1.3 cost
+``g_bank[2]`` and ``g_bank[3]`` more than the level gained. Left near the
+SRAM, the buffer lets the upper net carry that wire instead. The climb
+repeats until no SRAM moves. The earlier clock takes setup slack from the
+SRAM's inputs, which had 277 ps or more at SS, and gives it to the paths out
+of the SRAM, which had 782 ps or more.
 
 .. list-table::
    :header-rows: 1
@@ -282,28 +290,31 @@ had 782 ps or more.
    * - SRAM
      - fed from
      - lead at FF
-   * - ``g_bank[0]``
-     - ``clknet_0__09300_``, the first net below ``u_gate_check``
-     - 29.8 ps
-   * - ``g_bank[1]``
-     - ``clknet_2_0__f__09300_``
-     - 21.3 ps
+   * - ``g_bank[0]``, ``g_bank[1]``
+     - ``clknet_3_1__f__09348_``, below ``u_gate_check``
+     - 16.7, 16.3 ps
    * - ``g_bank[2]``, ``g_bank[3]``
-     - ``clknet_3_1__f__09300_``
-     - 6.6, 1.7 ps
-   * - ``g_bank[4]``, ``g_bank[5]``
-     - ``clknet_3_0__f__09300_``
-     - 27.4, 29.5 ps
+     - ``clknet_2_0__f__09348_``
+     - 25.8, 28.8 ps
+   * - ``g_bank[4]``
+     - ``clknet_3_0__f__09348_``
+     - 25.4 ps
+   * - ``g_bank[5]``
+     - ``clknet_3_2__f__09348_``
+     - 31.0 ps
    * - ``g_bank[6]``, ``g_bank[7]``
-     - ``clknet_3_2__f__09300_``
-     - 25.1, 18.7 ps
+     - ``clknet_3_3__f__09348_``
+     - 34.0, 28.9 ps
    * - ``u_log.g_ram[0]``, ``u_log.g_ram[1]``
-     - ``clknet_2_0__f__09298_``, below ``u_gate_log``
-     - 15.2, 19.3 ps
+     - ``clknet_2_0__f__09346_``, below ``u_gate_log``
+     - 7.4, 9.6 ps
 
-Leads are those of the tree step of run r20. ``g_bank[2]`` and ``g_bank[3]``
-stop short of the lead, since the next level lies far from them and its
-longer wire made their clocks later.
+Leads are those of the tree step of run r41. Every bank now reaches the
+15 ps lead. The log SRAMs stop short of it, at the step above
+``clkbuf_2_0__f__09346_``. With the buffer beside the SRAM their leads would
+be 35.1 and 37.6 ps, but a register clock would move by 13.4 ps. Halfway
+they would be 15.6 and 30.6 ps, and a register clock would still move by
+7.5 ps. Both exceed the 5 ps bound.
 
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets follow the registers' mean clock arrival. The
@@ -317,15 +328,16 @@ Timing is then repaired at the slow and the fast corner, setup first and
 then hold, with a hold margin of 7 ps on top of the constraints' 10 ps hold
 uncertainty. Between global routing's estimate and sign-off's extraction of
 release 1.0, hold moved by up to 5.1 ps at the ends within 15 ps of failing
-and by up to 6.9 ps at those within 20 ps. Hold repair, and it alone, may use
-the LVT delay cells HB1xp67 to HB4xp67, which the platform's bar on
-fractional-drive cells would otherwise leave out
-(``flow/scripts/hold_repair.tcl``). It pads no end that meets the margin. The
-flow's constraints alone give the scan inputs a minimum input delay of
--30 ps, so that repair builds 30 ps more hold margin on their paths. These
-paths run from the south edge to the first flip-flop of each chain, and
-sign-off times them from its own reference register at the registers' mean
-arrival, which in run r19 lay 32 ps ahead of the first flip-flop of chain 6.
+and by up to 6.9 ps at those within 20 ps. Hold repair may use the LVT
+delay cells HB1xp67 to HB4xp67, which the platform's bar on fractional-drive
+cells would otherwise leave out (``flow/scripts/hold_repair.tcl``). No other
+step uses them except the hold round after routing. Repair pads no end that
+meets the margin. The flow's constraints alone give the scan inputs a
+minimum input delay of -30 ps, so that repair builds 30 ps more hold margin
+on their paths. These paths run from the south edge to the first
+flip-flop of each chain, and sign-off times them from its own reference
+register at the registers' mean arrival, which in run r19 lay 32 ps ahead of
+the first flip-flop of chain 6.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +379,84 @@ The GDS is merged by KLayout from the final DEF and the cells' GDS. The
 SRAMs have no layout and stay black boxes. ``flow/scripts/check_gds.py``
 fails the step on any shape above M7, and on a supply pin that is not at the
 end of an M7 strap on the north or south edge.
+
+Hold round after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold at global routing with both corners loaded in one
+session, while the sign-off times one corner at a time. On the routed layout
+of run r40 the sign-off read the worst FF hold at +2.8 ps, below release
+1.3's +3.7 ps, and read the worst ends about 2 ps lower than the flow's own
+extraction did (2.8 against 4.7 ps and 3.0 against 5.2 ps). The stage
+``make eco``, between ``make route`` and ``make final``, therefore runs one
+more hold round on the routed and filled database
+(``flow/scripts/hold_eco.tcl``).
+
+The round loads the FF libraries alone, reads the functional constraints as
+they are read after the tree, with propagated clocks, extracts the routed
+wires and times hold on that extraction. Every end below 7 ps
+(``HOLD_ECO_MARGIN`` in the Makefile) gets one HB1xp67 in front of its pin,
+placed at the pin. The margin keeps an end above release 1.3's +3.7 ps at
+sign-off despite the offset of about 2 ps. The new cells are named like the
+repair's buffers, so that they are counted with them. A port below the
+margin is reported and left as it is. The fill is taken out, the new cells
+are legalized with every other cell locked, and the fill is put back. The
+nets whose loads changed lose their wires and are routed again in an
+incremental session of the global router, and the detailed router wires
+them. The database written by ``make route`` stays as the router left it,
+and the round writes the one that ``make final`` reads.
+
+In run r41 the round found five ends below the margin on run r40's routed
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - path
+     - slack before the round
+   * - ``g_lane[2].u_verdict.mismatch_data[2]``, D
+     - time stamp from ``u_timebase.cycle_count[2]``
+     - 4.5 ps
+   * - ``g_lane[1].u_verdict.mismatch_data[2]``, D
+     - time stamp from ``u_timebase.cycle_count[2]``
+     - 4.7 ps
+   * - ``u_generator.issue_data[28]``, SI
+     - shift hop
+     - 5.2 ps
+   * - ``g_lane[3].u_verdict.mismatch_data[2]``, D
+     - time stamp from ``u_timebase.cycle_count[2]``
+     - 5.6 ps
+   * - ``u_generator.g_agent[4].u_agent.proposal_index[0]``, SI
+     - shift hop
+     - 6.7 ps
+
+With one delay cell on each, the sign-off's slack groups read FF hold at
++5.5 ps instead of +2.8 ps, and setup at SS stays at +270.8 ps. The hold
+buffers grow from 264 to 269. The worst FF hold end of run r41 is the D
+input of ``g_lane[0].u_verdict.mismatch_data[2]``, from the same bit of the
+time base, which the round's own timing had at 7 ps or more.
+
+The worst 50 FF hold ends of each clock after the round fall into the
+classes below (run r41, the flow's extraction, ``make layout-figures``).
+Four of the eight D inputs between gate subtrees are time stamps, which run
+from the free-running time base into the check path's gated registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ends
+   * - SI, shift hop between clock-gate subtrees
+     - 43
+   * - D input between clock-gate subtrees
+     - 8
+   * - observation input port
+     - 46
+   * - SI, shift hop between leaves of one gate
+     - 1
+   * - SI, shift hop at a synchronizer stage, leaves of one gate
+     - 2
 
 ECO of release 1.2
 ------------------
@@ -583,6 +673,61 @@ synthesized, sign-off ``rtl`` against the patched RTL, and the project's own
 equivalence check (``make eco-equiv``). The used spares are no longer
 counted as spares by the spare-cell check.
 
+Release 1.5
+-----------
+
+Release 1.5 is laid out again from synthesis of release 1.4's folded
+sources, in release 1.3's frame. Its flow has four changes: the SRAM clock
+step that may leave the buffer beside the SRAM or halfway, chain heads
+nearest their pins with a new input buffer at each scan input, spare groups
+off the SRAM halos and root gates with four more kinds, and the hold round
+after routing. The layout is run r41, which is the routed layout of run r40
+after the hold round. The before column is release 1.3's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run r29)
+     - release 1.5 (run r41)
+   * - hold buffers in the routed block
+     - 317
+     - 269
+   * - SRAM clock lead of ``g_bank[2]``, ``g_bank[3]`` at FF
+     - 8.2, 3.2 ps
+     - 25.8, 28.8 ps
+   * - chain head distance from the scan input, all chains
+     - 41.4 to 176.3 um
+     - 5.7 to 218.8 um
+   * - head wire, all chains
+     - 85.2 to 286.5 um
+     - 6.2 to 220.6 um
+   * - inverters in front of the heads
+     - 2, on chain 6
+     - none
+   * - shift hold at FF on the head hops, worst
+     - +25.7 ps
+     - +40.0 ps
+   * - spare groups, spare and tie cells
+     - 36, 396 and 72
+     - 31, 465 and 93
+   * - setup at SS, func and shift
+     - +265.7, +437.1 ps
+     - +270.8, +400.2 ps
+   * - hold at FF, worst of both modes
+     - +3.7 ps
+     - +5.5 ps
+   * - gcell edges over the adjusted capacity at global routing
+     - 42
+     - 35 (run r40)
+
+Of the three changes before routing, the SRAM clock step saves the most
+hold buffers. On these sources with release 1.3's flow it alone took the
+hold buffers at global routing from 329 to 267, where the spare groups alone
+gave 302 and the chain heads alone 326 (runs r38 and r39a to r39c). The hold
+round then adds five delay cells to run r40's 264 and lifts FF hold at
+sign-off from +2.8 to +5.5 ps.
+
 Outputs
 -------
 
@@ -767,13 +912,94 @@ tree allows. A hop crosses between clock-gate subtrees only where the walk
 leaves one subtree for its sibling, and between root-gate subtrees only
 where it leaves one root gate for the next (11 hops in run r29).
 
-The core order is cut into seven chains of equal length, and the trace order
-forms chain 7. As at placement, chains 0 to 6 end on bits 0 to 6 of the
-cycle count and chain 7 on the trace reset synchronizer, and a
-synchronizer's first stage is always followed by its second. Spare
-flip-flops are in no chain. The input buffer of each ``scan_in`` port, and
-the inverter pairs that placement's repair put behind it, stay beside the
-old first flip-flop, and the new first flip-flop is wired to them.
+The core order, without the seven tails, is cut into seven segments of
+about equal length, and the trace order forms chain 7. A unit of the order
+is a flip-flop, or a synchronizer's two stages, since a first stage is
+always followed by its second. Each of the six inner cuts may move by up to
+16 units, so that a segment can start at the flip-flop nearest a scan input,
+and the first segment always starts with the order. For every segment and
+every core scan input the restitch takes the start within that window whose
+first flip-flop lies nearest the pin, measured from the pin's centre to the
+cell's centre along the axes. The segments then go to ``scan_in[0]`` to
+``scan_in[6]`` by the assignment with the least sum of these head distances,
+and among equal sums by the least largest distance. As at placement, chain
+``i`` ends on bit ``i`` of the cycle count whatever segment it takes, chain 7
+ends on the trace reset synchronizer, and spare flip-flops are in no chain.
+
+Each chain starts at a new BUFx2 (``scan_in_buffer<i>``, driving
+``scan_in_head<i>``) placed at its scan input pin, just inside the core. The
+input buffer, inverter pairs and delay cells that placement and its repair
+put between the port and the placement's first flip-flop then lose their
+load. The clean-up removes them together with every other buffer, delay cell
+or inverter left without a load (15 cells in the tree step of run r41).
+Repair after the tree pads the new heads where their hold needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flip-flops (run r41)
+     - head distance (um)
+     - head wire (um)
+     - shift hold at FF on the head hop (ps)
+   * - 0
+     - 1,075
+     - 134.6 to 114.2
+     - 157.7 to 117.6
+     - 43.7 to 58.6
+   * - 1
+     - 1,073
+     - 176.3 to 106.5
+     - 177.7 to 108.5
+     - 40.6 to 51.4
+   * - 2
+     - 1,086
+     - 113.1 to 79.7
+     - 115.5 to 80.5
+     - 48.0 to 56.7
+   * - 3
+     - 1,048
+     - 71.2 to 102.5
+     - 85.2 to 105.4
+     - 47.0 to 48.5
+   * - 4
+     - 1,092
+     - 119.5 to 63.0
+     - 134.9 to 64.0
+     - 49.5 to 50.9
+   * - 5
+     - 1,073
+     - 64.0 to 5.7
+     - 121.2 to 6.2
+     - 25.7 to 50.6
+   * - 6
+     - 1,078
+     - 41.4 to 218.8
+     - 286.5 to 220.6
+     - 37.4 to 49.5
+   * - 7
+     - 1,180
+     - 81.1 to 92.3
+     - 116.8 to 96.4
+     - 43.1 to 40.0
+
+Each pair of figures gives release 1.3 and then run r41, both measured by
+``flow/scripts/chain_heads.tcl`` (``make layout-figures``) on the routed
+database of each. The distance runs from the scan input pin to the head
+flip-flop along the axes, and the wire is the routed length from the pin
+through the cells in front of the head. Hold is that of the path from the
+scan input to the head in shift mode, at FF alone on the flow's extraction.
+In release 1.3 the head wire ran by way of the cells left beside the
+placement's first flip-flop, through two inverters on chain 6. In run r41 no
+head has an inverter in front of it.
+
+The head of chain 6 is farther from its pin than in release 1.3 (218.8
+against 41.4 um), though its wire is shorter. The scan inputs sit within
+0.7 um of each other on the south edge, so every head is about as far from
+one pin as from another, and the assignment decides which chain takes a far
+head but cannot bring it nearer. The tree order puts the first flip-flops of
+that segment in the east, and no start within 16 units of its cut lies
+nearer the pins.
 
 Lock-up latch or delay cell
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -799,7 +1025,8 @@ latch is used.
      - order
    * - 0 to 6
      - ``clk_core``
-     - the core flip-flops in tree order, cut into seven equal parts
+     - the core flip-flops in tree order, cut into seven parts of about
+       equal length
    * - 7
      - ``clk_trace``
      - the trace flip-flops in tree order
@@ -816,46 +1043,82 @@ Spare cells
 
 Groups of spare cells are placed after global placement, before the tree
 (``flow/scripts/spare_cells.tcl``), so that a later fix of a few gates can
-be made in the metal layers alone. Group centres are chosen among the placed
-standard cells, farthest first, until every standard cell lies within 20 um
-of a centre. That leaves 5 um of the 25 um reach for the spread of a group
-once it is legalized, and for cells that the tree and repair add later.
+be made in the metal layers alone. Group centres are chosen on a grid of
+2 um bins. A bin is occupied where a standard cell has its centre, tap,
+filler and decap cells aside. A centre may only be an occupied bin outside
+every macro's box grown by 2.5 um and outside every root clock gate's box
+grown by 4 um, because a group stacked on an SRAM's halo or beside a root
+gate was moved by up to 16 um in legalization. The first centre is the
+allowed bin nearest the mean of the occupied bins. While an occupied bin
+lies more than 20 um from every centre, the farthest one adds a centre at
+the allowed bin nearest to it, and the step stops with an error if that bin
+is already a centre. The radius of 20 um leaves 5 um of the 25 um reach for
+the spread of a group once it is legalized, and for cells that the tree and
+repair add later.
 
-The mix follows what the ECO of release 1.2 used and what a timing fix
-needs. That ECO took scan flip-flops for its flags, AND, OR, AO, OA and AOI
-gates and inverters for the flag and gating logic, and a timing fix takes
-buffers. Each group holds:
+The mix follows what the ECOs of releases 1.2 and 1.4 used and what a
+timing fix needs. The ECO of release 1.2 took scan flip-flops for its flags,
+AND, OR, AO, OA and AOI gates and inverters for the flag and gating logic,
+and a timing fix takes buffers. The ECO of release 1.4 had to make a NAND
+from an AOI21 and an inverter, a NOR from an AOI21 and an AND from an OA21,
+so every group now also holds a NAND2, a NOR2, an XOR2 and an AO22. With one
+of the group's inverters on its select, the AO22 makes a two-input
+multiplexer. Each group holds:
 
 .. list-table::
    :header-rows: 1
 
-   * - kind
+   * - function
      - cell
+     - kind in the name
      - per group
    * - scan flip-flop
      - ``SDFHx1_ASAP7_75t_L``
+     - ``flop``
      - 2
    * - AND, OR
      - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - ``and``, ``or``
      - 1 each
    * - AND-OR, OR-AND
      - ``AO21x1_ASAP7_75t_L``, ``OA21x2_ASAP7_75t_L``
+     - ``ao``, ``oa``
      - 1 each
    * - AND-OR-invert
      - ``AOI21x1_ASAP7_75t_L``
+     - ``aoi``
+     - 1
+   * - NAND, NOR
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - ``nand``, ``nor``
+     - 1 each
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_L``
+     - ``xor``
+     - 1
+   * - multiplexer, as AND-OR
+     - ``AO22x1_ASAP7_75t_L``
+     - ``mux``
      - 1
    * - inverter
      - ``INVx2_ASAP7_75t_L``
+     - ``inv``
      - 2
    * - buffer
      - ``BUFx4_ASAP7_75t_L``
+     - ``buf``
      - 2
    * - tie low
      - ``TIELOx1_ASAP7_75t_L``
-     - 2, one for every 13 inputs
+     - ``tie``
+     - 3, one for every 13 inputs
 
-With about 36 groups that is some 400 spares and 70 tie cells, about 1% of
-the placed cells. A group serves a fix of a few gates near it, and the ECO of
+A group has 15 spares with 35 inputs, and so three tie cells. Run r41 has
+31 groups (release 1.3 had 36), with 558 spare and tie cells. Together they
+take 66.4 um2, 1.07% of the 6,233.0 um2 of standard cells, and leak 0.70 uW
+of the block's 1.34 mW at TT from the cell models (0.05%). The largest
+distance from a placed cell to its group and the count of each kind are in
+the run record. A group serves a fix of a few gates near it, and the ECO of
 release 1.2 (47 flip-flops and 210 gates in one unit) would not fit in the
 groups within its reach: a change of that size stays an all-layer change.
 

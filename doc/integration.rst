@@ -15,6 +15,141 @@ the project's own checks and the checks of the views written from that
 layout, unless a table names another run. Releases 1.3 and 1.4 change the
 figures that their sections below give.
 
+Release 1.5
+-----------
+
+Release 1.5 is laid out again from synthesis, a full-layer change, and its
+views replace release 1.4's (``make handoff`` writes them under
+``build/flow/final/views``). Die, core, signal pins, their order and the
+supply pins are release 1.2's, as the sign-off's [frozen] check confirms,
+so the abstract's pins are unchanged. The function is release 1.4's: the
+RTL is release 1.4's patched sources, with CONTROL bit 1
+(``stop_on_mismatch``), and no register changes at the ports.
+
+Every cell, wire and clock buffer is new. The scan chains are stitched
+again in clock-tree order, and each now starts at a buffer of its own
+(``scan_in_buffer<i>``) beside its ``scan_in`` pin, with no inverter
+between the pin and the first flip-flop. Chain lengths, first and last
+flip-flops and polarity all differ from release 1.4's, so tester patterns
+must be generated again from the new netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock pin
+     - flip-flops
+     - first flip-flop
+     - last flip-flop
+     - ``scan_out`` inverted
+   * - 0
+     - ``clk_core``
+     - 1,075
+     - ``g_lane[2].u_verdict.mismatch_data[24]``
+     - ``u_timebase.cycle_count[0]``
+     - yes
+   * - 1
+     - ``clk_core``
+     - 1,073
+     - ``g_bank[4].u_bank.read_word[62]``
+     - ``u_timebase.cycle_count[1]``
+     - yes
+   * - 2
+     - ``clk_core``
+     - 1,086
+     - ``g_lane[1].u_verdict.mismatch_data[63]``
+     - ``u_timebase.cycle_count[2]``
+     - no
+   * - 3
+     - ``clk_core``
+     - 1,048
+     - ``u_log.queue[12][40]``
+     - ``u_timebase.cycle_count[3]``
+     - no
+   * - 4
+     - ``clk_core``
+     - 1,092
+     - ``u_config.verdict_counter[72]``
+     - ``u_timebase.cycle_count[4]``
+     - no
+   * - 5
+     - ``clk_core``
+     - 1,073
+     - ``u_generator.g_agent[7].u_agent.pool_granule[12]``
+     - ``u_timebase.cycle_count[5]``
+     - yes
+   * - 6
+     - ``clk_core``
+     - 1,078
+     - ``g_bank[3].u_bank.merge_word[23]``
+     - ``u_timebase.cycle_count[6]``
+     - no
+   * - 7
+     - ``clk_trace``
+     - 1,180
+     - ``u_obs_fifo.storage[5][99]``
+     - ``u_obs_fifo.u_trace_rst_sync.stage2``
+     - no
+
+Each flip-flop inverts, so a chain of odd length inverts from ``scan_in``
+to ``scan_out``. The own scan-shift check shifts 64 bits through every
+chain with these lengths and inversions (run r41).
+
+The block holds 31 groups of spare cells (Hondara-MTX floorplan, Spare
+cells), 15 spares and 3 tie cells in each: 465 spares and 93 tie cells,
+66.4 um2, 1.07% of the standard-cell area, and 0.70 uW of leakage at the
+typical corner from the cell models (0.05% of the block's). Release 1.4's
+kinds are kept, and NAND2, NOR2, XOR2 and AO22 are new. Every spare input
+is tied low, every output is open, and the spare gates, buffers and tie
+cells are marked do-not-touch. A metal-only ECO uses them as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - to use it
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D onto the new data, CLK off the tie net onto the nearest leaf net of
+       its clock domain, SE onto ``scan_en``, and SI and QN into a chain
+       between two neighbours (the chain grows by one and changes its
+       inversion) or SI left tied, which leaves it out of the chains
+   * - AND, OR, AND-OR, OR-AND, AND-OR-invert
+     - ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AOI21x1``
+     - 1 each
+     - each used input off the tie net onto its signal, the output to its
+       loads. An unused input must hold the value that passes the others:
+       low on an OR input as tied, high on an AND input, which the group's
+       inverter gives from the tie net
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - as the AND and OR gates, with the output inverted
+   * - exclusive OR
+     - ``XOR2x1``
+     - 1
+     - both inputs onto their signals; with one input left tied low it is a
+       buffer
+   * - two-input multiplexer
+     - ``AO22x1`` and one of the group's inverters
+     - 1
+     - select onto A1 and, through the inverter, onto B1; the data for
+       select high onto A2 and for select low onto B2
+   * - inverter, buffer
+     - ``INVx2``, ``BUFx4``
+     - 2 each
+     - input off the tie net onto the signal, output to the loads
+   * - tie low
+     - ``TIELOx1``
+     - 3
+     - keeps driving the inputs that remain tied
+
+Cells end in ``_ASAP7_75t_L``. Every new sink on a clock leaf changes that
+leaf's skew, so the block is timed again after any ECO.
+
 Release 1.4
 -----------
 

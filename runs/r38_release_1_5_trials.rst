@@ -73,7 +73,7 @@ Spare groups (r39b)
 Centres are now chosen among the occupied bins outside every macro's box
 grown by 2.5 um and more than 4 um from the root clock gates. Every group
 also holds NAND2x1, NOR2x1, XOR2x1 and AO22x1 (with a group inverter, a
-two-input multiplexer), so each group has 18 spares and three tie cells.
+two-input multiplexer), so each group has 15 spares and three tie cells.
 The placement gave 31 groups (release 1.3: 36), 558 spare and tie cells,
 every placed cell within 20 um of a centre, and 302 hold buffers. The
 spare check's distance after legalization, and the area and leakage of the
