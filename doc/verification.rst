@@ -12,8 +12,9 @@ Directed cases inside the runs drive the block into the states that the
 interface names (the idle state, a starved bank, a pause with reads behind
 it) and check the outcome at the ports. Each run ends with ``BENCH PASS`` or
 with ``BENCH FAIL`` and the number of errors. A failing run stops at its 31st
-error, or at once when the block does not answer the STATUS read after power
-on, so that a broken design ends well inside the time of the watchdog.
+error, at the first stimulus beat that the generator predictor cannot
+explain, or at once when the block does not answer the STATUS read after
+power on, so that a broken design ends well inside the time of the watchdog.
 
 Bench
 -----
@@ -191,8 +192,8 @@ The runs reach the cases of the Generator section as below.
      - every run through its configuration, ``config`` and ``forwarding``
        most often
    * - SEED while running
-     - ``config``, three writes of SEED during the traffic with COUNT reads,
-       each followed by 100 to 200 cycles of traffic
+     - ``config``, three writes of SEED at W 8 after the traffic with COUNT
+       reads, each answered and followed by 100 to 199 cycles of traffic
    * - core reset in traffic, and the first beat after it
      - ``reset_core`` and ``reset_both``, eight each, with beats still
        moving onto ``stim_data`` in or after the cycle in which the pin falls
@@ -582,11 +583,11 @@ On release 1.1's RTL, which wraps, the cases fail from the first one::
 Stop on mismatch (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4's bench comes from the patch in ``eco/`` and adds six cases for
-CONTROL bit 1 (Hondara-MTX interface, Stopping on a mismatch). They run at
-the end of the ``pause`` run, since the sign-off takes twelve runs at most,
-and alone with ``+test=stop +stop_case=NAME``. A mismatch is made certain by
-reporting a tag update's completion as faulting, which needs no bank.
+Release 1.4 added six cases for CONTROL bit 1 (Hondara-MTX interface,
+Stopping on a mismatch). They run at the end of the ``pause`` run, since the
+sign-off takes twelve runs at most, and alone with
+``+test=stop +stop_case=NAME``. A mismatch is made certain by reporting a tag
+update's completion as faulting, which needs no bank.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +614,7 @@ reporting a tag update's completion as faulting, which needs no bank.
    * - ``reset``
      - a core reset clears bit 1 and run, and no beat follows
 
-Each case fails on release 1.3's RTL with the patched bench, run alone:
+Each case fails on release 1.3's RTL with release 1.4's bench, run alone:
 ``readback``, ``edge``, ``clear`` and ``reset`` at the first CONTROL answer
 that lacks bit 1, ``logged`` and ``dropped`` by ``stim_valid`` staying high
 about 40 cycles past the idle bound of the stopping mismatch. Of the
@@ -628,10 +629,10 @@ after the count. The stop cases switch off any ``+inject`` setting, since
 injected outcomes would stop the generator at random, and the ``logged``
 and ``dropped`` cases set WINDOW to 32 while the fabric holds completions.
 With bit 1 at 0, the workload run prints the same figures as release 1.3
-(peak 4,000, sustained 1,691). On the patched copy coverage is 100% of lines
-and 99.7% of branches, and 28 of 30 mutants and 17 of 20 in control logic
-are caught; every mutant in the decoder, the stop logic included, is
-caught.
+(peak 4,000, sustained 1,691). On release 1.4's patched copy coverage was
+100% of lines and 99.7% of branches, and 28 of 30 mutants and 17 of 20 in
+control logic were caught. Every mutant in the decoder, the stop logic
+included, was caught.
 
 Runs
 ----
@@ -652,40 +653,49 @@ rows of the design review (Hondara-MTX design review) that each run covers.
        then the pause into the idle window. Prints the figures below.
      - 3, 11, 22, 28
    * - ``races``
-     - Eight agents on 64 granules with reordering, first with a correct
-       fabric, then with 4% of outcomes inverted and a narrower tick, then on
-       512 granules with more stores and fewer agents a beat. COUNT reads
-       among the records, four latency probes, and the idle generator and
-       tick.
+     - Eight agents on 64 granules with reordering and ``stim_ready`` high
+       80% of cycles, first with a correct fabric and COUNT reads among the
+       records, then four latency probes. Then 4% of outcomes inverted and a
+       narrower tick, then 512 granules with fewer tag updates and stores
+       (MIX 0x0c42, which stores 0x42) and at most two requests a beat. Ends
+       with 1,500 cycles at an update weight of 0, in which no tag update may
+       leave, and the idle generator and tick.
      - 3, 5, 13
    * - ``forwarding``
-     - Short bursts of tag updates on two entries of one word with loads whose
-       tag is neither C nor R. Then twelve bursts on one word, one granule and
-       two words of one bank, with crafted loads on the same granules every
-       third cycle and rests in which the windows close.
+     - Four short bursts of tag updates from one agent on granules 0 to 7
+       (word 0 of banks 0 and 1), each followed by a load and a store whose
+       tag is neither C nor R on every granule with a single entry. Then
+       twelve bursts on one word, one granule and two words of one bank,
+       each with its own SEED, crafted loads and stores on the same
+       granules in every third cycle on average, and rests in which the
+       windows close.
      - 1, 19
    * - ``config``
      - Checks the rule functions against the verdict vectors. Reads every
-       register after reset and ten unmapped addresses before and after
-       writes, writes the clamped and masked fields, presets every COUNT,
-       DISCARDED and the dispatch figures just below 0xFFFF, then runs
-       traffic with COUNT and STATUS reads among the records and narrows
-       WINDOW from 40 to 8 while records are in flight.
+       register after reset, writes and reads back ten unmapped addresses,
+       writes the clamped and masked fields, and presets every COUNT,
+       DISCARDED and the dispatch figures just below 0xFFFF. Then runs
+       traffic at W 40 with 2% of outcomes inverted and COUNT and STATUS
+       reads among the records, and narrows WINDOW to 8 while records are
+       in flight. Three writes of SEED follow while the generator runs,
+       each answered and followed by 100 to 199 cycles of traffic without
+       reads. The generator predictor is the only check of their effect.
        Ends with SEED written while paused, a core reset and the same SEED.
      - 2, 18, 25
    * - ``logfull``
      - Sixteen latency probes into an idle pipeline, the last four of one
        mismatch alone. Then beats of four certain mismatches with
-       ``log_ready`` high, low and random, checking LOGGED and DROPPED after
-       each. With ``log_ready`` low, 140 beats with gaps on ``obs`` fill the
-       ring of 512 entries and then the queue. Then answers read while
-       mismatches are queued. Ends with the
-       generator running and 6% of outcomes inverted.
+       ``log_ready`` high, low and high 30% of cycles, checking LOGGED and
+       DROPPED after each. With ``log_ready`` low, 140 beats with gaps on
+       ``obs`` fill the ring of 512 entries and then the queue. Then
+       answers read while mismatches are queued, and four more probes. Ends
+       with the generator running, 6% of outcomes inverted and
+       ``log_ready`` high half of the time.
      - 4, 5
    * - ``backpressure``
-     - Racing traffic with ``stim_ready`` high 20 to 80% of cycles,
-       ``obs_valid`` gaps of 15 to 60% and ``log_ready`` high 15 to 90%.
-       Ends with the starved bank.
+     - Racing traffic with 5% of outcomes inverted, ``stim_ready`` high 20
+       to 80% of cycles, ``obs_valid`` gaps of 15 to 60% and ``log_ready``
+       high 15 to 90%. Ends with the starved bank.
      - 14, 27
    * - ``reset_trace``
      - Twelve trace resets of minimum length in racing traffic, asserted
@@ -704,16 +714,16 @@ rows of the design review (Hondara-MTX design review) that each run covers.
      - A short burst of tag updates on eight granules, then loads with the
        prior tag and stores with the current tag one, two and three wrap
        periods (128 ticks) later, which must be judged outside the window.
-       COUNT of agent 7 class 3 is preset to 0xFFFD and saturates. Then the lone
-       entry and the bank under load.
+       COUNT of agent 7 class 3 is preset to 0xFFFD and saturates. Then the
+       lone entry and the bank under load.
      - 6, 17, 28
    * - ``pause``
      - Tick rate at four PRESCALE values and a tick held by ``stim_ready``.
        Pause while a beat waits on ``stim_ready``, eight pauses of update
-       traffic on one bank, the pause at the full beat rate, the reads behind
-       a pause and the lone events, an answer waiting through 400 idle
-       cycles, a core reset while paused and a restart. In release 1.4 the
-       six stop-on-mismatch cases follow.
+       traffic on one word, the pause at the full beat rate, the reads
+       behind a pause and the lone events, an answer waiting through 400
+       idle cycles, a core reset while paused and a restart. The six stop
+       cases follow.
      - 7, 14, 15, 23, 24, 50, 51
    * - ``stall``
      - The saturating counters, ending in a core reset. Then the tick across
@@ -727,11 +737,16 @@ Window rule
 
 Each run sets WINDOW and PRESCALE so that (W - 1) times PRESCALE covers twice
 the longest round trip, from ``stim_valid`` to ``obs_valid``, plus 16 cycles,
-and checks it against the longest round trip it measured. The reads behind a
-pause and the starved bank hold completions back on purpose, so they come
-after that check in their runs. So do the SEED recordings, which run at W 16
-and PRESCALE 16. The values below are from the runs on the RTL, built with
-Verilator as the sign-off bench check builds it.
+and checks it against the longest round trip measured since the run last
+cleared that figure. ``workload`` clears it after the peak phase, which
+issues no tag update, ``races`` before its second configuration, and
+``pause`` before its eight pauses of update traffic, so the phases ahead of
+those points are not checked. ``config`` checks at W 8 over the whole run,
+its traffic at W 40 and the SEED writes included. The reads behind a pause,
+the stop cases and the starved bank hold completions back on purpose, so they
+come after that check in their runs. So do the SEED recordings, which run at
+W 16 and PRESCALE 16. ``wrap`` and ``stall`` do not check the rule. The
+values below are from the local Verilator build at seed 1 (Results).
 
 .. list-table::
    :header-rows: 1
@@ -766,18 +781,18 @@ Verilator as the sign-off bench check builds it.
      - 120
      - 19.1
      - 54.2
-   * - ``config``, after the write
+   * - ``config``, W after the write
      - 8
      - 16
      - 112
-     - 43.5
-     - 103.0
+     - 40.3
+     - 96.6
    * - ``logfull``
      - 16
      - 16
      - 240
-     - 40.2
-     - 96.4
+     - 39.1
+     - 94.2
    * - ``backpressure``
      - 16
      - 16
@@ -803,18 +818,55 @@ Verilator as the sign-off bench check builds it.
      - 98.8
      - 213.6
 
+Over seeds 1 to 7 the local build met the rule in every run, closest in
+``config`` at seed 7 (43.2 cycles, 9.6 cycles of margin). In the team's
+four-state simulator, where the same seed gives other traffic, ``config``
+misses the rule at seed 7. Its longest round trip there is 49.8 cycles, which
+needs 115.6 against 112. That request was first on ``stim_data`` at 4,926.9 ns
+and its completion was offered on ``obs`` at 4,989.1 ns (bench cycle 3,993),
+in the traffic at W 40, where (W - 1) x PRESCALE is 624. At most 8 of those
+cycles were a wait on ``stim_ready`` and at most 12 the fabric's own delay.
+The rest the completion spent in the bench's observation queue, with the
+fabric at its limit of 48 outstanding requests, and ``obs_ready`` was low for
+five trace cycles of that time. Completions offered after the write of W 8
+took at most 39.9 cycles, which needs 95.8. The block therefore kept to the
+rule for the window in force, and the miss lay in the bench, whose check set
+the final W against a round trip measured under the wider window. The bench
+before the generator predictor missed in the same way in that simulator (49.8
+cycles). ``config`` now checks the rule for W 40 just before the write of W 8
+and clears its round-trip figure at the write, so each phase is held to the
+window in force and no check is dropped. With that change ``config`` passed
+at seeds 1 to 7 in the four-state simulator (a local run), with round trips of
+40.8 to 49.8 cycles at W 40 (at most 115.6 needed of 624) and 36.4 to 44.2
+cycles at W 8 (at most 104.4 needed of 112). The table's ``config`` row above
+is from before the change, over the whole run.
+
 Results
 -------
 
-The current RTL and bench, which are release 1.2's sources, passed all
-twelve runs of the sign-off bench check in runs r25 to r27. The seed sweep
-and the four-state runs were made on release 1.1's sources, before the
-counter cases were added. There all twelve runs passed in Verilator with seeds 1 to 7 and with seed 7 and a
-quarter of all outcomes inverted, and in the team's four-state simulator
-with seed 1, from the four-state start and from two random starts of the
-design's registers. In release 1.1's sign-off bench check the twelve runs
-took 7.0 s of simulation together, and a single run 0.06 to 1.4 s of wall
-time. The counts below are from that check (seed 1).
+The figures below come from a local build of the sources at commit 6af200c,
+before the correction of the window rule in ``config``, with
+Verilator 5.046, built with the options of Running and ``-j 4``, and run with
+``+period_ns=1.25``. This is not the sign-off's bench check, which brings its
+own kit models and was not run. All twelve runs passed with seeds 1 to 7, 84
+runs in all. The build took 28 minutes on a shared machine. A run took 0.08
+to 0.65 s of wall time, and the twelve runs of one seed 2.6 to 3.1 s, with two
+runs at a time.
+
+The same 84 runs were made in the team's four-state simulator from its
+four-state start. Of these 83 passed, and ``config`` at seed 7 failed on the
+window rule alone. The check was at fault and has been corrected (Window
+rule), and ``config`` then passed at seeds 1 to 7 there. The other eleven
+runs were not repeated after the change, which touches ``config`` alone.
+
+On release 1.1's sources the twelve runs had also passed with seed 7 and a
+quarter of all outcomes inverted, and in the four-state simulator from two
+random starts of the design's registers. Neither was repeated on the current
+sources.
+
+The counts below are from seed 1. Over the seven seeds the core cycles of a
+run stay within 1.1% of these except in ``races`` (23,154 to 23,883) and
+``config`` (9,389 to 10,005).
 
 .. list-table::
    :header-rows: 1
@@ -824,75 +876,103 @@ time. The counts below are from that check (seed 1).
      - records judged
      - more than one class (tick, order)
      - mismatch beats checked
+     - stimulus beats predicted (requests)
+     - wall time (s)
    * - ``workload``
-     - 12,477
+     - 12,509
      - 16,420
      - 585, 48
      - 240
+     - 4,046 (16,180)
+     - 0.30
    * - ``races``
-     - 23,302
-     - 22,774
+     - 23,336
+     - 22,791
      - 588, 69
-     - 1,056
+     - 1,055
+     - 7,428 (21,953)
+     - 0.37
    * - ``forwarding``
-     - 9,668
+     - 9,700
      - 2,599
      - 0, 9
      - 261
+     - 1,087 (1,087)
+     - 0.16
    * - ``config``
-     - 9,275
-     - 10,995
-     - 264, 36
-     - 397
+     - 9,853
+     - 11,662
+     - 293, 31
+     - 409
+     - 2,841 (11,303)
+     - 0.26
    * - ``logfull``
-     - 7,711
-     - 7,060
+     - 7,770
+     - 7,084
      - 0, 0
-     - 1,367
+     - 1,343
+     - 1,394 (5,576)
+     - 0.16
    * - ``backpressure``
-     - 14,684
-     - 13,913
+     - 14,762
+     - 13,919
      - 166, 14
      - 789
+     - 3,697 (13,274)
+     - 0.24
    * - ``reset_trace``
-     - 4,744
+     - 4,776
      - 6,152
      - 173, 26
      - 201
+     - 1,500 (5,951)
+     - 0.10
    * - ``reset_core``
-     - 7,710
+     - 7,742
      - 5,665
      - 86, 80
      - 203
+     - 1,477 (5,862)
+     - 0.11
    * - ``reset_both``
-     - 7,689
+     - 7,721
      - 5,730
      - 74, 109
      - 203
+     - 1,490 (5,937)
+     - 0.18
    * - ``wrap``
-     - 19,802
+     - 19,834
      - 6,588
      - 0, 0
      - 268
+     - 48 (48)
+     - 0.26
    * - ``pause``
-     - 9,089
-     - 2,521
-     - 2, 24
-     - 201
+     - 15,008
+     - 5,960
+     - 17, 43
+     - 815
+     - 2,166 (5,198)
+     - 0.31
    * - ``stall``
-     - 2,980
-     - 83
+     - 11,110
+     - 961
      - 0, 0
-     - 22
+     - 596
+     - 198 (198)
+     - 0.21
+
+The largest candidate set of the generator predictor was 43, in
+``forwarding``, at every seed.
 
 Figures of ``workload``: ``peak_checks_per_kcycle`` 4,000 (5,568 records in
 full groups over 1,392 cycles), ``sustained_checks_per_kcycle`` 1,691 over
 6,000 racing cycles including the beacons, load window 487 to 11,067 ns,
 drain 11,067 to 12,592 ns and idle window 12,592 to 15,091 ns. The last beat
 with a tag update was taken at 11,081.9 ns, so the scrub's bound of 1,208
-cycles at W 10 and PRESCALE 16 set the idle start. In release 1.2's check
-(run r26) ``workload`` took 12,509 core cycles, and these figures were the
-same.
+cycles at W 10 and PRESCALE 16 set the idle start. Over seeds 1 to 7 the peak
+figure was 4,000 each time and the sustained figure 1,667 to 1,717.
 
 The sustained figure is set by the bench's observation driver, not by the
 block. In the racing phase the driver fills a beat with 1 to 4 records, 2.5
@@ -902,17 +982,17 @@ measured 1,691 matches that to within 0.2%. The lanes take 4 records a cycle
 without bank conflicts and the trace stream can carry 3 per core cycle, so
 both sit well above it. Bank conflicts and retag holds would show as a
 backlog in the FIFO and a lower rate than the driver's, which the figure
-does not show; their cost appears only in the peak phase, where the driver
+does not show. Their cost appears only in the peak phase, where the driver
 packs four banks into every beat (5,568 records in full groups over 1,392
 cycles).
 
 The latency probes saw the fourth mismatch of a beat at most 14 core cycles
-after its acceptance, 0.553 ns inside the bound at the closest (``logfull``).
-In ``forwarding`` no read lands three cycles after an update of its bank,
-because that is the update's write cycle.
+after its acceptance at every seed. At seed 1 the closest was 0.553 ns inside
+the bound (``logfull``), and over all seeds 0.223 ns (``races``, seed 3). In
+no run does a read land three cycles after an update of its word, because
+that is the update's write cycle.
 
-On release 1.1's sources the directed cases gave the following over seeds 1
-to 7 and in the four-state simulator.
+The directed cases gave the following over seeds 1 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -920,23 +1000,30 @@ to 7 and in the four-state simulator.
    * - case
      - result
    * - reads behind a pause
-     - 2 or 3 tick steps in the 193 or 194 cycles between the samples,
-       against 12 with the tick running. The bound added 205 to 209 cycles to
-       the scrub's row (1,509 to 1,513 cycles in all, against 1,304), and
-       the scrub was seen stopped 794 to 834 cycles after the last beat with a
+     - 2 tick steps in the 193 or 194 cycles between the samples, against
+       12 with the tick running. The bound added 205 to 209 cycles to the
+       scrub's row (1,509 to 1,513 cycles in all, against 1,304), and the
+       scrub was seen stopped 794 to 834 cycles after the last beat with a
        tag update, 676 to 719 cycles before the bound
    * - lone STATUS reads
-     - answered 15.4 to 16.7 ns after acceptance, against a bound of 19.6 ns
+     - answered 15.4 to 16.6 ns after acceptance, against a bound of 19.6 ns
    * - SEED while paused
-     - 119 to 126 requests compared, all equal. No beat was equal slot by
-       slot, because the packing started at another agent in the two
-       recordings
+     - 119 to 128 requests compared, all equal. At seed 3 all 32 beats were
+       also equal slot by slot. At the other seeds none was, because the
+       packing started at another agent in the two recordings
    * - starved bank
-     - 150 updates in 320 cycles before the records were sent, 200 in the 400
-       cycles of the wait, and the answer 11 to 13 cycles after
+     - 149 or 150 updates in 320 cycles before the records were sent, 200 in
+       the 400 cycles of the wait, and the answer 12 or 13 cycles after
        ``stim_ready`` fell
    * - lone entry at the wrap
-     - found after six bursts, and the retag under load in the second try
+     - found after six bursts, and the retag under load in the second try,
+       on one or two granules of bank 3
+   * - stop cases
+     - the last stimulus beat 1 cycle after a stopping mismatch was on
+       ``log_data`` and 0 cycles after one beside a write of 0, and 18 to 26
+       mismatches of beats issued before a logged stop came out after it
+   * - races after a stall
+     - 20 certain races at every seed
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -1003,8 +1090,12 @@ whose age falls near the window edge, is accepted with either class, and the
 counts above show how often. The answer buffer's depth and the block's cycle
 count offset are not given by the interface document and are estimated. The
 wrap run uses one granule in each bank, and the checks go to the banks whose
-granule took exactly one retag, at least six of the eight. Scan inputs are
-held at 0.
+granule took exactly one retag. The bench tries up to eight bursts for six
+such banks and goes on with fewer, failing only when there is none. Scan
+inputs are held at 0.
+
+The window rule is checked only over the part of a run after its round-trip
+figure was last cleared, and not in ``wrap`` and ``stall``.
 
 The starved bank is checked with a read queued behind the record, as in the
 interface's case of a pause written behind it. With nothing behind the record
@@ -1026,7 +1117,9 @@ while ``stim_data`` holds a beat is an error. The initialization sweep is not
 modelled, since every run writes ``run`` after it. A write of GRANULES or a
 second SEED during the fill after a SEED, and SEED written while both
 registers hold a beat, are predicted by the model but no run produces them
-on purpose.
+on purpose. SEED written while the generator runs is checked by the
+predictor alone, because the bench's sequence check accepts a restart at
+sequence number 0 in any beat.
 
 Running
 -------
@@ -1045,7 +1138,10 @@ A local build with the options of that check::
       -Wno-fatal --x-initial unique --x-assign unique -f tb/sim.f
     obj_dir/Vhondara_mtx_tb +test=races +period_ns=1.25
 
-The same file list runs in the team's four-state simulator (Tools, Steps).
+A failing run also exits with status 0, so a script must take the result
+from the ``BENCH PASS`` or ``BENCH FAIL`` line. The same file list runs in the
+team's four-state simulator (Tools, Steps), where a seed gives other traffic
+than in Verilator.
 ``+test=NAME`` selects one of the twelve runs, or ``saturate`` for the
 counter cases alone. A run also takes these plusargs.
 

@@ -2829,7 +2829,11 @@ module hondara_mtx_tb;
     end
 
     // a narrower window lands between records in flight
+    // The rule is checked for the wide window first, since the records
+    // behind the write are judged with the narrow one alone.
+    print_window_rule(40, 16);
     write_register(8'h01, 16'd8);
+    round_trip_max = 0.0;
     for (int step = 0; step < 40; step++) begin
       read_register(8'h40 + 8 * test_random(8) + test_random(5));
       wait_cycles(40 + test_random(60));
