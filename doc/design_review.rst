@@ -496,8 +496,10 @@ constraints. Its findings, each shown on that copy or the build:
        gates (4 um) gave 31 groups and a new placement, whose routed layout
        missed hold at FF by 1.5 ps on a shift hop and held 367 hold buffers
        (run r30). The release keeps run r29's groups, whose reach the own
-       check measures after legalization (19.2 um of 25 um).
-     - own check ``spare_cells`` (run r31)
+       check measures after legalization (19.2 um of 25 um). Adopted in
+       release 1.5, with the hold round after routing: 31 groups, none on a
+       halo, 19.9 um at most after legalization, FF hold +5.5 ps.
+     - own check ``spare_cells`` (runs r31 and r42)
    * - 44
      - Eleven shift hops cross between root-gate subtrees, so the plan's
        statement that hops between subtrees part below the root gates is
@@ -516,8 +518,11 @@ constraints. Its findings, each shown on that copy or the build:
      - Not adopted, for the same reason as row 43: removing the pairs and
        moving the input buffer to its pin was part of run r30. The heads
        keep their buffers, and repair at global routing mends their slew.
-       Listed as open in the README.
-     - sign-off ``electrical`` (run r31)
+       Adopted in release 1.5: each chain starts at a new buffer at its pin,
+       the pairs are removed, and the head wires total 799 um against
+       1,196 um. Chain 6's head stays far (218.8 um), since the tree order
+       starts its segment in the east.
+     - sign-off ``electrical`` (run r31); ``make layout-figures`` (run r41)
    * - 46
      - The supply pins are held by nothing: the pin script places signal
        pins from the frame, the sign-off's frozen check compares signal

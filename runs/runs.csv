@@ -42,3 +42,5 @@ r39a,r38 with new chain heads (7cf9201 and fe889ff),global route,+241.6,+403.4,0
 r39c,r38 with the SRAM clock step beside the SRAM or halfway (94ae8c2),global route,+222.3,+402.4,0,"+22.2 SS +6.2 FF func, -0.5 FF shift (SE pin)",not recorded,48 gcell edges over the adjusted capacity,not run,not recorded,34429 synthesized,"g_bank[2] and [3] leads 9.6 to 25.2 and 6.7 to 28.9 ps; 267 hold buffers."
 r40,"release 1.5 sources with the three layout changes together (c7af2f8)",global route,+237.4,+380.4,0,"+12.9 SS +2.0 FF func, +4.5 FF shift",not recorded,35 gcell edges over the adjusted capacity,not run,not recorded,34429 synthesized,"264 hold buffers; 31 spare groups; g_bank[2] and [3] leads 25.8 and 28.8 ps; worst FF hold on u_log.log_valid D (+2.0 ps) and u_generator.stim_valid D (+4.7 ps), the registers behind log_ready and stim_ready."
 r40f,"release 1.5 sources with the three layout changes together (99dec10)",final (flow report),+251.4,+383.8,0,"+9.1 SS +2.0 FF func, +22.8 SS +4.5 FF shift",not recorded,35 gcell edges over the adjusted capacity,0,not recorded,34429 synthesized,"Detailed routing of r40 with 0 violations, wire 288,281 um, GDS check 0 findings; flow's own report after extraction: worst FF hold u_generator.stim_valid D +2.0 ps, below release 1.4's +3.7 ps. Sign-off not run."
+r41,"release 1.5: r40's routed layout with the hold round (34db408)",final and sign-off slack groups,+270.8,+400.2,0,"+11.4 SS +5.5 FF",not recorded,35 gcell edges over the adjusted capacity (r40),0,6233.0,39310,"Sign-off slack groups on r40 read FF hold +2.8 ps (time stamps into the verdicts, shift hops between gate subtrees); the hold round put an HB1 on five ends below 7 ps at FF alone, and the slack groups then read +5.5 ps; 269 hold buffers."
+r42,release 1.5 (working tree at 0a54475),sign-off record,+270.8,+400.2,0,"+11.4 SS +5.5 FF",not recorded,35 gcell edges over the adjusted capacity (r40),0,6233.0,39310,"signoff --record on r41's layout: SIGNOFF PASS 29 in 28 min 17 s; IR 1.79/1.90%; mutants 93.3/95%; every own check passed (idle 3.8%, grid 18.8/7.9%, 269 hold buffers, spares 19.9 um)."
