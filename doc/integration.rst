@@ -12,8 +12,8 @@ edges. What the ports carry is described in the interface document
 
 Figures come from run r20, the whole sign-off of its routed layout, and from
 the project's own checks and the checks of the views written from that
-layout, unless a table names another run. Releases 1.3 and 1.4 change the
-figures that their sections below give.
+layout, unless a table names another run. Releases 1.3, 1.4 and 1.5 change
+the figures that their sections below give, and release 1.5's are current.
 
 Release 1.5
 -----------
@@ -149,6 +149,17 @@ cells are marked do-not-touch. A metal-only ECO uses them as follows:
 
 Cells end in ``_ASAP7_75t_L``. Every new sink on a clock leaf changes that
 leaf's skew, so the block is timed again after any ECO.
+
+Beyond the pins the chip sees new figures (run r43, ``make signoff`` on a
+clean checkout). The mean register clock arrival of ``clk_core`` is 208.8 ps
+at SS, 154.4 ps at TT and 123.8 ps at FF (217.0 ps at SS in release 1.4), and
+of ``clk_trace`` 119.7, 88.1 and 70.3 ps, so a top that balances its clocks
+to the block must take them from the new timing models. The view checks find
+those models within 0.4 ps of the layout. The abstract leaves 1,140 of 3,071
+M7 tracks and 288 of 1,958 M6 tracks open (1,086 and 267 in release 1.4), and
+routes of the chip over the block must be checked against the new abstract.
+Full-load standard-cell power is 9.856 mW and idle 0.376 mW at the typical
+corner, and static drop is 1.79% on VDD and 1.90% on VSS.
 
 Release 1.4
 -----------

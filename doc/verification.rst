@@ -741,12 +741,13 @@ and checks it against the longest round trip measured since the run last
 cleared that figure. ``workload`` clears it after the peak phase, which
 issues no tag update, ``races`` before its second configuration, and
 ``pause`` before its eight pauses of update traffic, so the phases ahead of
-those points are not checked. ``config`` checks at W 8 over the whole run,
-its traffic at W 40 and the SEED writes included. The reads behind a pause,
+those points are not checked. ``config`` checks its traffic at W 40 just
+before the write of W 8, clears the figure at that write, and checks W 8 over
+the rest of the run, the SEED writes included. The reads behind a pause,
 the stop cases and the starved bank hold completions back on purpose, so they
 come after that check in their runs. So do the SEED recordings, which run at
 W 16 and PRESCALE 16. ``wrap`` and ``stall`` do not check the rule. The
-values below are from the local Verilator build at seed 1 (Results).
+values below are those printed by the sign-off's bench check in run r43.
 
 .. list-table::
    :header-rows: 1
@@ -781,12 +782,18 @@ values below are from the local Verilator build at seed 1 (Results).
      - 120
      - 19.1
      - 54.2
-   * - ``config``, W after the write
+   * - ``config``, before the write
+     - 40
+     - 16
+     - 624
+     - 40.3
+     - 96.6
+   * - ``config``, after the write
      - 8
      - 16
      - 112
-     - 40.3
-     - 96.6
+     - 38.9
+     - 93.8
    * - ``logfull``
      - 16
      - 16
@@ -838,8 +845,8 @@ and clears its round-trip figure at the write, so each phase is held to the
 window in force and no check is dropped. With that change ``config`` passed
 at seeds 1 to 7 in the four-state simulator (a local run), with round trips of
 40.8 to 49.8 cycles at W 40 (at most 115.6 needed of 624) and 36.4 to 44.2
-cycles at W 8 (at most 104.4 needed of 112). The table's ``config`` row above
-is from before the change, over the whole run.
+cycles at W 8 (at most 104.4 needed of 112). The sign-off's bench check of run
+r43 gave 40.3 and 38.9 cycles for the two phases.
 
 Results
 -------
@@ -1028,9 +1035,8 @@ The directed cases gave the following over seeds 1 to 7.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from a run of the sign-off's lock, design, bench,
-coverage and mutant groups on the working tree with the generator predictor
-in the bench, not from a release sign-off. Line and branch coverage of the
+The figures below come from the sign-off of run r43, ``make signoff`` on a
+clean checkout of release 1.5, and equal those of the record run r42. Line and branch coverage of the
 twelve runs, as the sign-off coverage check measures it, is 100% of lines
 (810 of 810) and 99.71% of branches (344 of 345). The branch not taken is the
 clamp of the scrub's due count at 8 in ``mtx_shadow_bank``, which the urgent

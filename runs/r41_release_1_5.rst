@@ -209,6 +209,33 @@ The own checks on the same layout all passed (``build/checks/results.txt``)::
     hold_buffers PASS 269 hold buffers (limit 350): 62 SI (40 between gate subtrees, limit 49), 178 D, 19 SRAM, 10 logic
     spare_cells PASS 465 spares in 31 groups (62 flop, 31 and, 31 or, 31 ao, 31 oa, 31 aoi, 62 inv, 62 buf, 31 nand, 31 nor, 31 xor, 31 mux); largest distance 19.9 um (limit 25)
 
+A first ``make signoff`` on a clean checkout of ac75cef rebuilt the layout
+with its final DEF and netlist byte-equal to run r41's, and its sign-off had
+passed 20 groups when it was stopped: the bench change below had to be in
+the signed-off commit.
+
+The ``config`` run of the bench checked the rule of W 8 at its end against
+round trips measured while W was 40, and failed at seed 7 in the team's
+four-state simulator (49.8 cycles, needing 115.6 of 112) while the block
+kept to the window in force. It now checks W 40 before the write of W 8 and
+clears the figure at the write (Hondara-MTX verification, Window rule).
+Seeds 1 to 7 of ``config`` then passed there (a local run, two threads).
+
+Run r43 is ``make signoff`` on a clean checkout of 95171f0, with empty build
+and home folders and nothing else running. It ended with exit 0 in
+73 min 31 s::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS hondara_mtx: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    view_lef PASS 196.56 x 125.28 um, 349 pins, 104 supply strap ends, obstructions cover 7 layers; M6 288 of 1958 tracks open (288 free in the layout), M7 1140 of 3071 tracks open (1140 free in the layout)
+    view_liberty PASS FF within 0.2 ps, SS within 0.4 ps, TT within 0.3 ps (limit 2 ps; 4 inputs, 5 outputs, 2 clocks)
+
+Its final DEF and netlist are byte-equal to run r41's (the GDS differs in
+its header's dates), every figure equals run r42's, and every own check
+passed with r42's figures. The idle-power check's simulator build took
+33 minutes alone on three threads, against 14 in run r31, because of the
+larger bench; its step limit is 43 minutes.
+
 Before and after
 ----------------
 
