@@ -236,6 +236,16 @@ passed with r42's figures. The idle-power check's simulator build took
 33 minutes alone on three threads, against 14 in run r31, because of the
 larger bench; its step limit is 43 minutes.
 
+Run r44 is ``signoff run --release`` in the same clone, on the build of run
+r43: SIGNOFF PASS with 30 checks in 19 min 4 s::
+
+    SIGNOFF PASS hondara_mtx: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``bash .ci/run``) then passed 7 of 7 steps on a clean clone of commit
+ef10108 with an empty home folder in 10 min 49 s, with nothing else
+running: the sign-off's lock, design, bench, coverage and mutant groups in
+280 s, the flow through placement in 85 s, the early sign-off in 253 s.
+
 Before and after
 ----------------
 

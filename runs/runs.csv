@@ -45,3 +45,4 @@ r40f,"release 1.5 sources with the three layout changes together (99dec10)",fina
 r41,"release 1.5: r40's routed layout with the hold round (34db408)",final and sign-off slack groups,+270.8,+400.2,0,"+11.4 SS +5.5 FF",not recorded,35 gcell edges over the adjusted capacity (r40),0,6233.0,39310,"Sign-off slack groups on r40 read FF hold +2.8 ps (time stamps into the verdicts, shift hops between gate subtrees); the hold round put an HB1 on five ends below 7 ps at FF alone, and the slack groups then read +5.5 ps; 269 hold buffers."
 r42,release 1.5 (working tree at 0a54475),sign-off record,+270.8,+400.2,0,"+11.4 SS +5.5 FF",not recorded,35 gcell edges over the adjusted capacity (r40),0,6233.0,39310,"signoff --record on r41's layout: SIGNOFF PASS 29 in 28 min 17 s; IR 1.79/1.90%; mutants 93.3/95%; every own check passed (idle 3.8%, grid 18.8/7.9%, 269 hold buffers, spares 19.9 um)."
 r43,clean checkout of 95171f0,sign-off,+270.8,+400.2,0,"+11.4 SS +5.5 FF",not recorded,35 gcell edges over the adjusted capacity,0,6233.0,39310,"make signoff from empty build and home folders with nothing else running: SIGNOFF PASS 30, every own and view check passed, exit 0 in 73 min 31 s; final DEF and netlist byte-equal to r41."
+r44,"release 1.5 (clean clone at 95171f0, build of r43)",release sign-off,+270.8,+400.2,0,"+11.4 SS +5.5 FF",not recorded,35 gcell edges over the adjusted capacity,0,6233.0,39310,"signoff --release: SIGNOFF PASS 30 in 19 min 4 s."
