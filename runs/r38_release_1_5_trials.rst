@@ -1,5 +1,5 @@
 Runs r38 and r39: release 1.5's layout changes, each alone
-=========================================================
+==========================================================
 
 Release 1.5 is laid out again from synthesis of release 1.4's folded
 sources, in release 1.3's frame. Run r38 takes those sources through

@@ -194,7 +194,7 @@ Sign-off
 --------
 
 Run r42 is ``signoff run --record`` on run r41's layout in the working tree
-(with the own checks and a helper's bench builds on the machine): SIGNOFF
+(with the own checks and a separate bench build on the machine): SIGNOFF
 PASS with 29 checks (antenna, rebuilt, levels, faults and record not
 applicable), 28 min 17 s::
 
