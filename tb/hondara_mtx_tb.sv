@@ -138,6 +138,17 @@ module hondara_mtx_tb;
   int  tick_correction [TICK_HISTORY];
   int  last_anchor_cycle = 0;
   int  tick_resyncs = 0;
+
+  // port digests, each beat folded with the cycle of its own clock
+  int              trace_cycle = 0;
+  longint unsigned digest_stim = 64'hcbf29ce484222325;
+  longint unsigned digest_obs = 64'hcbf29ce484222325;
+  longint unsigned digest_log = 64'hcbf29ce484222325;
+  longint unsigned digest_answer = 64'hcbf29ce484222325;
+  int              digest_stim_beats = 0;
+  int              digest_obs_beats = 0;
+  int              digest_log_beats = 0;
+  int              digest_answer_beats = 0;
   int  tick_drift_worst = 0;
   int  model_tick = 0;
   int  prescale_count = 0;
@@ -1653,6 +1664,18 @@ module hondara_mtx_tb;
     end
   endtask
 
+  // 64-bit FNV-1a over the cycle and the beat, a byte at a time
+  function automatic longint unsigned digest_fold(longint unsigned digest, int at_cycle, logic [127:0] beat,
+                                                  int bytes);
+    logic [159:0] word;
+    word = {beat, 32'(at_cycle)};
+    for (int index = 0; index < bytes + 4; index++) begin
+      digest ^= 64'(word[8 * index +: 8]);
+      digest *= 64'h0000_0100_0000_01b3;
+    end
+    return digest;
+  endfunction
+
   function automatic void stim_monitor(bit valid, bit ready, logic [127:0] data);
     bit fresh;
     if (stim_valid_last && !stim_ready_last && !core_reset_pin_low) begin
@@ -1716,6 +1739,10 @@ module hondara_mtx_tb;
         fail($sformatf("stim beat %032h carries %0d requests", data, requests));
     end
     if (valid && ready) begin
+      digest_stim = digest_fold(digest_stim, cycle, data, 16);
+      digest_stim_beats++;
+    end
+    if (valid && ready) begin
       for (int slot = 0; slot < 4; slot++) begin
         logic [31:0] record;
         record = data[32 * slot +: 32];
@@ -1740,6 +1767,12 @@ module hondara_mtx_tb;
         fail("log beat changed or vanished before it was taken");
     end
     if (valid && ready) begin
+      digest_log = digest_fold(digest_log, cycle, 128'(data), 8);
+      digest_log_beats++;
+      if (data[63:62] == 2'd2) begin
+        digest_answer = digest_fold(digest_answer, cycle, 128'(data), 8);
+        digest_answer_beats++;
+      end
       last_log_time = $realtime;
       take_log_beat(data);
     end
@@ -1999,6 +2032,11 @@ module hondara_mtx_tb;
   always @(posedge clk_trace) begin
     bit accepted;
     accepted = obs_valid && obs_ready;
+    trace_cycle++;
+    if (accepted) begin
+      digest_obs = digest_fold(digest_obs, trace_cycle, obs_data, 16);
+      digest_obs_beats++;
+    end
     if (idle_watch && obs_valid) fail("a beat was offered on obs in the idle window");
     if (accepted) begin
       if (core_reset_pin_low && $realtime > core_reset_assert_time + 3.0 * trace_period)
@@ -2383,6 +2421,9 @@ module hondara_mtx_tb;
              predict_candidates_max);
     if (predict_beats == 0 && !predict_failed && test_name != "saturate" && test_name != "stop")
       fail($sformatf("run %s: no stimulus beat was predicted", test_name));
+    $display("DIGEST stim %016h %0d obs %016h %0d log %016h %0d answer %016h %0d", digest_stim,
+             digest_stim_beats, digest_obs, digest_obs_beats, digest_log, digest_log_beats, digest_answer,
+             digest_answer_beats);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
