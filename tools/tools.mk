@@ -33,5 +33,12 @@ SIM_CMD = $(POPPY) sim
 
 # testbench build, one for every run of a description. The runner fills in
 # the braced fields. The bench's width and delay warnings must not stop it.
+# Unset variables and X assignments start random from a fixed seed, as in the
+# sign-off's build, so a bench that reads one shows it here first.
 BENCH_BUILD_CMD = $(POPPY) verilate --binary --timing -Wno-fatal -j {threads} --top-module {top} \
-	--timescale {timescale} -f {filelist} --Mdir {folder} -o {program}
+	--timescale {timescale} --x-initial unique --x-assign unique -f {filelist} --Mdir {folder} -o {program}
+BENCH_RUN_ARGS = +verilator+seed+1
+
+# the same runs in four states, compiled by the first run into its cache
+BENCH_SIM_CMD = $(POPPY) sim -f {filelist} --top {top} --timescale {timescale} --threads 1 --build-threads 4 \
+	--cache {cache} --seed 1
