@@ -1,13 +1,31 @@
 # testbench runs of one design description
 BENCH_DESIGN ?= design.json
 BENCH_THREADS ?= 4
-BENCH_DIR = build/bench/$(basename $(notdir $(BENCH_DESIGN)))
+BENCH_NAME = $(basename $(notdir $(BENCH_DESIGN)))
+BENCH_DIR = build/bench/$(BENCH_NAME)
+BENCH_SIM_DIR = build/bench/$(BENCH_NAME)_sim
+BENCH_SIM_SECONDS ?= 900
 
-.PHONY: bench bench-test
+.PHONY: bench bench-sim bench-grades bench-simulators bench-test
 
 bench:
 	$(PYTHON) tests/run_bench.py --design $(BENCH_DESIGN) --filelist tb/sim.f --out $(BENCH_DIR) \
-	  --threads $(BENCH_THREADS) --build '$(BENCH_BUILD_CMD)'
+	  --threads $(BENCH_THREADS) --build '$(BENCH_BUILD_CMD)' --run-args '$(BENCH_RUN_ARGS)'
+
+# the same runs in the four-state simulator
+bench-sim:
+	$(PYTHON) tests/run_bench.py --design $(BENCH_DESIGN) --filelist tb/sim.f --out $(BENCH_SIM_DIR) \
+	  --threads $(BENCH_THREADS) --simulate '$(BENCH_SIM_CMD)' --seconds $(BENCH_SIM_SECONDS)
+
+# every run gives the same beats in the same cycles at both grades
+bench-grades:
+	$(PYTHON) tests/compare_digests.py --runs build/bench/design/bench.txt \
+	  --left build/bench/design/runs --right build/bench/design_1ghz/runs
+
+# and in both simulators, at the description's grade
+bench-simulators:
+	$(PYTHON) tests/compare_digests.py --runs $(BENCH_DIR)/bench.txt \
+	  --left $(BENCH_DIR)/runs --right $(BENCH_SIM_DIR)/runs
 
 bench-test:
-	$(PYTHON) -m pytest -q tests/test_run_bench.py
+	$(PYTHON) -m pytest -q tests/test_run_bench.py tests/test_compare_digests.py

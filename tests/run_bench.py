@@ -114,8 +114,14 @@ def main(arguments=None):
     parser.add_argument("--design", required=True, help="design description (JSON)")
     parser.add_argument("--filelist", required=True, help="compile list of the bench")
     parser.add_argument("--out", required=True, help="build folder")
-    parser.add_argument("--build", required=True,
-                        help="build command, with {threads} {top} {timescale} {filelist} {folder} {program}")
+    way = parser.add_mutually_exclusive_group(required=True)
+    way.add_argument("--build",
+                     help="build command, with {threads} {top} {timescale} {filelist} {folder} {program}")
+    way.add_argument("--simulate",
+                     help="command that compiles and runs one run, with {top} {timescale} {filelist} {cache}; "
+                          "the first run fills the cache alone")
+    parser.add_argument("--run-args", default="", help="arguments ahead of each run's plusargs")
+    parser.add_argument("--seconds", type=int, help="time limit of a run, in place of the description's")
     parser.add_argument("--threads", type=int, default=4, help="build threads and runs side by side")
     parser.add_argument("--build-seconds", type=int, default=BUILD_SECONDS)
     options = parser.parse_args(arguments)
@@ -123,7 +129,7 @@ def main(arguments=None):
     try:
         description, bench, runs = read_description(options.design)
         period = description["clocks"][0]["period_ns"]
-        seconds = bench.get("seconds", 600)
+        seconds = options.seconds or bench.get("seconds", 600)
         compiled = listed_files(options.filelist)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"bench {options.design}: FAIL, description or file list unusable: {error!r}")
@@ -135,17 +141,25 @@ def main(arguments=None):
         print(f"bench {options.design}: FAIL, not in {options.filelist} or not found: {' '.join(missing)}")
         return 1
 
-    # build
     build_folder = os.path.join(options.out, "obj")
     run_folder = os.path.join(options.out, "runs")
     for folder in (build_folder, run_folder):
         shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(build_folder)
+    start = time.monotonic()
+    taken = set()
+    names = [run_name(plusargs, index, taken) for index, plusargs in enumerate(runs)]
+    extra = shlex.split(options.run_args)
+
+    if options.simulate:
+        return simulate_all(options, bench, runs, names, extra, period, seconds, compiled, build_folder,
+                            run_folder, start)
+
+    # build
     command = shlex.split(options.build.format(
         threads=options.threads, top=bench["top"], timescale=bench.get("timescale", "1ns/1ps"),
         filelist=options.filelist, folder=build_folder, program=PROGRAM))
     build_log = os.path.join(options.out, "build.log")
-    start = time.monotonic()
     try:
         status, timed_out, stdout, stderr = run_command(command, ".", options.build_seconds,
                                                         build_log, build_log + ".stderr")
@@ -168,24 +182,47 @@ def main(arguments=None):
     print(f"build PASS {build_seconds:.1f} s")
 
     # runs
-    taken = set()
-    names = [run_name(plusargs, index, taken) for index, plusargs in enumerate(runs)]
+    commands = [[program] + extra + shlex.split(plusargs) + [f"+period_ns={period}"] for plusargs in runs]
+    failed, records = run_all(commands, names, run_folder, bench, seconds, options.threads)
+    return summarize(options, period, runs, failed, records, f"build {build_seconds:.1f} s", start)
+
+
+def run_all(commands, names, run_folder, bench, seconds, threads):
     failed = 0
     records = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=options.threads) as pool:
-        futures = [pool.submit(run_one, program, shlex.split(plusargs) + [f"+period_ns={period}"],
-                               os.path.join(run_folder, name), bench.get("data", []), seconds)
-                   for name, plusargs in zip(names, runs)]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+        futures = [pool.submit(run_one, command[0], command[1:], os.path.join(run_folder, name),
+                               bench.get("data", []), seconds)
+                   for name, command in zip(names, commands)]
         for name, future in zip(names, futures):
             passed, reason, run_seconds = future.result()
             failed += not passed
             line = f"{name:<14} {'PASS' if passed else 'FAIL'}  {reason}  {run_seconds:.1f} s"
             records.append(line)
             print(line, flush=True)
+    return failed, records
 
+
+def simulate_all(options, bench, runs, names, extra, period, seconds, compiled, build_folder, run_folder,
+                 start):
+    """Runs of a simulator that compiles at each call; the first run alone fills its cache."""
+    filelist = os.path.abspath(os.path.join(build_folder, "files.f"))
+    with open(filelist, "w") as file:
+        file.write("".join(os.path.abspath(path) + "\n" for path in compiled))
+    prefix = shlex.split(options.simulate.format(
+        top=bench["top"], timescale=bench.get("timescale", "1ns/1ps"), filelist=filelist,
+        cache=os.path.abspath(os.path.join(build_folder, "cache"))))
+    commands = [prefix + extra + shlex.split(plusargs) + [f"+period_ns={period}"] for plusargs in runs]
+    failed, records = run_all(commands[:1], names[:1], run_folder, bench, seconds, 1)
+    more_failed, more_records = run_all(commands[1:], names[1:], run_folder, bench, seconds, options.threads)
+    return summarize(options, period, runs, failed + more_failed, records + more_records, "compiled in runs",
+                     start)
+
+
+def summarize(options, period, runs, failed, records, build_note, start):
     total = time.monotonic() - start
     summary = (f"bench {options.design} at {period} ns: {len(runs) - failed} of {len(runs)} runs passed, "
-               f"build {build_seconds:.1f} s, total {total:.1f} s")
+               f"{build_note}, total {total:.1f} s")
     print(summary)
     with open(os.path.join(options.out, "bench.txt"), "w") as file:
         file.write("\n".join(records + [summary]) + "\n")

@@ -120,3 +120,29 @@ def test_run_timeout(tmp_path, monkeypatch, capsys):
     (tmp_path / "program.sh").write_text("#!/bin/sh\nsleep 30\n")
     assert run_bench.main(arguments) == 1
     assert "timed out after 1 s" in capsys.readouterr().out
+
+
+def test_run_args_ahead_of_plusargs(tmp_path, monkeypatch):
+    arguments = fake_bench(tmp_path, monkeypatch, PASSING)
+    (tmp_path / "program.sh").write_text('#!/bin/sh\n[ "$1" = "+seed_first" ] || exit 5\n'
+                                         f"cat {tmp_path / 'output.txt'}\n")
+    assert run_bench.main(arguments + ["--run-args", "+seed_first"]) == 0
+
+
+def test_simulate_pass(tmp_path, monkeypatch):
+    arguments = fake_bench(tmp_path, monkeypatch, PASSING)
+    simulator = tmp_path / "simulator.sh"
+    simulator.write_text(f"#!/bin/sh\ngrep -q '^/.*top.sv$' \"$2\" || exit 4\ncat {tmp_path / 'output.txt'}\n")
+    simulator.chmod(0o755)
+    arguments = arguments[:-2] + ["--simulate", f"{simulator} -f {{filelist}} --top {{top}}", "--seconds", "5"]
+    assert run_bench.main(arguments) == 0
+
+
+def test_simulate_fail(tmp_path, monkeypatch, capsys):
+    arguments = fake_bench(tmp_path, monkeypatch, "BENCH FAIL at 1.000 ns: answer late\n")
+    simulator = tmp_path / "simulator.sh"
+    simulator.write_text(f"#!/bin/sh\ncat {tmp_path / 'output.txt'}\n")
+    simulator.chmod(0o755)
+    arguments = arguments[:-2] + ["--simulate", f"{simulator} -f {{filelist}}"]
+    assert run_bench.main(arguments) == 1
+    assert "0 of 2 runs passed" in capsys.readouterr().out
