@@ -339,6 +339,11 @@ signoff: final handoff
 	for config in $(GRADES); do $(SIGNOFF) run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || status=1; done; \
 	for grade in 800mhz 1ghz; do $(MAKE) --no-print-directory own-checks CHECK_GRADE=$$grade || status=1; done; \
 	$(MAKE) --no-print-directory views-checks || status=1; \
+	$(MAKE) --no-print-directory bench-grades-verilator BENCH_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	for design in design.json design_1ghz.json; do \
+	  $(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$$design || status=1; \
+	  $(MAKE) --no-print-directory bench-simulators BENCH_DESIGN=$$design BENCH_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	done; \
 	exit $$status
 
 # between layouts: slack and electrical rules alone

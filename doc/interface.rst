@@ -266,8 +266,8 @@ sets it.
      - STATUS
      - ro
      -
-     - bit 0 initialization done, bit 1 generator busy, bit 2 scrub running,
-       bit 3 armed
+     - bit 0 initialization done (always 1 in an answer, see After a core
+       reset), bit 1 generator busy, bit 2 scrub running, bit 3 armed
    * - 0x08
      - DROPPED
      - rw
@@ -334,10 +334,21 @@ generator by writing ``run`` = 1.
 
 The stop acts at the clock edge at which the mismatch enters the mismatch
 queue or is dropped, which is the edge whose step LOGGED or DROPPED counts,
-and ``run`` is 0 from the next cycle. With the mismatch queue and ring
-empty, no configuration answer waiting and ``log_ready`` high, that is the
-cycle in which the mismatch is first on ``log_data``. The mismatch is
-judged against bit 1 as the register holds it before that edge.
+and ``run`` is 0 in the cycle that this edge starts. The mismatch is judged
+against bit 1 as the register holds it before that edge.
+
+A mismatch goes from its verdict register straight to ``log_data`` at the
+same edge when, in the cycle before the edge, the output register is free
+(``log_valid`` low or ``log_ready`` high), no configuration answer is waiting
+and the mismatch queue and log ring are empty. ``run`` then reads 0 from the
+cycle in which the mismatch is first on ``log_data``. At the ports, a
+mismatch that is first on ``log_data`` in the cycle after a cycle with
+``log_valid`` low went straight, unless the log ring is in use. The ring is
+used only after more than 12 mismatches have waited in the queue at once,
+and it stays in use until it has drained. A mismatch that waited is first on
+``log_data`` later than the stop, by the cycles that it waited. The mismatches
+of one group all count at the same edge, so the first of the group decides
+the edge of the stop.
 
 A write of CONTROL acts at the edge at the end of the cycle in which its
 slot leaves the verdict stage, and it wins over a stop at the same edge:
@@ -571,6 +582,42 @@ completion is discarded and counted in DISCARDED, while configuration records
 are served. Before it writes ``run``, the host must drain the fabric and set
 all 8,192 tags to 0.
 
+The core logic leaves reset at one core edge, the release edge, and the
+initialization sweep takes the 256 core cycles that follow it. Counting the
+cycle that the release edge starts as cycle 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - at the ports
+   * - 1 to 256
+     - sweep. Dispatch takes no record, so records accepted on ``obs_data``
+       wait in the FIFO, and no register is read or written. ``stim_valid``
+       and ``log_valid`` are low. The core cycle count is 0 in cycle 1
+   * - 257
+     - dispatch can take its first record. The core cycle count is 0 again
+   * - 262
+     - a configuration write taken in cycle 257 takes effect at the edge at
+       the end of this cycle
+   * - 266
+     - the earliest cycle of the first log beat, the answer to a record
+       taken in cycle 257. When that record writes ``run`` = 1, the first
+       stimulus beat is on ``stim_data`` in the same cycle
+
+A record accepted by cycle 248 is in the FIFO when the sweep ends. A
+testbench that sends a configuration record as its first beat, as soon as
+``obs_ready`` rises, therefore sees its answer first on ``log_data`` in cycle
+266 and takes the release edge as the edge 265 cycles earlier. The core cycle count in bits 7:0 of every
+mismatch beat gives the same reference, modulo 256. No read is answered
+during the sweep, so STATUS bit 0 reads 1 in every answer.
+
+The release edge follows the reset pins through the handshake of Resets.
+With ``trace_rst_n`` released no later than ``core_rst_n``, it is the eighth
+or ninth core edge after the first core edge at which ``core_rst_n`` is
+high, depending on the phase of the two clocks, in both speed grades.
+``obs_ready`` rises at the third trace edge after the release edge.
+
 Dispatch and check order
 ------------------------
 
@@ -661,9 +708,12 @@ accepted at a trace edge is written into the FIFO at the next trace edge, and
 dispatch can take it at the third core edge after that write.
 
 A record that leaves the FIFO in cycle 1, in a group without bank conflicts,
-is judged in cycle 6. With the mismatch queue and ring empty, the k-th
-mismatch of the group is on ``log_data`` in cycle 6+k while ``log_ready`` is
-high. For ``LANES`` of 4 this keeps every record within the 10-cycle bound.
+is judged in cycle 6 and held in the mismatch register in cycle 7. With the
+mismatch queue and ring empty, the k-th mismatch of the group is on
+``log_data`` in cycle 7+k while ``log_ready`` is high, so the fourth of a
+group of four is on ``log_data`` in cycle 11, ten cycles after the cycle in
+which it left the FIFO. Earlier releases of this document gave cycle 6+k,
+which the RTL does not do (see the design review).
 
 Throughput
 ----------
@@ -807,10 +857,43 @@ out, or that finds no slot, keeps its proposal, and every packed agent draws
 its next one at the same edge. Every enabled agent therefore holds a
 proposal at each pack, except in the cases of When a change takes effect.
 
-A packed beat waits in the issue register and then moves to ``stim_data``.
-A beat with a tag update moves only when the output register is empty and
-its update is granted into the shadow. Beats leave in the order in which
-they were packed, and only a core reset removes one.
+A packed beat waits in the issue register and then moves to ``stim_data``
+at an edge, and it is on ``stim_data`` from the cycle that this edge starts.
+Beats leave in the order in which they were packed, and only a core reset
+removes one. While ``run`` is 1 and an enabled agent holds a proposal, the
+next beat is packed at the edge at which the beat ahead of it moves, so it
+waits in the issue register from the first cycle of that beat on
+``stim_data``.
+
+A beat without a tag update moves at the end of the first cycle in which the
+output register is free (``stim_valid`` low, or ``stim_ready`` high). A beat
+with a tag update moves at the end of the first cycle in which ``stim_valid``
+is low and its update is granted into the shadow, and it is granted in that
+cycle unless its bank (granule bits 4:2) is taken in that cycle (cycle c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank taken by
+     - when
+     - seen at the ports
+   * - the write of an earlier update
+     - the update to the same bank was granted in cycle c-3
+     - yes: its beat was first on ``stim_data`` in cycle c-2
+   * - the write of a scrub visit
+     - a scrub visit granted in cycle c-3 closed an entry of the bank
+     - no
+   * - an urgent scrub visit
+     - the bank's scrub has fallen behind
+     - no
+
+Each of these takes the bank for one cycle, and the grant comes in the first
+cycle after c in which none applies. With ``stim_ready`` high, a beat with
+an update therefore follows the beat ahead of it after exactly one cycle
+with ``stim_valid`` low, unless its bank is taken. The scrub of a bank runs
+only after an update to that bank, so it cannot delay the first update to a
+bank after a core reset, nor any update while the scrub is stopped in every
+bank (STATUS bit 2 at 0).
 
 Pause, stop, restart and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -855,17 +938,63 @@ A configuration write takes effect at the edge at the end of the cycle in
 which its slot leaves the verdict stage, and draws, fills and packs at the
 later edges use the new value. A write of SEED loads the agents at the next
 edge, and a write of ``run`` = 0 drops the proposals at the next edge, so a
-draw at the edge of the write is still made and then dropped. A proposal that was drawn earlier keeps its op, tag and
-granule. The beat in which a write of MIX, GRANULES or AGENTS first shows is
-therefore set by the timing of the observation stream and is not fixed at
-the ports. So is the first beat in which an agent enabled during a run
-appears, because it draws one cycle after the others are ranked. The stream
-is predictable from the ports when these registers are written with the
-generator paused and empty (STATUS bit 1 at 0). A write of SEED while
-running is predictable, because the new stream begins with every sequence
-number at 0. A write of GRANULES that takes effect during the fill after a
-SEED applies only to the entries filled after it, so GRANULES is written
-ahead of SEED.
+draw at the edge of the write is still made and then dropped. A proposal
+that was drawn earlier keeps its op, tag and granule.
+
+Below, edge k is the edge that starts cycle k. A write that takes effect at
+edge E has its answer ready in cycle E+2. The answer enters the output
+register at the end of the first cycle from E+2 on in which the output
+register is free (``log_valid`` low or ``log_ready`` high) and no older
+answer waits, and it is on ``log_data`` from the next cycle. Let A be the
+first cycle of the answer on ``log_data``. The answer did not wait, and the
+write took effect at edge A-3, when in cycle A-2 ``log_valid`` was low or
+``log_ready`` was high, and the beat on ``log_data`` in cycle A-1, if any, is
+not a configuration answer. An answer that waited behind a beat held by
+``log_ready`` low, first on ``log_data`` in cycle P, leaves the edge of the
+write open from edge P-2 to edge A-3. With ``log_ready`` held high no answer
+waits, so every write is placed exactly.
+
+For a write whose answer did not wait:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - at edge A-3
+     - at later edges
+   * - CONTROL, ``run`` from 0 to 1
+     - ``run`` is 1 from cycle A-3
+     - every enabled agent whose pool is filled draws at edge A-2. With the
+       issue and output registers empty, the first beat is packed at edge
+       A-1 and is on ``stim_data`` in cycle A, the cycle of the answer (a
+       beat with a tag update once its bank grants it, see Packing a beat)
+   * - CONTROL, ``run`` from 1 to 0
+     - the last beat can be packed, and the packed agents still draw
+     - every agent drops its proposal at edge A-2
+   * - MIX, GRANULES
+     - draws use the old value
+     - draws from edge A-2 on use the new value, and so do the pool entries
+       filled from edge A-2 on
+   * - AGENTS
+     - the pack uses the old enables and beat size
+     - from edge A-2 on, the pack uses the new beat size and ranks no
+       disabled agent, and a disabled agent drops its proposal at edge A-2.
+       A newly enabled agent draws at edge A-2 and can be packed from edge
+       A-1 on, one edge after the others
+   * - SEED
+     - a beat can be packed from the proposals held
+     - every agent loads at edge A-2, at which one more beat can be packed
+       from the proposals held, and fills its pool at edges A-1 to A+6. The
+       agents draw at edge A+7, and the first beat of the new stream is
+       packed at edge A+8
+
+A write whose answer waited is predictable from the ports only where it
+leaves the stream unchanged over the edges left open, for example MIX,
+GRANULES or AGENTS written with the generator paused and empty (STATUS bit 1
+at 0). A write of SEED while running can always be found in the stream,
+because the new stream begins with every sequence number at 0. A write of
+GRANULES that takes effect during the fill after a SEED applies only to the
+entries filled after it, so GRANULES is written ahead of SEED.
 
 A write of SEED does not reproduce the stream that followed an earlier load
 of the same value. F keeps counting, and the pool's tags restart at 0 while
@@ -978,7 +1107,8 @@ are cleared, and the core logic enters reset. Beats accepted before
 ``obs_ready`` fell are discarded with the rest of the pipeline; no beat is
 accepted after that until the core has left reset. ``stim_valid`` and
 ``log_valid`` are low from the first core edge after the reset is seen until
-the initialization sweep has finished.
+the initialization sweep has finished, and they stay low up to cycle 265
+counted from the release edge (see After a core reset).
 
 A trace reset alone drops ``obs_ready`` and stops writing. The core side
 reads every beat already written into the FIFO before it acknowledges, so
