@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+import run_bench
+
 DIGEST = re.compile(r"^DIGEST stim ([0-9a-f]{16}) (\d+) obs ([0-9a-f]{16}) (\d+) log ([0-9a-f]{16}) (\d+) "
                     r"answer ([0-9a-f]{16}) (\d+)$")
 PORTS = ("stim", "obs", "log", "answer")
@@ -27,13 +29,20 @@ def read_digest(path):
     return {port: (fields[2 * index], int(fields[2 * index + 1])) for index, port in enumerate(PORTS)}, None
 
 
-def compare(left_folder, right_folder, names):
-    """Return (equal, lines) for the runs named, each folder holding NAME/stdout.log."""
+def output_path(place, name):
+    """A folder of the runner's runs, or a path with {name} in it."""
+    if "{name}" in place:
+        return place.format(name=name)
+    return os.path.join(place, name, "stdout.log")
+
+
+def compare(left_place, right_place, names):
+    """Return (equal, lines) for the runs named."""
     lines = []
     equal = True
     for name in names:
-        left, left_reason = read_digest(os.path.join(left_folder, name, "stdout.log"))
-        right, right_reason = read_digest(os.path.join(right_folder, name, "stdout.log"))
+        left, left_reason = read_digest(output_path(left_place, name))
+        right, right_reason = read_digest(output_path(right_place, name))
         if left is None or right is None:
             equal = False
             lines.append(f"{name:<14} FAIL  left: {left_reason or 'read'}, right: {right_reason or 'read'}")
@@ -52,20 +61,19 @@ def compare(left_folder, right_folder, names):
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Compare the DIGEST lines of two sets of testbench runs.")
-    parser.add_argument("--left", required=True, help="folder of runs, each NAME/stdout.log")
-    parser.add_argument("--right", required=True, help="folder of runs to compare with")
-    parser.add_argument("--runs", required=True, help="file naming the runs, one a line (the runner's bench.txt)")
+    parser.add_argument("--left", required=True,
+                        help="folder of the runner's runs (NAME/stdout.log), or a path with {name}")
+    parser.add_argument("--right", required=True, help="the same for the runs to compare with")
+    parser.add_argument("--design", required=True, help="design description whose runs are compared")
     options = parser.parse_args(arguments)
 
     try:
-        with open(options.runs) as file:
-            names = [line.split()[0] for line in file if re.match(r"^\S+\s+(PASS|FAIL)\s", line)]
-    except OSError as error:
-        print(f"digests: FAIL, no list of runs: {error.strerror}")
+        runs = run_bench.read_description(options.design)[2]
+    except (OSError, ValueError, KeyError) as error:
+        print(f"digests: FAIL, description unusable: {error!r}")
         return 1
-    if not names:
-        print(f"digests: FAIL, no runs listed in {options.runs}")
-        return 1
+    taken = set()
+    names = [run_bench.run_name(plusargs, index, taken) for index, plusargs in enumerate(runs)]
 
     equal, lines = compare(options.left, options.right, names)
     for line in lines:

@@ -1,3 +1,4 @@
+import json
 import pathlib
 import sys
 
@@ -18,10 +19,10 @@ def lay_out(tmp_path, left_text, right_text, names=("workload", "races")):
             folder.mkdir(parents=True)
             if text is not None:
                 (folder / "stdout.log").write_text("FIGURE cycles 10\n" + text + "BENCH PASS\n")
-    (tmp_path / "bench.txt").write_text("".join(f"{name:<14} PASS  BENCH PASS  1.0 s\n" for name in names) +
-                                        "bench design.json at 1.25 ns: 2 of 2 runs passed, build 1.0 s\n")
+    description = {"bench": {"plusargs": [f"+test={name}" for name in names]}}
+    (tmp_path / "design.json").write_text(json.dumps(description))
     return ["--left", str(tmp_path / "left"), "--right", str(tmp_path / "right"),
-            "--runs", str(tmp_path / "bench.txt")]
+            "--design", str(tmp_path / "design.json")]
 
 
 def test_equal(tmp_path):
@@ -55,11 +56,21 @@ def test_unparsed_line(tmp_path, capsys):
 
 def test_no_runs_listed(tmp_path):
     arguments = lay_out(tmp_path, LINE, LINE)
-    (tmp_path / "bench.txt").write_text("bench design.json at 1.25 ns: build failed\n")
+    (tmp_path / "design.json").write_text('{"bench": {"plusargs": []}}')
     assert compare_digests.main(arguments) == 1
 
 
-def test_no_list(tmp_path):
+def test_no_description(tmp_path):
     arguments = lay_out(tmp_path, LINE, LINE)
-    (tmp_path / "bench.txt").unlink()
+    (tmp_path / "design.json").unlink()
+    assert compare_digests.main(arguments) == 1
+
+
+def test_named_paths(tmp_path):
+    arguments = lay_out(tmp_path, LINE, LINE)
+    for name in ("workload", "races"):
+        (tmp_path / f"run.test={name}.log").write_text(LINE)
+    arguments[3] = str(tmp_path / "run.test={name}.log")
+    assert compare_digests.main(arguments) == 0
+    (tmp_path / "run.test=races.log").write_text(OTHER)
     assert compare_digests.main(arguments) == 1
