@@ -98,7 +98,7 @@ define setup_classes
 	sed -n '/^$$/,$$p' $(2)/setup_classes.txt
 endef
 
-.PHONY: all platform synth floorplan place cts grt route eco do-eco final handoff signoff ci-flow equiv early check-floorplan report
+.PHONY: all platform synth floorplan place cts grt route eco do-eco final handoff signoff ci-flow equiv early early-both check-floorplan report
 .PHONY: signoff-timing equiv-final picture-final layout-figures pictures ir-estimate clean do-platform do-synth do-floorplan do-place do-cts do-grt do-route do-final do-handoff
 
 all: final
@@ -309,6 +309,16 @@ early: place
 	status=0; for config in $(GRADES); do \
 	  $(SIGNOFF) run signoff/$$config.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$$config -j $(THREADS) || status=1; \
 	done; exit $$status
+
+# both grades side by side, each timing session on one core
+EARLY_JOBS ?= 5
+early-both: place
+	mkdir -p $(BUILD)/signoff; pids=; \
+	for config in $(GRADES); do \
+	  $(SIGNOFF) run signoff/$$config.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early_$$config \
+	    -j $(EARLY_JOBS) > $(BUILD)/signoff/early_$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(GRADES); do tail -n 12 $(BUILD)/signoff/early_$$config.log; done; exit $$status
 
 clean:
 	rm -rf $(BUILD)
