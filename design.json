@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases/verdict_vectors.hex"],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": ["+test=workload", "+test=races", "+test=forwarding", "+test=config",
                  "+test=logfull", "+test=backpressure", "+test=reset_trace", "+test=reset_core",
                  "+test=reset_both", "+test=wrap", "+test=pause", "+test=stall"]

@@ -23,10 +23,14 @@ Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
 ``clk_core`` takes its period from ``+period_ns`` (1.25 ns by default) and
-``clk_trace`` runs at 1.3328 times that period, 1.666 ns, with its first edge
-0.311 ns later so that the two clocks never share an edge. Both resets are
-held for 20 trace cycles at power on. The bench changes every stream input a
-quarter period after the edge of its own clock, clear of any clock that a gate
+``clk_trace`` runs at 1.3328 times that period (1.666 ns at 1.25 ns). Every
+time in the bench is a whole number of units of one ten-thousandth of the
+core period (Running, Cycle-exact traffic). The core half period is 5,000
+units and the trace half period 6,664 units. Trace edges fall 2,489 units
+plus a whole number of half periods after time zero, so they fall on odd
+units and the two clocks never share a time step. Both resets are held for
+20 trace cycles at power on. The bench changes every stream input a quarter
+period after the edge of its own clock, clear of any clock that a gate
 delays, and samples every output at the edge, so a value is judged in the
 cycle in which the block presents it.
 
@@ -1140,7 +1144,7 @@ it with the coverage and mutant checks on the sources alone::
 
 A local build with the options of that check::
 
-    verilator --binary --timing --top-module hondara_mtx_tb --timescale 1ns/1ps \
+    verilator --binary --timing --top-module hondara_mtx_tb --timescale 1ns/1fs \
       -Wno-fatal --x-initial unique --x-assign unique -f tb/sim.f
     obj_dir/Vhondara_mtx_tb +test=races +period_ns=1.25
 
@@ -1153,17 +1157,8 @@ core clock, and fails on a ``BENCH FAIL`` line, a missing ``BENCH`` line, a
 last line other than ``BENCH PASS``, error text, a non-zero exit or a
 time-out (``tests/run_bench.py``; ``make bench-test`` feeds it bad outputs).
 CI runs it at both grades. The same file list runs in the team's four-state
-simulator (Tools, Steps), where a seed gives other traffic than in
-Verilator.
+simulator (Tools, Steps), which gives the same traffic as Verilator.
 
-The bench runs at either grade's period. Its fabric delays count core
-cycles, but a few of its delays are fixed in ns, so at 1.0 ns its traffic
-differs from that at 1.25 ns. In run r48 the ``workload`` run at 1.0 ns in
-Verilator measured a longest round trip of 66.5 cycles, over the 64 that its
-W 10 and PRESCALE 16 allow, and failed the window rule; every other run
-passed. The project's simulator passes it at 1.0 ns (round trip 49.6 cycles,
-peak 4,000 and sustained 1,682 checks per 1,000 cycles). The sign-off of the
-1 GHz grade lists that failure and the checks that follow from it as open.
 ``+test=NAME`` selects one of the twelve runs, or ``saturate`` for the
 counter cases alone. A run also takes these plusargs.
 
@@ -1185,3 +1180,87 @@ counter cases alone. A run also takes these plusargs.
      - change the tolerances
    * - ``+watchdog_us=T``
      - watchdog time in microseconds
+
+Cycle-exact traffic
+~~~~~~~~~~~~~~~~~~~
+
+The block is fully synchronous, so a run must give the same beats in the same
+cycles at either grade's period and in either simulator. Every run prints a
+line ``DIGEST stim H N obs H N log H N answer H N``, in which H is a 64-bit
+hash of the N beats taken or given at the port, each with its cycle (the trace
+cycle on ``obs``, the core cycle on the others). The twelve runs print the
+same line at 1.25 ns and 1.0 ns, in Verilator with the sign-off's options at
+either seed and in the four-state simulator. ``workload`` then measures a
+longest round trip of 58.8 cycles at both grades, within the 64 that its W 10
+and PRESCALE 16 allow, a peak of 4,000 and a sustained figure of 1,691 checks
+per 1,000 cycles.
+
+The bench counts time in units of one ten-thousandth of the core period,
+125 fs at 1.25 ns and 100 fs at 1.0 ns. Its precision of 1 fs holds a unit
+exactly at both grades, and every delay, time stamp and deadline is a whole
+number of units, compared as an integer. A test step acts 2 units after the
+edge that it waits for, and a wait that would end in the time step of an edge
+ends 2 units later. Fixed margins were converted at 1.25 ns (0.05 ns is 400
+units and 0.01 ns is 80), and the 0.05 ns added to a reset pulse became 500
+units, so that no pulse is shorter than before at either grade. The FIFO model
+counts the core edges after a trace write without the 1 ps margin that it had,
+because the two clocks never meet.
+
+The bench's traffic used to differ between the grades and between the
+simulators for the causes below. Each was removed where it arose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - effect
+     - fix
+   * - the trace clock started after a fixed 0.311 ns
+     - its phase against the core clock was another at each period
+     - 2,489 units
+   * - the trace half period of 666.4 ps at 1.0 ns was rounded to the 1 ps
+       precision
+     - the trace clock ran at 1.332 ns (the sign-off's clock probe of run r48
+       measured 1.332000) and drifted against the core clock
+     - 6,664 units at 1 fs precision
+   * - the power-on sequence started after a fixed 1 ns
+     - at 1.0 ns the first trace edge came before it, so the trace cycles and
+       the traffic shifted
+     - a start 2 units after time zero
+   * - fixed terms of 0.05, 0.01 and 0.001 ns in delays and deadlines,
+       quarter periods rounded to 1 ps, and comparisons of real times that
+       are equalities in exact arithmetic
+     - a margin or a rounding took in other edges at each period
+     - whole units, compared as integers
+   * - test steps resumed on an edge and wrote the reset pins, knobs such as
+       ``stim_hold`` or the observation queue in the edge's time step
+     - the order in which a simulator ran them against the bench's clocked
+       processes and the block's flip-flops set the traffic. With only this
+       cause left, every run differed between the simulators
+     - act 2 units after the edge
+   * - ``reset_both`` forks both reset pulses, and the trace pulse reads
+       ``core_rst_n``
+     - whether it sent a STATUS read depended on the branch that ran first
+     - the trace pulse waits for ``core_rst_n`` to fall
+   * - several random draws in one expression or argument list
+     - the simulators evaluate operands and arguments in orders of their own,
+       so a beacon or crafted record took other fields
+     - one draw a statement, in the order of the text
+   * - a conditional expression between two functions that draw random
+       numbers, in the latency probe
+     - Verilator called both functions
+     - an ``if`` statement
+
+The cell models were checked as well. With the clock gate model of the
+sign-off's build in place of the local one, every digest is the same in both
+simulators. The SRAM model's unknown read data after a cycle without a read
+reaches no port, since the digests do not depend on the seed that sets its
+value in Verilator. Every array of the bench is set at time zero, so no start
+value of a simulator enters the traffic.
+
+Only with ``+verilator+rand+reset+2``, which the sign-off's bench check does
+not use, does the ``log`` digest of ten runs depend on the seed. The mismatch
+beat of a record that needs no bank then carries in bits 31:16 the entry of a
+bank's merge register that no reset clears and that no read of that bank has
+loaded yet. The field means nothing for such a record, and the bench does not
+check it. Every other bit of every beat is the same.

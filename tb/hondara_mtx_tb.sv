@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module hondara_mtx_tb;
   import mtx_tb_pkg::*;
@@ -57,20 +57,58 @@ module hondara_mtx_tb;
   );
 
   // clocks
+  // every bench time is a whole number of units of a ten-thousandth of the core period, which
+  // the femtosecond precision holds exactly at both grades. trace edges fall on odd units and
+  // core edges on multiples of 5000, so the two clocks never share a time step
+  localparam longint CORE_CYCLE = 10000;
+  localparam longint CORE_HALF = 5000;
+  localparam longint TRACE_CYCLE = 13328;
+  localparam longint TRACE_HALF = 6664;
+  localparam longint TRACE_START = 2489;
+  localparam longint AFTER_EDGE = 2;
+  localparam longint DEADLINE_SLACK = 80;
   real core_period = 1.25;
-  real trace_period = 1.666;
+  real unit_ns = 0.0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
-    trace_period = core_period * 1.3328;
+    unit_ns = core_period / CORE_CYCLE;
     fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
+      forever #(CORE_HALF * unit_ns) clk_core = ~clk_core;
       begin
-        #0.311;
-        forever #(trace_period / 2.0) clk_trace = ~clk_trace;
+        #(TRACE_START * unit_ns);
+        forever #(TRACE_HALF * unit_ns) clk_trace = ~clk_trace;
       end
     join
   end
+
+  function automatic longint now_units();
+    return longint'($realtime / unit_ns);
+  endfunction
+
+  function automatic bit edge_time(longint time_units);
+    return time_units % CORE_HALF == 0 ||
+           (time_units >= TRACE_START && (time_units - TRACE_START) % TRACE_HALF == 0);
+  endfunction
+
+  // a test step never lands in the time step of an edge, where the order of processes is free
+  // and the block's flip-flops sample the pins
+  task automatic wait_units(longint count);
+    longint target;
+    target = now_units() + count;
+    if (edge_time(target)) target += AFTER_EDGE;
+    if (target > now_units()) #((target - now_units()) * unit_ns);
+  endtask
+
+  task automatic core_edge();
+    @(posedge clk_core);
+    wait_units(AFTER_EDGE);
+  endtask
+
+  task automatic trace_edge();
+    @(posedge clk_trace);
+    wait_units(AFTER_EDGE);
+  endtask
 
   // errors and random numbers
   int error_count = 0;
@@ -111,6 +149,14 @@ module hondara_mtx_tb;
   function automatic int test_random(int range);
     random_test = step_random(random_test);
     return (range <= 1) ? 0 : int'(random_test % range);
+  endfunction
+
+  // random draws go into separate statements wherever one expression would need two, because
+  // simulators evaluate operands and arguments in orders of their own
+  function automatic logic [7:0] random_counter();
+    int agent;
+    agent = test_random(8);
+    return 8'h40 + 8'(8 * agent + test_random(5));
   endfunction
 
   // knobs that the tests set
@@ -179,7 +225,7 @@ module hondara_mtx_tb;
   int          stream_grant [RING];
   bit          stream_clean [RING];
   bit          stream_matched [RING];
-  real         stream_deadline [RING];
+  longint      stream_deadline [RING];
   int          stream_candidate_count [RING];
   logic [47:0] stream_candidate [RING][CANDIDATES];
   int          stream_candidate_from [RING][CANDIDATES];
@@ -196,8 +242,8 @@ module hondara_mtx_tb;
   localparam byte CONSUMED = 4;
 
   // beats in the FIFO model
-  real beat_write_time [BEAT_RING];
-  real beat_accept_time [BEAT_RING];
+  longint beat_write_time [BEAT_RING];
+  longint beat_accept_time [BEAT_RING];
   int  beat_edges [BEAT_RING];
   int  beat_ready [BEAT_RING];
   int  beat_first [BEAT_RING];
@@ -238,7 +284,7 @@ module hondara_mtx_tb;
   int          may_order [$];
   logic [63:0] deferred_beat [$];
   int          deferred_since [$];
-  real         deferred_time [$];
+  longint      deferred_time [$];
 
   // fabric
   logic [3:0]  fabric_tag [GRANULE_COUNT];
@@ -246,9 +292,9 @@ module hondara_mtx_tb;
   int          pending_apply [$];
   int          pending_done [$];
   bit          pending_applied [$];
-  real         pending_issue_time [$];
+  longint      pending_issue_time [$];
   logic [31:0] obs_queue [$];
-  real         obs_queue_issue [$];
+  longint      obs_queue_issue [$];
   logic [127:0] special_queue [$];
   bit           special_probe [$];
   int          fabric_outstanding = 0;
@@ -258,20 +304,20 @@ module hondara_mtx_tb;
 
   // obs driver
   bit           obs_current_probe = 0;
-  real          obs_present_time = 0.0;
-  real          obs_current_issue [4];
+  longint       obs_present_time = 0;
+  longint       obs_current_issue [4];
   int           beats_accepted = 0;
   int           crafted_seq = 0;
   int           beacon_cycles = 16;
   int           beacons_sent = 0;
-  real          last_beacon_time = 0.0;
+  longint       last_beacon_time = 0;
   bit           traffic_on = 0;
 
   // stim monitor
   bit           stim_valid_last = 0;
   bit           stim_ready_last = 0;
   logic [127:0] stim_data_last = '0;
-  real          stim_present_time = 0.0;
+  longint       stim_present_time = 0;
   int           stim_beats = 0;
   int           stim_updates = 0;
   logic [6:0]   agent_seq [8];
@@ -340,18 +386,18 @@ module hondara_mtx_tb;
   int class_total [5];
 
   // last events before the idle state, and the idle window
-  real         last_obs_time = -1.0e9;
-  real         last_log_time = -1.0e9;
-  real         last_update_time = -1.0e9;
+  longint      last_obs_time = -1_000_000_000;
+  longint      last_log_time = -1_000_000_000;
+  longint      last_update_time = -1_000_000_000;
   logic [31:0] pause_record = '0;
-  real         pause_accept_time = -1.0;
-  real         pause_answer_time = -1.0;
+  longint      pause_accept_time = -1;
+  longint      pause_answer_time = -1;
   bit          idle_watch = 0;
 
   // one record followed through the ports, and captured stimulus beats
   logic [31:0]  marked_record = '0;
-  real          marked_accept_time = -1.0;
-  real          marked_out_time = -1.0;
+  longint       marked_accept_time = -1;
+  longint       marked_out_time = -1;
   int           marked_out_cycle = -1;
   int           last_stim_cycle = -1;
   bit           stim_capture = 0;
@@ -363,9 +409,9 @@ module hondara_mtx_tb;
   int  core_reset_assert_cycle = 0;
   int  core_reset_release_cycle = 0;
   bit  core_epoch_flushed = 1;
-  real trace_reset_assert_time = 0.0;
-  real core_reset_assert_time = 0.0;
-  real trace_reset_release_time = -1.0;
+  longint trace_reset_assert_time = 0;
+  longint core_reset_assert_time = 0;
+  longint trace_reset_release_time = -1;
   bit  obs_ready_due = 0;
   bit  monitors_on = 0;
   int  epoch = 0;
@@ -950,7 +996,7 @@ module hondara_mtx_tb;
     return 0;
   endfunction
 
-  function automatic void check_mismatch(int index, logic [63:0] beat, real arrival);
+  function automatic void check_mismatch(int index, logic [63:0] beat, longint arrival);
     int          slot;
     logic [31:0] record;
     logic [15:0] entry;
@@ -972,15 +1018,16 @@ module hondara_mtx_tb;
     while (may_order.size() > 0 && may_order[0] < index - RETIRE_DISTANCE)
       bucket_remove(may_order.pop_front());
 
-    if (stream_deadline[slot] > 0.0) begin
+    if (stream_deadline[slot] > 0) begin
       int latency;
-      latency = int'((arrival - beat_accept_time[stream_beat[slot] % BEAT_RING]) / core_period);
+      latency = int'(real'(arrival - beat_accept_time[stream_beat[slot] % BEAT_RING]) / CORE_CYCLE);
       latency_checked++;
       if (latency > latency_worst) latency_worst = latency;
-      if (stream_deadline[slot] - arrival < latency_margin) latency_margin = stream_deadline[slot] - arrival;
+      if ((stream_deadline[slot] - arrival) * unit_ns < latency_margin)
+        latency_margin = (stream_deadline[slot] - arrival) * unit_ns;
       if (arrival > stream_deadline[slot])
         fail($sformatf("mismatch %08h on log_data %0.3f ns after its deadline", record,
-                       arrival - stream_deadline[slot]));
+                       (arrival - stream_deadline[slot]) * unit_ns));
     end
     if (beat[15] !== 1'b0) fail($sformatf("mismatch beat %016h has bit 15 set", beat));
     if (clean_phase && inject_override <= 0 && needs_bank(record))
@@ -1108,7 +1155,7 @@ module hondara_mtx_tb;
   endfunction
 
   // returns 1 when the beat was matched or rejected, 0 to try again later
-  function automatic bit match_mismatch(logic [63:0] beat, real arrival);
+  function automatic bit match_mismatch(logic [63:0] beat, longint arrival);
     logic [31:0] record;
     int          index;
     record = beat[63:32];
@@ -1132,21 +1179,21 @@ module hondara_mtx_tb;
 
   function automatic void take_log_beat(logic [63:0] beat);
     if (beat[63:32] == marked_record) begin
-      marked_out_time = $realtime;
+      marked_out_time = now_units();
       marked_out_cycle = cycle;
     end
     case (beat[63:62])
       2'd1: begin
         mismatches_received++;
-        if (deferred_beat.size() > 0 || !match_mismatch(beat, $realtime)) begin
+        if (deferred_beat.size() > 0 || !match_mismatch(beat, now_units())) begin
           deferred_beat.push_back(beat);
           deferred_since.push_back(cycle);
-          deferred_time.push_back($realtime);
+          deferred_time.push_back(now_units());
         end
       end
       2'd2: begin
         answers_received++;
-        if (beat[63:32] == pause_record) pause_answer_time = $realtime;
+        if (beat[63:32] == pause_record) pause_answer_time = now_units();
         answer_queue.push_back(beat);
         answer_cycle.push_back(cycle);
       end
@@ -1686,7 +1733,7 @@ module hondara_mtx_tb;
     if (fresh) begin
       int updates;
       int requests;
-      stim_present_time = $realtime;
+      stim_present_time = now_units();
       stim_beats++;
       if (stim_capture && stim_captured.size() < 32) stim_captured.push_back(data);
       updates = 0;
@@ -1747,7 +1794,7 @@ module hondara_mtx_tb;
         logic [31:0] record;
         record = data[32 * slot +: 32];
         if (record_kind(record) != 2'd1) continue;
-        if (is_update_op(record_op(record))) last_update_time = $realtime;
+        if (is_update_op(record_op(record))) last_update_time = now_units();
         requests_by_agent[record_agent(record)]++;
         pending_record.push_back(record);
         pending_apply.push_back(cycle + 1 + core_random(apply_delay_max));
@@ -1773,7 +1820,7 @@ module hondara_mtx_tb;
         digest_answer = digest_fold(digest_answer, cycle, 128'(data), 8);
         digest_answer_beats++;
       end
-      last_log_time = $realtime;
+      last_log_time = now_units();
       take_log_beat(data);
     end
     log_quiet_cycles = valid ? 0 : log_quiet_cycles + 1;
@@ -1801,7 +1848,7 @@ module hondara_mtx_tb;
       int slot;
       slot = beat % BEAT_RING;
       if (beat_ready[slot] >= 0) continue;
-      if ($realtime > beat_write_time[slot] + 0.001) begin
+      if (now_units() > beat_write_time[slot]) begin
         beat_edges[slot]++;
         if (beat_edges[slot] == 3) beat_ready[slot] = cycle;
       end
@@ -1846,7 +1893,7 @@ module hondara_mtx_tb;
       slot = ring(probe_queue[0]);
       if (probe_queue[0] < epoch_first || stream_matched[slot]) begin
         void'(probe_queue.pop_front());
-      end else if ($realtime > stream_deadline[slot] + core_period && deferred_beat.size() == 0) begin
+      end else if (now_units() > stream_deadline[slot] + CORE_CYCLE && deferred_beat.size() == 0) begin
         fail($sformatf("mismatch of %08h not on log_data by its deadline", stream_record[slot]));
         void'(probe_queue.pop_front());
       end else begin
@@ -1877,9 +1924,9 @@ module hondara_mtx_tb;
     log_data_last = log_data_now;
 
     // inputs change a quarter period after the edge, clear of any clock that a gate delays
-    stim_ready <= #(core_period / 4.0) monitors_on && !stim_hold && (fabric_outstanding < fabric_limit) &&
+    stim_ready <= #(CORE_CYCLE / 4 * unit_ns) monitors_on && !stim_hold && (fabric_outstanding < fabric_limit) &&
                   (core_random(100) < stim_ready_percent);
-    log_ready <= #(core_period / 4.0) monitors_on && !log_hold && (core_random(100) < log_ready_percent);
+    log_ready <= #(CORE_CYCLE / 4 * unit_ns) monitors_on && !log_hold && (core_random(100) < log_ready_percent);
   end
 
   // trace clock
@@ -1889,11 +1936,11 @@ module hondara_mtx_tb;
     int slot;
     int count;
     beats_accepted++;
-    last_obs_time = $realtime;
+    last_obs_time = now_units();
     beat = beat_tail;
     slot = beat % BEAT_RING;
-    beat_write_time[slot] = $realtime + trace_period;
-    beat_accept_time[slot] = $realtime;
+    beat_write_time[slot] = now_units() + TRACE_CYCLE;
+    beat_accept_time[slot] = now_units();
     beat_edges[slot] = 0;
     beat_ready[slot] = -1;
     beat_first[slot] = stream_tail;
@@ -1913,26 +1960,26 @@ module hondara_mtx_tb;
       stream_matched[ring(index)] = 0;
       stream_clean[ring(index)] = 0;
       stream_candidate_count[ring(index)] = 0;
-      stream_deadline[ring(index)] = 0.0;
+      stream_deadline[ring(index)] = 0;
       stream_discard[ring(index)] = record_kind(record) == 2'd1 && !stream_armed;
       if (record_kind(record) == 2'd2 && record[29] && record[23:16] == 8'h00 && record[0])
         stream_armed = 1;
       if (record_kind(record) == 2'd2) predict_config(record);
-      if (record_kind(record) == 2'd2 && record == pause_record) pause_accept_time = $realtime;
-      if (record == marked_record) marked_accept_time = $realtime;
+      if (record_kind(record) == 2'd2 && record == pause_record) pause_accept_time = now_units();
+      if (record == marked_record) marked_accept_time = now_units();
       if (record_kind(record) == 2'd1 && !stream_discard[ring(index)]) begin
         completions_by_agent[record_agent(record)]++;
         bucket_add(index);
         if (obs_current_probe) begin
-          stream_deadline[ring(index)] = $realtime + 2.0 * trace_period + 3.0 * core_period
-                                         + (5 + count) * core_period + 0.01;
+          stream_deadline[ring(index)] = now_units() + 2 * TRACE_CYCLE + 3 * CORE_CYCLE
+                                         + (5 + count) * CORE_CYCLE + DEADLINE_SLACK;
           probe_queue.push_back(index);
         end
       end
-      if (record_kind(record) == 2'd1 && obs_current_issue[record_slot] > 0.0) begin
+      if (record_kind(record) == 2'd1 && obs_current_issue[record_slot] > 0) begin
         real trip;
         if (fabric_outstanding > 0) fabric_outstanding--;
-        trip = (obs_present_time - obs_current_issue[record_slot]) / core_period;
+        trip = real'(obs_present_time - obs_current_issue[record_slot]) / CORE_CYCLE;
         if (trip > round_trip_max && !stream_discard[ring(index)]) round_trip_max = trip;
       end
       if (stream_tail - consume_head >= RING - 16) fail("stream ring overflow in the bench");
@@ -1951,7 +1998,7 @@ module hondara_mtx_tb;
     int           count;
     int           slots [4];
     data = '0;
-    for (int slot = 0; slot < 4; slot++) obs_current_issue[slot] = 0.0;
+    for (int slot = 0; slot < 4; slot++) obs_current_issue[slot] = 0;
     obs_current_probe = 0;
     if (special_queue.size() > 0 && (obs_queue.size() == 0 || obs_hold)) begin
       obs_current_probe = special_probe.pop_front();
@@ -2018,15 +2065,20 @@ module hondara_mtx_tb;
   // beacon, a tag update's completion reported as faulting, which needs no bank and always mismatches
   function automatic bit beacon_due();
     return beacon_cycles > 0 && traffic_on && !core_reset_pin_low &&
-           $realtime - last_beacon_time >= beacon_cycles * core_period;
+           now_units() - last_beacon_time >= beacon_cycles * CORE_CYCLE;
   endfunction
 
   function automatic logic [31:0] beacon();
-    last_beacon_time = $realtime;
+    logic [1:0]  op;
+    logic [3:0]  tag;
+    logic [12:0] granule;
+    last_beacon_time = now_units();
     beacons_sent++;
     crafted_seq++;
-    return make_completion(3'd7, 2'd2 + 2'(trace_random(2)), 1'b1, 4'(trace_random(16)),
-                           13'(trace_random(8192)), 7'(crafted_seq));
+    op = 2'd2 + 2'(trace_random(2));
+    tag = 4'(trace_random(16));
+    granule = 13'(trace_random(8192));
+    return make_completion(3'd7, op, 1'b1, tag, granule, 7'(crafted_seq));
   endfunction
 
   always @(posedge clk_trace) begin
@@ -2039,18 +2091,18 @@ module hondara_mtx_tb;
     end
     if (idle_watch && obs_valid) fail("a beat was offered on obs in the idle window");
     if (accepted) begin
-      if (core_reset_pin_low && $realtime > core_reset_assert_time + 3.0 * trace_period)
+      if (core_reset_pin_low && now_units() > core_reset_assert_time + 3 * TRACE_CYCLE)
         fail("observation beat accepted during core reset");
-      else if (!trace_rst_n && $realtime > trace_reset_assert_time + 3.0 * trace_period)
+      else if (!trace_rst_n && now_units() > trace_reset_assert_time + 3 * TRACE_CYCLE)
         fail("observation beat accepted during trace reset");
       if (!core_reset_pin_low) accept_beat(obs_data);
     end
-    if (obs_ready === 1'b1 && !trace_rst_n && $realtime > trace_reset_assert_time + 3.0 * trace_period)
+    if (obs_ready === 1'b1 && !trace_rst_n && now_units() > trace_reset_assert_time + 3 * TRACE_CYCLE)
       fail("obs_ready high during trace reset");
-    if (obs_ready === 1'b1 && core_reset_pin_low && $realtime > core_reset_assert_time + 3.0 * trace_period)
+    if (obs_ready === 1'b1 && core_reset_pin_low && now_units() > core_reset_assert_time + 3 * TRACE_CYCLE)
       fail("obs_ready high during core reset");
     if (obs_ready_due && trace_rst_n && core_rst_n &&
-        $realtime > trace_reset_release_time + 8.0 * trace_period + 8.0 * core_period + 0.01) begin
+        now_units() > trace_reset_release_time + 8 * TRACE_CYCLE + 8 * CORE_CYCLE + DEADLINE_SLACK) begin
       if (obs_ready !== 1'b1) fail("obs_ready did not rise within 8 trace and 8 core cycles");
       obs_ready_due = 0;
     end
@@ -2061,12 +2113,12 @@ module hondara_mtx_tb;
       data = '0;
       if (trace_random(100) >= obs_gap_percent) data = build_beat();
       if (data != '0) begin
-        obs_valid <= #(trace_period / 4.0) 1'b1;
-        obs_data <= #(trace_period / 4.0) data;
-        obs_present_time = $realtime;
+        obs_valid <= #(TRACE_CYCLE / 4 * unit_ns) 1'b1;
+        obs_data <= #(TRACE_CYCLE / 4 * unit_ns) data;
+        obs_present_time = now_units();
       end else begin
-        obs_valid <= #(trace_period / 4.0) 1'b0;
-        obs_data <= #(trace_period / 4.0) '0;
+        obs_valid <= #(TRACE_CYCLE / 4 * unit_ns) 1'b0;
+        obs_data <= #(TRACE_CYCLE / 4 * unit_ns) '0;
       end
     end
   end
@@ -2074,7 +2126,7 @@ module hondara_mtx_tb;
   // test steps
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) core_edge();
   endtask
 
   task automatic send_config(logic write, logic [7:0] address, logic [15:0] data);
@@ -2082,7 +2134,7 @@ module hondara_mtx_tb;
     filler = 5'(test_random(32));
     if (!write) data = 16'(test_random(65536));
     obs_queue.push_back(make_config(write, filler, address, data));
-    obs_queue_issue.push_back(0.0);
+    obs_queue_issue.push_back(0);
     configs_sent++;
   endtask
 
@@ -2099,7 +2151,7 @@ module hondara_mtx_tb;
     int waited;
     waited = 0;
     while (configs_checked < configs_sent && waited < limit) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (configs_checked < configs_sent) begin
@@ -2131,7 +2183,7 @@ module hondara_mtx_tb;
     while (waited < limit && (stim_valid || pending_record.size() > 0 || obs_queue.size() > 0 ||
                               special_queue.size() > 0 || obs_valid || consume_head < stream_tail ||
                               deferred_beat.size() > 0 || log_quiet_cycles < 64)) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (waited >= limit) begin
@@ -2148,7 +2200,7 @@ module hondara_mtx_tb;
     while (waited < 20000 && (stim_valid || pending_record.size() > 0 || obs_queue.size() > 0 ||
                               special_queue.size() > 0 || obs_valid || log_valid ||
                               consume_head < stream_tail || deferred_beat.size() > 0)) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (waited >= 20000) begin
@@ -2161,18 +2213,19 @@ module hondara_mtx_tb;
   // latest event plus its bound (Hondara-MTX interface, Idle state). the answer to the pausing
   // write stands for the write leaving the verdict stage, which it follows by at least three
   // cycles. held_cycles adds cycles in which the tick may have stood still to the scrub's bound
-  function automatic real idle_bound(int held_cycles);
-    int  scrub_cycles;
-    real idle_start;
+  function automatic longint idle_bound(int held_cycles);
+    int     scrub_cycles;
+    longint idle_start;
     scrub_cycles = (register_value[8'h01] + 1) * register_value[8'h02] + 1032 + held_cycles;
-    idle_start = pause_answer_time + 8 * core_period;
-    if (last_obs_time + 64 * core_period > idle_start) idle_start = last_obs_time + 64 * core_period;
-    if (last_log_time + 4 * core_period > idle_start) idle_start = last_log_time + 4 * core_period;
-    if (last_update_time + scrub_cycles * core_period > idle_start)
-      idle_start = last_update_time + scrub_cycles * core_period;
+    idle_start = pause_answer_time + 8 * CORE_CYCLE;
+    if (last_obs_time + 64 * CORE_CYCLE > idle_start) idle_start = last_obs_time + 64 * CORE_CYCLE;
+    if (last_log_time + 4 * CORE_CYCLE > idle_start) idle_start = last_log_time + 4 * CORE_CYCLE;
+    if (last_update_time + scrub_cycles * CORE_CYCLE > idle_start)
+      idle_start = last_update_time + scrub_cycles * CORE_CYCLE;
     $display("idle: pause answered at %0.3f ns, last obs beat %0.3f ns, last log beat %0.3f ns,",
-             pause_answer_time, last_obs_time, last_log_time);
-    $display("  last beat with an update %0.3f ns, scrub bound %0d cycles", last_update_time, scrub_cycles);
+             pause_answer_time * unit_ns, last_obs_time * unit_ns, last_log_time * unit_ns);
+    $display("  last beat with an update %0.3f ns, scrub bound %0d cycles", last_update_time * unit_ns,
+             scrub_cycles);
     return idle_start;
   endfunction
 
@@ -2181,31 +2234,31 @@ module hondara_mtx_tb;
     fabric_limit = RING;
     log_hold = 0;
     log_ready_percent = 100;
-    pause_accept_time = -1.0;
-    pause_answer_time = -1.0;
+    pause_accept_time = -1;
+    pause_answer_time = -1;
   endfunction
 
   // pause with stim_ready and log_ready held high, wait out the idle-state bound, then stay idle
   task automatic pause_to_idle(int idle_cycles);
-    int  waited;
-    real idle_start;
+    int     waited;
+    longint idle_start;
 
     prepare_pause();
     write_register(8'h00, 16'd0);
     pause_record = obs_queue[obs_queue.size() - 1];
     waited = 0;
-    while (pause_accept_time < 0.0 && waited < 20000) begin
-      @(posedge clk_core);
+    while (pause_accept_time < 0 && waited < 20000) begin
+      core_edge();
       waited++;
     end
-    if (pause_accept_time < 0.0) fail("the pausing write was not accepted on obs");
-    $display("FIGURE load_end_ns %0.0f", pause_accept_time);
-    $display("FIGURE drain_start_ns %0.0f", pause_accept_time);
+    if (pause_accept_time < 0) fail("the pausing write was not accepted on obs");
+    $display("FIGURE load_end_ns %0.0f", pause_accept_time * unit_ns);
+    $display("FIGURE drain_start_ns %0.0f", pause_accept_time * unit_ns);
     wait_answers();
     wait_home();
 
     idle_start = idle_bound(0);
-    if (idle_start > $realtime) #(idle_start - $realtime);
+    wait_units(idle_start - now_units());
     $display("FIGURE idle_start_ns %0.0f", $realtime);
 
     idle_watch = 1;
@@ -2219,18 +2272,19 @@ module hondara_mtx_tb;
     expect_idle_status = 0;
   endtask
 
-  task automatic core_reset_pulse(real length_ns);
-    real release_time;
-    core_reset_assert_time = $realtime;
+  task automatic core_reset_pulse(longint length);
+    longint release_time;
+    core_reset_assert_time = now_units();
     core_reset_assert_cycle = cycle;
     core_reset_pin_low = 1;
     core_epoch_flushed = 0;
     core_rst_n = 1'b0;
-    release_time = $realtime + length_ns;
+    release_time = now_units() + length;
     resets_core++;
     wait (core_epoch_flushed);
+    wait_units(AFTER_EDGE);
     read_register(8'h07);
-    #(release_time - $realtime);
+    wait_units(release_time - now_units());
     core_rst_n = 1'b1;
     core_reset_pin_low = 0;
     core_reset_release_cycle = cycle;
@@ -2239,20 +2293,20 @@ module hondara_mtx_tb;
     model_tick = 0;
     prescale_count = 0;
     last_anchor_cycle = cycle;
-    @(posedge clk_trace);
+    trace_edge();
     if (obs_valid) resets_with_beat++;
   endtask
 
-  task automatic trace_reset_pulse(real length_ns);
-    trace_reset_assert_time = $realtime;
+  task automatic trace_reset_pulse(longint length);
+    trace_reset_assert_time = now_units();
     trace_rst_n = 1'b0;
     resets_trace++;
     if (core_rst_n) read_register(8'h07);
-    #(length_ns);
+    wait_units(length);
     trace_rst_n = 1'b1;
-    trace_reset_release_time = $realtime;
+    trace_reset_release_time = now_units();
     obs_ready_due = (beat_head >= beat_tail) && lane_count == 0;
-    @(posedge clk_trace);
+    trace_edge();
     if (obs_valid) resets_with_beat++;
   endtask
 
@@ -2261,7 +2315,7 @@ module hondara_mtx_tb;
     int waited;
     waited = 0;
     while ((pending_record.size() > 0 || obs_queue.size() > 0 || obs_valid) && waited < 20000) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     for (int granule = 0; granule < GRANULE_COUNT; granule++) fabric_tag[granule] = 4'd0;
@@ -2362,9 +2416,9 @@ module hondara_mtx_tb;
     core_epoch_flushed = 1;
     core_rst_n = 1'b0;
     trace_rst_n = 1'b0;
-    core_reset_assert_time = $realtime;
-    trace_reset_assert_time = $realtime;
-    repeat (20) @(posedge clk_trace);
+    core_reset_assert_time = now_units();
+    trace_reset_assert_time = now_units();
+    repeat (20) trace_edge();
     trace_rst_n = 1'b1;
     core_rst_n = 1'b1;
     core_reset_pin_low = 0;
@@ -2492,7 +2546,9 @@ module hondara_mtx_tb;
 
   // a granule the generator never touched, on the given bank
   function automatic logic [12:0] quiet_granule(int bank);
-    return {8'(128 + test_random(128)), 3'(bank), 2'(test_random(4))};
+    logic [7:0] row;
+    row = 8'(128 + test_random(128));
+    return {row, 3'(bank), 2'(test_random(4))};
   endfunction
 
   // four certain mismatches on four banks
@@ -2502,11 +2558,18 @@ module hondara_mtx_tb;
     first_bank = test_random(8);
     for (int slot = 0; slot < 4; slot++) begin
       logic [12:0] granule;
+      logic [1:0]  op;
       granule = quiet_granule((first_bank + 2 * slot) % 8);
       case (test_random(3))
         0: data[32 * slot +: 32] = crafted(2'(test_random(2)), 1'b1, 4'd0, granule);
-        1: data[32 * slot +: 32] = crafted(2'd2 + 2'(test_random(2)), 1'b1, 4'(test_random(16)), granule);
-        default: data[32 * slot +: 32] = crafted(2'(test_random(2)), 1'b0, 4'd1 + 4'(test_random(15)), granule);
+        1: begin
+          op = 2'd2 + 2'(test_random(2));
+          data[32 * slot +: 32] = crafted(op, 1'b1, 4'(test_random(16)), granule);
+        end
+        default: begin
+          op = 2'(test_random(2));
+          data[32 * slot +: 32] = crafted(op, 1'b0, 4'd1 + 4'(test_random(15)), granule);
+        end
       endcase
     end
     return data;
@@ -2515,9 +2578,14 @@ module hondara_mtx_tb;
   // a certain mismatch alone in its beat, on a quiet granule of one bank
   function automatic logic [127:0] single_mismatch_beat(int bank);
     logic [127:0] data;
+    int           record_slot;
+    logic [1:0]   op;
+    logic [3:0]   tag;
     data = '0;
-    data[32 * test_random(4) +: 32] = crafted(2'(test_random(2)), 1'b0, 4'd1 + 4'(test_random(15)),
-                                              quiet_granule(bank));
+    record_slot = test_random(4);
+    op = 2'(test_random(2));
+    tag = 4'd1 + 4'(test_random(15));
+    data[32 * record_slot +: 32] = crafted(op, 1'b0, tag, quiet_granule(bank));
     return data;
   endfunction
 
@@ -2529,14 +2597,16 @@ module hondara_mtx_tb;
     beacon_cycles = 0;
     waited = 0;
     while ((consume_head < stream_tail || log_quiet_cycles < 32 || obs_valid) && waited < 5000) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     log_hold = 0;
     log_ready_percent = 100;
-    repeat (test_random(3)) @(posedge clk_trace);
-    #(test_random(16) * trace_period / 16.0);
-    send_beat((bank < 0) ? mismatch_beat() : single_mismatch_beat(bank), 1'b1);
+    repeat (test_random(3)) trace_edge();
+    wait_units(test_random(16) * TRACE_CYCLE / 16);
+    // one call alone, since Verilator also runs the function of the branch not taken
+    if (bank < 0) send_beat(mismatch_beat(), 1'b1);
+    else send_beat(single_mismatch_beat(bank), 1'b1);
     wait_cycles(40);
     beacon_cycles = beacons;
   endtask
@@ -2547,7 +2617,7 @@ module hondara_mtx_tb;
     quiet = 0;
     waited = 0;
     while (quiet < 32 && waited < limit) begin
-      @(posedge clk_core);
+      core_edge();
       quiet = (stim_valid || pending_record.size() > 0) ? 0 : quiet + 1;
       waited++;
     end
@@ -2645,7 +2715,7 @@ module hondara_mtx_tb;
     clean_phase = 1;
     start_run();
     for (int step = 0; step < 8; step++) begin
-      read_register(8'h40 + 8 * test_random(8) + test_random(5));
+      read_register(random_counter());
       wait_cycles(400 + test_random(300));
     end
     drain();
@@ -2715,13 +2785,15 @@ module hondara_mtx_tb;
 
   task automatic send_hot_load(logic [12:0] granule);
     logic [3:0] tag;
+    logic [1:0] op;
     case (test_random(3))
       0: tag = fabric_tag[granule];
       1: tag = entry_prior(shadow_state[granule][0][15:0]);
       default: tag = 4'(test_random(16));
     endcase
-    obs_queue.push_back(crafted(2'(test_random(2)), 1'(test_random(2)), tag, granule));
-    obs_queue_issue.push_back(0.0);
+    op = 2'(test_random(2));
+    obs_queue.push_back(crafted(op, 1'(test_random(2)), tag, granule));
+    obs_queue_issue.push_back(0);
   endtask
 
   // one certain mismatch that needs no bank, and the tick and cycle at its verdict
@@ -2731,10 +2803,10 @@ module hondara_mtx_tb;
     record = crafted(2'd3, 1'b1, 4'd0, 13'd9);
     sample_wanted = record;
     obs_queue.push_back(record);
-    obs_queue_issue.push_back(0.0);
+    obs_queue_issue.push_back(0);
     waited = 0;
     while (sample_record != record && waited < 5000) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (sample_record != record) fail("tick sample did not come out");
@@ -2765,9 +2837,9 @@ module hondara_mtx_tb;
         other = entry_current(entry) + 4'd1;
         while (other == entry_prior(entry) || other == entry_current(entry)) other++;
         obs_queue.push_back(crafted(2'd0, 1'b0, other, 13'(granule)));
-        obs_queue_issue.push_back(0.0);
+        obs_queue_issue.push_back(0);
         obs_queue.push_back(crafted(2'd1, 1'b1, other, 13'(granule)));
-        obs_queue_issue.push_back(0.0);
+        obs_queue_issue.push_back(0);
       end
       wait_cycles(300);
     end
@@ -2794,7 +2866,7 @@ module hondara_mtx_tb;
       write_register(8'h06, 16'(seed + burst));
       write_register(8'h00, 16'd1);
       for (int step = 0; step < 300; step++) begin
-        @(posedge clk_core);
+        core_edge();
         if (test_random(3) == 0) send_hot_load(13'(test_random(65536)) & mask[12:0]);
       end
       write_register(8'h00, 16'd0);
@@ -2803,7 +2875,7 @@ module hondara_mtx_tb;
       for (int agent = 0; agent < 8; agent++) agent_seq_known[agent] = 0;
       // closed windows between bursts
       for (int step = 0; step < 250; step++) begin
-        @(posedge clk_core);
+        core_edge();
         if (test_random(40) == 0) send_hot_load(13'(test_random(65536)) & mask[12:0]);
       end
     end
@@ -2864,7 +2936,7 @@ module hondara_mtx_tb;
     reset_log_counters();
     start_run();
     for (int step = 0; step < 40; step++) begin
-      read_register(8'h40 + 8 * test_random(8) + test_random(5));
+      read_register(random_counter());
       if (step % 8 == 0) read_register(8'h07);
       wait_cycles(40 + test_random(60));
     end
@@ -2876,7 +2948,7 @@ module hondara_mtx_tb;
     write_register(8'h01, 16'd8);
     round_trip_max = 0.0;
     for (int step = 0; step < 40; step++) begin
-      read_register(8'h40 + 8 * test_random(8) + test_random(5));
+      read_register(random_counter());
       wait_cycles(40 + test_random(60));
     end
 
@@ -2916,7 +2988,7 @@ module hondara_mtx_tb;
     start_run();
     waited = 0;
     while (stim_captured.size() < 32 && waited < 5000) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     stim_capture = 0;
@@ -3001,7 +3073,7 @@ module hondara_mtx_tb;
       // overflow the ring of 512 and then the queue
       obs_gap_percent = (phase == 1) ? 50 : 0;
       for (int beat = 0; beat < ((phase == 1) ? 140 : 100); beat++) send_beat(mismatch_beat());
-      while (special_queue.size() > 0) @(posedge clk_core);
+      while (special_queue.size() > 0) core_edge();
       obs_gap_percent = 0;
       if (phase == 1) begin
         read_register(8'h08);
@@ -3010,7 +3082,7 @@ module hondara_mtx_tb;
         log_hold = 0;
       end
       wait_answers();
-      while (log_quiet_cycles < 64 || consume_head < stream_tail) @(posedge clk_core);
+      while (log_quiet_cycles < 64 || consume_head < stream_tail) core_edge();
       check_log_counters();
       reset_log_counters();
     end
@@ -3019,7 +3091,7 @@ module hondara_mtx_tb;
     // answers overtake queued mismatches
     log_hold = 1;
     for (int beat = 0; beat < 20; beat++) send_beat(mismatch_beat());
-    while (special_queue.size() > 0) @(posedge clk_core);
+    while (special_queue.size() > 0) core_edge();
     wait_cycles(60);
     log_hold = 0;
     for (int step = 0; step < 6; step++) begin
@@ -3059,7 +3131,7 @@ module hondara_mtx_tb;
       obs_gap_percent = 60 - 15 * phase;
       log_ready_percent = 15 + 25 * phase;
       wait_cycles(3000);
-      read_register(8'h40 + 8 * test_random(8) + test_random(5));
+      read_register(random_counter());
     end
     drain();
     log_ready_percent = 100;
@@ -3084,7 +3156,10 @@ module hondara_mtx_tb;
     int           mismatches_start;
     int           answers_start;
     int           waited;
-    real          fall_time;
+    longint       fall_time;
+    logic [1:0]   op;
+    logic [3:0]   tag;
+    logic [4:0]   filler;
 
     inject_per_mille = 0;
     beacon_cycles = 0;
@@ -3110,20 +3185,25 @@ module hondara_mtx_tb;
       fail("updates to bank 0 did not come nearly every second cycle");
 
     // a load that must fault, three quiet loads on other banks, and a COUNT read behind them
-    while (prescale_count != 16) @(posedge clk_core);
-    data[31:0] = crafted(2'(test_random(2)), 1'b1, 4'd1 + 4'(test_random(15)), quiet_granule(0));
-    for (int slot = 1; slot < 4; slot++)
-      data[32 * slot +: 32] = crafted(2'(test_random(2)), 1'b0, 4'd0, quiet_granule(2 * slot));
+    while (prescale_count != 16) core_edge();
+    op = 2'(test_random(2));
+    tag = 4'd1 + 4'(test_random(15));
+    data[31:0] = crafted(op, 1'b1, tag, quiet_granule(0));
+    for (int slot = 1; slot < 4; slot++) begin
+      op = 2'(test_random(2));
+      data[32 * slot +: 32] = crafted(op, 1'b0, 4'd0, quiet_granule(2 * slot));
+    end
     send_beat(data);
-    read = make_config(1'b0, 5'(test_random(32)), 8'h79, 16'(test_random(65536)));
+    filler = 5'(test_random(32));
+    read = make_config(1'b0, filler, 8'h79, 16'(test_random(65536)));
     configs_sent++;
     send_beat({96'd0, read});
     marked_record = read;
-    marked_accept_time = -1.0;
-    marked_out_time = -1.0;
+    marked_accept_time = -1;
+    marked_out_time = -1;
     waited = 0;
-    while (marked_accept_time < 0.0 && waited < 200) begin
-      @(posedge clk_core);
+    while (marked_accept_time < 0 && waited < 200) begin
+      core_edge();
       waited++;
     end
 
@@ -3140,14 +3220,14 @@ module hondara_mtx_tb;
 
     // stim_ready falls, the updates stop, and the record is judged
     stim_hold = 1;
-    fall_time = $realtime;
+    fall_time = now_units();
     waited = 0;
     while (answers_received == answers_start && waited < 200) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
-    $display("  answer %0.0f cycles after stim_ready fell", (marked_out_time - fall_time) / core_period);
-    if (marked_out_time < 0.0 || marked_out_time > fall_time + 64.0 * core_period)
+    $display("  answer %0.0f cycles after stim_ready fell", real'(marked_out_time - fall_time) / CORE_CYCLE);
+    if (marked_out_time < 0 || marked_out_time > fall_time + 64 * CORE_CYCLE)
       fail("the read behind the waiting record was not answered within 64 cycles of stim_ready falling");
     wait_answers();
     if (last_answer[8'h79] != faults + 16'd1)
@@ -3175,14 +3255,14 @@ module hondara_mtx_tb;
     start_run();
   endtask
 
-  function automatic real reset_length();
-    return 16.0 * ((trace_period > core_period) ? trace_period : core_period) + 0.05;
+  function automatic longint reset_length();
+    return 16 * ((TRACE_CYCLE > CORE_CYCLE) ? TRACE_CYCLE : CORE_CYCLE) + 500;
   endfunction
 
   // the assertion swept over a trace period from a beat's acceptance
   task automatic reset_phase(int phase, int phases);
     @(posedge clk_trace iff (obs_valid && obs_ready));
-    #(phase * trace_period / phases + 0.05);
+    wait_units(phase * TRACE_CYCLE / phases + 400);
   endtask
 
   task automatic test_reset_trace();
@@ -3206,9 +3286,15 @@ module hondara_mtx_tb;
     previous = last_answer[8'h0a];
     settle(16 + test_random(16));
     data = '0;
-    for (int slot = 0; slot < count; slot++)
-      data[32 * slot +: 32] = crafted(2'(test_random(4)), 1'(test_random(2)), 4'(test_random(16)),
-                                      quiet_granule(test_random(8)));
+    for (int slot = 0; slot < count; slot++) begin
+      logic [1:0] op;
+      logic       fault;
+      logic [3:0] tag;
+      op = 2'(test_random(4));
+      fault = 1'(test_random(2));
+      tag = 4'(test_random(16));
+      data[32 * slot +: 32] = crafted(op, fault, tag, quiet_granule(test_random(8)));
+    end
     send_beat(data);
     settle(16 + test_random(16));
     for (int read = 0; read < 2; read++) begin
@@ -3228,9 +3314,13 @@ module hondara_mtx_tb;
       wait_cycles(400);
       reset_phase(phase, 8);
       if (both) begin
+        // the trace pulse goes second, whichever branch a simulator starts first
         fork
           core_reset_pulse(reset_length());
-          trace_reset_pulse(reset_length());
+          begin
+            wait (!core_rst_n);
+            trace_reset_pulse(reset_length());
+          end
         join
       end else begin
         core_reset_pulse(reset_length());
@@ -3287,11 +3377,11 @@ module hondara_mtx_tb;
         granule = 13'(updated[i]);
         entry = shadow_state[granule][0][15:0];
         base_tick = stamp_of(shadow_state[granule][0]);
-        while (tick_at(cycle) < base_tick + 128 * wrap + 8) @(posedge clk_core);
+        while (tick_at(cycle) < base_tick + 128 * wrap + 8) core_edge();
         obs_queue.push_back(crafted(2'd0, 1'b0, entry_prior(entry), granule));
-        obs_queue_issue.push_back(0.0);
+        obs_queue_issue.push_back(0);
         obs_queue.push_back(crafted(2'd1, 1'b1, entry_current(entry), granule));
-        obs_queue_issue.push_back(0.0);
+        obs_queue_issue.push_back(0);
         wait_cycles(20);
       end
     end
@@ -3349,35 +3439,37 @@ module hondara_mtx_tb;
     $display("wrap: granule %0d updated alone in its bank after %0d bursts", target, attempts);
 
     entry = shadow_state[target][0][15:0];
-    while (tick_at(cycle) < stamp_of(shadow_state[target][0]) + 128 + 8) @(posedge clk_core);
+    while (tick_at(cycle) < stamp_of(shadow_state[target][0]) + 128 + 8) core_edge();
     if (entry_prior(entry) != entry_current(entry)) begin
       obs_queue.push_back(crafted(2'd0, 1'b0, entry_prior(entry), target));
-      obs_queue_issue.push_back(0.0);
+      obs_queue_issue.push_back(0);
     end
     obs_queue.push_back(crafted(2'd1, 1'b1, entry_current(entry), target));
-    obs_queue_issue.push_back(0.0);
+    obs_queue_issue.push_back(0);
     wait_cycles(40);
   endtask
 
   // quiet loads on one bank, then a record that needs no bank and always mismatches, for the tick
   function automatic void feed_bank(int bank, int count);
     for (int index = 0; index < count; index++) begin
-      obs_queue.push_back(crafted(2'(test_random(2)), 1'b0, 4'd0, quiet_granule(bank)));
-      obs_queue_issue.push_back(0.0);
+      logic [1:0] op;
+      op = 2'(test_random(2));
+      obs_queue.push_back(crafted(op, 1'b0, 4'd0, quiet_granule(bank)));
+      obs_queue_issue.push_back(0);
     end
     obs_queue.push_back(crafted(2'd3, 1'b1, 4'd0, 13'd9));
-    obs_queue_issue.push_back(0.0);
+    obs_queue_issue.push_back(0);
   endfunction
 
   task automatic keep_bank_busy(int bank, int count);
     repeat (count) begin
       if (obs_queue.size() < 32) feed_bank(bank, 32);
-      @(posedge clk_core);
+      core_edge();
     end
   endtask
 
   task automatic wait_stream_done();
-    while (obs_queue.size() > 0 || obs_valid || consume_head < stream_tail) @(posedge clk_core);
+    while (obs_queue.size() > 0 || obs_valid || consume_head < stream_tail) core_edge();
   endtask
 
   // with a lane record on bank 3 in every cycle the scrub there gets only its urgent slots, four
@@ -3441,10 +3533,10 @@ module hondara_mtx_tb;
         entry = shadow_state[targets[i]][0][15:0];
         if (entry_prior(entry) != entry_current(entry)) begin
           obs_queue.push_back(crafted(2'd0, 1'b0, entry_prior(entry), targets[i]));
-          obs_queue_issue.push_back(0.0);
+          obs_queue_issue.push_back(0);
         end
         obs_queue.push_back(crafted(2'd1, 1'b1, entry_current(entry), targets[i]));
-        obs_queue_issue.push_back(0.0);
+        obs_queue_issue.push_back(0);
       end
     end
     keep_bank_busy(3, 32);
@@ -3460,7 +3552,7 @@ module hondara_mtx_tb;
     while (waited < 5000 && (obs_queue.size() > 0 || special_queue.size() > 0 || obs_valid || log_valid ||
                              consume_head < stream_tail || deferred_beat.size() > 0 ||
                              configs_checked < configs_sent)) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (waited >= 5000) begin
@@ -3476,7 +3568,7 @@ module hondara_mtx_tb;
     sample_wanted = record;
     waited = 0;
     while (sample_record != record && waited < 20000) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (sample_record != record) fail($sformatf("tick sample %08h did not come out", record));
@@ -3498,8 +3590,8 @@ module hondara_mtx_tb;
     int          prescale;
     int          held_cycles;
     int          polls;
-    real         idle_start;
-    real         scrub_stop;
+    longint      idle_start;
+    longint      scrub_stop;
 
     configure(16, 16, 16'h0084, 16'h00ff, 16'h03ff, 16'h0521);
     start_run();
@@ -3508,15 +3600,15 @@ module hondara_mtx_tb;
     prepare_pause();
     first_sample = crafted(2'd3, 1'b1, 4'd0, 13'd9);
     obs_queue.push_back(first_sample);
-    obs_queue_issue.push_back(0.0);
+    obs_queue_issue.push_back(0);
     write_register(8'h00, 16'd0);
     pause_record = obs_queue[obs_queue.size() - 1];
-    for (int index = 0; index < reads; index++) read_register(8'h40 + 8 * test_random(8) + test_random(5));
+    for (int index = 0; index < reads; index++) read_register(random_counter());
     marked_record = obs_queue[obs_queue.size() - 1];
-    marked_out_time = -1.0;
+    marked_out_time = -1;
     last_sample = crafted(2'd3, 1'b1, 4'd0, 13'd9);
     obs_queue.push_back(last_sample);
-    obs_queue_issue.push_back(0.0);
+    obs_queue_issue.push_back(0);
 
     // the tick across the burst
     await_sample(first_sample, first_cycle, first_tick);
@@ -3531,32 +3623,32 @@ module hondara_mtx_tb;
 
     wait_answers();
     wait_home();
-    if (pause_accept_time < 0.0 || marked_out_time < 0.0) begin
+    if (pause_accept_time < 0 || marked_out_time < 0) begin
       fail("the pause or the last read behind it was not seen at the ports");
       return;
     end
-    held_cycles = int'($ceil((marked_out_time - pause_accept_time) / core_period));
+    held_cycles = int'($ceil(real'(marked_out_time - pause_accept_time) / CORE_CYCLE));
     idle_start = idle_bound(held_cycles);
     $display("  %0d cycles from the pause to the last answer of the burst added", held_cycles);
 
     // when the scrub stops, for the record. it must still run once everything is home
-    scrub_stop = -1.0;
+    scrub_stop = -1;
     polls = 0;
-    while (scrub_stop < 0.0 && $realtime + 48.0 * core_period < idle_start) begin
+    while (scrub_stop < 0 && now_units() + 48 * CORE_CYCLE < idle_start) begin
       read_register(8'h07);
       wait_answers();
       if (polls == 0 && last_answer[8'h07][2] !== 1'b1)
         fail($sformatf("STATUS answered %04h after the burst, so no scrub ran into the pause",
                        last_answer[8'h07]));
-      if (last_answer[8'h07][2:1] == 2'b00) scrub_stop = $realtime;
+      if (last_answer[8'h07][2:1] == 2'b00) scrub_stop = now_units();
       polls++;
       wait_cycles(24);
     end
-    if (scrub_stop >= 0.0)
+    if (scrub_stop >= 0)
       $display("  scrub seen stopped %0.0f cycles after the last beat with an update, %0.0f before the bound",
-               (scrub_stop - last_update_time) / core_period, (idle_start - scrub_stop) / core_period);
+               real'(scrub_stop - last_update_time) / CORE_CYCLE, real'(idle_start - scrub_stop) / CORE_CYCLE);
 
-    if (idle_start > $realtime) #(idle_start - $realtime);
+    wait_units(idle_start - now_units());
     expect_idle_status = 1;
     read_register(8'h07);
     wait_answers();
@@ -3565,23 +3657,23 @@ module hondara_mtx_tb;
   endtask
 
   // a lone STATUS read, and its latency from acceptance to the answer on log_data
-  task automatic lone_read(output real latency);
+  task automatic lone_read(output longint latency);
     settle(16 + test_random(16));
     read_register(8'h07);
     marked_record = obs_queue[obs_queue.size() - 1];
-    marked_accept_time = -1.0;
-    marked_out_time = -1.0;
+    marked_accept_time = -1;
+    marked_out_time = -1;
     wait_answers(2000);
-    latency = (marked_accept_time < 0.0 || marked_out_time < 0.0) ? 1.0e9 :
+    latency = (marked_accept_time < 0 || marked_out_time < 0) ? 1_000_000_000_000 :
               marked_out_time - marked_accept_time;
   endtask
 
   // one event at a time on the enable terms of the decoder and check-path gates, with the block
   // idle before and after it, then a read that must show the event's effect exactly once
   task automatic lone_events();
-    real          first_latency;
-    real          second_latency;
-    real          read_bound;
+    longint       first_latency;
+    longint       second_latency;
+    longint       read_bound;
     logic [15:0]  faults;
     logic [15:0]  missed;
     logic [15:0]  logged;
@@ -3589,16 +3681,20 @@ module hondara_mtx_tb;
     logic [15:0]  peak_cycles;
     logic [127:0] data;
     int           first_bank;
+    int           record_slot;
+    logic [1:0]   op;
+    logic [3:0]   tag;
 
     // two lone reads, the second as fast as the first
     lone_read(first_latency);
     lone_read(second_latency);
     // the FIFO's two trace and three core cycles, then the answer on log_data by cycle 10
-    read_bound = 2.0 * trace_period + 13.0 * core_period;
-    $display("lone reads answered %0.3f and %0.3f ns after acceptance", first_latency, second_latency);
-    if (second_latency > read_bound || second_latency > first_latency + trace_period + core_period)
-      fail($sformatf("a lone read took %0.3f ns after one that took %0.3f ns", second_latency,
-                     first_latency));
+    read_bound = 2 * TRACE_CYCLE + 13 * CORE_CYCLE;
+    $display("lone reads answered %0.3f and %0.3f ns after acceptance", first_latency * unit_ns,
+             second_latency * unit_ns);
+    if (second_latency > read_bound || second_latency > first_latency + TRACE_CYCLE + CORE_CYCLE)
+      fail($sformatf("a lone read took %0.3f ns after one that took %0.3f ns", second_latency * unit_ns,
+                     first_latency * unit_ns));
 
     read_register(8'h79);
     read_register(8'h7b);
@@ -3615,8 +3711,10 @@ module hondara_mtx_tb;
     // a lone record that must fault
     settle(16 + test_random(16));
     data = '0;
-    data[32 * test_random(4) +: 32] = crafted(2'(test_random(2)), 1'b1, 4'd1 + 4'(test_random(15)),
-                                              quiet_granule(test_random(8)));
+    record_slot = test_random(4);
+    op = 2'(test_random(2));
+    tag = 4'd1 + 4'(test_random(15));
+    data[32 * record_slot +: 32] = crafted(op, 1'b1, tag, quiet_granule(test_random(8)));
     send_beat(data);
     settle(16 + test_random(16));
     read_register(8'h79);
@@ -3638,8 +3736,10 @@ module hondara_mtx_tb;
     // a lone full group on four banks
     settle(16 + test_random(16));
     first_bank = test_random(8);
-    for (int slot = 0; slot < 4; slot++)
-      data[32 * slot +: 32] = crafted(2'(test_random(2)), 1'b0, 4'd0, quiet_granule((first_bank + 2 * slot) % 8));
+    for (int slot = 0; slot < 4; slot++) begin
+      op = 2'(test_random(2));
+      data[32 * slot +: 32] = crafted(op, 1'b0, 4'd0, quiet_granule((first_bank + 2 * slot) % 8));
+    end
     send_beat(data);
     settle(16 + test_random(16));
     read_register(8'h0b);
@@ -3759,7 +3859,7 @@ module hondara_mtx_tb;
     // core reset while paused
     read_all_counters();
     check_log_counters();
-    core_reset_pulse(16.0 * trace_period + 0.05);
+    core_reset_pulse(16 * TRACE_CYCLE + 500);
     host_start();
 
     // the generator starts again after the reset
@@ -3797,10 +3897,10 @@ module hondara_mtx_tb;
       record = crafted(2'd3, 1'b1, 4'd0, 13'd9);
       sample_wanted = record;
       obs_queue.push_back(record);
-      obs_queue_issue.push_back(0.0);
+      obs_queue_issue.push_back(0);
       wait_cycles(800);
       log_hold = 0;
-      while (sample_record != record) @(posedge clk_core);
+      while (sample_record != record) core_edge();
       stall_tick = sample_tick;
       if (tick_difference(last_tick, stall_tick) > 4)
         fail($sformatf("tick took %0d steps across an 800-cycle hold of dispatch",
@@ -3813,7 +3913,7 @@ module hondara_mtx_tb;
     start_run();
     waited = 0;
     while (stim_updates == 0 && waited < 2000) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     wait_cycles(60);
@@ -3831,7 +3931,7 @@ module hondara_mtx_tb;
     end
     foreach (racers[i]) begin
       obs_queue.push_back(racers[i]);
-      obs_queue_issue.push_back(0.0);
+      obs_queue_issue.push_back(0);
     end
     wait_cycles(1000);
     log_hold = 0;
@@ -4050,9 +4150,11 @@ module hondara_mtx_tb;
         logic [31:0] record;
         if (class_index == 2) begin
           logic [12:0] granule;
+          logic [1:0]  op;
           granule = open_granules[agent % open_granules.size()];
           crafted_seq++;
-          record = make_completion(3'(agent), 2'(test_random(2)), 1'(test_random(2)),
+          op = 2'(test_random(2));
+          record = make_completion(3'(agent), op, 1'(test_random(2)),
                                    entry_current(entry_of(shadow_state[granule][0])), granule,
                                    7'(crafted_seq));
           racers.push_back(record);
@@ -4060,7 +4162,7 @@ module hondara_mtx_tb;
           record = counted_record(agent, class_index);
         end
         obs_queue.push_back(record);
-        obs_queue_issue.push_back(0.0);
+        obs_queue_issue.push_back(0);
       end
     end
     settle(16);
@@ -4185,11 +4287,11 @@ module hondara_mtx_tb;
     log_hold = 1;
     obs_gap_percent = 50;
     for (int beat = 0; beat < 140; beat++) send_beat(mismatch_beat());
-    while (special_queue.size() > 0) @(posedge clk_core);
+    while (special_queue.size() > 0) core_edge();
     obs_gap_percent = 0;
     wait_cycles(400);
     log_hold = 0;
-    while (log_quiet_cycles < 64 || consume_head < stream_tail) @(posedge clk_core);
+    while (log_quiet_cycles < 64 || consume_head < stream_tail) core_edge();
     check_log_counters();
     flags[2][9:8] = 2'b11;
     expect_register(8'h08, 16'hffff, "DROPPED after the queue overflowed");
@@ -4206,7 +4308,7 @@ module hondara_mtx_tb;
       for (int class_index = 0; class_index < 5; class_index++) begin
         if (class_index == 2) continue;
         obs_queue.push_back(counted_record(agent, class_index));
-        obs_queue_issue.push_back(0.0);
+        obs_queue_issue.push_back(0);
       end
     end
     settle(16);
@@ -4260,7 +4362,11 @@ module hondara_mtx_tb;
 
   // a tag update's completion reported as faulting, a certain mismatch that needs no bank
   function automatic logic [31:0] stop_record();
-    return crafted(2'd2 + 2'(test_random(2)), 1'b1, 4'(test_random(16)), 13'(test_random(8192)));
+    logic [1:0] op;
+    logic [3:0] tag;
+    op = 2'd2 + 2'(test_random(2));
+    tag = 4'(test_random(16));
+    return crafted(op, 1'b1, tag, 13'(test_random(8192)));
   endfunction
 
   function automatic logic [127:0] stop_group();
@@ -4272,8 +4378,11 @@ module hondara_mtx_tb;
   // four loads on one bank are granted one a cycle
   function automatic logic [127:0] one_bank_beat(int bank);
     logic [127:0] data;
-    for (int slot = 0; slot < 4; slot++)
-      data[32 * slot +: 32] = crafted(2'(test_random(2)), 1'b0, 4'd0, quiet_granule(bank));
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [1:0] op;
+      op = 2'(test_random(2));
+      data[32 * slot +: 32] = crafted(op, 1'b0, 4'd0, quiet_granule(bank));
+    end
     return data;
   endfunction
 
@@ -4288,7 +4397,7 @@ module hondara_mtx_tb;
     waited = 0;
     while (waited < 2000 && (obs_valid || special_queue.size() > 0 || beat_head < beat_tail ||
                              lane_count > 0)) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (waited >= 2000) fail("the FIFO and the lanes did not empty");
@@ -4301,7 +4410,7 @@ module hondara_mtx_tb;
     beats = stim_beats;
     waited = 0;
     while (stim_beats == beats && waited < limit) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (stim_beats == beats) fail($sformatf("no stimulus beat within %0d cycles %s", limit, what));
@@ -4324,7 +4433,7 @@ module hondara_mtx_tb;
         end
       end
       if (!found) begin
-        @(posedge clk_core);
+        core_edge();
         waited++;
       end
     end
@@ -4345,7 +4454,7 @@ module hondara_mtx_tb;
     send_beat(data);
     waited = 0;
     while (marked_out_cycle < 0 && waited < 200) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     wait_cycles(40);
@@ -4508,7 +4617,7 @@ module hondara_mtx_tb;
     send_beat({96'd0, record}, 1'b1);
     waited = 0;
     while (marked_out_cycle < 0 && waited < 200) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     out_cycle = marked_out_cycle;
@@ -4557,7 +4666,7 @@ module hondara_mtx_tb;
     bit          found;
     int          waited;
     int          idle_cycle;
-    real         idle_time;
+    longint      idle_time;
 
     configure(32, 16, 16'h0084, 16'h00ff, 16'h03ff, 16'(seed + 19));
     reset_log_counters();
@@ -4567,7 +4676,7 @@ module hondara_mtx_tb;
     log_hold = 1;
     obs_gap_percent = 50;
     for (int beat = 0; beat < 140; beat++) send_beat(mismatch_beat());
-    while (special_queue.size() > 0) @(posedge clk_core);
+    while (special_queue.size() > 0) core_edge();
     obs_gap_percent = 0;
     wait_dispatch_empty();
 
@@ -4581,18 +4690,18 @@ module hondara_mtx_tb;
     take_update_completion(record, found);
     if (found) begin
       marked_record = record;
-      marked_accept_time = -1.0;
+      marked_accept_time = -1;
       send_beat({96'd0, record});
       waited = 0;
-      while (marked_accept_time < 0.0 && waited < 200) begin
-        @(posedge clk_core);
+      while (marked_accept_time < 0 && waited < 200) begin
+        core_edge();
         waited++;
       end
       if (last_stim_cycle < cycle - 16) fail("the generator was not issuing when the mismatch came");
 
       // counted by the latency bound of a first mismatch, then idle 8 cycles later
-      idle_time = marked_accept_time + 2.0 * trace_period + 17.0 * core_period + 0.01;
-      while ($realtime < idle_time) @(posedge clk_core);
+      idle_time = marked_accept_time + 2 * TRACE_CYCLE + 17 * CORE_CYCLE + DEADLINE_SLACK;
+      while (now_units() < idle_time) core_edge();
       idle_cycle = cycle + 1;
       wait_cycles(40);
       if (last_stim_cycle >= idle_cycle)
@@ -4638,7 +4747,7 @@ module hondara_mtx_tb;
     mismatches_start = mismatches_received;
     waited = 0;
     while (mismatches_received < mismatches_start + 8 && waited < 3000) begin
-      @(posedge clk_core);
+      core_edge();
       waited++;
     end
     if (mismatches_received < mismatches_start + 8) fail("fewer than eight mismatches with 4% inverted");
@@ -4735,8 +4844,74 @@ module hondara_mtx_tb;
       agent_seq[agent] = '0;
       agent_seq_known[agent] = 0;
     end
-    for (int slot = 0; slot < 4; slot++) obs_current_issue[slot] = 0.0;
-    #1;
+    for (int slot = 0; slot < 4; slot++) obs_current_issue[slot] = 0;
+
+    // every array starts known, whatever a simulator gives variables without a value
+    for (int index = 0; index < RING; index++) begin
+      stream_record[index] = '0;
+      stream_beat[index] = 0;
+      stream_state[index] = WAITING;
+      stream_discard[index] = 0;
+      stream_classes[index] = '0;
+      stream_window[index] = '0;
+      stream_grant[index] = 0;
+      stream_clean[index] = 0;
+      stream_matched[index] = 0;
+      stream_deadline[index] = 0;
+      stream_candidate_count[index] = 0;
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        stream_candidate[index][candidate] = '0;
+        stream_candidate_from[index][candidate] = 0;
+        stream_candidate_to[index][candidate] = 0;
+      end
+      bucket_next[index] = -1;
+      bucket_prev[index] = -1;
+      bucket_member[index] = 0;
+    end
+    for (int slot = 0; slot < BEAT_RING; slot++) begin
+      beat_write_time[slot] = 0;
+      beat_accept_time[slot] = 0;
+      beat_edges[slot] = 0;
+      beat_ready[slot] = -1;
+      beat_first[slot] = 0;
+      beat_count[slot] = 0;
+      beat_taken[slot] = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_index[lane] = 0;
+      lane_granted[lane] = 0;
+    end
+    for (int slot = 0; slot < 16; slot++) update_bank_mask[slot] = '0;
+    for (int granule = 0; granule < GRANULE_COUNT; granule++) begin
+      shadow_count[granule] = 0;
+      for (int state = 0; state < STATES; state++) shadow_state[granule][state] = '0;
+      fabric_tag[granule] = '0;
+    end
+    for (int slot = 0; slot < UPDATE_HISTORY; slot++) begin
+      history_cycle[slot] = 0;
+      history_granule[slot] = 0;
+      history_count[slot] = 0;
+      for (int state = 0; state < STATES; state++) history_state[slot][state] = '0;
+    end
+    for (int key = 0; key < BUCKETS; key++) begin
+      bucket_head[key] = -1;
+      bucket_tail[key] = -1;
+    end
+    for (int address = 0; address < 256; address++) begin
+      register_value[address] = '0;
+      count_low[address] = 0;
+      count_high[address] = 0;
+    end
+    pair_flag_may = '{1'b0, 1'b0};
+    for (int index = 0; index < PREDICT_LIMIT; index++) begin
+      predict_state[index] = '0;
+      predict_next[index] = '0;
+      predict_next_hash[index] = '0;
+    end
+    for (int index = 0; index < VECTORS; index++) vector_table[index] = '1;
+
+    wait (unit_ns > 0.0);
+    wait_units(AFTER_EDGE);
     power_on();
     if (error_count > 0) finish_test();
     case (test_name)
