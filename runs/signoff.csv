@@ -1,7 +1,7 @@
 name,figure,value
-hondara_mtx,bench_cycles,12509
+hondara_mtx,bench_cycles,12511
 hondara_mtx,bench_drain_start_ns,11067
-hondara_mtx,bench_idle_end_ns,15091
+hondara_mtx,bench_idle_end_ns,15092
 hondara_mtx,bench_idle_start_ns,12592
 hondara_mtx,bench_load_end_ns,11067
 hondara_mtx,bench_load_start_ns,487
@@ -15,7 +15,7 @@ hondara_mtx,exceptions,18
 hondara_mtx,hold_slack_ns,0.00652
 hondara_mtx,max_delays_ns,1.25
 hondara_mtx,period_ns,1.25
-hondara_mtx,power_mw,62.1101
+hondara_mtx,power_mw,62.1075
 hondara_mtx,setup_slack_ns,0.306
 hondara_mtx,synth_cells,33835
 hondara_mtx,timed_endpoints,37868
@@ -41,7 +41,14 @@ hondara_mtx-eco,setup_slack_ns,0.266354
 hondara_mtx-eco,synth_cells,34429
 hondara_mtx-eco,timed_endpoints,37868
 hondara_mtx-eco,wire_length_um,291668
-hondara_mtx_1ghz,bench_cycles,23319
+hondara_mtx_1ghz,bench_cycles,12511
+hondara_mtx_1ghz,bench_drain_start_ns,8853
+hondara_mtx_1ghz,bench_idle_end_ns,12074
+hondara_mtx_1ghz,bench_idle_start_ns,10074
+hondara_mtx_1ghz,bench_load_end_ns,8853
+hondara_mtx_1ghz,bench_load_start_ns,390
+hondara_mtx_1ghz,bench_peak_checks_per_kcycle,4000
+hondara_mtx_1ghz,bench_sustained_checks_per_kcycle,1691
 hondara_mtx_1ghz,cell_area_um2,6223.74
 hondara_mtx_1ghz,core_area_um2,23253.4
 hondara_mtx_1ghz,die_area_um2,24625
@@ -50,6 +57,7 @@ hondara_mtx_1ghz,exceptions,18
 hondara_mtx_1ghz,hold_slack_ns,0.00652
 hondara_mtx_1ghz,max_delays_ns,1
 hondara_mtx_1ghz,period_ns,1
+hondara_mtx_1ghz,power_mw,77.2982
 hondara_mtx_1ghz,setup_slack_ns,0.056
 hondara_mtx_1ghz,synth_cells,33835
 hondara_mtx_1ghz,timed_endpoints,37868
