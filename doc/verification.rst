@@ -156,6 +156,33 @@ may land.
   record accepted on ``obs`` is not yet judged or a record that may mismatch
   was judged in the last 32 cycles. A write at the same edge wins over it.
 
+Each candidate keeps the edge at which it applied a write, and the answer
+fixes it. Let A be the first cycle of the answer on ``log_data``. Where
+``log_data`` was free in cycle A-2 and held no answer in cycle A-1, the
+answer did not wait, and every candidate that applied the write at another
+edge than A-3 is dropped. Every other answer drops the candidates that
+applied the write after edge A-3. What follows the write (the first draw,
+pack and beat after ``run`` rises, the drop after it falls, the new MIX,
+GRANULES and AGENTS, the load, fill and first pack after SEED) is then fixed
+by the model, as Hondara-MTX interface, When a change takes effect, states
+it.
+
+A mismatch first on ``log_data`` in the cycle after a cycle with
+``log_valid`` low went straight, so it stops the generator at the edge that
+starts that cycle. The bench takes the log ring as possibly in use, and
+fixes no stop, when 12 or more mismatches were first on ``log_data`` in the
+last 512 cycles or ``log_valid`` was held for 64 or more of them. At a fixed
+stop every candidate that runs with bit 1 set stops at that edge, and a
+write at the same edge still wins. A candidate that stopped earlier is kept
+only where a mismatch was first on ``log_data`` at or after the edge of its
+stop.
+
+A beat with a tag update that waits in the issue register while
+``stim_valid`` is low must not move in a cycle in which its bank is taken by
+an update granted 3 cycles earlier. It must move in the first cycle in which
+its bank is not taken when no update has gone to that bank since the last
+core reset, because only then can no scrub of that bank take the slot.
+
 Candidates that are equal are merged. A new beat on ``stim_data`` must equal
 the issue register of a candidate, and every candidate that differs is
 dropped. A candidate is also dropped when ``stim_data`` was free and its
@@ -175,6 +202,12 @@ It also fails when more than 256 candidates are needed, and when a run of the
 sign-off predicts no beat. Every run prints its beats and requests
 predicted and its largest candidate set (``PREDICT beats=7428
 requests=21953 candidates_max=28`` in ``races``).
+A second line counts the cases fixed to the cycle: the writes placed by an
+answer that did not wait, the stops fixed by a mismatch that went straight,
+the tag updates that were the first to their bank, the answers after the
+sweep and the cycle counts checked against the release edge (``EXACT
+writes=21 stops=0 first_updates=8 sweep_answers=0 counts=25`` in
+``races``).
 
 The runs reach the cases of the Generator section as below.
 
@@ -275,6 +308,13 @@ These checks apply in every run.
    * - core reset
      - from the fifth core edge after the pin falls until 256 cycles after it
        rises, ``stim_valid`` and ``log_valid`` are low
+   * - initialization sweep
+     - counted from the release edge, ``stim_valid`` and ``log_valid`` are low
+       up to cycle 265, a configuration record sent first and accepted by
+       cycle 248 is answered in cycle 266, ``obs_ready`` rises at the third
+       trace edge after the release edge, and every mismatch that went
+       straight carries in bits 7:0 the cycle count of the cycle two before
+       its first cycle on ``log_data``
    * - either reset
      - ``obs_ready`` is low from the third trace cycle after the pin falls
        while the pin is low, and no beat is accepted then
@@ -1115,21 +1155,31 @@ tick while ``stim_ready`` stays high. The table of Hondara-MTX interface,
 Where requests meet, does not state this case, and the bench does not check
 it.
 
-The generator predictor accepts a range of edges wherever the ports leave
-one open, so a design that is consistently a cycle early or late at one of
-those edges passes. This holds for the edge at which a write of CONTROL,
-MIX, GRANULES, AGENTS or SEED acts, and with it for the load and fill after
-SEED and the first draw after ``run`` rises, and for the edge of a stop on a
-mismatch. A beat with a tag update may wait in the issue register for any
-number of cycles, so a grant that comes late, or a beat that waits although
-``stim_data`` is empty and its grant has come, is not seen. Only its move
-while ``stim_data`` holds a beat is an error. The initialization sweep is not
-modelled, since every run writes ``run`` after it. A write of GRANULES or a
-second SEED during the fill after a SEED, and SEED written while both
-registers hold a beat, are predicted by the model but no run produces them
-on purpose. SEED written while the generator runs is checked by the
-predictor alone, because the bench's sequence check accepts a restart at
-sequence number 0 in any beat.
+The generator predictor still accepts a range of edges where the ports
+leave one open. A write whose answer waited behind a held beat or an older
+answer may act at any edge from 6 cycles after its record was accepted to
+3 edges before the answer. The interface narrows the first case to the edge
+2 before the held beat's first cycle, which the bench does not apply,
+because a candidate keeps the edge of a write only while an answer could
+still place it exactly. A stop on a mismatch that waited in the queue or
+passed through the log ring, and a stop on a dropped mismatch, may act at
+any edge of the span above, since the ports do not show how long the
+mismatch waited. A beat with a tag update may wait for any number of cycles
+once its bank has had an update since the last core reset, because the
+scrub of that bank can then take the slot unseen. The interface also makes
+the wait exact while the scrub is stopped in every bank, but the bench sees
+that state only in a STATUS read and does not use it. The release edge is
+the eighth or ninth core edge after ``core_rst_n`` is seen high. The bench
+tells the two apart by the rise of ``obs_ready`` where they fall in
+different trace cycles, and otherwise accepts both for the answer after the
+sweep and for the cycle count. Where the first beat after a reset is not a
+configuration record, as after power on and in most resets of
+``reset_core``, only the lower bound of the sweep is checked. A write of
+GRANULES or a second SEED during the fill after a SEED, and SEED written
+while both registers hold a beat, are predicted by the model but no run
+produces them on purpose. SEED written while the generator runs is checked
+by the predictor alone, because the bench's sequence check accepts a
+restart at sequence number 0 in any beat.
 
 Running
 -------

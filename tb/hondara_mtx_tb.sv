@@ -438,6 +438,37 @@ module hondara_mtx_tb;
   int          predict_candidates_max = 1;
   int          last_mismatch_consumed = -1000;
 
+  // exact edges, from what log_data and stim_data show
+  localparam int RING_WINDOW = 512;
+  localparam int RING_SHOWN = 12;
+  localparam int RING_HELD = 64;
+  int          predict_answer_low = -1;
+  bit          predict_stop_now = 0;
+  bit          predict_mismatch_shown = 0;
+  int          predict_exact_writes = 0;
+  int          predict_exact_stops = 0;
+  int          predict_exact_updates = 0;
+  logic [7:0]  bank_updated = '0;
+  bit          log_free_before = 1;
+  int          mismatch_shown_cycle [$];
+  int          log_held_cycle [$];
+  generator_t  predict_spare [PREDICT_LIMIT];
+
+  // initialization sweep, counted from the release edge
+  localparam int SWEEP_FIRST_EDGE = 9;
+  localparam int SWEEP_LAST_CYCLE = 265;
+  localparam int SWEEP_ACCEPT_BY = 248;
+  bit          sweep_on = 0;
+  int          sweep_base = 0;
+  int          sweep_release = -1;
+  longint      sweep_edge_units [2];
+  bit          sweep_first_beat = 0;
+  bit          sweep_config_first = 0;
+  bit          sweep_answer_seen = 0;
+  bit          sweep_rise_seen = 0;
+  int          sweep_exact_answers = 0;
+  int          sweep_exact_counts = 0;
+
   // small functions
 
   function automatic int ring(int index);
@@ -1470,6 +1501,7 @@ module hondara_mtx_tb;
     predict_configs = 0;
     predict_answers = 0;
     predict_due = 0;
+    bank_updated = '0;
   endfunction
 
   // configuration records in stream order, the generator's writes kept with the earliest edge
@@ -1486,6 +1518,27 @@ module hondara_mtx_tb;
 
   function automatic void predict_add(generator_t state);
     logic [31:0] hash;
+    generator_t  key;
+
+    // a write edge that no answer to come can match is kept only as early
+    for (int slot = 0; slot < 8; slot++)
+      if (state.write_edge[slot] > 1 && int'(state.write_edge[slot]) < cycle - 3) state.write_edge[slot] = 1;
+
+    // candidates that differ only in a pending stop keep the earliest, which any mismatch shown
+    // later confirms first
+    key = state;
+    key.stop_edge = '0;
+    for (int index = 0; index < predict_next_count; index++) begin
+      generator_t other;
+      other = predict_next[index];
+      other.stop_edge = '0;
+      if (other != key) continue;
+      if (state.stop_edge < predict_next[index].stop_edge) begin
+        predict_next[index].stop_edge = state.stop_edge;
+        predict_next_hash[index] = generator_hash(predict_next[index]);
+      end
+      return;
+    end
     hash = generator_hash(state);
     for (int index = 0; index < predict_next_count; index++)
       if (predict_next_hash[index] == hash && predict_next[index] == state) return;
@@ -1511,6 +1564,33 @@ module hondara_mtx_tb;
     return "no field differs";
   endfunction
 
+  // a write applied at this edge keeps the edge until its answer places it
+  function automatic generator_t predict_written(generator_t state, int write);
+    generator_t next;
+    next = generator_write(state, predict_write_address[write], predict_write_data[write]);
+    next.write_edge[write % 8] = 32'(cycle);
+    return next;
+  endfunction
+
+  function automatic void predict_remerge();
+    int count;
+    count = predict_next_count;
+    for (int index = 0; index < count; index++) predict_spare[index] = predict_next[index];
+    predict_next_count = 0;
+    for (int index = 0; index < count; index++) predict_add(predict_spare[index]);
+  endfunction
+
+  function automatic logic [2:0] update_bank_of(logic [127:0] beat);
+    for (int slot = 0; slot < 4; slot++)
+      if (record_kind(beat[32 * slot +: 32]) == 2'd1 && is_update_op(record_op(beat[32 * slot +: 32])))
+        return granule_bank(record_granule(beat[32 * slot +: 32]));
+    return 3'd0;
+  endfunction
+
+  function automatic bit bank_granted_at(logic [2:0] bank, int at_cycle);
+    return update_bank_cycle[at_cycle % 16] == at_cycle && update_bank_mask[at_cycle % 16][bank];
+  endfunction
+
   // one core edge of every candidate. moved tells that the issue register's beat went to
   // stim_data at this edge, output_free that stim_data was empty or taken at it, and
   // output_empty that it was empty
@@ -1520,7 +1600,9 @@ module hondara_mtx_tb;
     bit    stop_possible;
     int    reason;
     string message;
+    bit    stop_forced;
 
+    stop_forced = 0;
     edge_cycle = cycle - 1;
     stop_possible = consume_head < stream_tail || cycle - last_mismatch_consumed <= STOP_LINGER;
     while (predict_due < predict_write_ordinal.size() && predict_write_ordinal[predict_due] < predict_answers)
@@ -1533,7 +1615,19 @@ module hondara_mtx_tb;
       generator_t state;
       generator_t base;
       int         write;
+      bit         forced;
       state = predict_state[index];
+
+      // a mismatch that went straight to log_data stops at this edge, so no earlier stop is left
+      // unconfirmed
+      if (predict_stop_now && state.stop_edge != 0) begin
+        if (reason < 2) begin
+          reason = 2;
+          message = $sformatf("beat %0d, the generator stopped at edge %0d, before the mismatch first on log_data in cycle %0d",
+                              predict_beats + 1, state.stop_edge, cycle);
+        end
+        continue;
+      end
 
       // the beat on stim_data against the candidate's issue register
       if (moved && !state.issue_valid) begin
@@ -1568,20 +1662,48 @@ module hondara_mtx_tb;
         continue;
       end
 
+      // a tag update with stim_data empty moves unless its bank is taken. the scrub can take a
+      // bank only after an update to it, so only an update's own write is known to block
+      if (state.issue_valid && state.issue_update && output_empty && !relaxed) begin
+        logic [2:0] bank;
+        bit         taken;
+        bank = update_bank_of(state.issue);
+        taken = bank_granted_at(bank, cycle - 4);
+        if (moved && taken) begin
+          if (reason < 2) begin
+            reason = 2;
+            message = $sformatf("beat %0d, a beat with a tag update moved while bank %0d was taken by the update granted in cycle %0d",
+                                predict_beats + 1, bank, cycle - 4);
+          end
+          continue;
+        end
+        if (!moved && !taken && !bank_updated[bank]) begin
+          if (reason < 2) begin
+            reason = 2;
+            message = $sformatf("beat %0d, %s (a tag update to bank %0d, which no scrub can take yet, did not move)",
+                                predict_beats + 1, beat_difference(state.issue, '0), bank);
+          end
+          continue;
+        end
+      end
+
       // branches at this edge: a stop on a mismatch, the next write of the generator's registers
       base = generator_edge(state, moved);
       write = state.writes_applied;
-      predict_add(base);
-      if (stop_possible && state.run && state.stop_enable) begin
+      forced = predict_stop_now && state.run && state.stop_enable;
+      if (forced) stop_forced = 1;
+      if (!forced) predict_add(base);
+      if ((stop_possible || forced) && state.run && state.stop_enable) begin
         generator_t stopped;
         stopped = base;
         stopped.run = 1'b0;
+        if (!forced) stopped.stop_edge = 32'(cycle);
         predict_add(stopped);
         if (write < predict_write_address.size() && edge_cycle >= predict_write_earliest[write])
-          predict_add(generator_write(stopped, predict_write_address[write], predict_write_data[write]));
+          predict_add(predict_written(stopped, write));
       end
-      if (write < predict_write_address.size() && edge_cycle >= predict_write_earliest[write])
-        predict_add(generator_write(base, predict_write_address[write], predict_write_data[write]));
+      if (!forced && write < predict_write_address.size() && edge_cycle >= predict_write_earliest[write])
+        predict_add(predict_written(base, write));
     end
 
     // a write whose answer is on log_data has acted in every candidate
@@ -1598,6 +1720,41 @@ module hondara_mtx_tb;
       predict_next_hash[index] = predict_next_hash[predict_next_count - 1];
       predict_next_count--;
       index--;
+    end
+
+    // the answer first on log_data in this cycle places the edge of its write
+    if (predict_answer_low >= 0 && predict_due > 0 && predict_write_ordinal[predict_due - 1] == predict_answers - 1) begin
+      int write;
+      write = predict_due - 1;
+      for (int index = 0; index < predict_next_count; index++) begin
+        int write_edge;
+        if (int'(predict_next[index].writes_applied) > write + 8) continue;
+        write_edge = int'(predict_next[index].write_edge[write % 8]);
+        if (write_edge >= predict_answer_low && write_edge <= cycle - 3) begin
+          predict_next[index].write_edge[write % 8] = '0;
+          continue;
+        end
+        if (reason < 1) begin
+          reason = 1;
+          message = $sformatf("write of %04h to register %02h acted at edge %0d, its answer first on log_data in cycle %0d places it %s",
+                              predict_write_data[write], predict_write_address[write], write_edge, cycle,
+                              (predict_answer_low > 0) ? $sformatf("at edge %0d", cycle - 3) :
+                                                         $sformatf("by edge %0d", cycle - 3));
+        end
+        predict_next[index] = predict_next[predict_next_count - 1];
+        predict_next_count--;
+        index--;
+      end
+      if (predict_answer_low > 0) predict_exact_writes++;
+      predict_remerge();
+    end
+
+    // a mismatch shown in this cycle confirms every stop up to this edge
+    if (predict_mismatch_shown) begin
+      for (int index = 0; index < predict_next_count; index++)
+        if (predict_next[index].stop_edge <= 32'(cycle)) predict_next[index].stop_edge = '0;
+      if (stop_forced) predict_exact_stops++;
+      predict_remerge();
     end
 
     if (predict_failed) return;
@@ -1768,6 +1925,8 @@ module hondara_mtx_tb;
           updates++;
           if (updates == 1) begin
             stim_updates++;
+            if (!bank_updated[granule_bank(record_granule(record))]) predict_exact_updates++;
+            bank_updated[granule_bank(record_granule(record))] = 1'b1;
             note_update_bank(cycle - 1, granule_bank(record_granule(record)));
             shadow_update(cycle - 1, record_granule(record), record_tag(record));
             if (record_granule(record) == watch_granule) begin
@@ -1868,6 +2027,25 @@ module hondara_mtx_tb;
     // core reset pin is low and before the block has reset, a beat may still be due
     if (monitors_on && log_valid_now && (!log_valid_last || log_ready_last) && log_data_now[63:62] == 2'd2)
       predict_answers++;
+
+    // an answer that did not wait acted 3 edges before it shows, and a mismatch that went
+    // straight stops at the edge of its first cycle. past the ring the ports tell neither
+    predict_answer_low = -1;
+    if (monitors_on && log_valid_now && (!log_valid_last || log_ready_last) && log_data_now[63:62] == 2'd2)
+      predict_answer_low = (log_free_before && !(log_valid_last && log_data_last[63:62] == 2'd2)) ? cycle - 3 : 0;
+    while (mismatch_shown_cycle.size() > 0 && mismatch_shown_cycle[0] < cycle - RING_WINDOW)
+      void'(mismatch_shown_cycle.pop_front());
+    while (log_held_cycle.size() > 0 && log_held_cycle[0] < cycle - RING_WINDOW) void'(log_held_cycle.pop_front());
+    predict_mismatch_shown = monitors_on && log_valid_now && (!log_valid_last || log_ready_last) &&
+                             log_data_now[63:62] == 2'd1;
+    predict_stop_now = predict_mismatch_shown && !log_valid_last && !core_reset_pin_low &&
+                       mismatch_shown_cycle.size() < RING_SHOWN && log_held_cycle.size() < RING_HELD;
+    if (predict_mismatch_shown) mismatch_shown_cycle.push_back(cycle);
+    if (sweep_on && cycle == sweep_base + SWEEP_FIRST_EDGE) sweep_edge_units[0] = now_units();
+    if (sweep_on && cycle == sweep_base + SWEEP_FIRST_EDGE + 1) sweep_edge_units[1] = now_units();
+    if (sweep_on && !core_reset_pin_low && log_valid_now && !log_valid_last) sweep_answer(log_data_now);
+    if (predict_stop_now) sweep_count(log_data_now);
+    if (log_valid_now && !log_ready_now) log_held_cycle.push_back(cycle);
     if (monitors_on && !predict_failed && !(core_reset_pin_low && core_epoch_flushed))
       predict_edge(valid && (!stim_valid_last || stim_ready_last), data, !stim_valid_last || stim_ready_last,
                    !stim_valid_last, core_reset_pin_low);
@@ -1915,10 +2093,16 @@ module hondara_mtx_tb;
       if (valid) fail("stim_valid high before the initialization sweep ended");
       if (log_valid_now) fail("log_valid high before the initialization sweep ended");
     end
+    if (sweep_on && !core_reset_pin_low &&
+        cycle <= ((sweep_release >= 0) ? sweep_release : sweep_base + SWEEP_FIRST_EDGE) + SWEEP_LAST_CYCLE) begin
+      if (valid) fail($sformatf("stim_valid high in cycle %0d after the release edge", cycle - sweep_base - SWEEP_FIRST_EDGE));
+      if (log_valid_now) fail($sformatf("log_valid high in cycle %0d after the release edge", cycle - sweep_base - SWEEP_FIRST_EDGE));
+    end
 
     stim_valid_last = valid;
     stim_ready_last = ready;
     stim_data_last = data;
+    log_free_before = !log_valid_last || log_ready_last;
     log_valid_last = log_valid_now;
     log_ready_last = log_ready_now;
     log_data_last = log_data_now;
@@ -1986,6 +2170,19 @@ module hondara_mtx_tb;
     end
     beat_count[slot] = count;
     beat_tail++;
+    if (sweep_on && !sweep_first_beat) begin
+      longint by_units;
+      by_units = sweep_edge_units[(sweep_release >= 0) ? sweep_release - sweep_base - SWEEP_FIRST_EDGE : 0] +
+                 SWEEP_ACCEPT_BY * CORE_CYCLE;
+      sweep_first_beat = 1;
+      for (int record_slot = 0; record_slot < 4; record_slot++) begin
+        logic [1:0] kind;
+        kind = record_kind(data[32 * record_slot +: 32]);
+        if (kind == 2'd0 || kind == 2'd3) continue;
+        sweep_config_first = kind == 2'd2 && sweep_edge_units[0] >= 0 && now_units() < by_units;
+        break;
+      end
+    end
     if (watch_granule >= 0)
       for (int record_slot = 0; record_slot < 4; record_slot++)
         if (record_kind(data[32 * record_slot +: 32]) == 2'd1 &&
@@ -2107,6 +2304,7 @@ module hondara_mtx_tb;
       obs_ready_due = 0;
     end
     if (obs_ready === 1'b1) obs_ready_due = 0;
+    if (obs_ready === 1'b1 && !core_reset_pin_low) sweep_rise(now_units() - TRACE_CYCLE);
 
     if (!obs_valid || accepted) begin
       logic [127:0] data;
@@ -2288,6 +2486,7 @@ module hondara_mtx_tb;
     core_rst_n = 1'b1;
     core_reset_pin_low = 0;
     core_reset_release_cycle = cycle;
+    sweep_begin();
     model_live_from = cycle + RESET_SYNC;
     model_init_done = cycle + RESET_SYNC + INIT_CYCLES;
     model_tick = 0;
@@ -2309,6 +2508,77 @@ module hondara_mtx_tb;
     trace_edge();
     if (obs_valid) resets_with_beat++;
   endtask
+
+  // the release edge is the eighth or ninth core edge after the pin is seen high, with the trace
+  // side out of reset first
+  function automatic void sweep_begin();
+    sweep_on = trace_rst_n;
+    sweep_base = cycle;
+    sweep_release = -1;
+    sweep_edge_units = '{-1, -1};
+    sweep_first_beat = 0;
+    sweep_config_first = 0;
+    sweep_answer_seen = 0;
+    sweep_rise_seen = 0;
+  endfunction
+
+  // rising trace edges fall half a trace period after the start
+  function automatic longint third_trace_edge(longint after_units);
+    longint first;
+    first = (after_units - TRACE_START - TRACE_HALF) / TRACE_CYCLE + 1;
+    return TRACE_START + TRACE_HALF + (first + 2) * TRACE_CYCLE;
+  endfunction
+
+  // obs_ready rises at the third trace edge after the release edge, which tells the two apart
+  // where they fall in different trace cycles
+  function automatic void sweep_rise(longint rise_units);
+    bit early;
+    bit late;
+    if (!sweep_on || sweep_rise_seen || sweep_edge_units[1] < 0) return;
+    sweep_rise_seen = 1;
+    early = third_trace_edge(sweep_edge_units[0]) == rise_units;
+    late = third_trace_edge(sweep_edge_units[1]) == rise_units;
+    if (!early && !late)
+      fail($sformatf("obs_ready rose at %0d units, not at the third trace edge after the release edge", rise_units));
+    if (early != late) sweep_release = sweep_base + (late ? SWEEP_FIRST_EDGE + 1 : SWEEP_FIRST_EDGE);
+  endfunction
+
+  // the first answer after the sweep, for a configuration record sent first and in time
+  function automatic void sweep_answer(logic [63:0] beat);
+    int early;
+    early = sweep_base + SWEEP_FIRST_EDGE + SWEEP_LAST_CYCLE + 1;
+    if (!sweep_on || sweep_answer_seen) return;
+    sweep_answer_seen = 1;
+    if (!sweep_config_first) return;
+    if (beat[63:62] != 2'd2)
+      fail($sformatf("first log beat after the sweep is %016h, not the answer to the first record", beat));
+    else if (sweep_release >= 0 && cycle != sweep_release + SWEEP_LAST_CYCLE + 1)
+      fail($sformatf("first answer after the sweep in cycle %0d after the release edge, expected %0d",
+                     cycle - sweep_release, SWEEP_LAST_CYCLE + 1));
+    else if (cycle != early && cycle != early + 1)
+      fail($sformatf("first answer after the sweep %0d cycles after core_rst_n was seen high, expected %0d or %0d",
+                     cycle - sweep_base - 1, early - sweep_base - 1, early - sweep_base));
+    else sweep_exact_answers++;
+  endfunction
+
+  // a mismatch that went straight was judged two cycles before it shows, and the cycle count is
+  // 0 in the first cycle of the sweep
+  function automatic void sweep_count(logic [63:0] beat);
+    int release_edge;
+    bit matched;
+    if (!sweep_on) return;
+    matched = 0;
+    for (int late = 0; late < 2; late++) begin
+      release_edge = sweep_base + SWEEP_FIRST_EDGE + late;
+      if (sweep_release >= 0 && release_edge != sweep_release) continue;
+      if (beat[7:0] == 8'(cycle - release_edge - 3)) matched = 1;
+    end
+    if (!matched)
+      fail($sformatf("mismatch %016h on log_data in cycle %0d carries cycle count %0d, expected %0d%s", beat,
+                     cycle, beat[7:0], 8'(cycle - ((sweep_release >= 0) ? sweep_release : sweep_base + SWEEP_FIRST_EDGE) - 3),
+                     (sweep_release >= 0) ? "" : " or one less"));
+    else sweep_exact_counts++;
+  endfunction
 
   // host duty after a core reset, fabric drained and every tag back to 0
   task automatic host_start();
@@ -2424,6 +2694,7 @@ module hondara_mtx_tb;
     core_reset_pin_low = 0;
     monitors_on = 1;
     core_reset_release_cycle = cycle;
+    sweep_begin();
     model_live_from = cycle + RESET_SYNC;
     model_init_done = cycle + RESET_SYNC + INIT_CYCLES;
     model_tick = 0;
@@ -2473,6 +2744,8 @@ module hondara_mtx_tb;
                resets_trace, resets_core, resets_with_beat, discarded_total);
     $display("PREDICT beats=%0d requests=%0d candidates_max=%0d", predict_beats, predict_requests,
              predict_candidates_max);
+    $display("EXACT writes=%0d stops=%0d first_updates=%0d sweep_answers=%0d counts=%0d", predict_exact_writes,
+             predict_exact_stops, predict_exact_updates, sweep_exact_answers, sweep_exact_counts);
     if (predict_beats == 0 && !predict_failed && test_name != "saturate" && test_name != "stop")
       fail($sformatf("run %s: no stimulus beat was predicted", test_name));
     $display("DIGEST stim %016h %0d obs %016h %0d log %016h %0d answer %016h %0d", digest_stim,

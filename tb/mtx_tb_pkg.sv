@@ -215,6 +215,8 @@ package mtx_tb_pkg;
     logic [15:0]  seed;
     logic         load_due;
     logic [15:0]  writes_applied;
+    logic [7:0][31:0] write_edge;
+    logic [31:0]  stop_edge;
   } generator_t;
 
   // one word step, sixteen shifts of x^16 + x^14 + x^13 + x^11 + 1
