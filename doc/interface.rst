@@ -711,9 +711,11 @@ A record that leaves the FIFO in cycle 1, in a group without bank conflicts,
 is judged in cycle 6 and held in the mismatch register in cycle 7. With the
 mismatch queue and ring empty, the k-th mismatch of the group is on
 ``log_data`` in cycle 7+k while ``log_ready`` is high, so the fourth of a
-group of four is on ``log_data`` in cycle 11, ten cycles after the cycle in
-which it left the FIFO. Earlier releases of this document gave cycle 6+k,
-which the RTL does not do (see the design review).
+group of four is on ``log_data`` in cycle 11. It enters the output register
+at the edge that ends cycle 10, which is the count of the specification's
+pipeline table (first mismatch into ``log_data`` in cycle 7) and of the
+10-cycle bound. Earlier releases of this document gave cycle 6+k for the
+first cycle on ``log_data``, which mixed the two counts.
 
 Throughput
 ----------

@@ -895,6 +895,18 @@ r43 gave 40.3 and 38.9 cycles for the two phases.
 Results
 -------
 
+With the cycle-exact bench every run gives the same beats in the same cycles
+at both grades and in both simulators. The sign-off's bench check of run r52
+(bench of commit a2dfc58, Verilator at seed 1) passed all twelve runs at
+1.25 ns and at 1.0 ns, and ``make bench-grades-verilator`` found every
+DIGEST line equal. ``workload`` measured a longest round trip of 58.8 core
+cycles at both grades and printed 4,000 peak and 1,691 sustained checks per
+1,000 cycles. The same runs in the four-state simulator passed with the same
+digests. Coverage is 100% of lines and 99.7% of branches at both grades, and
+28 of 30 mutants and 19 of 20 in control logic are caught at both grades,
+with the three survivors of Mutants. The figures of the exact predictions
+(commit 5ac1e78) are from ``make signoff`` in run r53 and its records.
+
 The figures below come from a local build of the sources at commit 6af200c,
 before the correction of the window rule in ``config``, with
 Verilator 5.046, built with the options of Running and ``-j 4``, and run with
