@@ -412,6 +412,7 @@ module hondara_mtx_tb;
   longint trace_reset_assert_time = 0;
   longint core_reset_assert_time = 0;
   longint trace_reset_release_time = -1;
+  longint trace_release_plan = -1;
   bit  obs_ready_due = 0;
   bit  monitors_on = 0;
   int  epoch = 0;
@@ -2500,6 +2501,10 @@ module hondara_mtx_tb;
     trace_reset_assert_time = now_units();
     trace_rst_n = 1'b0;
     resets_trace++;
+    // the planned release, so that a core pulse ending in the same time step sees it whatever the
+    // order of the two threads
+    trace_release_plan = now_units() + length;
+    if (edge_time(trace_release_plan)) trace_release_plan += AFTER_EDGE;
     if (core_rst_n) read_register(8'h07);
     wait_units(length);
     trace_rst_n = 1'b1;
@@ -2512,7 +2517,7 @@ module hondara_mtx_tb;
   // the release edge is the eighth or ninth core edge after the pin is seen high, with the trace
   // side out of reset first
   function automatic void sweep_begin();
-    sweep_on = trace_rst_n;
+    sweep_on = trace_rst_n || trace_release_plan == now_units();
     sweep_base = cycle;
     sweep_release = -1;
     sweep_edge_units = '{-1, -1};
@@ -2575,7 +2580,7 @@ module hondara_mtx_tb;
     end
     if (!matched)
       fail($sformatf("mismatch %016h on log_data in cycle %0d carries cycle count %0d, expected %0d%s", beat,
-                     cycle, beat[7:0], 8'(cycle - ((sweep_release >= 0) ? sweep_release : sweep_base + SWEEP_FIRST_EDGE) - 3),
+                     cycle, beat[7:0], {8'(cycle - ((sweep_release >= 0) ? sweep_release : sweep_base + SWEEP_FIRST_EDGE) - 3)},
                      (sweep_release >= 0) ? "" : " or one less"));
     else sweep_exact_counts++;
   endfunction
