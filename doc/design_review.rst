@@ -777,3 +777,69 @@ the first layout at 1 GHz.
        for the one layout, and an SDC for each grade and mode. The
        integration notes say so.
      - ``make handoff``; view checks
+
+Cycle-exact bench (release 1.7)
+-------------------------------
+
+One reader who had no part in the change had the interface's new
+statements, the verification document's causes and the bench's diff, before
+the sign-off run. The reader found the time base, the edge-free test steps,
+the delayed inputs, the converted margins and deadlines, the reset lengths,
+the sweep's numbering, the answer rule and the update grants sound, and no
+check loosened. Row 70 comes from tracing the latency while the interface
+text was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 70
+     - The interface document gave cycle 6+k for the k-th mismatch of a
+       group on ``log_data``. Traced in a scratch bench, a group that leaves
+       the FIFO in cycle 1 has its first mismatch in the mismatch register in
+       cycle 7 and on ``log_data`` in cycle 8, as the specification's
+       pipeline table has it (into ``log_data`` in cycle 7).
+     - minor (document text)
+     - The interface gives 7+k for the first cycle on ``log_data`` and names
+       the count of the 10-cycle bound (into the output register by the end
+       of cycle 10). The RTL is unchanged.
+     - the bench's latency deadline in every run; the exact cycle is not
+       checked by the bench
+   * - 71
+     - The bench takes a mismatch as one that went straight when it follows
+       a cycle with ``log_valid`` low and fewer than 12 mismatches were shown
+       in 512 cycles. The ring starts once more than 12 wait in the queue,
+       which a burst of four-mismatch beats reaches after only seven are
+       shown; while the ring's read path fills, ``log_valid`` is low for
+       three cycles, and the first beat read back is then taken as straight.
+       A variant of ``logfull`` whose first burst follows 600 quiet cycles
+       fails with "carries cycle count 212, expected 221 or one less" at both
+       grades and in both simulators, on a correct design.
+     - serious (bench)
+     - Not fixed in this release. The interface's rule names ring use, which
+       the ports do not show, and the bench has no bound on the mismatches
+       waiting inside. The twelve runs do not produce the case (their probes
+       keep the 512-cycle window filled). The exact stop and cycle-count
+       checks are listed as able to fail a correct design in this case.
+     - the reviewer's variant of ``logfull`` (scratch copy, not a run of the
+       bench)
+   * - 72
+     - In ``reset_both`` the core pulse read ``trace_rst_n`` in the time step
+       in which the forked trace pulse released it, so the order of the two
+       threads decided whether the sweep checks of that reset ran.
+     - minor (bench)
+     - The core pulse also takes the trace pulse's planned release.
+     - ``reset_both`` with the trace release moved behind the core's in that
+       time step: 12 cycle counts checked by the old bench, 108 by the new,
+       as in the normal order; digests unchanged
+   * - 73
+     - The sweep's cycle-count failure printed the expected count as a
+       negative number (a signed 8-bit cast).
+     - minor (bench message)
+     - The count prints unsigned; the comparison was already bitwise.
+     - message text only

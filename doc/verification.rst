@@ -1156,6 +1156,15 @@ granule took exactly one retag. The bench tries up to eight bursts for six
 such banks and goes on with fewer, failing only when there is none. Scan
 inputs are held at 0.
 
+The exact stop and the cycle count of a mismatch that went straight are
+taken from the ports alone: a mismatch first on ``log_data`` after a cycle
+with ``log_valid`` low, with fewer than 12 mismatches shown and fewer than
+64 held cycles in the last 512 cycles. The ring starts once more than 12
+mismatches wait inside, which the ports do not show, so a burst of
+four-mismatch beats after a quiet stretch can put a beat read back from the
+ring in that place. The bench then fails a correct design (design review,
+row 71). The twelve runs do not produce the case.
+
 The window rule is checked only over the part of a run after its round-trip
 figure was last cleared, and not in ``wrap`` and ``stall``.
 
