@@ -12,8 +12,29 @@ edges. What the ports carry is described in the interface document
 
 Figures come from run r20, the whole sign-off of its routed layout, and from
 the project's own checks and the checks of the views written from that
-layout, unless a table names another run. Releases 1.3 to 1.6 change the
-figures that their sections below give, and release 1.6's are current.
+layout, unless a table names another run. Releases 1.3 to 1.7 change the
+figures that their sections below give, and the latest are current.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6's layout, signed off at both grades. The RTL,
+netlist, GDS and routed DEF are unchanged, and so is every cycle at the
+ports; the change is in the testbench alone. The hand-off views were
+written again by ``make handoff`` in run r53 and compared with release
+1.6's: the LEF, the Liberty models and SPEF of every corner, the four SDC files and
+the stack set-up script are byte-equal, the netlist and routed DEF are
+byte-equal, and the GDS differs only in the time stamps of its library and
+structure headers (211 records). For chip integration, the 1 GHz grade is now signed
+off, with a static drop of 2.37% on the worse rail at 5 mW a SRAM (1.90%
+at 800 MHz with 4 mW), and its figures in Release 1.6 stand.
+
+The interface document now states to the cycle when a configuration write
+acts, relative to its answer on ``log_data``, when a stop on a mismatch
+acts, how long a beat with a tag update waits, and the cycles of the
+initialization sweep after a core reset. It also corrects the text on the latency
+of a mismatch: the k-th of a group is first on ``log_data`` in cycle 7+k, as
+the RTL has always done, where the earlier text gave 6+k.
 
 Release 1.6
 -----------
@@ -110,8 +131,7 @@ at FF (208.8 ps at SS in release 1.5), and of ``clk_trace`` 127.0, 93.1 and
 the new timing models, which the view checks find within 0.5 ps of the
 layout. The abstract leaves 1,311 of 3,071 M7 tracks and 325 of 1,958 M6
 tracks open (1,140 and 288 in release 1.5). Static drop is 1.90% on the
-worse rail at 800 MHz; at 1 GHz it has not been measured by sign-off (see
-the README).
+worse rail at 800 MHz; release 1.7 measures 2.37% at 1 GHz.
 
 Release 1.5
 -----------

@@ -904,8 +904,10 @@ cycles at both grades and printed 4,000 peak and 1,691 sustained checks per
 1,000 cycles. The same runs in the four-state simulator passed with the same
 digests. Coverage is 100% of lines and 99.7% of branches at both grades, and
 28 of 30 mutants and 19 of 20 in control logic are caught at both grades,
-with the three survivors of Mutants. The figures of the exact predictions
-(commit 5ac1e78) are from ``make signoff`` in run r53 and its records.
+with the three survivors of Mutants. With the exact predictions (commit 5ac1e78)
+the sign-off's bench checks of ``make signoff`` in run r53 passed all twelve
+runs at both grades with the same digests, equal between the grades and to
+the four-state runs, and coverage and mutants kept these figures.
 
 The figures below come from a local build of the sources at commit 6af200c,
 before the correction of the window rule in ``config``, with

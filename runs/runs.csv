@@ -53,3 +53,6 @@ r47,"1 GHz, r46 and default spacing on the gated trees' first nets",final,+58.2 
 r48,release 1.6 layout (r47) at both grades,sign-off record,"+306.0 (800 MHz), +56.0 (1 GHz)",not recorded,0,"+6.5 FF",not recorded,0,0,6223.7,38787,"signoff --record on both configurations side by side: hondara_mtx SIGNOFF PASS 29; hondara_mtx_1ghz SIGNOFF FAIL, every failure from the workload run failing the bench's window rule at 1.0 ns in Verilator (round trip 66.5 cycles, 64 allowed); listed in signoff/pending."
 r49,clean checkout of 59533c4,sign-off,"+306.0 (800 MHz), +56.0 (1 GHz)","+462.1 (800 MHz), +212.1 (1 GHz)",0,"+24.6 SS +6.5 FF",not recorded,0,0,6223.7,38787,"make signoff from empty build and home folders, alone: hondara_mtx SIGNOFF PASS 30, every own and view check passed; hondara_mtx_1ghz SIGNOFF OPEN 23 (workload run at 1.0 ns), own idle-power check at 1 GHz open; exit 0 in 61 min 9 s; final DEF and netlist byte-equal to r47."
 r50,"release 1.6 (build of r49)",release sign-off,"+306.0 (800 MHz), +56.0 (1 GHz)","+462.1 (800 MHz), +212.1 (1 GHz)",0,"+24.6 SS +6.5 FF",not recorded,0,0,6223.7,38787,"signoff --release: hondara_mtx SIGNOFF PASS 30 in 2,337 s; hondara_mtx_1ghz SIGNOFF FAIL (the workload run at 1.0 ns; a release allows nothing open) in 2,114 s."
+r51,"release 1.6 layout (r47), cycle-exact bench before its last edits, 1 GHz",sign-off trial,+56.0,not recorded,0,"+6.5 FF",not recorded,0,0,6223.7,38787,"hondara_mtx_1ghz with the corrected bench: bench, coverage, gatesim, power, ir, mutants and goals pass in substance and fail only on their pending rows; static drop 2.37% at 5 mW a SRAM; mutants 28 of 30 and 19 of 20."
+r52,"release 1.6 layout (r47), bench of a2dfc58",sign-off record,"+306.0 (800 MHz), +56.0 (1 GHz)",not recorded,0,"+6.5 FF",not recorded,0,0,6223.7,38787,"signoff --record on both configurations side by side (two clones, 4 jobs each): hondara_mtx SIGNOFF PASS 29, hondara_mtx_1ghz SIGNOFF PASS 29; workload round trip 58.8 cycles and sustained 1,691 at both grades; own idle power at 1 GHz 3.6%."
+r53,clean checkout of 5ac1e78,sign-off,"+306.0 (800 MHz), +56.0 (1 GHz)","+462.1 (800 MHz), +212.1 (1 GHz)",0,"+24.6 SS +6.5 FF",not recorded,0,0,6223.7,38787,"make signoff from empty build and home folders, alone: hondara_mtx SIGNOFF PASS 30 and hondara_mtx_1ghz SIGNOFF PASS 30; every own check at both grades and both view checks passed; digests equal between the grades and between the simulators; exit 0 in 66 min 11 s; final DEF and netlist byte-equal to r47; static drop 1.90% and 2.37%."
