@@ -277,3 +277,37 @@ The hand-off views written by this run are byte-equal to release 1.6's
 (LEF, Liberty and SPEF at every corner, the four SDC files, the set-up
 script, netlist and DEF); the GDS differs only in the time stamps of its
 library and structure headers (211 records).
+
+Release
+-------
+
+``signoff run --release`` on run r53's build with commit dddd619, both
+configurations side by side with 5 jobs each (run r54)::
+
+    SIGNOFF PASS hondara_mtx: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS hondara_mtx_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI
+--
+
+Release 1.6's CI took 1,080 s in a trial on a clean clone of 0aac213, every
+step after the other: the source checks 255 s and 142 s, the flow 104 s,
+equivalence 29 s and the two early sign-offs 535 s, one after the other, each
+of those on a few of the 15 cores (six single-thread timing sessions a
+grade, the exceptions audit 135 s in each). The source checks and the layout
+steps now run in two lanes side by side, and the two early sign-offs run at
+once. A first trial with the source checks on 4 jobs took 821 s, the
+mutants being the longest step (644 s); with 6 jobs, on a clean clone of
+commit dddd619 with an empty home folder and the two release runs of r54
+sharing the machine, CI passed 13 of 13 steps in 758 s::
+
+    === sign-off lock, design, bench, coverage, mutants: pass (580 s)
+    === sign-off lock, design, bench at 1 GHz: pass (166 s)
+    === digests of the sign-off's runs, both grades: pass (0 s)
+    === digests of the testbench runs, both grades: pass (0 s)
+    === flow through placement: pass (134 s)
+    === early sign-off of the placed layout, both grades: pass (508 s)
+    13 passed, 0 failed in 758 s
+
+The default of 8 jobs for the source checks and 4 for each early sign-off
+was not timed alone on an idle machine.

@@ -56,3 +56,4 @@ r50,"release 1.6 (build of r49)",release sign-off,"+306.0 (800 MHz), +56.0 (1 GH
 r51,"release 1.6 layout (r47), cycle-exact bench before its last edits, 1 GHz",sign-off trial,+56.0,not recorded,0,"+6.5 FF",not recorded,0,0,6223.7,38787,"hondara_mtx_1ghz with the corrected bench: bench, coverage, gatesim, power, ir, mutants and goals pass in substance and fail only on their pending rows; static drop 2.37% at 5 mW a SRAM; mutants 28 of 30 and 19 of 20."
 r52,"release 1.6 layout (r47), bench of a2dfc58",sign-off record,"+306.0 (800 MHz), +56.0 (1 GHz)",not recorded,0,"+6.5 FF",not recorded,0,0,6223.7,38787,"signoff --record on both configurations side by side (two clones, 4 jobs each): hondara_mtx SIGNOFF PASS 29, hondara_mtx_1ghz SIGNOFF PASS 29; workload round trip 58.8 cycles and sustained 1,691 at both grades; own idle power at 1 GHz 3.6%."
 r53,clean checkout of 5ac1e78,sign-off,"+306.0 (800 MHz), +56.0 (1 GHz)","+462.1 (800 MHz), +212.1 (1 GHz)",0,"+24.6 SS +6.5 FF",not recorded,0,0,6223.7,38787,"make signoff from empty build and home folders, alone: hondara_mtx SIGNOFF PASS 30 and hondara_mtx_1ghz SIGNOFF PASS 30; every own check at both grades and both view checks passed; digests equal between the grades and between the simulators; exit 0 in 66 min 11 s; final DEF and netlist byte-equal to r47; static drop 1.90% and 2.37%."
+r54,"release 1.7 (build of r53, commit dddd619)",release sign-off,"+306.0 (800 MHz), +56.0 (1 GHz)","+462.1 (800 MHz), +212.1 (1 GHz)",0,"+24.6 SS +6.5 FF",not recorded,0,0,6223.7,38787,"signoff --release on both configurations side by side (5 jobs each): hondara_mtx SIGNOFF PASS 30 and hondara_mtx_1ghz SIGNOFF PASS 30, in about 40 minutes with CI running beside them for 13 of them."
