@@ -782,8 +782,8 @@ Cycle-exact bench (release 1.7)
 -------------------------------
 
 One reader who had no part in the change had the interface's new
-statements, the verification document's causes and the bench's diff, before
-the sign-off run. The reader found the time base, the edge-free test steps,
+statements, the verification document's causes and the bench's diff, while
+the clean sign-off run (r53) ran and before the release runs. The reader found the time base, the edge-free test steps,
 the delayed inputs, the converted margins and deadlines, the reset lengths,
 the sweep's numbering, the answer rule and the update grants sound, and no
 check loosened. Row 70 comes from tracing the latency while the interface
@@ -826,7 +826,7 @@ text was written.
        waiting inside. The twelve runs do not produce the case (their probes
        keep the 512-cycle window filled). The exact stop and cycle-count
        checks are listed as able to fail a correct design in this case.
-     - the reviewer's variant of ``logfull`` (scratch copy, not a run of the
+     - a variant of ``logfull`` built for the review (scratch copy, not a run of the
        bench)
    * - 72
      - In ``reset_both`` the core pulse read ``trace_rst_n`` in the time step

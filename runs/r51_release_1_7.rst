@@ -214,7 +214,7 @@ statements, the causes and the bench's diff (design review, rows 70 to 73).
 The ring-use case (row 71) is not fixed: the exact stop and cycle-count
 checks take a mismatch read back from the ring for one that went straight
 when a burst follows a quiet stretch, which fails a correct design in a
-variant of ``logfull`` that the reader built; the twelve runs do not
+variant of ``logfull`` built for the review; the twelve runs do not
 produce it. The race between the two pulse threads of ``reset_both``
 (row 72) and a message (row 73) are fixed in commit 5fc8015, which changes
 no digest.
@@ -269,7 +269,7 @@ Every own check passed at both grades (scan shift, four-state reset, SLVT
 subtrees, 480 spares in 32 groups within 19.7 um), and both view checks
 passed. Setup at SS is +306.0 and +462.1 ps at 800 MHz and +56.0 and +212.1
 ps at 1 GHz (func, shift), hold +6.5 ps at FF and +24.6 ps at SS, as in
-release 1.6. The reviewer of rows 70 to 73 had the material while this run
+release 1.6. The review of rows 70 to 73 had the material while this run
 ran; the fixes that followed (commit 5fc8015) touch the bench's checks
 only, and the release runs below use them.
 
