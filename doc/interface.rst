@@ -491,9 +491,12 @@ C (bits 15:12), prior tag R (bits 11:8), flag F (bit 7) and stamp S (bits
 entry is 0, which means that every granule has tag 0 and no window is open.
 
 The block keeps a 7-bit tick, which advances once every PRESCALE core cycles.
-It stands still in any cycle in which records wait in the FIFO while dispatch
-takes none, and in any cycle in which ``stim_valid`` is high and
-``stim_ready`` is low. The age of an entry is the tick minus S, modulo 128.
+It stands still in any cycle in which a completion or configuration record
+that dispatch can take (see Latency) waits in the FIFO, in any of its beats,
+while dispatch takes no record into the lanes and discards none, and in any
+cycle in which ``stim_valid`` is high and ``stim_ready`` is low. Empty and
+reserved records that dispatch drops do not count as taken, and alone they
+never stop the tick. The age of an entry is the tick minus S, modulo 128.
 With W the WINDOW register, define::
 
     inwin = age < W
@@ -1072,7 +1075,7 @@ latest of these cycles:
 The scrub's figure covers the window of the last update, the pass that is
 running when it closes and one more pass that finds nothing open, each pass
 taking at most two slots for each of the 256 words. The tick stands still
-while dispatch is held with records waiting, for example behind a run of
+while records wait and dispatch takes none, for example behind a run of
 configuration reads, and those cycles do not count toward the window. With
 the reset values of WINDOW and PRESCALE and the tick running throughout, the
 figure is 1,304 cycles.

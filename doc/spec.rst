@@ -188,8 +188,12 @@ counted, while the block is not armed. The group is loaded into the lane
 registers in the cycle in which the previous group's last record is granted.
 One or two beats are popped in that cycle.
 
-Dispatch reports a held cycle, which stops the tick, when a record waits in
-the FIFO and no group is loaded. It reports a full-group cycle when the lanes
+Dispatch reports a held cycle, which stops the tick, when a completion or
+configuration record waits in any beat of the FIFO and dispatch neither loads
+one into the lanes nor discards one. The FIFO flags such a record in a beat
+behind the two oldest, from the kind fields of the stored words that its
+synchronized write pointer covers. Dropped empty and reserved records do not
+end a held cycle. It reports a full-group cycle when the lanes
 hold ``LANES`` records, and the number of records of such a group, for
 PEAK_CYCLES and PEAK_CHECKS.
 

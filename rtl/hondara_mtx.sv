@@ -36,6 +36,7 @@ module hondara_mtx #(
   logic [127:0] head_data;
   logic         next_valid;
   logic [127:0] next_data;
+  logic         later_waiting;
   logic [1:0]   pop;
 
   // configuration
@@ -178,6 +179,7 @@ module hondara_mtx #(
     .head_data(head_data),
     .next_valid(next_valid),
     .next_data(next_data),
+    .later_waiting(later_waiting),
     .pop(pop)
   );
 
@@ -238,6 +240,7 @@ module hondara_mtx #(
     .head_data(head_data),
     .next_valid(next_valid),
     .next_data(next_data),
+    .later_waiting(later_waiting),
     .pop(pop),
     .init_done(init_done),
     .armed(armed),

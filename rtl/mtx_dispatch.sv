@@ -10,6 +10,7 @@ module mtx_dispatch
   input  logic [127:0]           head_data,
   input  logic                   next_valid,
   input  logic [127:0]           next_data,
+  input  logic                   later_waiting,
   output logic [1:0]             pop,
 
   input  logic                   init_done,
@@ -157,7 +158,13 @@ module mtx_dispatch
 
   assign pop[1] = load & pop_next;
   assign pop[0] = load & pop_head & ~pop_next;
-  assign held = head_valid & ~(load & (|slot_consumed));
+  // empty and reserved records are dropped without moving the tick
+  logic waiting;
+  logic moved;
+
+  assign waiting = (|(slot_completion | slot_config)) | later_waiting;
+  assign moved = load & (|(slot_consumed & (slot_needs_lane | slot_discard)));
+  assign held = waiting & ~moved;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -17,6 +17,7 @@ module mtx_obs_fifo
   output logic [127:0] head_data,
   output logic         next_valid,
   output logic [127:0] next_data,
+  output logic         later_waiting,
   input  logic [1:0]   pop
 );
 
@@ -244,6 +245,36 @@ module mtx_obs_fifo
       end
     end
   end
+
+  // completions and configuration records behind the two oldest beats
+  logic [3:0] write_pointer_core;
+  logic [3:0] read_pointer;
+  logic [3:0] stored;
+  logic [7:0] word_waiting;
+  logic [7:0] word_later;
+
+  assign write_pointer_core[3] = write_gray_core[3];
+  assign write_pointer_core[2] = write_pointer_core[3] ^ write_gray_core[2];
+  assign write_pointer_core[1] = write_pointer_core[2] ^ write_gray_core[1];
+  assign write_pointer_core[0] = write_pointer_core[1] ^ write_gray_core[0];
+  assign read_pointer = read_pointer_plus_one - 4'd1;
+  assign stored = write_pointer_core - read_pointer;
+
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      logic [2:0] distance;
+
+      distance = 3'(word) - read_pointer[2:0];
+      word_later[word] = (distance >= 3'd2) & ({1'b0, distance} < stored);
+      word_waiting[word] = 1'b0;
+      for (int record = 0; record < 4; record++) begin
+        // kinds 1 and 2 are the completion and the configuration record
+        word_waiting[word] = word_waiting[word] | (^storage[word][record*32 + KIND_LO +: 2]);
+      end
+    end
+  end
+
+  assign later_waiting = ~core_reset & (|(word_waiting & word_later));
 
   // the acknowledge waits for the pin, so a core reset always completes a whole
   // handshake after release and every level starts known
