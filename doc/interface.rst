@@ -200,8 +200,8 @@ Mismatch (bits 63:62 = 1):
      - bits 7:0 of the core cycle count at the verdict
 
 The record's fault bit tells the class: 0 is a missed fault, 1 a false
-fault. For a tag update's completion the shadow fields hold the entry that
-the lane read, which may already include later updates.
+fault. For a tag update's completion, which reads no entry, bits 31:16 are
+undefined.
 
 Configuration answer (bits 63:62 = 2): bits 63:32 repeat the configuration
 record, and bits 31:0 hold the register's value after the access, zero
@@ -236,12 +236,15 @@ sets it.
      - WINDOW
      - rw
      - 0x0010
-     - retag window in ticks, bits 6:0; a write of 0 stores 1, above 48 stores 48
+     - retag window in ticks, bits 6:0; a write of 0 stores 1, above 48
+       stores 48. The other bits of the write are ignored, and the limits
+       apply to the field
    * - 0x02
      - PRESCALE
      - rw
      - 0x0010
-     - core cycles per tick, bits 7:0; a write below 8 stores 8
+     - core cycles per tick, bits 7:0; a write below 8 stores 8. The other
+       bits of the write are ignored, and the limits apply to the field
    * - 0x03
      - MIX
      - rw
@@ -267,7 +270,9 @@ sets it.
      - ro
      -
      - bit 0 initialization done (always 1 in an answer, see After a core
-       reset), bit 1 generator busy, bit 2 scrub running, bit 3 armed
+       reset); bit 1 generator busy: an agent holds a proposal or fills its
+       pool, or a beat is in the issue register or on ``stim_data``; bit 2
+       scrub running; bit 3 armed
    * - 0x08
      - DROPPED
      - rw
@@ -287,7 +292,8 @@ sets it.
      - PEAK_CHECKS
      - rw
      - 0
-     - records taken by dispatch in full groups
+     - records taken by dispatch in full groups; a configuration record
+       counts as a record of its group
    * - 0x0c
      - PEAK_CYCLES
      - rw
@@ -461,7 +467,8 @@ was not counted since the counter was last written:
 
 PEAK_CHECKS and PEAK_CYCLES stop together, so that their ratio stays the
 peak rate over the cycles that both counted. They count only while both of
-their flags are clear. In the cycle in which the step of either would take
+their flags are clear. A full group's records and its first cycle in the
+lanes count in the same cycle. In the cycle in which the step of either would take
 it past 0xFFFF, that counter stops at 0xFFFF, the other takes its own step
 (and also stops at 0xFFFF if that step would take it past), and both flags
 are set. Both then hold their values until each has been written. A write
@@ -568,12 +575,21 @@ Rules for the window
 ~~~~~~~~~~~~~~~~~~~~
 
 The window must cover a load that is issued just before a retag reaches
-memory and whose completion comes back a whole round trip later. Stamps and
-ages are whole ticks, so an update issued in the last cycle of a tick loses
-almost one tick of its window. (W - 1) times PRESCALE must therefore be at
-least twice the fabric's longest round trip, from ``stim_valid`` to the
-completion's ``obs_valid``, plus 16 core cycles for the block's own latency. A completion that returns after its window has
-closed is judged without the window. W is at most 48, because the scrub must
+memory and whose completion comes back a whole round trip later, and then
+the completion's time in the block. Stamps and ages are whole ticks, so an
+update issued in the last cycle of a tick loses almost one tick of its
+window. In the block the tick runs for up to 16 core cycles of latency (two
+trace and three core cycles in the FIFO, five to the verdict and up to five
+bank conflicts in the completion's own group) and for one cycle for each
+group that dispatch takes ahead of the completion. A configuration record is
+a group of its own, and the input register, the FIFO and the completion's
+own beat hold up to 39 records ahead of it, at any ``LANES`` from 2 to 6.
+(W - 1) times PRESCALE must therefore be at least twice the fabric's longest
+round trip, from ``stim_valid`` to the completion's ``obs_valid``, plus 55
+core cycles. A completion that returns after its window has closed is judged
+without the window. The rule leaves out a record whose bank is taken by
+updates or scrub visits while no record waits behind it, which ages while it
+waits (see Where requests meet). W is at most 48, because the scrub must
 close a window before its age can wrap.
 
 After a core reset
@@ -616,9 +632,12 @@ mismatch beat gives the same reference, modulo 256. No read is answered
 during the sweep, so STATUS bit 0 reads 1 in every answer.
 
 The release edge follows the reset pins through the handshake of Resets.
-With ``trace_rst_n`` released no later than ``core_rst_n``, it is the eighth
-or ninth core edge after the first core edge at which ``core_rst_n`` is
-high, depending on the phase of the two clocks, in both speed grades.
+With ``trace_rst_n`` released no later than ``core_rst_n``, it is the
+eighth, ninth or tenth core edge after the first core edge at which
+``core_rst_n`` is high, depending on the phase of the two clocks, in both
+speed grades. With ``trace_rst_n`` released later, it is the third core
+edge after the third trace edge at which ``trace_rst_n`` is high, where that
+is later.
 ``obs_ready`` rises at the third trace edge after the release edge.
 
 Dispatch and check order
@@ -629,7 +648,10 @@ order, and forms a group of up to ``LANES`` records each cycle. Empty and
 reserved records are dropped there. A configuration record ends its group.
 Dispatch takes no record until the initialization sweep after a core reset
 has finished (256 core cycles), and no configuration record while another is
-in flight or while the answer buffer is full.
+in flight (from its dispatch until its answer enters the answer buffer, so
+one every 8 cycles at most) or while the answer buffer is full. While the
+block is not armed, a completion waits behind a configuration record in
+flight.
 
 A group stays in the lanes until each of its records has been granted a slot
 at its shadow bank (bits 4:2 of the granule). Records that need no bank, tag
@@ -676,15 +698,20 @@ Where requests meet
        neither; for PEAK_CHECKS and PEAK_CYCLES it can still stop the pair
    * - several mismatches in one cycle
      - enter the mismatch queue in lane order; beyond its 16 free places
-       they are dropped, youngest first, and counted in DROPPED
+       they are dropped, youngest first, and counted in DROPPED. With
+       ``log_ready`` low the log holds 531 mismatches (16 in the queue, 512
+       in the ring, two read back from it and one on ``log_data``), and later
+       ones are dropped
    * - mismatch write against drain read of the log memory
      - the ring takes two mismatches a cycle, or one while it drains; writes
        go ahead of drain reads
    * - configuration answer against a log beat
      - the answer waits for the beat on ``log_data`` to be taken and then goes
-       ahead of every queued mismatch
+       ahead of every queued mismatch. A waiting mismatch follows the answer
+       after at most two cycles with ``log_valid`` low
    * - configuration record with the answer buffer full
-     - dispatch holds it and every record behind it until there is room
+     - dispatch holds it and every record behind it until there is room. The
+       answer buffer holds two answers besides the beat on ``log_data``
    * - two updates in one stimulus beat
      - cannot happen: a beat carries at most one tag update
    * - stimulus beat with an update against a full ``stim`` output
@@ -695,10 +722,16 @@ Where requests meet
      - the updates go first, and with their write slots they fill every
        slot of the bank, so the record waits. The generator sends at most
        one update every second cycle, so this needs every pool pointer in
-       one bank (GRANULES) and an update weight near 16. While the record is
-       alone in the FIFO the tick runs, the bank's scrub falls behind, and
-       its urgent visits open a slot for the record within a few ticks.
-       With records behind it, dispatch is held and the tick stands still; a
+       one bank (GRANULES) and an update weight near 16. While no record
+       waits behind it in the FIFO the tick runs, and the bank's scrub then
+       makes four urgent visits a tick (one in the first tick after it
+       starts), which go ahead of the updates. The first urgent visit that
+       closes no entry leaves the record a slot, so it waits at most two
+       ticks, and one tick more for every four urgent visits that close an
+       entry first. A visit closes an entry in a word that an update reached
+       at least W ticks before the visit and after the scrub's last visit
+       there, so the design bounds the wait only through the traffic. With
+       records behind it, dispatch is held and the tick stands still; a
        pause written behind it cannot take effect, and only ``stim_ready``
        falling ends the wait, which a fabric does once its completions back
        up behind ``obs_ready``
@@ -717,8 +750,7 @@ mismatch queue and ring empty, the k-th mismatch of the group is on
 group of four is on ``log_data`` in cycle 11. It enters the output register
 at the edge that ends cycle 10, which is the count of the specification's
 pipeline table (first mismatch into ``log_data`` in cycle 7) and of the
-10-cycle bound. Earlier releases of this document gave cycle 6+k for the
-first cycle on ``log_data``, which mixed the two counts.
+10-cycle bound.
 
 Throughput
 ----------
@@ -1111,8 +1143,8 @@ The core side then stops reading, both FIFO pointers and their synchronizers
 are cleared, and the core logic enters reset. Beats accepted before
 ``obs_ready`` fell are discarded with the rest of the pipeline; no beat is
 accepted after that until the core has left reset. ``stim_valid`` and
-``log_valid`` are low from the first core edge after the reset is seen until
-the initialization sweep has finished, and they stay low up to cycle 265
+``log_valid`` are low from the fourth core edge after ``core_rst_n`` falls
+until the initialization sweep has finished, and they stay low up to cycle 265
 counted from the release edge (see After a core reset).
 
 A trace reset alone drops ``obs_ready`` and stops writing. The core side

@@ -342,8 +342,8 @@ Speed grades
 One layout serves two grades. It is closed at the 1 GHz grade's clocks and
 signed off at both, as ``hondara_mtx`` at 800 MHz and ``hondara_mtx_1ghz``
 at 1 GHz, with the same modes, clock and port names, frame, pins and cell
-limit. The trace clock keeps its ratio of 3 to 4 to the core clock, because
-the fabric's validation port and the trace capture are clocked together. The
+limit. The trace clock is asynchronous to the core clock, with a rated
+frequency of 600 MHz in the 800 MHz grade and 750 MHz in the 1 GHz grade. The
 scan clock and the delays outside the block do not change with the grade.
 
 The block's share of a port path is the period less the outside delay and
