@@ -843,3 +843,85 @@ text was written.
      - minor (bench message)
      - The count prints unsigned; the comparison was already bitwise.
      - message text only
+
+Held cycles and the window rule (release 1.8)
+---------------------------------------------
+
+One reader who had no part in the change had the change to dispatch and the
+FIFO, the new interface and specification text and the rest of the
+repository, after both were committed and while the first sign-off of the
+new layout ran. The reader compared ``held`` with the stated tick rule in
+every cycle of random traffic in a scratch testbench (empty, reserved,
+completion and configuration records, bank conflicts, stalled answers,
+discards, both resets; 217,000 cycles at four lanes and 314,000 each at two
+and six, full FIFOs and pointer wraps included) and found no difference.
+The 16-cycle latency split, the release edges, the fall of the valid
+outputs, the log's capacity, the answer buffer and the register statements
+held in the reader's trials. Rows 74 to 79 are the text faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 74
+     - The interface bounded the wait of a lane record starved by updates
+       to its bank at two ticks plus one for every four urgent scrub visits
+       that close an entry. With WINDOW 16, PRESCALE 8, MIX 0x000f and
+       GRANULES 0x1fe3, the first urgent visit closes nothing, yet the freed
+       slot goes to a later urgent visit and then to the update port, which
+       asks again two cycles after each grant; the record is read after 30
+       cycles (3.75 ticks). With WINDOW 1 it waited 56 cycles (7 ticks).
+     - serious (document text)
+     - The interface states that the design gives no bound on this wait,
+       that the tick runs during it while no completion or configuration
+       record waits behind, and that ``stim_ready`` low ends it. A bound
+       would need a change to the crossbar's order, which this release does
+       not make.
+     - the reader's scratch testbench (300 trials at each of WINDOW 16, 4
+       and 1); not a run of the bench
+   * - 75
+     - A waiting mismatch was said to follow a configuration answer after at
+       most two cycles with ``log_valid`` low. With 13 mismatches queued at
+       the answer's cycle the ring spills, the first drain read meets a
+       write to the same log memory, and the next beat comes after three.
+     - minor (document text)
+     - Three cycles.
+     - the reader's scratch testbench of the log (4 of 900 random trials
+       gave three cycles, none more)
+   * - 76
+     - The window rule counted 39 records ahead of a completion. ``obs_ready``
+       counts the input register, so it and the FIFO hold eight beats at
+       most, and 35 records can lie ahead.
+     - minor (document text)
+     - 35 records, 51 cycles in all.
+     - the reader's scratch testbench (eight beats accepted while dispatch
+       waits for the sweep)
+   * - 77
+     - The rule called a configuration record a group of its own. A beat of
+       two completions and a configuration read is loaded as one group.
+     - minor (document text)
+     - Each group takes at least one record, and a configuration record ends
+       its group; the count is unchanged.
+     - the reader's scratch testbench
+   * - 78
+     - The tick rule named records "that dispatch can take". The block also
+       holds the tick for a record that has reached the FIFO's core side but
+       waits for the sweep or behind a configuration record in flight (249 of
+       256 sweep cycles held with one read waiting).
+     - minor (document text)
+     - The rule names records that have reached the core side, whether or
+       not dispatch can take them yet. The RTL is unchanged.
+     - the reader's scratch testbench; the bench's tick model counts a beat
+       from the cycle in which it reaches the core side
+   * - 79
+     - The starved-record row said that records behind the record hold
+       dispatch. A beat of reserved records behind it does not (the tick ran
+       in all 1,102 cycles of the wait).
+     - minor (document text)
+     - Completion or configuration records behind it.
+     - the reader's scratch testbench

@@ -499,8 +499,9 @@ entry is 0, which means that every granule has tag 0 and no window is open.
 
 The block keeps a 7-bit tick, which advances once every PRESCALE core cycles.
 It stands still in any cycle in which a completion or configuration record
-that dispatch can take (see Latency) waits in the FIFO, in any of its beats,
-while dispatch takes no record into the lanes and discards none, and in any
+waits in any beat of the FIFO that has reached its core side (see Latency),
+whether or not dispatch can take it yet, while dispatch takes no record into
+the lanes and discards none, and in any
 cycle in which ``stim_valid`` is high and ``stim_ready`` is low. Empty and
 reserved records that dispatch drops do not count as taken, and alone they
 never stop the tick. The age of an entry is the tick minus S, modulo 128.
@@ -581,15 +582,17 @@ update issued in the last cycle of a tick loses almost one tick of its
 window. In the block the tick runs for up to 16 core cycles of latency (two
 trace and three core cycles in the FIFO, five to the verdict and up to five
 bank conflicts in the completion's own group) and for one cycle for each
-group that dispatch takes ahead of the completion. A configuration record is
-a group of its own, and the input register, the FIFO and the completion's
-own beat hold up to 39 records ahead of it, at any ``LANES`` from 2 to 6.
-(W - 1) times PRESCALE must therefore be at least twice the fabric's longest
-round trip, from ``stim_valid`` to the completion's ``obs_valid``, plus 55
-core cycles. A completion that returns after its window has closed is judged
+group that dispatch takes ahead of the completion. Each group takes at least
+one record, and a configuration record ends its group, so a run of
+configuration records makes one group each. The input register and the FIFO
+together hold at most eight beats, so with the completion's own beat up to
+35 records lie ahead of it, at any ``LANES`` from 2 to 6. (W - 1) times
+PRESCALE must therefore be at least twice the fabric's longest round trip,
+from ``stim_valid`` to the completion's ``obs_valid``, plus 51 core
+cycles. A completion that returns after its window has closed is judged
 without the window. The rule leaves out a record whose bank is taken by
-updates or scrub visits while no record waits behind it, which ages while it
-waits (see Where requests meet). W is at most 48, because the scrub must
+updates or scrub visits while no completion or configuration record waits
+behind it, which ages while it waits (see Where requests meet). W is at most 48, because the scrub must
 close a window before its age can wrap.
 
 After a core reset
@@ -708,7 +711,7 @@ Where requests meet
    * - configuration answer against a log beat
      - the answer waits for the beat on ``log_data`` to be taken and then goes
        ahead of every queued mismatch. A waiting mismatch follows the answer
-       after at most two cycles with ``log_valid`` low
+       after at most three cycles with ``log_valid`` low
    * - configuration record with the answer buffer full
      - dispatch holds it and every record behind it until there is room. The
        answer buffer holds two answers besides the beat on ``log_data``
@@ -722,19 +725,16 @@ Where requests meet
      - the updates go first, and with their write slots they fill every
        slot of the bank, so the record waits. The generator sends at most
        one update every second cycle, so this needs every pool pointer in
-       one bank (GRANULES) and an update weight near 16. While no record
-       waits behind it in the FIFO the tick runs, and the bank's scrub then
-       makes four urgent visits a tick (one in the first tick after it
-       starts), which go ahead of the updates. The first urgent visit that
-       closes no entry leaves the record a slot, so it waits at most two
-       ticks, and one tick more for every four urgent visits that close an
-       entry first. A visit closes an entry in a word that an update reached
-       at least W ticks before the visit and after the scrub's last visit
-       there, so the design bounds the wait only through the traffic. With
+       one bank (GRANULES) and an update weight near 16. The record is
+       granted only in a cycle that no urgent scrub visit, update or write
+       takes, and the update port asks again two cycles after each grant,
+       so the design gives no bound on the wait: it depends on which scrub
+       visits close an entry. While no completion or configuration record
+       waits behind it in the FIFO, the tick runs during the wait. With such
        records behind it, dispatch is held and the tick stands still; a
-       pause written behind it cannot take effect, and only ``stim_ready``
-       falling ends the wait, which a fabric does once its completions back
-       up behind ``obs_ready``
+       pause written behind it cannot take effect. ``stim_ready`` low ends
+       the wait, since updates then stop, and a fabric lowers it once its
+       completions back up behind ``obs_ready``
 
 Latency
 -------
