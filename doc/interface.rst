@@ -648,7 +648,10 @@ Dispatch and check order
 
 Dispatch takes records from the oldest two beats of the FIFO, in stream
 order, and forms a group of up to ``LANES`` records each cycle. Empty and
-reserved records are dropped there. A configuration record ends its group.
+reserved records are dropped there: those behind the last record of a full
+group in the same cycle, up to the next completion or configuration record,
+and those behind a configuration record with the next group. A configuration
+record ends its group.
 Dispatch takes no record until the initialization sweep after a core reset
 has finished (256 core cycles), and no configuration record while another is
 in flight (from its dispatch until its answer enters the answer buffer, so

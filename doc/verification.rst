@@ -87,17 +87,27 @@ The scoreboard follows the stream in the order in which the block received it.
 * Dispatch. A beat is visible to dispatch at the third core edge after the
   trace edge that follows its acceptance. Groups of up to four records are
   formed from the two oldest beats, and a configuration record ends its
-  group. Grants follow the crossbar order of the specification. The update
-  granted in a cycle goes first, nothing is granted in an update's write
-  cycle, the oldest lane record comes next, and a record that needs no bank is
-  granted once every older record of its group is. The estimate gives each
-  record's read cycle and verdict cycle and the cycles in which records wait
-  while dispatch takes none.
+  group. Empty and reserved records keep their places in a beat until
+  dispatch passes them, so a beat that holds nothing else still counts as one
+  of the two oldest. The places behind a configuration record that is taken
+  are passed in a later cycle, and those behind the fourth record of a group
+  in the same cycle, up to the next record. Grants
+  follow the crossbar order of the specification. The update granted in a
+  cycle goes first, nothing is granted in an update's write cycle, the oldest
+  lane record comes next, and a record that needs no bank is granted once
+  every older record of its group is. The estimate gives each record's read
+  cycle and verdict cycle and the held cycles. A cycle is held when a
+  completion or configuration record waits in any visible beat and dispatch
+  neither takes one into the lanes nor discards one. Dropped empty and
+  reserved records do not end a held cycle.
 * Tick. The tick model steps once every PRESCALE cycles that are not stopped,
   and stops in every cycle with ``stim_valid`` high and ``stim_ready`` low and
-  in every estimated held cycle. Each mismatch beat resynchronizes the model's
-  tick and prescaler phase. A resynchronization larger than two ticks plus one
-  tick per PRESCALE cycles since the last one is an error.
+  in every estimated held cycle. It keeps for every cycle whether the
+  prescaler counted it. Each mismatch beat resynchronizes the model's tick and
+  prescaler phase. A resynchronization larger than two ticks plus one tick
+  per PRESCALE cycles since the last one is an error. The held-dispatch case
+  does not rely on the resynchronization and predicts its ticks exactly
+  (Held dispatch).
 * Verdict. A record's class is taken over every entry it may have read in its
   read cycle window and over every age within the tick band, so the result is
   a set of classes. Most records have exactly one class. The run prints how
@@ -362,6 +372,12 @@ the outcome at the ports differs from the rule.
      - no tag update leaves while the update weight is 0, the tick steps once
        every PRESCALE cycles within one step, and STATUS bits 1 and 2 read 0
        in eight reads once every window has closed
+   * - held dispatch
+     - ``races``
+     - every sample after the sequence carries exactly the tick predicted
+       from the prescaler phase pinned before it and the cycles in which
+       dispatch takes a record. The loads that race the burst's retags are
+       not logged, and COUNT of agent 7 class 2 rises by their number
    * - tick rate
      - ``pause``
      - with the generator paused the tick steps once every PRESCALE cycles
@@ -455,6 +471,86 @@ that row before it computes the idle start as for the idle window. STATUS is
 polled every 24 cycles until shortly before that start, and the first poll
 must show the scrub running, so that the case is not empty. The STATUS read
 after the start must show bits 1 and 2 at 0.
+
+Held dispatch
+~~~~~~~~~~~~~
+
+The case runs at the end of ``races``. The host writes WINDOW 10, PRESCALE
+8, MIX 0x000f, GRANULES 0x0e0c (banks 0 to 3) and AGENTS 0x00ff (eight
+agents, one request a beat) and reads COUNT of agent 7 class 2. From then on
+the fabric holds its completions, so only the case's own beats reach the
+block, in this order:
+
+#. three STATUS reads, which fill the FIFO;
+#. eight pin units. A unit is a STATUS read, a beat with a sample, a beat
+   with one reserved record and a beat with a second sample. A sample is a
+   tag update's completion reported as faulting;
+#. a write of ``run`` = 1, a STATUS read, a write of ``run`` = 0 and 40
+   STATUS reads;
+#. one beat with a load of each granule that one update of the burst left
+   with R different from C and F clear, with tag R and fault bit 0, at most
+   four on four banks;
+#. eight times a STATUS read, a beat of two reserved and two empty records,
+   a beat of one reserved record and three empty ones, and a beat of four
+   loads of quiet granules with tag 0 on four banks;
+#. the variants below;
+#. eight more pin units and a read of COUNT of agent 7 class 2.
+
+Unless a variant says otherwise, a configuration record is record 0 of its
+beat and the other records of the beat are empty. The variants are:
+
+* twice a STATUS read, a beat of two reserved and two empty records, a load,
+  and three pairs of a read and a load, with every record of these beats at
+  place 0 the first time and at place 1 the second;
+* a STATUS read, a beat with one reserved record, four loads on one of banks
+  4 to 7 and nine beats with one reserved record each, then two STATUS reads
+  in one beat;
+* four loads on one of banks 4 to 7, a beat with two loads on two other of
+  those banks, nine beats with one reserved record each and two STATUS reads
+  in one beat.
+
+The tick counts the cycles in which dispatch takes a record, and every cycle
+in which no record waits. A pin unit counts three, one for each of its
+records, and its two samples lie one count apart. A configuration record alone
+in its beat counts one, and each repetition of the fifth step counts two: in
+the cycle after its read is taken, dispatch drops the rest of that beat and
+the whole next beat and takes nothing while the loads wait. The counts depend
+on no arrival time and no bank slot. Records wait wherever the scrub can take
+a slot from the lanes, the groups of four loads use banks that had no tag
+update since the scrub stopped and so take exactly four cycles, and each
+stretch without a waiting record ends with two reads in one beat, the second
+of which waits from the cycle in which the first is taken.
+
+Each sample's mismatch beat gives its verdict cycle through the cycle count
+and the tick at the verdict. The bench tries the eight prescaler phases at
+the first sample against the counted cycles and keeps those that give the
+tick of every sample before the sequence. Since 3 and 8 are coprime, the
+step falls between the two samples of exactly one unit, and one phase must
+remain. From it the bench predicts the tick of every sample after the
+sequence and requires it exactly. The stamp of each raced retag and the
+tick at each load's verdict follow from the same phase, and every load must
+be a race (class 2). At seed 1 the tick goes from 45 to 59 across the
+sequence, over 130 counted cycles, and the four loads are judged at age 5.
+
+Each part of the rule decides the tick on its own in some cycles of the
+case, so a tick that breaks one part fails the case as follows:
+
+* the third step fails a tick that runs while dispatch drops only empty
+  records and a read waits in the second beat. It counts 42 cycles more
+  there, one for each configuration record but the last, so the loads reach
+  an age of 10 or more and are logged as missed faults;
+* the fifth step fails a tick that ignores records behind the two oldest
+  beats;
+* the first variant fails a tick that sees records behind the two oldest
+  beats only at some places of a beat or only of some kinds;
+* the second variant fails a tick that ignores records in the third beat,
+  and one that stops for reserved records alone while a group waits for its
+  bank;
+* the third variant fails a tick that runs while completions wait in the
+  two oldest beats behind a group.
+
+``+hold_forms=N`` selects the parts by the bits of N: 1 the third and fourth
+steps, 2 the fifth and 4 the variants. The default is 7, all of them.
 
 Lone events
 ~~~~~~~~~~~
@@ -703,8 +799,8 @@ rows of the design review (Hondara-MTX design review) that each run covers.
        narrower tick, then 512 granules with fewer tag updates and stores
        (MIX 0x0c42, which stores 0x42) and at most two requests a beat. Ends
        with 1,500 cycles at an update weight of 0, in which no tag update may
-       leave, and the idle generator and tick.
-     - 3, 5, 13
+       leave, the idle generator and tick, and the held dispatch.
+     - 3, 5, 9, 13
    * - ``forwarding``
      - Four short bursts of tag updates from one agent on granules 0 to 7
        (word 0 of banks 0 and 1), each followed by a load and a store whose
@@ -792,6 +888,15 @@ the stop cases and the starved bank hold completions back on purpose, so they
 come after that check in their runs. So do the SEED recordings, which run at
 W 16 and PRESCALE 16. ``wrap`` and ``stall`` do not check the rule. The
 values below are those printed by the sign-off's bench check in run r43.
+
+The check keeps an allowance of 16 cycles for the block, not the 51 of the
+interface's rule, which covers 35 records waiting ahead of a completion. By
+the figures below, ``workload``, the later phases of ``races``, ``config``
+after the write and ``pause`` fall short of the interface's rule. Every
+record is still judged against the bench's tick model, so a record that
+ages past its window behind the records ahead of it is predicted as the
+block judges it, but those runs do not keep to the rule that the interface
+gives a host.
 
 .. list-table::
    :header-rows: 1
@@ -1253,6 +1358,10 @@ counter cases alone. A run also takes these plusargs.
      - change the tolerances
    * - ``+watchdog_us=T``
      - watchdog time in microseconds
+   * - ``+hold_forms=N``
+     - the parts of the held-dispatch case in ``races``, by bits: 1 the reads
+       one to a beat and the races, 2 the empty beats, 4 their variants (7,
+       all, by default)
 
 Cycle-exact traffic
 ~~~~~~~~~~~~~~~~~~~

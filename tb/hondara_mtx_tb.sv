@@ -182,6 +182,7 @@ module hondara_mtx_tb;
   int  cycle = 0;
   int  tick_history [TICK_HISTORY];
   int  tick_correction [TICK_HISTORY];
+  bit  tick_counted [TICK_HISTORY];
   int  last_anchor_cycle = 0;
   int  tick_resyncs = 0;
 
@@ -249,6 +250,8 @@ module hondara_mtx_tb;
   int  beat_first [BEAT_RING];
   int  beat_count [BEAT_RING];
   int  beat_taken [BEAT_RING];
+  logic [3:0] beat_records [BEAT_RING];
+  int  beat_passed [BEAT_RING];
   int  beat_head = 0;
   int  beat_tail = 0;
   int  beat_scan = 0;
@@ -376,6 +379,10 @@ module hondara_mtx_tb;
   int requests_by_agent [8];
   int completions_by_agent [8];
   int sample_tick = 0;
+  bit phase_wanted [logic [31:0]];
+  int phase_cycle [logic [31:0]];
+  int phase_tick [logic [31:0]];
+  int phase_model_cycle [logic [31:0]];
   int resets_trace = 0;
   int resets_core = 0;
   int resets_with_beat = 0;
@@ -756,12 +763,10 @@ module hondara_mtx_tb;
     return beat < beat_tail && beat_ready[slot] >= 0 && beat_ready[slot] <= at_cycle;
   endfunction
 
+  // a completion or configuration record that dispatch can take, in any beat of the FIFO
   function automatic bit fifo_waiting(int at_cycle);
-    for (int beat = beat_head; beat < beat_tail && beat < beat_head + 2; beat++) begin
-      int slot;
-      slot = beat % BEAT_RING;
-      if (beat_is_ready(beat, at_cycle) && beat_taken[slot] < beat_count[slot]) return 1;
-    end
+    for (int beat = beat_head; beat_is_ready(beat, at_cycle); beat++)
+      if (beat_taken[beat % BEAT_RING] < beat_count[beat % BEAT_RING]) return 1;
     return 0;
   endfunction
 
@@ -848,25 +853,30 @@ module hondara_mtx_tb;
     if (all_done) lane_count = 0;
   endfunction
 
-  // returns 1 when dispatch took any record
+  // returns 1 when dispatch took a record. empty and reserved records keep their places until
+  // dispatch passes them, so a beat of nothing else is still one of the two oldest. a taken
+  // configuration record ends the group, and the places behind it are passed in a later cycle
   function automatic bit load_group(int at_cycle);
     bit took;
     bit stop;
     took = 0;
     stop = 0;
-    while (beat_head < beat_tail && beat_is_ready(beat_head, at_cycle) &&
-           beat_taken[beat_head % BEAT_RING] >= beat_count[beat_head % BEAT_RING])
-      beat_head++;
     for (int beat = beat_head; beat < beat_head + 2 && !stop; beat++) begin
       int slot;
       if (!beat_is_ready(beat, at_cycle)) break;
       slot = beat % BEAT_RING;
-      while (beat_taken[slot] < beat_count[slot] && !stop) begin
+      while (beat_passed[slot] < 4 && !stop) begin
         int          index;
         logic [31:0] record;
+        if (!beat_records[slot][beat_passed[slot]]) begin
+          beat_passed[slot]++;
+          continue;
+        end
         index = beat_first[slot] + beat_taken[slot];
         record = stream_record[ring(index)];
-        if (record_kind(record) == 2'd2) begin
+        if (lane_count == 4) begin
+          stop = 1;
+        end else if (record_kind(record) == 2'd2) begin
           if (!config_room(at_cycle)) begin
             stop = 1;
           end else begin
@@ -879,11 +889,13 @@ module hondara_mtx_tb;
               dispatch_window = register_store(8'h01, record[15:0]);
             config_busy_until = at_cycle + 7;
             beat_taken[slot]++;
+            beat_passed[slot]++;
             took = 1;
             stop = 1;
           end
         end else if (stream_discard[ring(index)]) begin
           beat_taken[slot]++;
+          beat_passed[slot]++;
           stream_state[ring(index)] = EVALUATED;
           took = 1;
         end else begin
@@ -894,15 +906,12 @@ module hondara_mtx_tb;
           stream_window[ring(index)] = dispatch_window;
           stream_clean[ring(index)] = (beat_ready[slot] == at_cycle);
           beat_taken[slot]++;
+          beat_passed[slot]++;
           took = 1;
-          if (lane_count == 4) stop = 1;
         end
       end
-      if (beat_taken[slot] < beat_count[slot]) stop = 1;
     end
-    while (beat_head < beat_tail && beat_is_ready(beat_head, at_cycle) &&
-           beat_taken[beat_head % BEAT_RING] >= beat_count[beat_head % BEAT_RING])
-      beat_head++;
+    while (beat_head < beat_tail && beat_passed[beat_head % BEAT_RING] >= 4) beat_head++;
     if (lane_count > 0) lane_load_cycle = at_cycle;
     return took;
   endfunction
@@ -945,6 +954,7 @@ module hondara_mtx_tb;
         model_tick++;
       end
     end
+    tick_counted[cycle % TICK_HISTORY] = cycle >= model_live_from && !stopped;
     tick_history[cycle % TICK_HISTORY] = model_tick;
     tick_correction[cycle % TICK_HISTORY] = 0;
   endfunction
@@ -1086,6 +1096,11 @@ module hondara_mtx_tb;
       sample_record = record;
       sample_cycle = dut_grant + 4;
       sample_tick = beat[14:8];
+    end
+    if (cycle_offset_known && phase_wanted.exists(record)) begin
+      phase_cycle[record] = dut_grant + 4;
+      phase_tick[record] = beat[14:8];
+      phase_model_cycle[record] = grant + 4;
     end
     if (debug)
       $display("mismatch %08h entry %04h: model grant %0d, %0d by the cycle count, tick %0d, model %0d, out at %0d",
@@ -2130,12 +2145,15 @@ module hondara_mtx_tb;
     beat_ready[slot] = -1;
     beat_first[slot] = stream_tail;
     beat_taken[slot] = 0;
+    beat_records[slot] = '0;
+    beat_passed[slot] = 0;
     count = 0;
     for (int record_slot = 0; record_slot < 4; record_slot++) begin
       logic [31:0] record;
       int          index;
       record = data[32 * record_slot +: 32];
       if (record_kind(record) == 2'd0 || record_kind(record) == 2'd3) continue;
+      beat_records[slot][record_slot] = 1'b1;
       index = stream_tail;
       stream_tail++;
       count++;
@@ -3059,6 +3077,330 @@ module hondara_mtx_tb;
       wait_cycles(300);
     end
     expect_idle_status = 0;
+
+    held_dispatch();
+  endtask
+
+  // held dispatch and the tick
+
+  function automatic logic [127:0] lone_record(logic [31:0] record, int place = 0);
+    logic [127:0] data;
+    data = '0;
+    data[32 * place +: 32] = record;
+    return data;
+  endfunction
+
+  function automatic logic [31:0] quiet_load(int bank = -1);
+    if (bank < 0) bank = test_random(8);
+    return crafted(2'd0, 1'b0, 4'd0, quiet_granule(bank));
+  endfunction
+
+  function automatic logic [31:0] reserved_record();
+    int bits;
+    bits = test_random(32'h4000_0000);
+    return {2'd3, 30'(bits)};
+  endfunction
+
+  function automatic logic [127:0] filler_beat();
+    return lone_record(reserved_record());
+  endfunction
+
+  // a tag update's completion reported as faulting, whose mismatch beat gives the tick and cycle
+  function automatic logic [31:0] phase_record();
+    logic [31:0] record;
+    record = stop_record();
+    while (phase_wanted.exists(record)) record = stop_record();
+    phase_wanted[record] = 1;
+    return record;
+  endfunction
+
+  // a read, then two samples that dispatch takes in the next two cycles. the two samples lie
+  // one prescaler count apart and the next unit's three counts further on, so over eight units
+  // at PRESCALE 8 the step falls between the two samples of one unit
+  task automatic send_phase_unit(ref logic [31:0] samples [$]);
+    logic [31:0] first;
+    logic [31:0] second;
+    send_beat(lone_record(beat_config(1'b0, 8'h07, 16'd0)));
+    first = phase_record();
+    send_beat(lone_record(first));
+    send_beat(lone_record(reserved_record()));
+    second = phase_record();
+    send_beat(lone_record(second));
+    samples.push_back(first);
+    samples.push_back(second);
+  endtask
+
+  // cycles in (first, last] that the tick model counted toward a step
+  function automatic int running_cycles(int first, int last);
+    int count;
+    count = 0;
+    for (int at_cycle = first + 1; at_cycle <= last; at_cycle++) count += tick_counted[at_cycle % TICK_HISTORY];
+    return count;
+  endfunction
+
+  function automatic int tick_from_phase(int reference_cycle, int reference_tick, int phase, int prescale,
+                                         int at_cycle);
+    return (reference_tick + (phase + running_cycles(reference_cycle, at_cycle)) / prescale) & 127;
+  endfunction
+
+  function automatic int stream_index_of(logic [31:0] record);
+    for (int index = stream_tail - 1; index >= epoch_first && index > stream_tail - RING; index--)
+      if (stream_record[ring(index)] == record) return index;
+    return -1;
+  endfunction
+
+  // the counted cycles depend on no arrival time and no bank slot. records wait wherever the
+  // scrub may take a slot from the lanes, a group with nothing waiting behind it uses banks
+  // without a scrub, and a stretch without waiting records ends with two reads in one beat, so
+  // that the second waits from the cycle in which the first is taken
+  task automatic held_dispatch();
+    localparam logic [7:0] RACE_COUNT = 8'h40 + 8 * 7 + 2;
+    localparam int PRESCALE = 8;
+    localparam int WINDOW = 10;
+    logic [31:0] pins_before [$];
+    logic [31:0] pins_after [$];
+    logic [31:0] racers [$];
+    int          forms;
+    int          history_start;
+    int          answers_target;
+    int          quiet;
+    int          waited;
+    int          phases;
+    int          phase;
+    int          reference_cycle;
+    int          reference_tick;
+    int          misses;
+    int          offset_worst;
+    logic [15:0] count_before;
+    logic [7:0]  banks;
+
+    forms = 7;
+    void'($value$plusargs("hold_forms=%d", forms));
+    inject_per_mille = 0;
+    beacon_cycles = 0;
+    obs_gap_percent = 0;
+    log_ready_percent = 100;
+    stim_ready_percent = 100;
+    fabric_limit = RING;
+    configure(WINDOW, PRESCALE, 16'h000f, 16'h0e0c, 16'h00ff, 16'(seed * 97 + 5));
+    read_register(RACE_COUNT);
+    wait_answers();
+    count_before = last_answer[RACE_COUNT];
+    settle(16);
+
+    // only the case's own beats reach the block, and three reads build the backlog
+    obs_hold = 1;
+    history_start = history_tail;
+    for (int index = 0; index < 3; index++) send_beat(lone_record(beat_config(1'b0, 8'h07, 16'd0)));
+    for (int unit = 0; unit < 8; unit++) send_phase_unit(pins_before);
+
+    // a burst of tag updates from every agent, one request a beat, then 40 reads one to a beat
+    if (forms[0]) begin
+      send_beat(lone_record(beat_config(1'b1, 8'h00, 16'h0001)));
+      send_beat(lone_record(beat_config(1'b0, 8'h07, 16'd0)));
+      send_beat(lone_record(beat_config(1'b1, 8'h00, 16'h0000)));
+      answers_target = configs_sent;
+      for (int index = 0; index < 40; index++) send_beat(lone_record(beat_config(1'b0, 8'h07, 16'd0)));
+
+      waited = 0;
+      quiet = 0;
+      while (waited < 2000 && (configs_checked < answers_target || quiet < 16)) begin
+        core_edge();
+        quiet = stim_valid ? 0 : quiet + 1;
+        waited++;
+      end
+      if (special_queue.size() < 8) fail("held dispatch: the reads ran out before the race was queued");
+
+      // loads with the prior tag of each granule that one update retagged
+      banks = '0;
+      for (int back = history_start; back < history_tail && racers.size() < 4; back++) begin
+        logic [12:0] granule;
+        logic [15:0] entry;
+        granule = 13'(history_granule[back % UPDATE_HISTORY]);
+        if (shadow_count[granule] != 1 || banks[granule_bank(granule)]) continue;
+        entry = entry_of(shadow_state[granule][0]);
+        if (entry_flag(entry) || entry_prior(entry) == entry_current(entry)) continue;
+        banks[granule_bank(granule)] = 1'b1;
+        racers.push_back(crafted(2'd0, 1'b0, entry_prior(entry), granule));
+      end
+      if (racers.size() == 0) begin
+        fail("held dispatch: no tag update opened a window to race");
+      end else begin
+        logic [127:0] data;
+        data = '0;
+        foreach (racers[i]) data[32 * i +: 32] = racers[i];
+        send_beat(data);
+      end
+    end
+
+    // a read in a beat of its own, beats of empty and reserved records, then loads
+    if (forms[1]) begin
+      for (int instance_index = 0; instance_index < 8; instance_index++) begin
+        logic [127:0] data;
+        int           first_bank;
+        send_beat(lone_record(beat_config(1'b0, 8'h07, 16'd0)));
+        data = '0;
+        data[31:0] = reserved_record();
+        data[95:64] = reserved_record();
+        send_beat(data);
+        send_beat(lone_record(reserved_record()));
+        first_bank = test_random(8);
+        for (int slot = 0; slot < 4; slot++)
+          data[32 * slot +: 32] = crafted(2'd0, 1'b0, 4'd0, quiet_granule((first_bank + 2 * slot) % 8));
+        send_beat(data);
+      end
+    end
+
+    if (forms[2]) begin
+      // one empty beat, and the records of the next six beats at one place with no reserved one
+      for (int place = 0; place < 2; place++) begin
+        logic [127:0] data;
+        send_beat(lone_record(beat_config(1'b0, 8'h07, 16'd0), place));
+        data = '0;
+        data[31:0] = reserved_record();
+        data[95:64] = reserved_record();
+        send_beat(data);
+        send_beat(lone_record(quiet_load(), place));
+        for (int pair = 0; pair < 3; pair++) begin
+          send_beat(lone_record(beat_config(1'b0, 8'h07, 16'd0), place));
+          send_beat(lone_record(quiet_load(), place));
+        end
+      end
+
+      // a group on one bank with only reserved records behind it, then loads waiting behind such
+      // a group. banks 4 to 7 had no update since their scrub stopped, so a group takes four cycles
+      send_beat(lone_record(beat_config(1'b0, 8'h07, 16'd0)));
+      send_beat(lone_record(reserved_record(), 2));
+      send_beat(one_bank_beat(4 + test_random(4)));
+      for (int index = 0; index < 9; index++) send_beat(filler_beat());
+      send_beat({64'd0, beat_config(1'b0, 8'h07, 16'd0), beat_config(1'b0, 8'h07, 16'd0)});
+      begin
+        logic [127:0] data;
+        int           bank;
+        bank = test_random(4);
+        send_beat(one_bank_beat(4 + bank));
+        data = '0;
+        data[31:0] = quiet_load(4 + (bank + 1) % 4);
+        data[63:32] = quiet_load(4 + (bank + 2) % 4);
+        send_beat(data);
+      end
+      for (int index = 0; index < 9; index++) send_beat(filler_beat());
+      send_beat({64'd0, beat_config(1'b0, 8'h07, 16'd0), beat_config(1'b0, 8'h07, 16'd0)});
+    end
+
+    for (int unit = 0; unit < 8; unit++) send_phase_unit(pins_after);
+    send_beat(lone_record(beat_config(1'b0, RACE_COUNT, 16'd0)));
+    wait_answers();
+    wait_cycles(16);
+    obs_hold = 0;
+
+    // the phase at the first sample, from the samples before the sequence
+    misses = 0;
+    offset_worst = 0;
+    for (int side = 0; side < 2; side++)
+      for (int index = 0; index < ((side == 0) ? pins_before.size() : pins_after.size()); index++) begin
+        logic [31:0] record;
+        int          offset;
+        record = (side == 0) ? pins_before[index] : pins_after[index];
+        if (!phase_cycle.exists(record)) begin
+          misses++;
+          continue;
+        end
+        offset = phase_cycle[record] - phase_model_cycle[record];
+        if (offset < 0) offset = -offset;
+        if (offset > offset_worst) offset_worst = offset;
+      end
+    if (misses > 0) begin
+      fail($sformatf("held dispatch: %0d samples gave no tick", misses));
+      return;
+    end
+    reference_cycle = phase_cycle[pins_before[0]];
+    reference_tick = phase_tick[pins_before[0]];
+    phases = 0;
+    phase = 0;
+    for (int candidate = 0; candidate < PRESCALE; candidate++) begin
+      bit fits;
+      fits = 1;
+      foreach (pins_before[i])
+        if (tick_from_phase(reference_cycle, reference_tick, candidate, PRESCALE, phase_cycle[pins_before[i]]) !=
+            phase_tick[pins_before[i]])
+          fits = 0;
+      if (fits) begin
+        phases++;
+        phase = candidate;
+      end
+    end
+    $display("held dispatch: forms %0d, %0d phases fit the samples before, sample verdicts within %0d cycles of the model",
+             forms, phases, offset_worst);
+    if (phases != 1) begin
+      fail($sformatf("held dispatch: %0d prescaler phases fit the %0d samples before the sequence", phases,
+                     pins_before.size()));
+      return;
+    end
+
+    // every sample after the sequence, from that phase and the cycles counted since
+    misses = 0;
+    foreach (pins_after[i]) begin
+      int at_cycle;
+      int expected;
+      at_cycle = phase_cycle[pins_after[i]];
+      expected = tick_from_phase(reference_cycle, reference_tick, phase, PRESCALE, at_cycle);
+      if (i == 0)
+        $display("held dispatch: tick %0d in cycle %0d before the sequence, %0d in cycle %0d after it, %0d expected from %0d counted cycles",
+                 phase_tick[pins_before[pins_before.size() - 1]], phase_cycle[pins_before[pins_before.size() - 1]],
+                 phase_tick[pins_after[i]], at_cycle, expected, running_cycles(reference_cycle, at_cycle));
+      if (expected == phase_tick[pins_after[i]]) continue;
+      if (misses == 0)
+        fail($sformatf("held dispatch: sample %08h judged in cycle %0d carries tick %0d, expected %0d (count %0d of %0d in cycle %0d at tick %0d, %0d cycles counted since)",
+                       pins_after[i], at_cycle, phase_tick[pins_after[i]], expected, phase, PRESCALE,
+                       reference_cycle, reference_tick, running_cycles(reference_cycle, at_cycle)));
+      misses++;
+    end
+    if (misses > 1)
+      fail($sformatf("held dispatch: %0d of the %0d samples after the sequence carry another tick", misses,
+                     pins_after.size()));
+
+    // each race by the documents' tick, its stamp and verdict tick from the same phase
+    foreach (racers[i]) begin
+      logic [12:0] granule;
+      logic [15:0] entry;
+      logic [2:0]  verdict_class;
+      int          index;
+      int          update_cycle;
+      int          verdict_cycle;
+      int          stamp;
+      int          verdict_tick;
+      granule = record_granule(racers[i]);
+      index = stream_index_of(racers[i]);
+      update_cycle = int'(shadow_state[granule][0][47:16]);
+      if (index < 0 || update_cycle <= reference_cycle) begin
+        fail($sformatf("held dispatch: race %08h not found in the stream or retagged too early", racers[i]));
+        continue;
+      end
+      verdict_cycle = stream_grant[ring(index)] + 4;
+      stamp = tick_from_phase(reference_cycle, reference_tick, phase, PRESCALE, update_cycle);
+      verdict_tick = tick_from_phase(reference_cycle, reference_tick, phase, PRESCALE, verdict_cycle);
+      entry = {shadow_state[granule][0][15:7], 7'(stamp)};
+      verdict_class = judge(entry, 7'(verdict_tick), 7'(WINDOW), record_tag(racers[i]), record_op(racers[i]),
+                            record_fault(racers[i]));
+      $display("held dispatch: race %08h on entry %04h (update in cycle %0d), verdict in cycle %0d at tick %0d, age %0d, class %0d",
+               racers[i], entry, update_cycle, verdict_cycle, verdict_tick, (verdict_tick - stamp) & 127,
+               verdict_class);
+      if (verdict_class != 3'd2)
+        fail($sformatf("held dispatch: race %08h has class %0d by the documents' tick, so the case tests nothing",
+                       racers[i], verdict_class));
+      if (record_logged(racers[i]))
+        fail($sformatf("held dispatch: race %08h was logged as a mismatch", racers[i]));
+    end
+    $display("held dispatch: COUNT of agent 7 class 2 from %0d to %0d for %0d races", count_before,
+             last_answer[RACE_COUNT], racers.size());
+    if (last_answer[RACE_COUNT] != count_before + 16'(racers.size()))
+      fail($sformatf("held dispatch: COUNT of agent 7 class 2 went from %0d to %0d for %0d races", count_before,
+                     last_answer[RACE_COUNT], racers.size()));
+
+    drain();
+    read_all_counters();
+    check_log_counters();
   endtask
 
   task automatic send_hot_load(logic [12:0] granule);
@@ -5109,6 +5451,7 @@ module hondara_mtx_tb;
     for (int index = 0; index < TICK_HISTORY; index++) begin
       tick_history[index] = 0;
       tick_correction[index] = 0;
+      tick_counted[index] = 0;
     end
     for (int index = 0; index < 256; index++) last_answer[index] = '0;
     for (int class_index = 0; class_index < 5; class_index++) class_total[class_index] = 0;
@@ -5154,6 +5497,8 @@ module hondara_mtx_tb;
       beat_first[slot] = 0;
       beat_count[slot] = 0;
       beat_taken[slot] = 0;
+      beat_records[slot] = '0;
+      beat_passed[slot] = 0;
     end
     for (int lane = 0; lane < 4; lane++) begin
       lane_index[lane] = 0;
