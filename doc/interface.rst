@@ -753,7 +753,10 @@ mismatch queue and ring empty, the k-th mismatch of the group is on
 group of four is on ``log_data`` in cycle 11. It enters the output register
 at the edge that ends cycle 10, which is the count of the specification's
 pipeline table (first mismatch into ``log_data`` in cycle 7) and of the
-10-cycle bound.
+10-cycle bound. A bank whose scrub runs counts as a conflict too: each tick
+adds 4 to its due count, so even a scrub that keeps up makes one urgent visit
+after a tick, which goes ahead of the lanes and delays a record granted in
+that cycle by one cycle.
 
 Throughput
 ----------
