@@ -11,12 +11,21 @@
 # an inverter or its clock gate. A step is taken back if the lead does not
 # grow, since the buffer then drives a longer wire to the SRAM, if it leaves
 # less than sram_setup_floor of setup slack at the SRAM's inputs at the slow
-# corner, or if it moves the clock of any register by more than
-# sram_register_shift at either corner. Leads change as other SRAMs climb,
-# so passes repeat until none moves. Times in ps.
+# corner, if it moves the clock of any register by more than
+# sram_register_shift at either corner, or if it puts the SRAM's clock more
+# than sram_spread ahead of the latest register clock at the slow corner.
+# Leads change as other SRAMs climb, so passes repeat until none moves.
+# Times in ps.
+#
+# The spread bound keeps the tree within the clock-tree check's skew limit
+# of 100 ps at 1 GHz, which counts SRAM clock pins with the registers. Steps
+# to the root net put g_bank[0] and g_bank[7] 111 ps ahead of the latest
+# register once routed (run r55). This estimate, from placement parasitics,
+# read 58 ps at most where the routed tree then spread 88 ps (run r56).
 if {![info exists ::sram_lead]} { set ::sram_lead 15 }
 set ::sram_setup_floor 150
 set ::sram_register_shift 5.0
+set ::sram_spread 60.0
 set ::sram_max_passes 4
 
 proc sram_inputs {inst} {
@@ -66,6 +75,16 @@ proc register_arrivals {} {
   }
   return $arrivals
 }
+# how far the SRAM's clock leads the latest register clock at the slow corner
+proc sram_spread {inst} {
+  set latest 0.0
+  foreach pin $::register_clocks {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set clock [[sta::db_inst_to_sta $inst] find_pin clk]
+  return [expr {$latest - [get_property $clock arrival_max_rise]}]
+}
+
 proc largest_shift {before after} {
   set largest 0.0
   foreach old $before new $after {
@@ -103,15 +122,27 @@ proc climb {inst} {
   set places [list [list $px $py] [list $x $y] \
     [list [expr {($px + $x) / 2}] [expr {($py + $y) / 2}]]]
   set tried {}
+  set best ""
+  set best_lead $old_lead
   foreach place $places {
     $buffer setLocation {*}$place
     estimate_parasitics -placement
     lassign [sram_timing $inst] lead setup
     set shift [largest_shift $before [register_arrivals]]
-    if {$lead > $old_lead && $setup >= $::sram_setup_floor && $shift <= $::sram_register_shift} {
-      return 1
+    set spread [sram_spread $inst]
+    if {$lead > $best_lead && $setup >= $::sram_setup_floor && $shift <= $::sram_register_shift
+        && $spread <= $::sram_spread} {
+      set best $place
+      set best_lead $lead
     }
-    lappend tried [format "lead %.1f to %.1f ps, setup %.1f ps, a register clock moved %.1f ps" $old_lead $lead $setup $shift]
+    lappend tried [format "lead %.1f to %.1f ps, setup %.1f ps, a register clock moved %.1f ps, %.1f ps ahead at SS" \
+      $old_lead $lead $setup $shift $spread]
+  }
+  # the place that gives the largest lead within the bounds
+  if {$best ne ""} {
+    $buffer setLocation {*}$best
+    estimate_parasitics -placement
+    return 1
   }
   $input disconnect
   $input connect $feed
@@ -143,6 +174,6 @@ for {set pass 1} {$pass <= $::sram_max_passes} {incr pass} {
 }
 foreach inst $srams {
   lassign [sram_timing $inst] lead setup
-  utl::info FLW 956 [format "%s: clock lead %.1f ps, setup slack at its inputs %.1f ps, fed from %s" \
-    [$inst getName] $lead $setup [[[sram_buffer_input $inst] getNet] getName]]
+  utl::info FLW 956 [format "%s: clock lead %.1f ps, setup slack at its inputs %.1f ps, %.1f ps ahead at SS, fed from %s" \
+    [$inst getName] $lead $setup [sram_spread $inst] [[[sram_buffer_input $inst] getNet] getName]]
 }
