@@ -756,7 +756,8 @@ pipeline table (first mismatch into ``log_data`` in cycle 7) and of the
 10-cycle bound. A bank whose scrub runs counts as a conflict too: each tick
 adds 4 to its due count, so even a scrub that keeps up makes one urgent visit
 after a tick, which goes ahead of the lanes and delays a record granted in
-that cycle by one cycle.
+that cycle by one cycle. The write of a scrub visit that closed an entry
+takes its bank for one cycle as well.
 
 Throughput
 ----------

@@ -190,8 +190,11 @@ stop.
 A beat with a tag update that waits in the issue register while
 ``stim_valid`` is low must not move in a cycle in which its bank is taken by
 an update granted 3 cycles earlier. It must move in the first cycle in which
-its bank is not taken when no update has gone to that bank since the last
-core reset, because only then can no scrub of that bank take the slot.
+its bank is not taken when the scrub of that bank cannot be running, because
+only then can no scrub visit take the slot. The scrub of a bank may be
+running once the bank has taken an update since the last core reset or since
+the last STATUS read that a directed case makes in the idle state (bits 1
+and 2 at 0). The latency check uses the same rule.
 
 Candidates that are equal are merged. A new beat on ``stim_data`` must equal
 the issue register of a candidate, and every candidate that differs is
@@ -210,13 +213,13 @@ its expected and actual value, for example::
 
 It also fails when more than 256 candidates are needed, and when a run of the
 sign-off predicts no beat. Every run prints its beats and requests
-predicted and its largest candidate set (``PREDICT beats=7428
-requests=21953 candidates_max=28`` in ``races``).
+predicted and its largest candidate set (``PREDICT beats=7431
+requests=21956 candidates_max=53`` in ``races``).
 A second line counts the cases fixed to the cycle: the writes placed by an
 answer that did not wait, the stops fixed by a mismatch that went straight,
-the tag updates that were the first to their bank, the answers after the
-sweep and the cycle counts checked against the release edge (``EXACT
-writes=21 stops=0 first_updates=8 sweep_answers=0 counts=25`` in
+the tag updates to a bank whose scrub could not be running, the answers
+after the sweep and the cycle counts checked against the release edge
+(``EXACT writes=28 stops=0 first_updates=12 sweep_answers=0 counts=36`` in
 ``races``).
 
 The runs reach the cases of the Generator section as below.
@@ -267,7 +270,8 @@ every run, with and without injected errors.
      - bank slots taken by the scrub, and dispatch after a reset
    * - read timing of a mismatch beat
      - 8 cycles either way of the first calibration
-     - the calibration beacon is itself estimated
+     - the calibration beacon is itself estimated, and an urgent scrub visit
+       can delay it by a cycle
    * - answer buffer
      - two answers outstanding
      - guess, used only to estimate held cycles
@@ -314,7 +318,8 @@ These checks apply in every run.
    * - latency
      - with the pipeline idle and ``log_ready`` high, the k-th mismatch of a
        beat is taken on ``log_data`` no later than two trace cycles plus
-       (8 + k) core cycles after the beat was accepted
+       (8 + k) core cycles after the beat was accepted, or later by the
+       urgent scrub visits of Latency probes
    * - core reset
      - from the fifth core edge after the pin falls until 256 cycles after it
        rises, ``stim_valid`` and ``log_valid`` are low
@@ -343,6 +348,24 @@ These checks apply in every run.
        ``multi``, ``open``, the class, the updated entry and the scrubbed entry
    * - watchdog
      - a run ends with an error after 400 us of simulated time
+
+Latency probes
+~~~~~~~~~~~~~~
+
+A probe is a beat of up to four certain mismatches, on different banks where
+they need one, sent while no other record is in flight and with ``log_ready``
+high. Each record's deadline is set when the beat is accepted. A record on a
+bank whose scrub may be running (Generator predictor) can be granted one cycle
+late, behind the urgent visit that follows a tick (Hondara-MTX interface,
+Latency). A record that needs no bank is granted with the older records of its
+group. Mismatches leave one a cycle in the order of their verdicts and then of
+their lanes, so a record granted late can also come out behind younger records
+of its beat. The bench therefore takes every set of records that may be
+granted late and gives each record the latest cycle at which its mismatch
+comes out under any of these sets. Each mismatch that comes out rules out the
+sets under which it would have been late, which tightens the deadlines of the
+rest. Where no record of the beat can be granted late, the deadline is exactly
+the one of Checks.
 
 Directed cases
 --------------
@@ -1158,9 +1181,12 @@ cycles).
 
 The latency probes saw the fourth mismatch of a beat at most 14 core cycles
 after its acceptance at every seed. At seed 1 the closest was 0.553 ns inside
-the bound (``logfull``), and over all seeds 0.223 ns (``races``, seed 3). In
-no run does a read land three cycles after an update of its word, because
-that is the update's write cycle.
+the bound (``logfull``), and over all seeds 0.223 ns (``races``, seed 3). At
+seeds 10 and 12 one probe of ``races`` met the urgent visits after a tick in
+every bank that it used, and its four mismatches came out 0.375 ns (seed 10)
+and 0.119 ns (seed 12) past the bound of Checks, inside the cycle that Latency
+probes allows. In no run does a read land three cycles after an update of its
+word, because that is the update's write cycle.
 
 The directed cases gave the following over seeds 1 to 7.
 
@@ -1283,6 +1309,12 @@ tick while ``stim_ready`` stays high. The table of Hondara-MTX interface,
 Where requests meet, does not state this case, and the bench does not check
 it.
 
+The latency check lets a record of a probe wait for one urgent scrub visit,
+but not for the write of a scrub visit that closed an entry. Such a write
+takes its bank for a cycle as well (Hondara-MTX specification, Crossbar) and
+is not named in the interface's Latency section, so a probe that meets one
+can fail a correct design. None did in the twelve runs at seeds 1 to 16.
+
 The generator predictor still accepts a range of edges where the ports
 leave one open. A write whose answer waited behind a held beat or an older
 answer may act at any edge from 6 cycles after its record was accepted to
@@ -1293,10 +1325,10 @@ still place it exactly. A stop on a mismatch that waited in the queue or
 passed through the log ring, and a stop on a dropped mismatch, may act at
 any edge of the span above, since the ports do not show how long the
 mismatch waited. A beat with a tag update may wait for any number of cycles
-once its bank has had an update since the last core reset, because the
-scrub of that bank can then take the slot unseen. The interface also makes
-the wait exact while the scrub is stopped in every bank, but the bench sees
-that state only in a STATUS read and does not use it. The release edge is
+while the scrub of its bank may be running (Generator predictor), because
+the scrub can then take the slot unseen. The bench takes a scrub as stopped
+only after a STATUS read in the idle state, although a scrub also stops
+whenever a pass finds nothing open. The release edge is
 the eighth or ninth core edge after ``core_rst_n`` is seen high. The bench
 tells the two apart by the rise of ``obs_ready`` where they fall in
 different trace cycles, and otherwise accepts both for the answer after the

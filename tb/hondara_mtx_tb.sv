@@ -227,6 +227,7 @@ module hondara_mtx_tb;
   bit          stream_clean [RING];
   bit          stream_matched [RING];
   longint      stream_deadline [RING];
+  int          stream_probe [RING];
   int          stream_candidate_count [RING];
   logic [47:0] stream_candidate [RING][CANDIDATES];
   int          stream_candidate_from [RING][CANDIDATES];
@@ -288,6 +289,17 @@ module hondara_mtx_tb;
   logic [63:0] deferred_beat [$];
   int          deferred_since [$];
   longint      deferred_time [$];
+
+  // latency probes. a record on a bank whose scrub may run can be granted one cycle late, behind
+  // an urgent visit. probe_grants holds the sets of late records that the arrivals so far allow,
+  // and probe_out gives k for each record and set, its mismatch first on log_data in cycle 7+k
+  localparam int PROBE_SLOTS = 64;
+  longint      probe_base [PROBE_SLOTS];
+  int          probe_first [PROBE_SLOTS];
+  int          probe_size [PROBE_SLOTS];
+  logic [15:0] probe_grants [PROBE_SLOTS];
+  int          probe_out [PROBE_SLOTS][16][4];
+  int          probes_planned = 0;
 
   // fabric
   logic [3:0]  fabric_tag [GRANULE_COUNT];
@@ -456,7 +468,7 @@ module hondara_mtx_tb;
   int          predict_exact_writes = 0;
   int          predict_exact_stops = 0;
   int          predict_exact_updates = 0;
-  logic [7:0]  bank_updated = '0;
+  logic [7:0]  scrub_may_run = '0;
   bit          log_free_before = 1;
   int          mismatch_shown_cycle [$];
   int          log_held_cycle [$];
@@ -1038,6 +1050,82 @@ module hondara_mtx_tb;
     return 0;
   endfunction
 
+  // deadline of every record of a probe, the latest over the grants still allowed
+  function automatic void probe_deadlines(int probe);
+    for (int lane = 0; lane < probe_size[probe]; lane++) begin
+      int slot;
+      int latest;
+      slot = ring(probe_first[probe] + lane);
+      if (record_kind(stream_record[slot]) != 2'd1 || stream_discard[slot]) continue;
+      latest = 0;
+      for (int late = 0; late < 16; late++)
+        if (probe_grants[probe][late] && probe_out[probe][late][lane] > latest)
+          latest = probe_out[probe][late][lane];
+      stream_deadline[slot] = probe_base[probe] + (5 + latest) * CORE_CYCLE;
+    end
+  endfunction
+
+  function automatic void plan_probe(int first, int size, longint base);
+    int         probe;
+    logic [3:0] late_may;
+    probe = probes_planned % PROBE_SLOTS;
+    probes_planned++;
+    probe_base[probe] = base;
+    probe_first[probe] = first;
+    probe_size[probe] = size;
+    late_may = '0;
+    for (int lane = 0; lane < size; lane++) begin
+      logic [31:0] record;
+      record = stream_record[ring(first + lane)];
+      stream_probe[ring(first + lane)] = probe;
+      if (needs_bank(record) && scrub_may_run[granule_bank(record_granule(record))]) late_may[lane] = 1'b1;
+    end
+
+    probe_grants[probe] = '0;
+    for (int late = 0; late < 16; late++) begin
+      logic [3:0] delay;
+      bit         older_late;
+      int         out;
+      if ((4'(late) & ~late_may) != 4'd0) continue;
+      probe_grants[probe][late] = 1'b1;
+
+      // a record that needs no bank goes with the older records of its group
+      delay = '0;
+      older_late = 0;
+      for (int lane = 0; lane < size; lane++) begin
+        delay[lane] = needs_bank(stream_record[ring(first + lane)]) ? late[lane] : older_late;
+        older_late = older_late || delay[lane];
+      end
+
+      // one mismatch a cycle, by verdict cycle and then by lane
+      out = 0;
+      for (int pass = 0; pass < 2; pass++)
+        for (int lane = 0; lane < size; lane++)
+          if (delay[lane] == pass[0]) begin
+            out = (out >= pass + 1) ? out + 1 : pass + 1;
+            probe_out[probe][late][lane] = out;
+          end
+    end
+    probe_deadlines(probe);
+  endfunction
+
+  // an arrival rules out the grants under which it would be late
+  function automatic void narrow_probe(int index, longint arrival);
+    int          probe;
+    int          lane;
+    logic [15:0] kept;
+    probe = stream_probe[ring(index)];
+    lane = index - probe_first[probe];
+    kept = '0;
+    for (int late = 0; late < 16; late++)
+      if (probe_grants[probe][late] &&
+          probe_base[probe] + (5 + probe_out[probe][late][lane]) * CORE_CYCLE >= arrival)
+        kept[late] = 1'b1;
+    if (kept == '0) return;
+    probe_grants[probe] = kept;
+    probe_deadlines(probe);
+  endfunction
+
   function automatic void check_mismatch(int index, logic [63:0] beat, longint arrival);
     int          slot;
     logic [31:0] record;
@@ -1070,6 +1158,7 @@ module hondara_mtx_tb;
       if (arrival > stream_deadline[slot])
         fail($sformatf("mismatch %08h on log_data %0.3f ns after its deadline", record,
                        (arrival - stream_deadline[slot]) * unit_ns));
+      narrow_probe(index, arrival);
     end
     if (beat[15] !== 1'b0) fail($sformatf("mismatch beat %016h has bit 15 set", beat));
     if (clean_phase && inject_override <= 0 && needs_bank(record))
@@ -1418,6 +1507,8 @@ module hondara_mtx_tb;
       if (expect_idle_status && value[2:1] !== 2'b00)
         fail($sformatf("STATUS answered %04h with the generator paused and every window closed",
                        value[15:0]));
+      // in the idle state no scrub runs again until its bank takes an update
+      if (expect_idle_status && value[2:1] === 2'b00) scrub_may_run = '0;
       if (expect_generator_idle && value[1] !== 1'b0)
         fail($sformatf("STATUS answered %04h with the generator paused and its last beat taken",
                        value[15:0]));
@@ -1517,7 +1608,7 @@ module hondara_mtx_tb;
     predict_configs = 0;
     predict_answers = 0;
     predict_due = 0;
-    bank_updated = '0;
+    scrub_may_run = '0;
   endfunction
 
   // configuration records in stream order, the generator's writes kept with the earliest edge
@@ -1679,7 +1770,8 @@ module hondara_mtx_tb;
       end
 
       // a tag update with stim_data empty moves unless its bank is taken. the scrub can take a
-      // bank only after an update to it, so only an update's own write is known to block
+      // bank only after an update to it since a core reset or the idle state, so only an
+      // update's own write is known to block
       if (state.issue_valid && state.issue_update && output_empty && !relaxed) begin
         logic [2:0] bank;
         bit         taken;
@@ -1693,7 +1785,7 @@ module hondara_mtx_tb;
           end
           continue;
         end
-        if (!moved && !taken && !bank_updated[bank]) begin
+        if (!moved && !taken && !scrub_may_run[bank]) begin
           if (reason < 2) begin
             reason = 2;
             message = $sformatf("beat %0d, %s (a tag update to bank %0d, which no scrub can take yet, did not move)",
@@ -1941,8 +2033,8 @@ module hondara_mtx_tb;
           updates++;
           if (updates == 1) begin
             stim_updates++;
-            if (!bank_updated[granule_bank(record_granule(record))]) predict_exact_updates++;
-            bank_updated[granule_bank(record_granule(record))] = 1'b1;
+            if (!scrub_may_run[granule_bank(record_granule(record))]) predict_exact_updates++;
+            scrub_may_run[granule_bank(record_granule(record))] = 1'b1;
             note_update_bank(cycle - 1, granule_bank(record_granule(record)));
             shadow_update(cycle - 1, record_granule(record), record_tag(record));
             if (record_granule(record) == watch_granule) begin
@@ -2173,11 +2265,7 @@ module hondara_mtx_tb;
       if (record_kind(record) == 2'd1 && !stream_discard[ring(index)]) begin
         completions_by_agent[record_agent(record)]++;
         bucket_add(index);
-        if (obs_current_probe) begin
-          stream_deadline[ring(index)] = now_units() + 2 * TRACE_CYCLE + 3 * CORE_CYCLE
-                                         + (5 + count) * CORE_CYCLE + DEADLINE_SLACK;
-          probe_queue.push_back(index);
-        end
+        if (obs_current_probe) probe_queue.push_back(index);
       end
       if (record_kind(record) == 2'd1 && obs_current_issue[record_slot] > 0) begin
         real trip;
@@ -2189,6 +2277,8 @@ module hondara_mtx_tb;
     end
     beat_count[slot] = count;
     beat_tail++;
+    if (obs_current_probe && count > 0)
+      plan_probe(beat_first[slot], count, now_units() + 2 * TRACE_CYCLE + 3 * CORE_CYCLE + DEADLINE_SLACK);
     if (sweep_on && !sweep_first_beat) begin
       longint by_units;
       by_units = sweep_edge_units[(sweep_release >= 0) ? sweep_release - sweep_base - SWEEP_FIRST_EDGE : 0] +
@@ -5479,6 +5569,7 @@ module hondara_mtx_tb;
       stream_clean[index] = 0;
       stream_matched[index] = 0;
       stream_deadline[index] = 0;
+      stream_probe[index] = 0;
       stream_candidate_count[index] = 0;
       for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
         stream_candidate[index][candidate] = '0;
@@ -5488,6 +5579,14 @@ module hondara_mtx_tb;
       bucket_next[index] = -1;
       bucket_prev[index] = -1;
       bucket_member[index] = 0;
+    end
+    for (int probe = 0; probe < PROBE_SLOTS; probe++) begin
+      probe_base[probe] = 0;
+      probe_first[probe] = 0;
+      probe_size[probe] = 0;
+      probe_grants[probe] = '0;
+      for (int late = 0; late < 16; late++)
+        for (int lane = 0; lane < 4; lane++) probe_out[probe][late][lane] = 0;
     end
     for (int slot = 0; slot < BEAT_RING; slot++) begin
       beat_write_time[slot] = 0;
