@@ -99,7 +99,10 @@ The scoreboard follows the stream in the order in which the block received it.
   cycle and verdict cycle and the held cycles. A cycle is held when a
   completion or configuration record waits in any visible beat and dispatch
   neither takes one into the lanes nor discards one. Dropped empty and
-  reserved records do not end a held cycle.
+  reserved records do not end a held cycle. Until the write that sets
+  ``run`` has acted, five cycles after its grant, a completion waits behind a
+  configuration record in flight, which is in flight from its dispatch to
+  the push of its answer six cycles after its grant.
 * Tick. The tick model steps once every PRESCALE cycles that are not stopped,
   and stops in every cycle with ``stim_valid`` high and ``stim_ready`` low and
   in every estimated held cycle. It keeps for every cycle whether the
@@ -1308,6 +1311,24 @@ the record takes the slot that this frees, so it is judged within about one
 tick while ``stim_ready`` stays high. The table of Hondara-MTX interface,
 Where requests meet, does not state this case, and the bench does not check
 it.
+
+The dispatch estimate does not model the scrub's urgent visits, because
+the bench's tick model does not place the tick steps to the cycle. After a
+resynchronization its prescaler phase can be several cycles off. Where every
+bank's scrub runs and tag updates take a bank in every second cycle, the
+urgent visit after a tick delays a lane record by a cycle, and each delay
+can make it meet the next update or its write. The estimate then falls
+behind by more than the 6 cycles of the read tolerance. ``pause`` at seed 11
+fails this way in its ``logged`` stop case at W 32 (a load of agent 5 read
+8 cycles after its estimate, after an update of its granule, and the block
+counted it as a race). The run is a known miss and passes with
+``+order_late=7``. An urgent visit placed after every tick step of the model
+was tried in two forms. With a bank's scrub taken as running from its first
+update on, that run passed, but visits of scrubs that had stopped moved the
+tick model in ``wrap`` by up to 49 ticks, and ``backpressure``, ``wrap`` and
+``pause`` sent other traffic at seed 1. With the scrub taken as running only
+within the bound of the idle state after the bank's last update, the model's
+tick step fell several cycles after the block's and the run still failed.
 
 The latency check lets a record of a probe wait for one urgent scrub visit,
 but not for the write of a scrub visit that closed an entry. Such a write

@@ -263,6 +263,7 @@ module hondara_mtx_tb;
   bit lane_granted [4];
   int lane_load_cycle = 0;
   int config_busy_until = -100;
+  int armed_cycle = 32'h7fff_ffff;
   int answer_push_cycle [$];
   int evaluate_queue [$];
   int update_bank_cycle [16];
@@ -820,6 +821,9 @@ module hondara_mtx_tb;
     record = stream_record[ring(index)];
     if (record_kind(record) == 2'd2) begin
       answer_push_cycle.push_back(at_cycle + 6);
+      config_busy_until = at_cycle + 6;
+      if (record[29] && record[23:16] == 8'h00 && record[0] && armed_cycle > at_cycle + 5)
+        armed_cycle = at_cycle + 5;
       if (record[29]) begin
         if (record[23:16] == 8'h01) begin
           window_change_cycle.push_back(at_cycle + 5);
@@ -905,6 +909,9 @@ module hondara_mtx_tb;
             took = 1;
             stop = 1;
           end
+        end else if (at_cycle < armed_cycle && at_cycle <= config_busy_until) begin
+          // until the arming write acts, a completion waits behind a configuration record in flight
+          stop = 1;
         end else if (stream_discard[ring(index)]) begin
           beat_taken[slot]++;
           beat_passed[slot]++;
@@ -1917,6 +1924,7 @@ module hondara_mtx_tb;
     configs_sent = configs_checked;
     answers_received = 0;
     config_busy_until = -100;
+    armed_cycle = 32'h7fff_ffff;
     mismatch_must = 0;
     mismatch_may = 0;
     cycle_offset_known = 0;
