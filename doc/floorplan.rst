@@ -255,7 +255,7 @@ of ``clk_core`` within 20.0 ps of each other.
 The SRAMs' clock pins are taken off their nets before the tree is built
 (``flow/scripts/before_clock_tree.tcl``), because the builder would give them
 a tree of their own that reaches them well ahead of the flip-flops. Once the
-register tree exists, each SRAM gets a buffer of its own (a BUFx8), placed
+register tree exists, each SRAM gets a buffer of its own (a BUFx8 at first), placed
 beside the leaf buffer of its former clock that is nearest to its clock pin
 and fed from the same net (``flow/scripts/after_clock_tree.tcl``). An SRAM
 hung straight on that leaf net delayed the other sinks there by over 100 ps
@@ -266,17 +266,24 @@ launch into it at FF (median, run r15), while an SRAM input holds for 50 ps
 and those registers give it about 43 ps. Each SRAM's buffer therefore climbs
 its tree one buffer level at a time, to the net that feeds the buffer it
 passes (``flow/scripts/sram_clocks.tcl``). It climbs until the SRAM's clock
-leads the mean launch into it by 15 ps at FF, with placement parasitics. It
+leads the mean launch into it by 25 ps at FF, with placement parasitics,
+which with the 10 ps hold uncertainty and repair's 7 ps margin leaves most
+inputs without a hold buffer. It
 never passes an inverter or a clock gate, so the shadow SRAMs stay behind
 ``u_gate_check`` and the log SRAMs behind ``u_gate_log``.
 
-A step is tried with the buffer in three places, in this order: beside the
-buffer it passes, where it stood before the step (beside the SRAM, unless an
-earlier step moved it), and halfway between the two. The first place that
-meets every bound is kept. The bounds are that the lead grows, that setup
-slack at the SRAM's inputs stays at 150 ps or more at SS, and that no
-register's clock moves by more than 5 ps. If no place meets them, the step
-is taken back and that SRAM climbs no further. Beside the passed buffer the
+A step is tried with the buffer in three places: beside the buffer it
+passes, where it stood before the step (beside the SRAM, unless an earlier
+step moved it), and halfway between the two, each with the buffer sized
+from BUFx4 to BUFx12f. A whole level moves the SRAM's clock by 50 to 60 ps
+at SS, and the weaker sizes give part of one. Of the places and sizes that
+meet every bound, the one with the largest lead is kept. The bounds are that the lead
+grows, that setup slack at the SRAM's inputs stays at 150 ps or more at SS,
+that no register's clock moves by more than 5 ps, and that the SRAM's clock
+leads the latest register clock by no more than 60 ps at SS. The last bound
+keeps the tree within the clock-tree check's 100 ps at 1 GHz, which counts
+the SRAMs' clock pins with the registers' (see Release 1.8). If no place
+meets them, the step is taken back and that SRAM climbs no further. Beside the passed buffer the
 SRAM's buffer drives a long wire back to the SRAM, which in release 1.3 cost
 ``g_bank[2]`` and ``g_bank[3]`` more than the level gained. Left near the
 SRAM, the buffer lets the upper net carry that wire instead. The climb
@@ -290,31 +297,26 @@ of the SRAM, which had 782 ps or more.
    * - SRAM
      - fed from
      - lead at FF
-   * - ``g_bank[0]``, ``g_bank[1]``
-     - ``clknet_3_1__f__09348_``, below ``u_gate_check``
-     - 16.7, 16.3 ps
-   * - ``g_bank[2]``, ``g_bank[3]``
-     - ``clknet_2_0__f__09348_``
-     - 25.8, 28.8 ps
-   * - ``g_bank[4]``
-     - ``clknet_3_0__f__09348_``
-     - 25.4 ps
-   * - ``g_bank[5]``
-     - ``clknet_3_2__f__09348_``
-     - 31.0 ps
-   * - ``g_bank[6]``, ``g_bank[7]``
-     - ``clknet_3_3__f__09348_``
-     - 34.0, 28.9 ps
+   * - ``g_bank[0]`` to ``g_bank[3]``
+     - ``clknet_2_0__f__09348_``, below ``u_gate_check``, through a BUFx4f
+     - 25.7, 27.9, 31.1, 34.6 ps
+   * - ``g_bank[4]``, ``g_bank[5]``
+     - ``clknet_leaf_1__09348_``, through a BUFx8 and a BUFx6f
+     - 28.3, 36.3 ps
+   * - ``g_bank[6]``
+     - ``clknet_2_0__f__09348_``, through a BUFx4
+     - 35.8 ps
+   * - ``g_bank[7]``
+     - ``clknet_3_2__f__09348_``, through a BUFx12f
+     - 25.7 ps
    * - ``u_log.g_ram[0]``, ``u_log.g_ram[1]``
-     - ``clknet_2_0__f__09346_``, below ``u_gate_log``
-     - 7.4, 9.6 ps
+     - ``clknet_3_5__f__09346_``, below ``u_gate_log``, through a BUFx8
+     - -11.4, -10.1 ps
 
-Leads are those of the tree step of run r41. Every bank now reaches the
-15 ps lead. The log SRAMs stop short of it, at the step above
-``clkbuf_2_0__f__09346_``. With the buffer beside the SRAM their leads would
-be 35.1 and 37.6 ps, but a register clock would move by 13.4 ps. Halfway
-they would be 15.6 and 30.6 ps, and a register clock would still move by
-7.5 ps. Both exceed the 5 ps bound.
+Leads are those of the tree step of the released layout (run r58). Every
+bank reaches the 25 ps lead within 60 ps of the latest register at SS. The
+log SRAMs stop at the step above ``clkbuf_3_5__f__09346_``, which would
+leave 117 and 119 ps of setup at their inputs, under the 150 ps floor.
 
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets follow the registers' mean clock arrival. The

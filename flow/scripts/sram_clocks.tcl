@@ -4,7 +4,9 @@
 # at the leaf level it came 22 ps after the launch (median, run r15), so each
 # input needed a string of hold buffers. Each SRAM's own buffer is therefore
 # fed from higher up its tree, one buffer level at a time, until its clock
-# leads the mean launch into it by sram_lead at the fast corner.
+# leads the mean launch into it by sram_lead at the fast corner. With the
+# 10 ps hold uncertainty and repair's 7 ps margin, 25 ps leaves most inputs
+# without a hold buffer.
 #
 # At each step the buffer moves beside the tree buffer that it climbs past,
 # so that the upper net gains one pin and no long wire. It never climbs past
@@ -20,12 +22,23 @@
 # The spread bound keeps the tree within the clock-tree check's skew limit
 # of 100 ps at 1 GHz, which counts SRAM clock pins with the registers. Steps
 # to the root net put g_bank[0] and g_bank[7] 111 ps ahead of the latest
-# register once routed (run r55). This estimate, from placement parasitics,
-# read 58 ps at most where the routed tree then spread 88 ps (run r56).
-if {![info exists ::sram_lead]} { set ::sram_lead 15 }
+# register once routed (run r55). The bound reads the SRAM's late arrival
+# against the latest flip-flop, from placement parasitics, which is 15 to
+# 20 ps under the check's own measure (the log SRAMs clock latest, and the
+# check takes an SRAM's early arrival); the routed check then read 19 to
+# 42 ps above the bound's figure (runs r55 and r56).
+#
+# A whole level moves an SRAM's clock by 50 to 60 ps at SS, more than the
+# bound leaves one level below the root, so each place of a step is also
+# tried with every size in sram_buffer_sizes. The weaker sizes give part of
+# a level: fed from clknet_2_0__f__09348_, g_bank[6] leads by 36 ps through
+# a BUFx4 (run r56).
+if {![info exists ::sram_lead]} { set ::sram_lead 25 }
 set ::sram_setup_floor 150
 set ::sram_register_shift 5.0
 set ::sram_spread 60.0
+set ::sram_buffer_sizes {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::sram_max_passes 4
 
 proc sram_inputs {inst} {
@@ -75,14 +88,19 @@ proc register_arrivals {} {
   }
   return $arrivals
 }
-# how far the SRAM's clock leads the latest register clock at the slow corner
-proc sram_spread {inst} {
+# how far the earliest of these SRAM clocks leads the latest register clock
+# at the slow corner
+proc sram_spread {insts} {
   set latest 0.0
   foreach pin $::register_clocks {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
-  set clock [[sta::db_inst_to_sta $inst] find_pin clk]
-  return [expr {$latest - [get_property $clock arrival_max_rise]}]
+  set earliest ""
+  foreach inst $insts {
+    set arrival [get_property [[sta::db_inst_to_sta $inst] find_pin clk] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+  }
+  return [expr {$latest - $earliest}]
 }
 
 proc largest_shift {before after} {
@@ -110,6 +128,7 @@ proc climb {inst} {
   if {$upper eq "NULL"} { return 0 }
 
   lassign [$buffer getLocation] x y
+  set master [$buffer getMaster]
   set old_lead [lindex [sram_timing $inst] 0]
   set before [register_arrivals]
   $input disconnect
@@ -126,27 +145,35 @@ proc climb {inst} {
   set best_lead $old_lead
   foreach place $places {
     $buffer setLocation {*}$place
-    estimate_parasitics -placement
-    lassign [sram_timing $inst] lead setup
-    set shift [largest_shift $before [register_arrivals]]
-    set spread [sram_spread $inst]
-    if {$lead > $best_lead && $setup >= $::sram_setup_floor && $shift <= $::sram_register_shift
-        && $spread <= $::sram_spread} {
-      set best $place
-      set best_lead $lead
+    foreach size $::sram_buffer_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      lassign [sram_timing $inst] lead setup
+      set shift [largest_shift $before [register_arrivals]]
+      set spread [sram_spread [list $inst]]
+      if {$lead > $best_lead && $setup >= $::sram_setup_floor && $shift <= $::sram_register_shift
+          && $spread <= $::sram_spread} {
+        set best [list $place $size]
+        set best_lead $lead
+      }
+      if {$size eq [$master getName]} {
+        lappend tried [format "lead %.1f to %.1f ps, setup %.1f ps, a register clock moved %.1f ps, %.1f ps ahead at SS" \
+          $old_lead $lead $setup $shift $spread]
+      }
     }
-    lappend tried [format "lead %.1f to %.1f ps, setup %.1f ps, a register clock moved %.1f ps, %.1f ps ahead at SS" \
-      $old_lead $lead $setup $shift $spread]
   }
-  # the place that gives the largest lead within the bounds
+  # the place and size that give the largest lead within the bounds
   if {$best ne ""} {
-    $buffer setLocation {*}$best
+    lassign $best place size
+    $buffer setLocation {*}$place
+    $buffer swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -placement
     return 1
   }
   $input disconnect
   $input connect $feed
   $buffer setLocation $x $y
+  $buffer swapMaster $master
   estimate_parasitics -placement
   utl::info FLW 957 [format "%s: step above %s taken back (beside it, beside the SRAM and halfway: %s)" \
     [$inst getName] [$passed getName] [join $tried "; "]]
@@ -174,6 +201,7 @@ for {set pass 1} {$pass <= $::sram_max_passes} {incr pass} {
 }
 foreach inst $srams {
   lassign [sram_timing $inst] lead setup
-  utl::info FLW 956 [format "%s: clock lead %.1f ps, setup slack at its inputs %.1f ps, %.1f ps ahead at SS, fed from %s" \
-    [$inst getName] $lead $setup [sram_spread $inst] [[[sram_buffer_input $inst] getNet] getName]]
+  set buffer [[sram_buffer_input $inst] getInst]
+  utl::info FLW 956 [format "%s: clock lead %.1f ps, setup slack at its inputs %.1f ps, %.1f ps ahead at SS, fed from %s by a %s" \
+    [$inst getName] $lead $setup [sram_spread [list $inst]] [[[sram_buffer_input $inst] getNet] getName] [[$buffer getMaster] getName]]
 }
