@@ -925,3 +925,70 @@ held in the reader's trials. Rows 74 to 79 are the text faults found.
      - minor (document text)
      - Completion or configuration records behind it.
      - the reader's scratch testbench
+
+SRAM clock step (release 1.8)
+-----------------------------
+
+One reader who had no part in the change had the script's bound on the
+SRAM clock step, the layout before it (run r55) and the trial layout with it
+(run r56), and ran the clock-tree step again from the trial's placement in
+four variants, each routed. The reader found that the bound's arrival in a
+session with both corners is the slow corner's late arrival with the late
+derate, that the steps taken back under the bound would have broken the
+clock-tree check, and that the typical corner stays within its limit. The
+sizing of the SRAM's buffer at each step and the 25 ps target come from
+that work (run r56, variant c). Rows 80 to 84 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 80
+     - The bound and the clock-tree check measure different things. The
+       check takes the latest late arrival over every clock pin, the log
+       SRAMs included, less the earliest early arrival. The bound takes the
+       stepping SRAM's late arrival against the latest flip-flop. On the
+       trial layout the check read 88.1 ps (254.0 at the log SRAM less
+       165.9 at ``g_bank[0]``) where the bound's quantity was 67.9 ps.
+     - serious
+     - Not fixed in this release: the session's arrival properties give the
+       fast corner's early arrival, not the slow one's. The script states
+       the offset, and the bound keeps 60 ps. The routed check read 19 to
+       42 ps above the bound's figure in runs r55 and r56 and 81 ps in the
+       released layout, against 100.
+     - the own clock-tree check at both grades (runs r56 and r58)
+   * - 81
+     - The bound is applied to the stepping SRAM alone, and a later step
+       loads the nets above the others: with sizing, ``g_bank[4]`` and
+       ``g_bank[6]`` ended at 61.4 ps by the estimate.
+     - minor
+     - Not applied: a bound on every SRAM at each step gave 93.8 ps at SS
+       in the reader's routed trial, closer to the limit than 80.7 ps
+       without it.
+     - the own clock-tree check (runs r56 and r58)
+   * - 82
+     - The trial's step log cited for the first change came from a copy with
+       a 25 ps target, not the committed 15 ps; the end state was the same.
+     - minor
+     - The run record gives each trial's settings.
+     - run record r55 to r59
+   * - 83
+     - The halfway place is off the site grid and the place beside the
+       passed buffer overlaps it; detailed placement then moved
+       ``g_bank[2]``'s buffer by 3.2 um, 1.7 ps of lead.
+     - minor
+     - None: the move is small and reduces the spread.
+     - the reader's place comparison
+   * - 84
+     - The halfway place of ``g_bank[7]``'s step above ``clkbuf_3_2__f``
+       was taken back for a 20.8 ps register shift that comes from how the
+       estimate builds ``clknet_2_0``'s tree; 30 um further it moved 2.4 ps.
+     - minor
+     - Unresolved; with sizing ``g_bank[7]`` reaches 25.7 ps one level
+       lower, so the step is not needed in the released layout.
+     - not run
