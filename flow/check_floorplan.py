@@ -473,7 +473,7 @@ def check_scan(report, placed, output_pins):
                 master = placed.components[inst]["master"]
                 if pin == "SI":
                     found.append(inst)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", master):
                     nxt = placed.pin_index.get((inst, "Y"))
                     if nxt and nxt not in nets:
                         nets.add(nxt)
