@@ -12,8 +12,95 @@ edges. What the ports carry is described in the interface document
 
 Figures come from run r20, the whole sign-off of its routed layout, and from
 the project's own checks and the checks of the views written from that
-layout, unless a table names another run. Releases 1.3 to 1.7 change the
+layout, unless a table names another run. Releases 1.3 to 1.8 change the
 figures that their sections below give, and the latest are current.
+
+Release 1.8
+-----------
+
+Release 1.8 changes when the tick of the retag window stands still
+(Hondara-MTX interface, Shadow and verdict), which moves the verdicts of
+loads that race a retag behind runs of configuration records or beats of
+empty records. The RTL change is in dispatch, the FIFO and the top level, so
+the block is laid out again from synthesis, a full-layer change, and its
+views replace release 1.7's. Die, core, signal pins, their order and the
+supply pins are release 1.2's, as the sign-off's [frozen] check confirms at
+both grades, so the abstract's pins are unchanged. Every other cycle at the
+ports is release 1.7's. The interface now states more cases exactly, among
+them the release edge after a core reset, the log's capacity with
+``log_ready`` low, the answer buffer's depth and the undefined bits of a tag
+update's mismatch beat.
+
+Every cell, wire and clock buffer is new. The chains keep their heads and
+tails and are stitched again in clock-tree order, so tester patterns must be
+generated again from the new netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock pin
+     - flip-flops
+     - first flip-flop
+     - last flip-flop
+     - ``scan_out`` inverted
+   * - 0
+     - ``clk_core``
+     - 1,087
+     - ``u_generator.g_agent[3].u_agent.lfsr[0]``
+     - ``u_timebase.cycle_count[0]``
+     - yes
+   * - 1
+     - ``clk_core``
+     - 1,104
+     - ``g_lane[3].u_verdict.stage3_record[13]``
+     - ``u_timebase.cycle_count[1]``
+     - no
+   * - 2
+     - ``clk_core``
+     - 1,067
+     - ``g_lane[0].u_verdict.return_record[27]``
+     - ``u_timebase.cycle_count[2]``
+     - yes
+   * - 3
+     - ``clk_core``
+     - 1,075
+     - ``g_lane[3].u_verdict.mismatch_data[46]``
+     - ``u_timebase.cycle_count[3]``
+     - yes
+   * - 4
+     - ``clk_core``
+     - 1,064
+     - ``u_config.verdict_counter[212]``
+     - ``u_timebase.cycle_count[4]``
+     - no
+   * - 5
+     - ``clk_core``
+     - 1,069
+     - ``u_log.queue[3][43]``
+     - ``u_timebase.cycle_count[5]``
+     - yes
+   * - 6
+     - ``clk_core``
+     - 1,059
+     - ``g_bank[2].u_bank.post_word[48]``
+     - ``u_timebase.cycle_count[6]``
+     - yes
+   * - 7
+     - ``clk_trace``
+     - 1,180
+     - ``u_obs_fifo.storage[6][97]``
+     - ``u_obs_fifo.u_trace_rst_sync.stage2``
+     - no
+
+Beyond the pins the chip sees new figures (run r58). The mean register
+clock arrival of ``clk_core`` is 218.0 ps at SS, 160.4 ps at TT and 127.9 ps
+at FF (222.3 ps at SS in release 1.6), and of ``clk_trace`` 128.3, 93.9 and
+74.5 ps, so a top that balances its clocks to the block must take them from
+the new timing models, which the view checks find within 0.4 ps of the
+layout. The abstract leaves 1,299 of 3,071 M7 tracks and 351 of 1,958 M6
+tracks open (1,311 and 325 in release 1.6). Static drop is 1.91% on the
+worse rail at 800 MHz and 2.38% at 1 GHz. The spare cells keep their kinds, 480 in 32 groups.
 
 Release 1.7
 -----------

@@ -1027,18 +1027,15 @@ Results
 -------
 
 With the cycle-exact bench every run gives the same beats in the same cycles
-at both grades and in both simulators. The sign-off's bench check of run r52
-(bench of commit a2dfc58, Verilator at seed 1) passed all twelve runs at
-1.25 ns and at 1.0 ns, and ``make bench-grades-verilator`` found every
-DIGEST line equal. ``workload`` measured a longest round trip of 58.8 core
-cycles at both grades and printed 4,000 peak and 1,691 sustained checks per
-1,000 cycles. The same runs in the four-state simulator passed with the same
-digests. Coverage is 100% of lines and 99.7% of branches at both grades, and
-28 of 30 mutants and 19 of 20 in control logic are caught at both grades,
-with the three survivors of Mutants. With the exact predictions (commit 5ac1e78)
-the sign-off's bench checks of ``make signoff`` in run r53 passed all twelve
-runs at both grades with the same digests, equal between the grades and to
-the four-state runs, and coverage and mutants kept these figures.
+at both grades and in both simulators. On release 1.8's block the sign-off's
+bench checks of ``make signoff`` in run r58 (commit 79109ac, Verilator at
+seed 1) passed all twelve runs at 1.25 ns and at 1.0 ns. ``workload``
+measured a longest round trip of 49.8 core cycles at both grades and printed
+4,000 peak and 1,680 sustained checks per 1,000 cycles. Coverage is 100% of
+lines and 99.7% of branches at both grades, and 28 of 30 mutants and 19 of
+20 in control logic are caught at both grades, with the three survivors of
+Mutants. The runner's builds passed all twelve runs at seeds 1 to 16 at
+1.25 ns and 1 to 4 at 1.0 ns, except ``pause`` at seed 11 (Not covered).
 
 The figures below come from a local build of the sources at commit 6af200c,
 before the correction of the window rule in ``config``, with
@@ -1162,19 +1159,21 @@ run stay within 1.1% of these except in ``races`` (23,154 to 23,883) and
 The largest candidate set of the generator predictor was 43, in
 ``forwarding``, at every seed.
 
-Figures of ``workload``: ``peak_checks_per_kcycle`` 4,000 (5,568 records in
-full groups over 1,392 cycles), ``sustained_checks_per_kcycle`` 1,691 over
-6,000 racing cycles including the beacons, load window 487 to 11,067 ns,
-drain 11,067 to 12,592 ns and idle window 12,592 to 15,091 ns. The last beat
-with a tag update was taken at 11,081.9 ns, so the scrub's bound of 1,208
-cycles at W 10 and PRESCALE 16 set the idle start. Over seeds 1 to 7 the peak
-figure was 4,000 each time and the sustained figure 1,667 to 1,717.
+Figures of ``workload`` on release 1.8's block (run r58):
+``peak_checks_per_kcycle`` 4,000 (5,568 records in full groups over 1,392
+cycles), ``sustained_checks_per_kcycle`` 1,680 over 6,000 racing cycles
+including the beacons, load window 487 to 11,060 ns, drain 11,060 to
+12,584 ns and idle window 12,584 to 15,084 ns. Release 1.7's block gave
+1,691 and windows 7 to 8 ns later; there the last beat with a tag update
+was taken at 11,081.9 ns, so the scrub's bound of 1,208 cycles at W 10 and
+PRESCALE 16 set the idle start, and over seeds 1 to 7 the peak figure was
+4,000 each time and the sustained figure 1,667 to 1,717.
 
 The sustained figure is set by the bench's observation driver, not by the
 block. In the racing phase the driver fills a beat with 1 to 4 records, 2.5
 on average, and leaves 10% of trace cycles empty, so it brings 2.25 records
 per trace cycle, or 1,688 per 1,000 core cycles at 600 over 800 MHz. The
-measured 1,691 matches that to within 0.2%. The lanes take 4 records a cycle
+measured 1,680 matches that to within 0.5%. The lanes take 4 records a cycle
 without bank conflicts and the trace stream can carry 3 per core cycle, so
 both sit well above it. Bank conflicts and retag holds would show as a
 backlog in the FIFO and a lower rate than the driver's, which the figure
@@ -1350,8 +1349,11 @@ while the scrub of its bank may be running (Generator predictor), because
 the scrub can then take the slot unseen. The bench takes a scrub as stopped
 only after a STATUS read in the idle state, although a scrub also stops
 whenever a pass finds nothing open. The release edge is
-the eighth or ninth core edge after ``core_rst_n`` is seen high. The bench
-tells the two apart by the rise of ``obs_ready`` where they fall in
+the eighth or ninth core edge after ``core_rst_n`` is seen high in the
+bench. The interface allows the tenth as well, which needs a trace clock
+whose phase drifts against the core clock; the bench's clocks keep a fixed
+ratio and phase, so it does not produce that case and accepts only the
+eighth and ninth. The bench tells the two apart by the rise of ``obs_ready`` where they fall in
 different trace cycles, and otherwise accepts both for the answer after the
 sweep and for the cycle count. Where the first beat after a reset is not a
 configuration record, as after power on and in most resets of
@@ -1426,9 +1428,9 @@ hash of the N beats taken or given at the port, each with its cycle (the trace
 cycle on ``obs``, the core cycle on the others). The twelve runs print the
 same line at 1.25 ns and 1.0 ns, in Verilator with the sign-off's options at
 either seed and in the four-state simulator. ``workload`` then measures a
-longest round trip of 58.8 cycles at both grades, within the 64 that its W 10
-and PRESCALE 16 allow, a peak of 4,000 and a sustained figure of 1,691 checks
-per 1,000 cycles.
+longest round trip of 49.8 cycles at both grades on release 1.8's block
+(58.8 on release 1.7's), within the 64 that its W 10 and PRESCALE 16 allow,
+a peak of 4,000 and a sustained figure of 1,680 checks per 1,000 cycles.
 
 The bench counts time in units of one ten-thousandth of the core period,
 125 fs at 1.25 ns and 100 fs at 1.0 ns. Its precision of 1 fs holds a unit

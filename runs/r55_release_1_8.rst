@@ -197,9 +197,25 @@ synchronized write pointer into dispatch's discard count (+66.5 ps at
 
 Run r59, ``signoff run --record`` on both configurations over r58's build
 (commit 76a9805, two clones side by side, 3 jobs each), gave SIGNOFF PASS
-with 29 checks each and wrote ``runs/signoff.csv``. Run r60 is
+with 29 checks each and wrote ``runs/signoff.csv``. Run r60,
 ``signoff run --release`` on both configurations over the same build
-(commit 9c0d681).
+(commit 9c0d681, side by side, 5 jobs each, with CI beside them), gave
+SIGNOFF PASS with 30 checks each in 3,157 and 3,130 s.
+
+CI on a clean clone of commit 9c0d681 failed its floorplan check of the
+placed layout::
+
+    FAIL  chain 1: scan_in[1] through 527 flip-flops to scan_out[1]
+    FAIL  every scan flip-flop is on a chain (548 left out, spares aside)
+
+Placement's repair had put a CKINVDCx16 on the hop out of
+``u_dispatch.lane_record[43]``, and the check followed hops only through
+BUF, INV and HB cells. The chain is whole: with clock inverters followed as
+well (commit 2601548), chain 1 runs through 1,075 flip-flops to
+``u_timebase.cycle_count[1]``, as on r58's placement, and the check still
+fails its bad layout with 54 findings. The routed chains were never in
+doubt (scan shift through all eight passes at both grades). CI on a clean
+clone of commit 2601548 then passed 13 of 13 steps in 1,171 s.
 
 Not run or not closed: ``pause`` at seed 11 (above); the bench checks its
 window rule against 16 cycles, not the interface's 51; the SRAM clock

@@ -57,3 +57,9 @@ r51,"release 1.6 layout (r47), cycle-exact bench before its last edits, 1 GHz",s
 r52,"release 1.6 layout (r47), bench of a2dfc58",sign-off record,"+306.0 (800 MHz), +56.0 (1 GHz)",not recorded,0,"+6.5 FF",not recorded,0,0,6223.7,38787,"signoff --record on both configurations side by side (two clones, 4 jobs each): hondara_mtx SIGNOFF PASS 29, hondara_mtx_1ghz SIGNOFF PASS 29; workload round trip 58.8 cycles and sustained 1,691 at both grades; own idle power at 1 GHz 3.6%."
 r53,clean checkout of 5ac1e78,sign-off,"+306.0 (800 MHz), +56.0 (1 GHz)","+462.1 (800 MHz), +212.1 (1 GHz)",0,"+24.6 SS +6.5 FF",not recorded,0,0,6223.7,38787,"make signoff from empty build and home folders, alone: hondara_mtx SIGNOFF PASS 30 and hondara_mtx_1ghz SIGNOFF PASS 30; every own check at both grades and both view checks passed; digests equal between the grades and between the simulators; exit 0 in 66 min 11 s; final DEF and netlist byte-equal to r47; static drop 1.90% and 2.37%."
 r54,"release 1.7 (build of r53, commit dddd619)",release sign-off,"+306.0 (800 MHz), +56.0 (1 GHz)","+462.1 (800 MHz), +212.1 (1 GHz)",0,"+24.6 SS +6.5 FF",not recorded,0,0,6223.7,38787,"signoff --release on both configurations side by side (5 jobs each): hondara_mtx SIGNOFF PASS 30 and hondara_mtx_1ghz SIGNOFF PASS 30, in about 40 minutes with CI running beside them for 13 of them."
+r55,"release 1.8 RTL (e092cfd), release 1.7's flow",sign-off,"+308.3 (800 MHz), +58.3 (1 GHz)","+416.2 (800 MHz), +166.2 (1 GHz)",0,"+22.5 SS +3.7 FF",not recorded,3 edges over adjusted capacity,0,6241.8,39071,"Laid out again from synthesis with release 1.7's flow; both grades SIGNOFF PASS 30 (old bench); own clock-tree check failed at 132 ps of skew at SS (limit 125, 100 at 1 GHz): g_bank[0] and g_bank[7] stepped to the root net, 111 ps ahead of the latest register; 332 hold buffers."
+r56,release 1.8 RTL on r55's placement,route (flow),+40.9 to +55.9 (flow at 1 GHz),not recorded,0,"+7.0 to +7.3 FF (flow)",not recorded,not recorded,0 (router),not recorded,not recorded,"SRAM clock step trials, each routed: bound of 60 ps ahead of the latest register at SS (skew 89 ps, 407 hold buffers); plus best place (88 ps, 393); plus buffer sizing and a 25 ps target (81 ps, 317, flow setup +55.9 ps), the released form."
+r57,clean checkout of 96e53b0,sign-off,"+302.6 (800 MHz), +52.6 (1 GHz)","+418.3 (800 MHz), +168.3 (1 GHz)",0,"+23.4 SS +5.0 FF",not recorded,1 edge over adjusted capacity,0,6259.0,39366,"make signoff with the first form of the bound: both grades SIGNOFF PASS 30; stopped during the own checks when the sized step replaced it (its layout has 393 hold buffers, over the check's 350)."
+r58,clean checkout of 79109ac,sign-off,"+316.5 (800 MHz), +66.5 (1 GHz)","+423.1 (800 MHz), +173.1 (1 GHz)",0,"+24.3 SS +5.0 FF",not recorded,2 edges over adjusted capacity (free tracks),0,6252.4,39186,"make signoff from empty build and home folders (record runs sharing the machine): hondara_mtx and hondara_mtx_1ghz SIGNOFF PASS 30; every own check at both grades (skew 81 ps at SS, 317 hold buffers, idle 3.8% and 3.7%) and both view checks passed; digests equal between grades and simulators; exit 0 in 85 min 48 s."
+r59,"release 1.8 (build of r58, commit 76a9805)",sign-off record,"+316.5 (800 MHz), +66.5 (1 GHz)",not recorded,0,"+5.0 FF",not recorded,2 edges over adjusted capacity (free tracks),0,6252.4,39186,"signoff --record on both configurations side by side (two clones, 3 jobs each): hondara_mtx SIGNOFF PASS 29 and hondara_mtx_1ghz SIGNOFF PASS 29; runs/signoff.csv written."
+r60,"release 1.8 (build of r58, commit 9c0d681)",release sign-off,"+316.5 (800 MHz), +66.5 (1 GHz)","+423.1 (800 MHz), +173.1 (1 GHz)",0,"+24.3 SS +5.0 FF",not recorded,2 edges over adjusted capacity (free tracks),0,6252.4,39186,"signoff --release on both configurations side by side (5 jobs each, CI beside them): hondara_mtx SIGNOFF PASS 30 in 3,157 s and hondara_mtx_1ghz SIGNOFF PASS 30 in 3,130 s."
